@@ -1,0 +1,158 @@
+=========================
+Cistern-RSF design review
+=========================
+
+.. include:: specification.rst
+   :start-after: .. bench runs: start
+   :end-before: .. bench runs: end
+
+The plan review worked concrete cases through the first plan and kept only the
+faults it could show. Its eleven findings are rows P1 to P11. The second review
+added five cases, rows S1 to S5. Every fix is part of the current
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A request from n0 reached the east coprocessor in 12 to 13 cycles
+       against the limit of 11. Cut-through went through the head-stage flop,
+       and a request could meet two adjacent response-only slots.
+     - serious
+     - Cut-through goes from the port register into the lane output register.
+       Only each end station's output register is response-only, two a ring
+       and ten apart, so the wait is at most one cycle. Worst case 10.
+     - |run-latency|, sign-off ``goals``
+   * - P2
+     - Context 3 sends A west and B east and B's response comes first. With a
+       tag chosen by the station, the engine cannot tell which response it
+       has.
+     - serious
+     - The engine chooses ``tag`` and ``ctx``, the station records them and
+       never rewrites them, and coprocessors echo ``tag``, ``ctx`` and
+       ``aux``.
+     - |run-out-of-order|
+   * - P3
+     - With ``TAGS`` = 160 and an engine holding ``eng_rsp_ready`` low, about
+       27 responses find no room, fill every slot of a ring including the
+       response-only ones, and stop the fabric.
+     - serious
+     - ``eng_req_ready`` is low once 128 requests are outstanding, the
+       response queue's depth, whatever ``TAGS`` is.
+     - |run-stall-cap| at ``TAGS`` 64, 128 and 160
+   * - P4
+     - After a fabric reset in mid-traffic, about 40 stale responses from each
+       coprocessor enter the rings before any station has a position, fill
+       every slot and block the configuration packets. With a shorter latency
+       a stale response frees a reused tag and wakes a context early.
+     - serious
+     - End stations discard coprocessor packets until enabled. Requests carry
+       a 2-bit generation, and a response of another generation or for a tag
+       not in use is discarded at the take without touching the scoreboard.
+     - |run-reset|
+   * - P5
+     - A request with ``dest`` 12 goes round forever holding its tag. One
+       with ``dest`` 3 is taken by n2 as a response and frees n2's own tag.
+     - serious
+     - The engine port accepts only request opcodes to ``dest`` 0 or 5 with a
+       free tag below ``TAGS`` and returns anything else as an error
+       response. Take rules check the opcode.
+     - |run-illegal|
+   * - P6
+     - Tag lookup and wakeup select in series are about 28 gate levels, 1.1 ns
+       at the slow corner against about 765 ps.
+     - serious
+     - Lookup and select run side by side. Select reads the registered wake
+       bits, and a count-is-one flag makes the zero test a one-bit select.
+       The wake comes one cycle after the last response.
+     - sign-off ``slack`` on the station, wake check in every run
+   * - P7
+     - Budgets read from the ideal clock edge leave 226 to 323 ps for about
+       400 ps of insertion, and zero minimum delays need about 245 ps of hold
+       delay a bit, 8% of the top's area on the coprocessor inputs alone.
+     - serious as read
+     - Every budget counts from the mean clock arrival at the registers, with
+       an insertion plan of 450 ps. Fabric minimum delays stay 0. The
+       receiving station owns hold on boundary paths through a -60 ps minimum
+       input delay, placement distance and the mid-station descriptor flop.
+     - sign-off ``sdc``, ``clocks`` and ``slack`` at both levels in both
+       modes, flat timing, hold-buffer share after the clock tree
+   * - P8
+     - End stations left reset one cycle before the stations, so their
+       response-only slots moved into station registers still in reset and
+       were lost. Two of four were left, none with a two-cycle skew.
+     - minor
+     - Every node registers the reset once more, and all leave reset on the
+       same edge.
+     - |run-flood|, slot protocol model (``make model``)
+   * - P9
+     - Under load a position write never takes effect, because the station
+       keeps accepting requests and never reaches zero outstanding.
+     - minor
+     - While a position write is pending, ``eng_req_ready`` is low and the
+       station makes no claim.
+     - |run-position-write|
+   * - P10
+     - A request that finds an end station's queue full goes round again and a
+       later one overtakes it, so request order at a coprocessor port is not
+       kept.
+     - minor
+     - No change to the hardware. The interface states that request order at
+       a coprocessor port is free, even within one context.
+     - order-free checks in |run-workload| and |run-starve|
+   * - P11
+     - A station IR check fed from its block pins hides the M5 drop between
+       the top's via stacks. At a 40 um feed pitch one macro's 4.3 mA gives
+       about 9% on stock straps.
+     - minor
+     - Wide, dense M5 straps over the macros. The station's IR check takes its
+       sources at the via-stack points.
+     - sign-off ``ir`` on the station
+   * - S1
+     - An end station's request queue is full. Each time an entry frees, a
+       request in another slot arrives first and takes it, so a request in one
+       unlucky slot goes round forever while the coprocessor keeps working.
+     - serious
+     - A phase count and a pointer over the 40 slots of both rings. The next
+       entry that frees is held for the pointed slot.
+     - |run-starve|, |run-review-cases|
+   * - S2
+     - After a reset, a configured station sends a request before its end
+       station is enabled. The coprocessor gets it, its response is discarded
+       by the disabled end station, and the tag stays outstanding for good.
+     - serious
+     - ``cop_req_valid`` stays low until the end station is enabled.
+     - |run-reset|, |run-review-cases|
+   * - S3
+     - An end station puts a response into an empty slot that n2 has
+       reserved. Under steady response traffic the slot comes back to n2 full
+       on every lap, and n2's claim never gives it a slot.
+     - serious
+     - End stations put responses and configuration only into response-only
+       or unreserved general slots.
+     - |run-starve|, |run-review-cases|
+   * - S4
+     - Taken by the response rule, a configuration packet needs bypass room
+       and a matching position. An unconfigured station has none, and a
+       station with a full bypass buffer passes the packet on to the next
+       station or to the east end, which drops it.
+     - serious
+     - A station takes a configuration slot with ``dest`` = 1 straight into its
+       registers, whatever its position or bypass room.
+     - |run-position-write|, |run-review-cases|
+   * - S5
+     - The last response of context c transfers at the same edge as a new
+       request of c. The wake presented a cycle later reads as covering the
+       new request, whose response has not arrived, and the thread wakes
+       early.
+     - serious
+     - Accepting a request of c clears c's pending wake and stops a response
+       in the same cycle from setting it. Select skips the context in the port
+       register.
+     - |run-review-cases|, scoreboard pipeline model, wake check in every run
