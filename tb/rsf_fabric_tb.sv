@@ -1,0 +1,1038 @@
+// Self-checking testbench of rsf_fabric
+module rsf_fabric_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rsf_pkg::*;
+  import rsf_reference_pkg::*;
+  import rsf_engine_pkg::*;
+  import rsf_coprocessor_pkg::*;
+  import rsf_checker_pkg::*;
+
+  localparam int ENGINE_COUNT = 8;
+
+  // Clock and reset
+  real    period_ns = 0.84;
+  logic   clk       = 1'b0;
+  logic   rst_n     = 1'b0;
+  longint cycle_count = 0;
+  int     reset_cycles_left = 12;
+
+  // Fabric ports
+  logic         eng_req_valid  [ENGINE_COUNT];
+  logic         eng_req_ready  [ENGINE_COUNT];
+  logic [159:0] eng_req_data   [ENGINE_COUNT];
+  logic         eng_rsp_valid  [ENGINE_COUNT];
+  logic         eng_rsp_ready  [ENGINE_COUNT];
+  logic [159:0] eng_rsp_data   [ENGINE_COUNT];
+  logic         eng_wake_valid [ENGINE_COUNT];
+  logic [5:0]   eng_wake_ctx   [ENGINE_COUNT];
+  logic         cop_req_valid  [2];
+  logic         cop_req_ready  [2];
+  logic [159:0] cop_req_data   [2];
+  logic         cop_rsp_valid  [2];
+  logic         cop_rsp_ready  [2];
+  logic [159:0] cop_rsp_data   [2];
+  logic [255:0] desc_n_in;
+  logic [255:0] desc_s_in;
+  logic [255:0] desc_n_out;
+  logic [255:0] desc_s_out;
+  logic [19:0]  scan_out;
+
+  rsf_fabric dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out),
+
+    .eng0_req_valid  (eng_req_valid[0]),
+    .eng0_req_ready  (eng_req_ready[0]),
+    .eng0_req_data   (eng_req_data[0]),
+    .eng0_rsp_valid  (eng_rsp_valid[0]),
+    .eng0_rsp_ready  (eng_rsp_ready[0]),
+    .eng0_rsp_data   (eng_rsp_data[0]),
+    .eng0_wake_valid (eng_wake_valid[0]),
+    .eng0_wake_ctx   (eng_wake_ctx[0]),
+
+    .eng1_req_valid  (eng_req_valid[1]),
+    .eng1_req_ready  (eng_req_ready[1]),
+    .eng1_req_data   (eng_req_data[1]),
+    .eng1_rsp_valid  (eng_rsp_valid[1]),
+    .eng1_rsp_ready  (eng_rsp_ready[1]),
+    .eng1_rsp_data   (eng_rsp_data[1]),
+    .eng1_wake_valid (eng_wake_valid[1]),
+    .eng1_wake_ctx   (eng_wake_ctx[1]),
+
+    .eng2_req_valid  (eng_req_valid[2]),
+    .eng2_req_ready  (eng_req_ready[2]),
+    .eng2_req_data   (eng_req_data[2]),
+    .eng2_rsp_valid  (eng_rsp_valid[2]),
+    .eng2_rsp_ready  (eng_rsp_ready[2]),
+    .eng2_rsp_data   (eng_rsp_data[2]),
+    .eng2_wake_valid (eng_wake_valid[2]),
+    .eng2_wake_ctx   (eng_wake_ctx[2]),
+
+    .eng3_req_valid  (eng_req_valid[3]),
+    .eng3_req_ready  (eng_req_ready[3]),
+    .eng3_req_data   (eng_req_data[3]),
+    .eng3_rsp_valid  (eng_rsp_valid[3]),
+    .eng3_rsp_ready  (eng_rsp_ready[3]),
+    .eng3_rsp_data   (eng_rsp_data[3]),
+    .eng3_wake_valid (eng_wake_valid[3]),
+    .eng3_wake_ctx   (eng_wake_ctx[3]),
+
+    .eng4_req_valid  (eng_req_valid[4]),
+    .eng4_req_ready  (eng_req_ready[4]),
+    .eng4_req_data   (eng_req_data[4]),
+    .eng4_rsp_valid  (eng_rsp_valid[4]),
+    .eng4_rsp_ready  (eng_rsp_ready[4]),
+    .eng4_rsp_data   (eng_rsp_data[4]),
+    .eng4_wake_valid (eng_wake_valid[4]),
+    .eng4_wake_ctx   (eng_wake_ctx[4]),
+
+    .eng5_req_valid  (eng_req_valid[5]),
+    .eng5_req_ready  (eng_req_ready[5]),
+    .eng5_req_data   (eng_req_data[5]),
+    .eng5_rsp_valid  (eng_rsp_valid[5]),
+    .eng5_rsp_ready  (eng_rsp_ready[5]),
+    .eng5_rsp_data   (eng_rsp_data[5]),
+    .eng5_wake_valid (eng_wake_valid[5]),
+    .eng5_wake_ctx   (eng_wake_ctx[5]),
+
+    .eng6_req_valid  (eng_req_valid[6]),
+    .eng6_req_ready  (eng_req_ready[6]),
+    .eng6_req_data   (eng_req_data[6]),
+    .eng6_rsp_valid  (eng_rsp_valid[6]),
+    .eng6_rsp_ready  (eng_rsp_ready[6]),
+    .eng6_rsp_data   (eng_rsp_data[6]),
+    .eng6_wake_valid (eng_wake_valid[6]),
+    .eng6_wake_ctx   (eng_wake_ctx[6]),
+
+    .eng7_req_valid  (eng_req_valid[7]),
+    .eng7_req_ready  (eng_req_ready[7]),
+    .eng7_req_data   (eng_req_data[7]),
+    .eng7_rsp_valid  (eng_rsp_valid[7]),
+    .eng7_rsp_ready  (eng_rsp_ready[7]),
+    .eng7_rsp_data   (eng_rsp_data[7]),
+    .eng7_wake_valid (eng_wake_valid[7]),
+    .eng7_wake_ctx   (eng_wake_ctx[7]),
+
+    .cop_w_req_valid (cop_req_valid[WEST]),
+    .cop_w_req_ready (cop_req_ready[WEST]),
+    .cop_w_req_data  (cop_req_data[WEST]),
+    .cop_w_rsp_valid (cop_rsp_valid[WEST]),
+    .cop_w_rsp_ready (cop_rsp_ready[WEST]),
+    .cop_w_rsp_data  (cop_rsp_data[WEST]),
+
+    .cop_e_req_valid (cop_req_valid[EAST]),
+    .cop_e_req_ready (cop_req_ready[EAST]),
+    .cop_e_req_data  (cop_req_data[EAST]),
+    .cop_e_rsp_valid (cop_rsp_valid[EAST]),
+    .cop_e_rsp_ready (cop_rsp_ready[EAST]),
+    .cop_e_rsp_data  (cop_rsp_data[EAST]),
+
+    .desc_n_in       (desc_n_in),
+    .desc_n_out      (desc_n_out),
+    .desc_s_in       (desc_s_in),
+    .desc_s_out      (desc_s_out)
+  );
+
+  // Bench state
+  rsf_reference   model;
+  rsf_checker     port_checker;
+  rsf_engine      engine [ENGINE_COUNT];
+  rsf_coprocessor coprocessor [2];
+  ports_t         ports;
+  event           sampled;
+  string          test_name = "workload";
+  int             seed = 1;
+  longint         watchdog_cycles = 15000;
+  longint         trace_from = -1;
+  longint         trace_to   = -1;
+  logic [15:0]    direction_table [ENGINE_COUNT];
+  bit             seen_ready [ENGINE_COUNT];
+
+  function automatic logic [255:0] random_bus();
+    logic [255:0] bus;
+    for (int w = 0; w < 8; w++) bus[w*32 +: 32] = $urandom;
+    return bus;
+  endfunction
+
+  function automatic string end_name(int side);
+    return side == WEST ? "west" : "east";
+  endfunction
+
+  // Inputs for this cycle, computed at the previous sample point
+  function automatic void drive_inputs();
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      eng_req_valid[i] = engine[i].req_valid;
+      eng_req_data[i]  = engine[i].req_data;
+      eng_rsp_ready[i] = engine[i].rsp_ready;
+    end
+    for (int e = 0; e < 2; e++) begin
+      cop_req_ready[e] = coprocessor[e].req_ready;
+      cop_rsp_valid[e] = coprocessor[e].rsp_valid;
+      cop_rsp_data[e]  = coprocessor[e].rsp_data;
+    end
+    desc_n_in = random_bus();
+    desc_s_in = random_bus();
+    rst_n     = reset_cycles_left == 0;
+    if (reset_cycles_left > 0) reset_cycles_left--;
+  endfunction
+
+  function automatic void sample_ports();
+    ports.rst_n = rst_n;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      ports.eng_req_valid[i]  = eng_req_valid[i];
+      ports.eng_req_ready[i]  = eng_req_ready[i];
+      ports.eng_req_data[i]   = eng_req_data[i];
+      ports.eng_rsp_valid[i]  = eng_rsp_valid[i];
+      ports.eng_rsp_ready[i]  = eng_rsp_ready[i];
+      ports.eng_rsp_data[i]   = eng_rsp_data[i];
+      ports.eng_wake_valid[i] = eng_wake_valid[i];
+      ports.eng_wake_ctx[i]   = eng_wake_ctx[i];
+    end
+    for (int e = 0; e < 2; e++) begin
+      ports.cop_req_valid[e] = cop_req_valid[e];
+      ports.cop_req_ready[e] = cop_req_ready[e];
+      ports.cop_req_data[e]  = cop_req_data[e];
+      ports.cop_rsp_valid[e] = cop_rsp_valid[e];
+      ports.cop_rsp_ready[e] = cop_rsp_ready[e];
+      ports.cop_rsp_data[e]  = cop_rsp_data[e];
+    end
+    ports.desc_n_in  = desc_n_in;
+    ports.desc_s_in  = desc_s_in;
+    ports.desc_n_out = desc_n_out;
+    ports.desc_s_out = desc_s_out;
+  endfunction
+
+  function automatic bit fired(logic valid, logic ready);
+    return valid === 1'b1 && ready === 1'b1;
+  endfunction
+
+  function automatic void step_models();
+    rsf_reference_pkg::cycle = cycle_count;
+    port_checker.step(cycle_count, ports);
+
+    if (port_checker.reset_began) begin
+      for (int e = 0; e < 2; e++) coprocessor[e].restart_port();
+      for (int i = 0; i < ENGINE_COUNT; i++) engine[i].abandon();
+    end
+
+    for (int e = 0; e < 2; e++) begin
+      if (fired(ports.cop_req_valid[e], ports.cop_req_ready[e]))
+        coprocessor[e].take_request(ports.cop_req_data[e], cycle_count + 1);
+      coprocessor[e].step(cycle_count, fired(ports.cop_rsp_valid[e], ports.cop_rsp_ready[e]));
+    end
+
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].step(cycle_count, fired(ports.eng_req_valid[i], ports.eng_req_ready[i]),
+                     ports.eng_rsp_valid[i] === 1'b1, ports.eng_rsp_data[i],
+                     fired(ports.eng_rsp_valid[i], ports.eng_rsp_ready[i]));
+      if (ports.eng_req_ready[i] === 1'b1) seen_ready[i] = 1;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) model.final_check();
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      $display("station %s: %0d accepted, %0d errors returned, %0d responses, %0d wakes, at most %0d outstanding",
+               station_name(i), model.accepted_count[i], model.error_returned[i],
+               model.responses_count[i], model.wake_count[i], model.most_outstanding[i]);
+    $display("coprocessors: west took %0d, east took %0d; stale or foreign responses sent: west %0d (%0d while enabled), east %0d (%0d while enabled)",
+             coprocessor[WEST].taken, coprocessor[EAST].taken, model.stale_count[WEST],
+             model.stale_enabled_count[WEST], model.stale_count[EAST], model.stale_enabled_count[EAST]);
+    $display("FIGURE cycles %0d", cycle_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // Cycle loop: drive at the falling edge, sample a quarter period later
+  initial begin : cycle_loop
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($urandom(seed));
+
+    model   = new();
+    port_checker = new(model);
+    port_checker.trace_from = trace_from;
+    port_checker.trace_to   = trace_to;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i]          = new(i, model);
+      direction_table[i] = 16'h0001;
+    end
+    coprocessor[WEST] = new(WEST);
+    coprocessor[EAST] = new(EAST);
+    drive_inputs();
+
+    forever begin
+      @(negedge clk);
+      cycle_count++;
+      drive_inputs();
+      #(period_ns / 4.0);
+      sample_ports();
+      step_models();
+      if (error_count > error_print_limit) begin
+        $display("stopping after %0d errors", error_count);
+        finish_run();
+      end
+      if (cycle_count > watchdog_cycles) begin
+        report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+        finish_run();
+      end
+      ->sampled;
+    end
+  end
+
+  initial begin : clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Test steps run just after a sample point and take effect at the next one
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic wait_cycle_modulo(int modulus, int remainder);
+    do @(sampled); while (cycle_count % modulus != remainder);
+  endtask
+
+  task automatic quiet_engines();
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period          = 0;
+      engine[i].illegal_percent = 0;
+      engine[i].due             = 0;
+    end
+  endtask
+
+  task automatic default_agents();
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period            = 0;
+      engine[i].phase             = i % 4;
+      engine[i].limit             = USABLE_TAGS;
+      engine[i].tag_first         = 0;
+      engine[i].tag_count         = USABLE_TAGS;
+      engine[i].route             = ALTERNATE;
+      engine[i].context_first     = 0;
+      engine[i].context_span      = CTX_N;
+      engine[i].illegal_percent   = 0;
+      engine[i].budget            = -1;
+      engine[i].rsp_ready_percent = 100;
+      engine[i].rsp_hold_until    = 0;
+    end
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].ready_percent = 100;
+      coprocessor[e].ready_period  = 1;
+      coprocessor[e].stall_from    = NEVER;
+      coprocessor[e].stall_until   = 0;
+      coprocessor[e].latency_min   = 8;
+      coprocessor[e].latency_max   = 8;
+      coprocessor[e].hold_node     = -1;
+    end
+  endtask
+
+  task automatic send_config(int ring, int hop, settings_t settings);
+    coprocessor[WEST].priority_packets.push_back(config_packet(ring, hop, settings));
+  endtask
+
+  task automatic wait_config_sent();
+    int waited = 0;
+    while (coprocessor[WEST].priority_packets.size() != 0 ||
+           (coprocessor[WEST].presenting && !coprocessor[WEST].presenting_work)) begin
+      wait_cycles(1);
+      if (++waited > 2000) begin
+        report_error("configuration packets were not accepted at cop_w_rsp");
+        return;
+      end
+    end
+  endtask
+
+  function automatic settings_t station_settings(int station, int generation, int threshold);
+    settings_t settings  = '{default: '0};
+    settings.write_position  = 1;
+    settings.position        = station_node(station);
+    settings.generation      = 2'(generation);
+    settings.write_threshold = 1;
+    settings.threshold       = 8'(threshold);
+    settings.write_direction = 1;
+    settings.direction       = direction_table[station];
+    return settings;
+  endfunction
+
+  function automatic settings_t enable_settings();
+    settings_t settings = '{default: '0};
+    settings.write_enable = 1;
+    settings.enable       = 1;
+    return settings;
+  endfunction
+
+  task automatic configure_stations(int generation, int threshold);
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      seen_ready[i] = 0;
+      send_config(station_ring(i), station_hop(i), station_settings(i, generation, threshold));
+    end
+  endtask
+
+  task automatic wait_stations_ready();
+    int waited = 0;
+    bit all_ready;
+    do begin
+      wait_cycles(1);
+      all_ready = 1;
+      for (int i = 0; i < ENGINE_COUNT; i++) all_ready &= seen_ready[i];
+      if (++waited > 1000) begin
+        for (int i = 0; i < ENGINE_COUNT; i++)
+          if (!seen_ready[i]) report_error($sformatf("%s never raised eng_req_ready after its configuration",
+                                                     station_name(i)));
+        return;
+      end
+    end while (!all_ready);
+  endtask
+
+  task automatic enable_ends(int east_ring);
+    send_config(0, 0, enable_settings());
+    send_config(east_ring, 5, enable_settings());
+    wait_config_sent();
+  endtask
+
+  // Software order: stations first, then both end stations
+  task automatic configure(int generation, int threshold = 40, int enable_gap = 0, int east_ring = 0);
+    configure_stations(generation, threshold);
+    wait_stations_ready();
+    wait_cycles(enable_gap);
+    enable_ends(east_ring);
+  endtask
+
+  task automatic drain(int limit_cycles = 3000, int settle_cycles = WAKE_BOUND + 8);
+    int waited = 0;
+    quiet_engines();
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].rsp_ready_percent = 100;
+      engine[i].rsp_hold_until    = 0;
+    end
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].ready_percent = 100;
+      coprocessor[e].ready_period  = 1;
+      coprocessor[e].stall_until   = 0;
+      coprocessor[e].hold_until    = 0;
+    end
+    forever begin
+      bit busy = !model.idle();
+      for (int i = 0; i < ENGINE_COUNT; i++) busy |= engine[i].busy();
+      for (int e = 0; e < 2; e++) busy |= coprocessor[e].pending() != 0;
+      if (!busy) break;
+      wait_cycles(1);
+      if (++waited > limit_cycles) begin
+        report_error($sformatf("fabric not drained %0d cycles after the engines stopped", limit_cycles));
+        return;
+      end
+    end
+    wait_cycles(settle_cycles);
+  endtask
+
+  task automatic start_reset(int cycles);
+    reset_cycles_left = cycles;
+  endtask
+
+  // Reset, with the stations' configuration already waiting at cop_w_rsp; it must
+  // transfer at the first edge after reset ends
+  task automatic reset_and_configure(int cycles, int generation, int threshold = 40, int enable_gap = 0,
+                                     int east_ring = 0);
+    longint ended = port_checker.reset_end;
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      coprocessor[WEST].after_reset_packets.push_back(
+        config_packet(station_ring(i), station_hop(i), station_settings(i, generation, threshold)));
+    start_reset(cycles);
+    while (port_checker.reset_end == ended) wait_cycles(1);
+    for (int i = 0; i < ENGINE_COUNT; i++) seen_ready[i] = 0;
+    wait_stations_ready();
+    if (port_checker.first_config_after_reset != port_checker.reset_end + 1)
+      report_error($sformatf("first cop_w_rsp transfer after reset at edge %0d, expected edge %0d",
+                             port_checker.first_config_after_reset, port_checker.reset_end + 1));
+    wait_cycles(enable_gap);
+    enable_ends(east_ring);
+  endtask
+
+  task automatic traffic_window(int cycles, output longint requests, output longint responses);
+    longint requests_start  = port_checker.requests_total;
+    longint responses_start = port_checker.responses_total;
+    wait_cycles(cycles);
+    requests  = port_checker.requests_total - requests_start;
+    responses = port_checker.responses_total - responses_start;
+  endtask
+
+  // Workload: every cluster one request in four cycles, alternating ends
+  task automatic test_workload();
+    localparam int WINDOW = 4000;
+    longint requests;
+    longint responses;
+    longint start_cycle;
+    real    requests_per_cycle;
+    real    responses_per_cycle;
+    longint idle_before [2];
+    longint blocked_before [2];
+    int     offer_period = 4;
+
+    void'($value$plusargs("offer_period=%d", offer_period));
+    default_agents();
+    configure(1);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = offer_period;
+    wait_cycles(600);
+
+    // Whole ring laps and offer periods
+    wait_cycle_modulo(40, 0);
+    start_cycle = cycle_count;
+    for (int e = 0; e < 2; e++) begin
+      idle_before[e]    = port_checker.request_port_idle[e];
+      blocked_before[e] = port_checker.response_port_blocked[e];
+    end
+    traffic_window(WINDOW, requests, responses);
+    for (int e = 0; e < 2; e++)
+      $display("workload %s coprocessor: request port idle %0d cycles, response port held off %0d cycles",
+               end_name(e), port_checker.request_port_idle[e] - idle_before[e],
+               port_checker.response_port_blocked[e] - blocked_before[e]);
+    requests_per_cycle  = real'(requests) / WINDOW;
+    responses_per_cycle = real'(responses) / WINDOW;
+    $display("workload window: edges %0d to %0d, %0d requests, %0d responses",
+             start_cycle + 1, start_cycle + WINDOW, requests, responses);
+    $display("FIGURE requests_per_cycle %0.4f", requests_per_cycle);
+    $display("FIGURE responses_per_cycle %0.4f", responses_per_cycle);
+    // Edge n is at (n - 0.5) periods
+    $display("FIGURE window_start_ns %0.3f", (start_cycle + 0.5) * period_ns);
+    $display("FIGURE window_end_ns %0.3f", (start_cycle + WINDOW - 0.5) * period_ns);
+    if (requests_per_cycle < 2.0 || responses_per_cycle < 2.0)
+      report_error($sformatf("workload below two requests and two responses a cycle (%0.4f, %0.4f)",
+                             requests_per_cycle, responses_per_cycle));
+    drain();
+  endtask
+
+  // Far latency: each station to its far end, at every ring phase, with no other traffic
+  task automatic test_latency();
+    int worst = 0;
+    int station_worst;
+    int phase_seen;
+
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 2;
+      coprocessor[e].latency_max = 2;
+    end
+    configure(1);
+    port_checker.log_latency = 1;
+
+    for (int s = 0; s < ENGINE_COUNT; s++) begin
+      int far = s % 4 < 2 ? EAST : WEST;
+      station_worst = 0;
+      phase_seen    = 0;
+      port_checker.latencies.delete();
+      for (int p = 0; p < 20; p++) begin
+        slot_t request;
+        int    waited = 0;
+        // A request pushed after the sample point of cycle c transfers at edge c + 3
+        wait_cycle_modulo(20, (p + 17) % 20);
+        request = engine[s].legal_request(p, p, far == EAST ? NODE_EAST : NODE_WEST);
+        engine[s].directed.push_back(request);
+        do begin
+          wait_cycles(1);
+          waited++;
+        end while ((engine[s].busy() || !model.idle()) && waited < 200);
+        wait_cycles(4);
+      end
+      foreach (port_checker.latencies[i]) begin
+        latency_t entry = port_checker.latencies[i];
+        if (entry.station != s || entry.coprocessor != far) continue;
+        phase_seen |= 1 << (entry.accepted % 20);
+        if (entry.latency > station_worst) station_worst = int'(entry.latency);
+      end
+      if (phase_seen != 20'hfffff)
+        report_error($sformatf("%s latency runs missed ring phases (mask %05h)", station_name(s), phase_seen));
+      $display("latency %s to the %s end: worst %0d cycles over 20 ring phases", station_name(s),
+               end_name(far), station_worst);
+      if (station_worst > worst) worst = station_worst;
+    end
+    $display("FIGURE far_latency_cycles %0d", worst);
+    if (worst > 11)
+      report_error($sformatf("far latency %0d cycles exceeds 11", worst));
+    port_checker.log_latency = 0;
+    drain();
+  endtask
+
+  // Reset in mid-traffic, with coprocessors that keep answering old work
+  task automatic test_reset();
+    longint requests;
+    longint responses;
+
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 20;
+      coprocessor[e].latency_max = 400;
+    end
+    configure(1);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 2;
+    wait_cycles(700);
+
+    // Five cycles low; engines already send while both ends are still disabled
+    reset_and_configure(5, 2, 40, 150, 1);
+    traffic_window(1200, requests, responses);
+    $display("after first reset: %0d requests, %0d responses in 1200 cycles", requests, responses);
+    if (responses == 0) report_error("no responses after the first reset");
+
+    // One edge with rst_n low is a full reset
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].rsp_ready_percent = 60;
+    reset_and_configure(1, 3, 20, 40, 0);
+    traffic_window(1200, requests, responses);
+    $display("after second reset: %0d requests, %0d responses in 1200 cycles", requests, responses);
+    if (responses == 0) report_error("no responses after the second reset");
+
+    // Reset between station configuration and enable
+    configure_stations(3, 20);
+    wait_cycles(30);
+    reset_and_configure(3, 0, 40, 0, 1);
+    traffic_window(800, requests, responses);
+    $display("after third reset: %0d requests, %0d responses in 800 cycles", requests, responses);
+    if (port_checker.reset_count != 4) report_error($sformatf("expected 4 resets, saw %0d", port_checker.reset_count));
+    drain();
+  endtask
+
+  // Position write under full load: the station goes quiet, applies it, and resumes
+  task automatic test_position_write();
+    int order [8] = '{1, 6, 0, 7, 2, 4, 3, 5};
+
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 10;
+      coprocessor[e].latency_max = 30;
+    end
+    configure(1);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 4;
+    wait_cycles(400);
+
+    foreach (order[n]) begin
+      int        s = order[n];
+      settings_t settings = '{default: '0};
+      longint    accepted_before [ENGINE_COUNT];
+      longint    started = cycle_count;
+      int        waited = 0;
+
+      for (int i = 0; i < ENGINE_COUNT; i++) accepted_before[i] = model.accepted_count[i];
+      settings.write_position = 1;
+      settings.position       = station_node(s);
+      settings.generation     = 2'(2 + n % 2);
+      send_config(station_ring(s), station_hop(s), settings);
+      while (!model.renewed[s]) begin
+        wait_cycles(1);
+        if (++waited > 1500) begin
+          report_error($sformatf("position write to %s never took effect", station_name(s)));
+          break;
+        end
+      end
+      wait_cycles(100);
+      $display("position write to %s: new generation seen after %0d cycles", station_name(s), waited);
+      for (int i = 0; i < ENGINE_COUNT; i++)
+        if (i != s && model.accepted_count[i] - accepted_before[i] < (cycle_count - started) / 4 - 3)
+          report_error($sformatf("%s slowed down while %s applied a position write", station_name(i),
+                                 station_name(s)));
+    end
+    drain();
+  endtask
+
+  // Junk and foreign packets at the coprocessor response ports
+  task automatic queue_foreign_packets();
+    settings_t settings = '{default: '0};
+    slot_t     packet;
+
+    settings.write_position = 1;
+    settings.position       = 4'd3;
+    settings.generation     = 2'd3;
+    for (int hop = 6; hop < 16; hop++) send_config(hop % 2, hop, settings);
+    coprocessor[EAST].priority_packets.push_back(config_packet(0, 1, settings));
+    coprocessor[EAST].priority_packets.push_back(config_packet(1, 2, settings));
+
+    for (int n = 0; n < 24; n++) begin
+      int         side = n / 12;
+      logic [3:0] foreign [8] = '{4'd0, 4'd5, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+      packet = engine[0].random_slot();
+      case (n % 6)
+        0: packet[OPCODE_LSB +: 4] = 4'(8 + n % 6);
+        1: packet[OPCODE_LSB +: 4] = 4'($urandom_range(7, 1));
+        2: packet[OPCODE_LSB +: 4] = OP_ERROR;
+        3: packet[OPCODE_LSB +: 4] = 4'd0;
+        default: packet[OPCODE_LSB +: 4] = 4'($urandom_range(13, 8));
+      endcase
+      // Responses that no station may keep: dest no station, or an old generation
+      if (n % 6 == 0 || n % 6 == 5) begin
+        packet[DEST_LSB +: 4] = foreign[(n % 6 == 0 ? 0 : 4) + n / 6];
+      end else if (n % 6 == 4) begin
+        packet[DEST_LSB +: 4] = station_node(n % 8);
+        packet[AUX_LSB +: 2]  = 2'd2;
+      end
+      coprocessor[side].priority_packets.push_back(packet);
+    end
+
+    // Right generation, tag not in use: one never issued, and one beyond TAGS
+    for (int s = 0; s < ENGINE_COUNT; s++) begin
+      packet = engine[s].random_slot();
+      packet[OPCODE_LSB +: 4] = 4'($urandom_range(13, 8));
+      packet[DEST_LSB +: 4]   = station_node(s);
+      packet[TAG_LSB +: 8]    = 8'(USABLE_TAGS - 12 + s % 4);
+      packet[AUX_LSB +: 2]    = 2'd1;
+      coprocessor[s % 2].priority_packets.push_back(packet);
+      packet[TAG_LSB +: 8]    = 8'hff;
+      coprocessor[1 - s % 2].priority_packets.push_back(packet);
+    end
+  endtask
+
+  // Requests a station must refuse, mixed into traffic, and the wake and tag-free edges
+  task automatic test_illegal();
+    int pass_count;
+    int reached [2][5];
+
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 4;
+      coprocessor[e].latency_max = 40;
+    end
+    configure(1);
+
+    // Engines keep the top 16 tags clear for the probes below
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period          = 3;
+      engine[i].route           = EITHER_END;
+      engine[i].illegal_percent = 25;
+      engine[i].tag_count       = USABLE_TAGS - 16;
+      engine[i].context_span    = 56;
+    end
+    queue_foreign_packets();
+    wait_cycles(1500);
+
+    // Same tag on consecutive edges, twice and three times
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      slot_t request = engine[i].legal_request(USABLE_TAGS - 16 + i % 4, 7, NODE_WEST);
+      engine[i].directed.push_back(request);
+      engine[i].directed.push_back(request);
+      request[DEST_LSB +: 4] = NODE_EAST;
+      engine[i].directed.push_back(request);
+    end
+    wait_cycles(400);
+    quiet_engines();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 6;
+      coprocessor[e].latency_max = 6;
+    end
+    drain();
+
+    // Probes: second request of a context at R-2 .. R+2 around its last response at R
+    pass_count = 0;
+    for (int round = 0; round < 10; round++) begin
+      int offset   = round % 5 - 2;
+      bit same_tag = round >= 5;
+      for (int i = 0; i < ENGINE_COUNT; i++)
+        if (!engine[i].start_probe(offset, same_tag, 60 + round % 4, USABLE_TAGS - 8 + 2 * (round % 4)))
+          report_error($sformatf("%s could not start probe %0d", station_name(i), round));
+      for (int waited = 0; waited < 400; waited++) begin
+        bit busy = 0;
+        for (int i = 0; i < ENGINE_COUNT; i++) busy |= engine[i].busy();
+        if (!busy) break;
+        wait_cycles(1);
+      end
+      drain(1000, 16);
+    end
+
+    foreach (reached[a, b]) reached[a][b] = 0;
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      foreach (engine[i].probe_results[n]) begin
+        probe_result_t result = engine[i].probe_results[n];
+        longint offset = result.request_edge - result.response_edge;
+        if (offset >= -2 && offset <= 2) reached[result.same_tag][offset + 2]++;
+        pass_count++;
+      end
+    $display("probes finished: %0d; request at R-2..R+2 with another tag %0d %0d %0d %0d %0d, same tag %0d %0d %0d %0d %0d",
+             pass_count, reached[0][0], reached[0][1], reached[0][2], reached[0][3], reached[0][4],
+             reached[1][0], reached[1][1], reached[1][2], reached[1][3], reached[1][4]);
+    foreach (reached[a, b])
+      if (reached[a][b] == 0)
+        report_error($sformatf("no probe placed a %s-tag request at R offset %0d", a ? "same" : "different", b - 2));
+    drain();
+  endtask
+
+  // One engine holds eng_rsp_ready low at its cap while the others run at full rate
+  task automatic test_stall_cap();
+    localparam int STALLED = 1;
+    longint    start;
+    longint    accepted_before [ENGINE_COUNT];
+    longint    responses_before [ENGINE_COUNT];
+    settings_t settings;
+    int        waited;
+
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 6;
+      coprocessor[e].latency_max = 20;
+    end
+    configure(1);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 4;
+    wait_cycles(200);
+
+    start = cycle_count;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      accepted_before[i]  = model.accepted_count[i];
+      responses_before[i] = model.responses_count[i];
+    end
+    engine[STALLED].period         = 1;
+    engine[STALLED].backlog_limit  = 4;
+    engine[STALLED].rsp_hold_until = start + 2000;
+    // Answers for the stalled station come back in one burst on both lanes
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].hold_node  = int'(station_node(STALLED));
+      coprocessor[e].hold_until = start + 400;
+    end
+    wait_cycles(380);
+    if (model.legal_outstanding[STALLED] != USABLE_TAGS)
+      report_error($sformatf("%s stalled with %0d outstanding, expected %0d", station_name(STALLED),
+                             model.legal_outstanding[STALLED], USABLE_TAGS));
+    if (ports.eng_req_ready[STALLED] !== 1'b0 && USABLE_TAGS == OUTSTANDING_CAP)
+      report_error($sformatf("%s eng_req_ready high at the cap", station_name(STALLED)));
+
+    // Configuration through and into the station while its bypass buffers fill
+    wait_cycles(24);
+    settings = station_settings(STALLED, 2, 30);
+    send_config(station_ring(STALLED), station_hop(STALLED), settings);
+    wait_cycles(6);
+    settings = station_settings(STALLED + 1, 2, 16);
+    send_config(station_ring(STALLED + 1), station_hop(STALLED + 1), settings);
+    wait_cycles(6);
+    settings = station_settings(STALLED + 2, 3, 40);
+    send_config(station_ring(STALLED + 2), station_hop(STALLED + 2), settings);
+    send_config(0, 5, enable_settings());
+    wait_cycles(1580);
+
+    // n2 and n3 pause for their own position writes
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      if (i >= STALLED && i <= STALLED + 2) continue;
+      if (model.accepted_count[i] - accepted_before[i] < (cycle_count - start) / 4 - 4)
+        report_error($sformatf("%s accepted only %0d requests in %0d cycles beside the stalled engine",
+                               station_name(i), model.accepted_count[i] - accepted_before[i], cycle_count - start));
+      if (model.responses_count[i] - responses_before[i] < (cycle_count - start) / 4 - 30)
+        report_error($sformatf("%s got only %0d responses beside the stalled engine", station_name(i),
+                               model.responses_count[i] - responses_before[i]));
+    end
+    if (!model.renewed[STALLED + 1] || !model.renewed[STALLED + 2])
+      report_error("position writes behind the stalled station did not take effect");
+
+    waited = 0;
+    while (!model.renewed[STALLED] && waited < 1500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!model.renewed[STALLED])
+      report_error($sformatf("%s never applied its position write after the stall", station_name(STALLED)));
+    $display("stalled %s: %0d outstanding at the cap, new generation %0d cycles after release",
+             station_name(STALLED), USABLE_TAGS, cycle_count - start - 2000);
+    engine[STALLED].period = 4;
+    wait_cycles(300);
+    drain();
+  endtask
+
+  // Starved station: upstream stations fill every slot, the target gets through by its reservation
+  task automatic starve_phase(int target, int flooders [3], int others [4], int target_end, int threshold);
+    int bound = threshold + 70;
+    int worst = 0;
+    int count = 0;
+
+    for (int n = 0; n < 3; n++) begin
+      int i = flooders[n];
+      engine[i].period       = 1;
+      engine[i].backlog_limit = 2;
+      engine[i].limit        = 64;
+      engine[i].route        = EITHER_END;
+      engine[i].east_percent = target_end == EAST ? 75 : 25;
+    end
+    foreach (others[n]) begin
+      engine[others[n]].period = 8;
+      engine[others[n]].route  = target_end == EAST ? TO_WEST : TO_EAST;
+    end
+    wait_cycles(200);
+
+    port_checker.latencies.delete();
+    port_checker.log_latency = 1;
+    engine[target].period = 1;
+    engine[target].limit  = 1;
+    engine[target].route  = target_end == EAST ? TO_EAST : TO_WEST;
+    wait_cycles(900);
+    engine[target].period = 0;
+    quiet_engines();
+    drain();
+    port_checker.log_latency = 0;
+
+    foreach (port_checker.latencies[i]) begin
+      latency_t entry = port_checker.latencies[i];
+      if (entry.station != target) continue;
+      count++;
+      if (entry.latency > worst) worst = int'(entry.latency);
+      if (entry.latency > bound)
+        report_error($sformatf("%s request accepted at edge %0d reached the %s end after %0d cycles (bound %0d)",
+                               station_name(target), entry.accepted, end_name(target_end), entry.latency, bound));
+    end
+    $display("starved %s to the %s end: %0d requests, longest %0d cycles, bound %0d", station_name(target),
+             end_name(target_end), count, worst, bound);
+    if (count < 5) report_error($sformatf("starved %s got only %0d requests through", station_name(target), count));
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].limit         = USABLE_TAGS;
+      engine[i].backlog_limit = 2;
+    end
+  endtask
+
+  task automatic test_starve();
+    localparam int THRESHOLD = 24;
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 4;
+      coprocessor[e].latency_max = 4;
+    end
+    configure(1, THRESHOLD);
+    starve_phase(3, '{0, 1, 2}, '{4, 5, 6, 7}, EAST, THRESHOLD);
+    starve_phase(7, '{4, 5, 6}, '{0, 1, 2, 3}, EAST, THRESHOLD);
+    starve_phase(0, '{3, 2, 1}, '{4, 5, 6, 7}, WEST, THRESHOLD);
+    starve_phase(4, '{7, 6, 5}, '{0, 1, 2, 3}, WEST, THRESHOLD);
+  endtask
+
+  // Both coprocessors stop taking requests while the rings flood; answers must still get home
+  task automatic flood_phase(int generation, bit after_reset);
+    localparam int RETURN_BOUND = 200;
+    longint responses_before;
+    longint stall_end;
+
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 40;
+      coprocessor[e].latency_max = 40;
+    end
+    if (after_reset) reset_and_configure(4, generation);
+    else configure(generation);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 2;
+    wait_cycles(120);
+
+    stall_end = cycle_count + 1000;
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].stall_from  = cycle_count;
+      coprocessor[e].stall_until = stall_end;
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 1;
+    responses_before     = port_checker.responses_total;
+    model.longest_return = 0;
+    wait_cycles(990);
+    $display("coprocessors stalled: %0d responses reached the engines, longest %0d cycles from cop_rsp to eng_rsp, %0d answers still at the coprocessors",
+             port_checker.responses_total - responses_before, model.longest_return,
+             coprocessor[WEST].pending() + coprocessor[EAST].pending());
+    // Four queue entries ahead of a response, each waiting at most a lap for a response-only slot
+    if (model.longest_return > RETURN_BOUND || model.oldest_unreturned_response() < cycle_count - RETURN_BOUND)
+      report_error($sformatf("responses took over %0d cycles to get through while the rings were full of requests",
+                             RETURN_BOUND));
+    if (port_checker.responses_total == responses_before)
+      report_error("no responses during the coprocessor stall");
+    wait_cycles(20);
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 2;
+    wait_cycles(300);
+  endtask
+
+  task automatic test_flood();
+    default_agents();
+    flood_phase(1, 0);
+    flood_phase(2, 1);
+    drain();
+  endtask
+
+  // Out-of-order answers, random readiness and random settings
+  task automatic test_out_of_order();
+    default_agents();
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      direction_table[i] = 16'h0001;
+      if ($urandom_range(3) == 0) direction_table[i] = $urandom_range(1) ? 16'h0000 : 16'h0021;
+    end
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min   = 1;
+      coprocessor[e].latency_max   = 120;
+      coprocessor[e].ready_percent = $urandom_range(100, 60);
+    end
+    configure($urandom_range(3), $urandom_range(60, 8), $urandom_range(60), $urandom_range(1));
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < ENGINE_COUNT; i++) begin
+        engine[i].period            = $urandom_range(6, 1);
+        engine[i].route             = EITHER_END;
+        engine[i].east_percent      = $urandom_range(100);
+        engine[i].illegal_percent   = $urandom_range(6);
+        engine[i].rsp_ready_percent = $urandom_range(100, 60);
+        engine[i].limit             = $urandom_range(USABLE_TAGS, 4);
+        engine[i].context_first     = $urandom_range(CTX_N - 1);
+        engine[i].context_span      = $urandom_range(CTX_N - engine[i].context_first, 1);
+      end
+      wait_cycles(1500);
+    end
+    drain();
+  endtask
+
+  // Full end stations: one request every four cycles at each coprocessor, every request delivered
+  task automatic fairness_phase(int south_end, int threshold);
+    // A pointer step lasts at most 60 cycles and 40 steps cover every slot: once to insert, once at the end
+    int bound = threshold + 2 * 2400 + 100;
+    int worst = 0;
+
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period = 1;
+      engine[i].limit  = 8;
+      engine[i].route  = (i >= 4) == (south_end == WEST) ? TO_WEST : TO_EAST;
+    end
+    port_checker.latencies.delete();
+    port_checker.log_latency = 1;
+    wait_cycles(2500);
+    quiet_engines();
+    drain();
+    port_checker.log_latency = 0;
+    foreach (port_checker.latencies[i])
+      if (port_checker.latencies[i].latency > worst) worst = int'(port_checker.latencies[i].latency);
+    if (worst > bound)
+      report_error($sformatf("a request took %0d cycles to reach a full end station (bound %0d)", worst, bound));
+    $display("full end stations, south row to the %s end: %0d requests, longest %0d cycles, bound %0d",
+             end_name(south_end), port_checker.latencies.size(), worst, bound);
+  endtask
+
+  task automatic test_fairness();
+    localparam int THRESHOLD = 24;
+    default_agents();
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].ready_period = 4;
+      coprocessor[e].latency_min  = 4;
+      coprocessor[e].latency_max  = 4;
+    end
+    configure(1, THRESHOLD);
+    fairness_phase(WEST, THRESHOLD);
+    for (int e = 0; e < 2; e++) coprocessor[e].ready_period = 4;
+    fairness_phase(EAST, THRESHOLD);
+  endtask
+
+  initial begin : test_sequence
+    wait (model != null);
+    void'($value$plusargs("test=%s", test_name));
+    wait_cycles(20);
+    case (test_name)
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "reset":          test_reset();
+      "position_write": test_position_write();
+      "illegal":        test_illegal();
+      "stall_cap":      test_stall_cap();
+      "starve":         test_starve();
+      "flood":          test_flood();
+      "out_of_order":   test_out_of_order();
+      "fairness":       test_fairness();
+      default:          report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
