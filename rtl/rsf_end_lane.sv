@@ -1,0 +1,99 @@
+// End-station lane: input register, take and insert, output register
+module rsf_end_lane #(
+  parameter logic [3:0] NODE = rsf_pkg::NODE_WEST
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  input  logic         in_cls,
+  input  logic         in_rsv,
+  input  logic [3:0]   in_rsv_id,
+  input  logic [159:0] in_data,
+
+  output logic         out_valid,
+  output logic         out_cls,
+  output logic         out_rsv,
+  output logic [3:0]   out_rsv_id,
+  output logic [159:0] out_data,
+
+  output logic         request_here,
+  output logic         config_here,
+  output logic [159:0] slot_data,
+  input  logic         take,
+  input  logic         take_early,
+
+  input  logic         offer_valid,
+  input  logic [159:0] offer_data,
+  output logic         inserted
+);
+
+  import rsf_pkg::*;
+
+  logic       slot_valid;
+  logic       slot_cls;
+  logic       slot_rsv;
+  logic [3:0] slot_rsv_id;
+  logic [3:0] opcode;
+  logic [3:0] dest;
+  logic       slot_config;
+  logic       pass;
+  logic       pass_early;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid  <= 1'b0;
+      slot_cls    <= 1'b0;
+      slot_rsv    <= 1'b0;
+      slot_rsv_id <= 4'd0;
+    end else begin
+      slot_valid  <= in_valid;
+      slot_cls    <= in_cls;
+      slot_rsv    <= in_rsv;
+      slot_rsv_id <= in_rsv_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_data <= in_data;
+  end
+
+  // Slot decode
+  assign opcode = slot_data[OPCODE_LSB +: 4];
+  assign dest   = slot_data[DEST_LSB +: 4];
+
+  assign request_here = slot_valid && is_request(opcode) && dest == NODE;
+  assign slot_config  = slot_valid && opcode == OP_CONFIG;
+  assign config_here  = slot_config && dest == 4'd1;
+
+  // Every configuration slot is emptied here, because configuration never travels past an end
+  // station. A request taken only into the entry that cop_req frees in this cycle leaves an
+  // empty slot that is not refilled, which keeps cop_req_ready off the data select and the
+  // response pop.
+  assign pass       = slot_valid && !take && !slot_config;
+  assign pass_early = slot_valid && !take_early && !slot_config;
+  assign inserted   = offer_valid && !pass_early && (slot_cls || !slot_rsv);
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_cls    <= 1'b1;
+      out_rsv    <= 1'b0;
+      out_rsv_id <= 4'd0;
+    end else begin
+      out_valid  <= pass || inserted;
+      out_cls    <= slot_cls;
+      out_rsv    <= slot_rsv;
+      out_rsv_id <= slot_rsv_id;
+    end
+  end
+
+  // Select the offer whenever the slot does not pass, which keeps the insert decision off the
+  // data select. Data of an empty slot is never read.
+  always_ff @(posedge clk) begin
+    out_data <= pass_early ? slot_data : offer_data;
+  end
+
+endmodule

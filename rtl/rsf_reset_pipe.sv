@@ -1,0 +1,12 @@
+// Fabric reset register, ahead of the one in every node
+module rsf_reset_pipe (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  always_ff @(posedge clk) begin
+    rst_n_out <= rst_n_in;
+  end
+
+endmodule
