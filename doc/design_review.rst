@@ -8,8 +8,9 @@ Cistern-RSF design review
 
 The plan review worked concrete cases through the first plan and kept only the
 faults it could show. Its eleven findings are rows P1 to P11. The second review
-added five cases, rows S1 to S5. Every fix is part of the current
-specification.
+added five cases, rows S1 to S5, and the scoreboard model found one more, row
+M1. Every fix is part of the current specification, and each row names the
+testbench run, model or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ specification.
      - The engine chooses ``tag`` and ``ctx``, the station records them and
        never rewrites them, and coprocessors echo ``tag``, ``ctx`` and
        ``aux``.
-     - |run-out-of-order|
+     - |run-out-of-order| with seeds 1 and 2
    * - P3
      - With ``TAGS`` = 160 and an engine holding ``eng_rsp_ready`` low, about
        27 responses find no room, fill every slot of a ring including the
@@ -105,7 +106,7 @@ specification.
      - minor
      - No change to the hardware. The interface states that request order at
        a coprocessor port is free, even within one context.
-     - order-free checks in |run-workload| and |run-starve|
+     - order-free checks in |run-workload|, |run-starve| and |run-fairness|
    * - P11
      - A station IR check fed from its block pins hides the M5 drop between
        the top's via stacks. At a 40 um feed pitch one macro's 4.3 mA gives
@@ -121,14 +122,15 @@ specification.
      - serious
      - A phase count and a pointer over the 40 slots of both rings. The next
        entry that frees is held for the pointed slot.
-     - |run-starve|, |run-review-cases|
+     - |run-fairness|, slot protocol model
    * - S2
      - After a reset, a configured station sends a request before its end
        station is enabled. The coprocessor gets it, its response is discarded
        by the disabled end station, and the tag stays outstanding for good.
      - serious
      - ``cop_req_valid`` stays low until the end station is enabled.
-     - |run-reset|, |run-review-cases|
+     - |run-reset|, where the engines send for 150 cycles before the end
+       stations are enabled
    * - S3
      - An end station puts a response into an empty slot that n2 has
        reserved. Under steady response traffic the slot comes back to n2 full
@@ -136,7 +138,7 @@ specification.
      - serious
      - End stations put responses and configuration only into response-only
        or unreserved general slots.
-     - |run-starve|, |run-review-cases|
+     - |run-starve|, slot protocol model
    * - S4
      - Taken by the response rule, a configuration packet needs bypass room
        and a matching position. An unconfigured station has none, and a
@@ -145,7 +147,8 @@ specification.
      - serious
      - A station takes a configuration slot with ``dest`` = 1 straight into its
        registers, whatever its position or bypass room.
-     - |run-position-write|, |run-review-cases|
+     - |run-stall-cap|, which configures the stalled station while its bypass
+       buffers fill
    * - S5
      - The last response of context c transfers at the same edge as a new
        request of c. The wake presented a cycle later reads as covering the
@@ -155,4 +158,15 @@ specification.
      - Accepting a request of c clears c's pending wake and stops a response
        in the same cycle from setting it. Select skips the context in the port
        register.
-     - |run-review-cases|, scoreboard pipeline model, wake check in every run
+     - |run-illegal| probes from R-2 to R+2, scoreboard pipeline model, wake
+       check in every run
+   * - M1
+     - Request A of context c is accepted. At the edge that loads A's response
+       into ``eng_rsp``, the engine sends B with A's context and tag, and B is
+       rejected. A's response transfers and sets the wake bit, and the wake is
+       presented while B's error response still waits, which the wake rule
+       did not say it may.
+     - minor
+     - No change to the hardware. The interface states that a wake covers
+       accepted requests only, and the model's property says the same.
+     - scoreboard pipeline model, |run-illegal| probes with the same tag

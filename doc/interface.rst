@@ -23,15 +23,20 @@ edge. The period is 840 ps in the functional mode and 10 ns in scan shift. In
 the examples, edges are numbered and "the cycle after edge t" is the time
 between edges t and t+1.
 
-Every output of ``rsf_fabric`` and ``rsf_station`` depends only on registers.
-There is no combinational path from an input to an output.
+Every output of ``rsf_fabric`` and ``rsf_station`` depends only on registers,
+and there is no combinational path from an input to an output. Lane outputs,
+``eng_rsp_data`` and ``cop_req_data`` come straight from flops, and lane inputs
+go straight into flops, so a lane hop between two nodes holds no logic. The
+valid and ready outputs of the engine and coprocessor ports are registers
+gated by the node's own reset register.
 
 The engine and coprocessor ports use valid and ready:
 
 * A transfer happens at an edge where valid and ready are both high.
 * Once a sender raises valid, it holds valid and data unchanged until the
-  transfer. The only exceptions are a reset of the sending node and the
-  disabling of an end station (both described below).
+  transfer. The only exceptions are a fabric reset, across which either side
+  may drop its offer, and the disabling of an end station (both described
+  below).
 * Ready may rise and fall in any cycle, with or without a transfer.
 
 The wakeup port ``eng_wake_*`` has no ready. A wake is presented for exactly
@@ -76,7 +81,7 @@ bits in all.
 ``cls``, ``rsv`` and ``rsv_id`` belong to the slot and travel with it whether
 or not it is valid, so an empty slot is still response-only or reserved. Taking
 a packet out of a slot clears ``valid`` and leaves these three fields as they
-were.
+were. The ``data`` bits of an empty slot are unspecified.
 
 .. list-table:: Packet header
    :header-rows: 1
@@ -270,7 +275,8 @@ edge and 4 to 7 on the south edge, each in west-to-east order.
      - 6
      - out
      - north, south
-     - Context woken.
+     - Context woken. Keeps its last value while ``eng<i>_wake_valid`` is low
+       (0 after reset).
    * - ``cop_w_req_valid``
      - 1
      - out
@@ -545,9 +551,10 @@ Handling:
 
 * The west end handles a hop-0 packet itself. The packet takes no slot and is
   never put on a ring.
-* The west end puts any other configuration packet on the ring named in
-  ``aux[0]``, into an empty slot that is response-only or general and
-  unreserved, as for responses.
+* The west end queues any other configuration packet, whether or not it is
+  enabled, and puts it unchanged on the ring named in ``aux[0]``, into an
+  empty slot that is response-only or general and unreserved, as for
+  responses.
 * A station that finds a configuration slot with ``dest`` = 1 in a lane input
   register takes it into its configuration registers, whatever its position,
   whether or not it is configured, and whatever room its bypass buffers have.
@@ -569,68 +576,81 @@ slot that reaches it, so configuration reaches a station only on its eb lane.
    * - Register
      - Effect
    * - threshold, direction table
-     - From the cycle after the station takes the packet.
+     - From the cycle after the station takes the packet, also while a
+       position write is pending.
    * - enable
      - West end, from the cycle after the hop-0 packet transfers at
        ``cop_w_rsp``. East end, from the cycle after it takes the slot.
    * - position and generation
-     - When the station has no outstanding request and holds no reservation.
-       Until then the write is pending. The old position and generation stay
-       in force, ``eng_req_ready`` is low and the station makes no new
-       claim. A second position write that arrives while one is pending
-       replaces it.
+     - Pending from the cycle after the station takes the packet. The write
+       applies at the end of the first cycle in which it is pending, no legal
+       request is outstanding, the port register is empty, neither lane holds
+       a reservation and no new position write is taken. The new values are
+       in force from the next cycle. While the write is pending the old
+       position and generation stay in force, ``eng_req_ready`` is low and
+       the station makes no new claim. A newer position write replaces a
+       pending one.
 
 
 Engine port behaviour
 =====================
 
 The engine chooses ``opcode``, ``dest``, ``tag``, ``ctx``, ``aux[5:2]`` and the
-payload of a request. A request that transfers at ``eng_req`` enters the
-station's port register and is checked in the next cycle. It is legal when all
-of these hold:
+payload of a request. A request is checked as it transfers at ``eng_req`` and
+spends the next cycle in the station's port register. It is legal when all of
+these hold:
 
 * ``opcode`` is 1 to 7,
 * ``dest`` is 0 or 5,
 * ``tag`` is below ``TAGS``,
-* ``tag`` is not in use by an outstanding legal request. The tag of a legal
-  request that transferred at the edge before counts as in use.
+* ``tag`` is not in use after the transfer edge.
 
-A legal request is accepted in that cycle. Its tag becomes in use with its
-``ctx``, and the count of its context rises by one. The station writes ``src``
-(its position) and ``aux[1:0]`` (its generation) and leaves every other bit as
-the engine sent it. The request then waits in the station's request queue, or
-goes straight into the lane output register when the queue is empty.
+The tag of a legal request that transferred at the edge before is therefore in
+use, and a tag freed by a response that transfers at the same edge is free. A
+request may reuse a tag at the edge at which that tag's response transfers.
+
+A legal request is accepted in the cycle it spends in the port register. Its
+tag becomes in use with its ``ctx``, and the count of its context rises by
+one. The station writes ``src`` (its position) and ``aux[1:0]`` (its
+generation) and leaves every other bit as the engine sent it. The request then
+waits in the station's request queue, or goes straight into the lane output
+register when the queue is empty.
 
 An illegal request is returned at ``eng_rsp`` as an error response. This is
 the 160 bits that the engine transferred with ``opcode`` set to 14 and nothing
 else changed (``src`` and ``aux[1:0]`` are not written). It takes no tag, no
-count and no slot.
+count and no slot. The error response enters a two-entry error buffer at the
+end of the cycle its request spends in the port register, and waits there
+until the first cycle in which it is offered at ``eng_rsp``. While error
+responses and other responses are both waiting, ``eng_rsp`` takes them in turn.
 
 A legal request is outstanding from the edge at which it transfers at
 ``eng_req`` until the edge at which its response transfers at ``eng_rsp``. An
 illegal request is outstanding only in the cycle after its transfer, while it
-is in the port register. ``eng_req_ready`` is low in any cycle in which 128
-requests are outstanding, whatever ``TAGS`` is. This keeps every response the
-station owes within its 128-entry response queue. Error responses wait in a
-two-entry buffer of their own and take turns with the other responses at
-``eng_rsp``.
+is in the port register. ``eng_req_ready`` is high in a cycle exactly when all
+of these hold in that cycle:
 
-``eng_req_ready`` is also low while the station is in reset, until it is
-configured, while a position write is pending, and while the error buffer
-could not take another error response.
+* the station is out of reset, configured, and has no position write pending,
+* fewer than 128 requests are outstanding, whatever ``TAGS`` is,
+* the error responses waiting in the error buffer and the request in the port
+  register, if any, number at most one.
 
-A tag is freed at the edge at which its response transfers at ``eng_rsp``. A
-request with that tag that transfers at the same edge is checked in the next
-cycle and is legal.
+The cap keeps every response the station owes within its response queue. The
+last condition means that after an illegal request ``eng_req_ready`` can stay
+low for a cycle or more while error responses wait for ``eng_rsp``.
 
 Responses at ``eng_rsp`` are the coprocessor's 160 bits, unchanged. Their order
 is free, between tags, contexts and coprocessors, and error responses may come
 before or after ordinary responses to earlier requests. The engine matches a
-response by its ``tag``.
+response by its ``tag``. A tag is freed at the edge at which its response
+transfers.
 
 A coprocessor returns exactly one response for each request, with opcode 8 to
 13, ``dest`` and ``src`` swapped, and ``tag``, ``ctx`` and ``aux`` unchanged.
-The fabric does not guard against a coprocessor that breaks this.
+The fabric does not guard against a coprocessor that breaks this. If two
+responses for one tag both pass the take, both are delivered at ``eng_rsp``,
+and one whose tag is no longer in use at the edge that loads it into the
+``eng_rsp`` register frees nothing and changes no count.
 
 
 Scoreboard and wakeup
@@ -648,8 +668,13 @@ context's wake bit at edge T. An error response does not touch the scoreboard.
 In every cycle, wakeup select picks at most one context whose wake bit is set
 and loads it into the wake port register at the next edge. The wake is
 presented in the cycle after that edge, for one cycle, and the wake bit is
-cleared. The order among
-contexts is free but fair.
+cleared.
+
+Select is a round robin on two levels. The 64 contexts form eight groups of
+eight by ``ctx[5:3]``. Select takes the first group with a candidate after the
+group it granted last, and in that group the first candidate after the member
+last granted in that group, both counted cyclically. The group pointer and
+every member pointer are 7 after reset, so context 0 comes first.
 
 Two rules tie wakes to new requests of the same context c:
 
@@ -666,9 +691,12 @@ This gives the rule for the engine:
    response transferred at ``eng_rsp``. A legal request of c that transfers at
    edge W or later is not covered, and its context will be woken again.
 
-Error responses are outside the rule. A wake is never presented before the
-last response of its context has transferred, and each time a context's count
-falls to zero it is woken at most once.
+A wake covers accepted requests only. An illegal request sets no wake bit and
+clears none, and apart from the skip by select it has no effect on wakes. A
+wake of context c may therefore be presented while the error response of a
+rejected request of c has not yet transferred at ``eng_rsp``. A wake is never
+presented before the last response of its context has transferred, and each
+time a context's count falls to zero it is woken at most once.
 
 .. list-table:: Example, context 5 with tags 10 and 11 outstanding
    :header-rows: 1
@@ -688,7 +716,7 @@ falls to zero it is woken at most once.
      - Select has picked context 5. Wake for context 5 presented after edge
        104 (W = 104). Every request of context 5 sent before edge 104 is
        answered.
-     - Tag 12 was found legal in the cycle after 103. The accept cleared wake
+     - Tag 12 was accepted in the cycle after 103. The accept cleared wake
        bit 5 and select skipped context 5. No wake. Count is 1.
    * - 110
      -
@@ -711,43 +739,44 @@ Slot handling in a station
 
 In each cycle a station works on the slot in each lane input register. The
 steps below apply in this order, and at most one of take, insert and claim
-changes a given slot, except that an insert may fill a slot that a take
-emptied in the same cycle.
+changes a given slot, except that an insert may fill a slot that a take or a
+configuration take emptied in the same cycle.
 
 1. **Configuration.** A configuration slot with ``dest`` = 1 is taken as
    described above.
 2. **Take.** In a configured station, a valid response slot (opcode 8 to 13)
    whose ``dest`` equals the station's position is taken if that lane's
-   two-entry bypass buffer has room. The slot leaves empty. A taken response
-   whose ``aux[1:0]`` differs from the generation, or whose tag is not in use,
-   is discarded without touching the scoreboard. A response that cannot be taken
-   passes unchanged and comes back 20 cycles later.
+   bypass buffer held fewer than two entries at the start of the cycle. An
+   entry leaving the buffer in the same cycle does not make room. The slot
+   leaves empty. A taken response whose ``aux[1:0]`` differs from the
+   generation, or whose tag is not in use, is discarded without touching the
+   scoreboard. A response that cannot be taken passes unchanged and comes back
+   20 cycles later.
 3. **Insert.** The head request goes into an empty general slot (``cls`` = 0)
    on the lane that the direction table gives for its ``dest``, unless another
    station holds the slot's reservation (``rsv`` = 1 and ``rsv_id`` not equal
    to the position). Filling a slot that this station reserved clears
    ``rsv``. A station inserts at most one request a cycle, and never into a
    response-only slot.
-4. **Claim.** When the head request has waited ``threshold`` cycles, the
-   station holds no reservation on the head's lane, no position write is
-   pending and the threshold is not 0, the station reserves the next general
+4. **Claim.** When the head request's wait count has reached the threshold,
+   the threshold is not 0, the station holds no reservation on the head's lane
+   and no position write is pending, the station reserves the next general
    slot with ``rsv`` = 0 that passes on that lane and that it does not fill. It
    sets ``rsv`` = 1 and ``rsv_id`` = its position, whether the slot is full or
-   empty.
+   empty. Claims are made only on the head's lane.
 
-The wait count starts when a request becomes head of the queue (or enters the
-port register, on cut-through) and stops when it is inserted.
+A request's wait count is 0 in its first cycle on offer, as head of the queue
+or, on cut-through, in the port register. It rises by one in each cycle in
+which the request is not inserted and stops at 255. With threshold T the head
+can therefore claim from its (T+1)-th cycle on offer.
 
 A station holds at most one reservation on each lane. When its reserved slot
-comes back empty, the station fills it if the head request is for that lane,
-and otherwise releases it by clearing ``rsv``. A reserved slot that comes back
-full passes and keeps its reservation. No other station and no end station
-puts a packet into a reserved slot, so a reservation is only held up by a
-packet that its destination could not take.
-
-Each lane's bypass buffer feeds ``eng_rsp`` directly while the response queue
-and its head stage are empty. Otherwise responses are written from the bypass
-buffers into the queue, one a cycle, alternating fairly between the lanes.
+comes back empty, or is emptied in the station by a take or a configuration
+take, the station fills it if the head request is for that lane, and otherwise
+releases it by clearing ``rsv``. A reserved slot that comes back full passes
+and keeps its reservation. No other station and no end station puts a packet
+into a reserved slot, so a reservation is only held up by a packet that its
+destination could not take.
 
 
 End stations
@@ -759,11 +788,9 @@ it does not change pass from input to output.
 **Requests.** A request slot (opcode 1 to 7) whose ``dest`` is the end
 station's own id (0 west, 5 east) is taken into its four-entry request queue.
 Both rings may write the queue in the same cycle. Requests for the other end
-pass. The queue drives ``cop_req_*``. ``cop_req_valid`` is low while the end
-station is disabled, so requests wait in the queue or go round the ring.
-Request order at a coprocessor port is free, even for requests of one context
-from one station, because a request that finds the queue full goes round again
-and a later one may overtake it.
+pass. The queue drives ``cop_req_*``. Request order at a coprocessor port is
+free, even for requests of one context from one station, because a request
+that finds the queue full goes round again and a later one may overtake it.
 
 **Fairness.** The end station keeps a phase count (0 to 19, 0 at reset) and a
 pointer over the 40 slots of both rings. Every node leaves reset on the same
@@ -779,15 +806,18 @@ worst twice more before a freed entry meets it). A request that has reached its
 end station is therefore written into the queue within 40 steps, 2,400
 cycles.
 
-**Responses.** The four-entry response queue, first in first out, takes packets
-from ``cop_rsp``. ``cop_rsp_ready`` is high when the queue has room and the end
-station is not in reset. While the end station is disabled, every packet from
-the coprocessor is accepted and discarded, except configuration at the west
-end, which is still handled. While it is enabled, a response (opcode 8 to 13)
-whose ``dest`` is a station id (1 to 4, 6 to 9) is queued and any other packet
-is discarded.
+**Responses.** The four-entry response queue takes packets from ``cop_rsp``.
+``cop_rsp_ready`` is high when at least one entry is free and the end station
+is not in reset. While the end station is disabled, every packet from the
+coprocessor is accepted and discarded, except configuration at the west end,
+which is still handled. While it is enabled, a response (opcode 8 to 13) whose
+``dest`` is a station id (1 to 4, 6 to 9) is queued and any other packet is
+discarded. A discarded packet takes no entry.
 
-The queue head goes on the lane toward the destination's row:
+Each queued packet leaves on the lane toward its destination's row, as in the
+table below. Each ring takes the oldest queued packet bound for it, so packets
+for one ring leave in the order they transferred, and both rings can take one
+in the same cycle.
 
 .. list-table:: Response routing
    :header-rows: 1
@@ -809,11 +839,17 @@ response-only or general and unreserved, never into a reserved general slot. A
 slot emptied by a take may be refilled in the same cycle. End stations put no
 request on a ring.
 
-**Enable.** Writing enable = 1 starts the offering of queued requests at
-``cop_req`` and the queueing of responses. Writing enable = 0 lowers
-``cop_req_valid`` from the next cycle even if a request is offered and not yet
-accepted, so software disables an end station only when no request can be
-waiting for it.
+**Enable.** ``cop_req_valid`` is high exactly when the end station is out of
+reset, enabled, and its request queue is not empty, so while it is disabled
+requests wait in the queue or go round the ring. Writing enable = 1 starts
+the offering of queued requests at ``cop_req`` and the queueing of responses.
+Writing enable = 0 acts at the edge that writes it (for the west end, the
+transfer edge of the hop-0 packet). A request may still transfer at that edge,
+and from the next cycle ``cop_req_valid`` is low, even for a request that was
+offered and not accepted. Such a request stays queued and is offered again
+once the end station is enabled, so software disables an end station only
+when no request can be waiting for it. Disabling does not flush the response
+queue, and responses already queued still go onto the rings.
 
 
 Descriptor buses and scan
@@ -877,6 +913,10 @@ edge R+2 the node's state is cleared:
 * positions are unset, generations 0, thresholds 40, direction tables 0,
 * both end stations are disabled and their phase counts and pointers are 0.
 
+Lane outputs are not gated by the reset register. They are cleared at edge
+R+2 with the rest, and since the neighbour's input register is reset at the
+same edge, a slot that they carry in the cycle after R+1 is never taken in.
+
 Every packet inside the fabric is dropped, and a request that was
 outstanding gets no response, error or wake. The descriptor buses are not
 reset. One rising edge with ``rst_n`` low is a full reset.
@@ -922,13 +962,19 @@ Where requests meet
    * - A lane's bypass buffer is full when a response for the station arrives.
      - The response passes and comes back 20 cycles later.
    * - Both rings bring a request for an end station in one cycle.
-     - Both are written if two entries are free and not held. If only one is
-       free, one request is written and the other goes round again. Which one
-       is free, unless the pointer holds the entry for one of them.
+     - The slot under the fairness pointer is served first, and otherwise the
+       clockwise slot. An entry held for the pointed slot is not free to the
+       other, and an entry that ``cop_req`` frees at the end of the cycle
+       counts as free. If only one entry is free, the second request goes
+       round again. Two requests written in one cycle are queued in the order
+       they were served, and the queue is first in first out.
    * - A take, an insert and a claim on one slot.
-     - Configuration first, then take, then insert, then claim. An insert may
-       use a slot emptied by a take in the same cycle, and whether it does is
-       free. A claim never goes on a slot the station fills.
+     - Configuration first, then take, then insert, then claim. A head request
+       for that lane fills a slot that a take or a configuration take emptied
+       in the same cycle. A claim never goes on a slot the station fills.
+   * - Hop-1 configuration packets on both lanes of a station in one cycle.
+     - Possible only for a station tested alone. Both are taken, and a field
+       written by both takes the eastbound packet's value.
    * - A response and a configuration packet for one station in one cycle.
      - They arrive on different lanes (configuration only on eb) and both are
        taken. The response is judged by the position and generation in force
@@ -936,11 +982,10 @@ Where requests meet
    * - A configuration packet finds the station's bypass buffers full.
      - It is taken all the same.
    * - A position write under traffic.
-     - It is pending until no request is outstanding and no reservation is
-       held. Meanwhile ``eng_req_ready`` is low, queued requests are still
-       inserted, responses are taken by the old position and generation, and no
-       new claim is made. The new values apply from the cycle after the
-       condition is met.
+     - It is pending as given under "When a write takes effect". Meanwhile
+       queued requests are still inserted, responses are taken by the old
+       position and generation, and a reservation already held is filled or
+       released as usual.
    * - A threshold or direction-table write under traffic.
      - Applies from the next cycle. A head request already waiting keeps its
        wait count.
@@ -952,9 +997,9 @@ Where requests meet
    * - Request and response of one context at one edge.
      - See the wakeup rules above.
    * - Configuration and response packets in turn at ``cop_w_rsp``.
-     - Those that go on a ring leave the response queue in the order they
-       transferred. A hop-0 packet acts at its transfer, ahead of packets
-       still in the queue.
+     - Those bound for one ring leave the response queue in the order they
+       transferred. A hop-0 packet acts at its transfer edge, ahead of
+       packets still in the queue.
    * - Enable writes reach the east end on both rings in one cycle.
      - The counter-clockwise ring's packet wins.
    * - Reset in mid-traffic.

@@ -97,12 +97,13 @@ Station
        two-entry buffer for error responses.
    * - Request queue
      - 128 entries on three ``fakeregfile_128x64`` macros (192-bit rows, 160
-       bits used) and a flop head stage. With queue and head stage empty, a
-       request goes from the port register straight into the lane output
-       register.
+       bits used) and one more in a flop head stage. With queue and head stage
+       empty, a request goes from the port register straight into the lane
+       output register.
    * - Response queue
-     - 128 entries on three macros and a head stage, plus a two-entry bypass
-       buffer on each lane that feeds the engine while the queue is empty.
+     - 128 entries on three macros and one in a head stage, plus a two-entry
+       bypass buffer on each lane that feeds the engine while the queue is
+       empty.
    * - Lanes (two)
      - Input register, configuration take, response take, insert and claim
        logic, output register.
@@ -120,25 +121,40 @@ Station
      - ``rsf_queue_ram`` for the macros and ``rsf_clock_gate`` for the
        integrated clock gates.
 
-A request moves through the station as follows. It transfers into the port
-register and is checked in the next cycle. If legal, it is recorded in the
-scoreboard and written into the request queue, or on cut-through goes straight
-into the output register of its lane. From the queue it reaches the head stage
-and waits there for a slot. The wait counter runs while it is head, and at the
-threshold the station claims a slot on that lane.
+A request moves through the station as follows. It is checked as it
+transfers into the port register, against the tag table as it will be after
+that edge, so in the next cycle it is either accepted or turned into an error
+response. An accepted request is recorded in the scoreboard and written into
+the request queue, or on cut-through goes straight into the output register of
+its lane. A cut-through request that finds no slot goes into the head stage
+and keeps its wait count. From the queue it reaches the head stage and waits
+there for a slot. The wait counter runs while it is head, and at the threshold
+the station claims a slot on that lane.
 
 A response is taken from a lane into that lane's bypass buffer. While the
-response queue is empty, the bypass buffers feed ``eng_rsp`` directly.
-Otherwise responses are written into the queue, one a cycle, alternating
-between the lanes. The queue has one write and one read a cycle, which the
-1R1W macros provide.
+response queue, its head stage and its memory are all empty, the two bypass
+buffers are offered to the ``eng_rsp`` register in turn. A buffer that is full
+while the ``eng_rsp`` register is occupied spills its oldest entry into the
+queue instead, and is not offered in that cycle, so that one entry cannot be
+popped twice. Once anything is queued, both buffers spill into the queue, one
+entry a cycle in turn, and ``eng_rsp`` is fed only from the queue head until
+the queue is empty again. The queue has one write and one read a cycle, which
+the 1R1W macros provide. Error responses wait in a two-entry buffer of their
+own beside this path.
 
 The scoreboard holds the station's hardest path. Looking up the tag, selecting
 the context's count, testing it for one and then selecting a context to wake,
-all in series, is about 28 gate levels, roughly 1.1 ns at the slow corner. So the lookup and the wakeup select run side by side in one
-cycle. Select reads only the registered wake bits, and a count-is-one flag kept
-beside each count turns the zero test into a one-bit select. A wake set by a
-last response is presented one cycle after that response.
+all in series, is about 28 gate levels, roughly 1.1 ns at the slow corner. So
+the lookup and the wakeup select run side by side in one cycle. Select reads
+only the registered wake bits, and a count-is-one flag kept beside each count
+turns the zero test into a one-bit select. A wake set by a last response is
+presented one cycle after that response.
+
+``eng_rsp_ready`` arrives late, so it is kept to a few gates. The tag table is
+read for a response as it is loaded into the ``eng_rsp`` register, and the
+transfer only decodes a registered context. The counts take their events a
+cycle late from registers, and the count-is-one flag adds those pending events
+back in, so ``eng_rsp_ready`` reaches only the event and wake registers.
 
 
 End stations and top level
@@ -156,6 +172,39 @@ connections. At the west end n0's westbound lane turns into s0's eastbound lane
 and s0's westbound lane into n0's eastbound lane. The east end turns n3's
 eastbound lane into s3's westbound lane and s3's eastbound lane into n3's
 westbound lane.
+
+The request queue is a head register, which drives ``cop_req_data``, and three
+entries behind it. A request that finds the queue empty, or only the head
+leaving, goes straight into the head and is offered in the cycle after it
+leaves the lane input register. The response queue gives each ring its own
+oldest entry through a small age matrix, and a response reaches the output
+register one cycle after its ``cop_rsp`` transfer at the earliest.
+
+**Fairness pointer.** The phase counter is 0 in the first cycle after reset and
+counts cycles modulo 20. A slot is numbered by its ring and by the phase at
+which it reaches the end station's input register. The pointer walks these
+numbers from clockwise phase 0 to 19 and then counter-clockwise phase 0 to 19,
+and wraps. The pointed slot is the one in that ring's input register while the
+phase equals the pointer's phase. A hold is set only when the pointed slot
+brings a request for this end and all four entries stay occupied, and while it
+is set every other slot sees one free entry less. The pointer moves on as the
+interface specification gives, whether the pointed request is written into the
+held entry or into a free one. The cycle in which the phase meets the pointer
+is marked by a register of its own, which keeps the compare off the take path.
+
+A take counts the entries free at the start of the cycle and the one that
+``cop_req`` frees at its end. ``cop_req_ready`` arrives late, so the take, the
+queue writes and the pointer's next state are worked out for both of its values
+and it only selects.
+
+**Slots.** A slot emptied by a take is refilled in the same cycle when a
+response or configuration packet waits for that ring, with one exception. A
+request that is taken only because ``cop_req`` frees an entry in that cycle
+leaves an empty slot, which keeps ``cop_req_ready`` off the data select and the
+response-queue pop. Every slot that is neither taken nor refilled passes with
+``cls``, ``rsv`` and ``rsv_id`` unchanged, including requests for the other end,
+responses and slots with opcode 0 or 14. No configuration slot passes an end
+station.
 
 The descriptor buses ``desc_n`` and ``desc_s`` run west to east through the
 flop stage of each station of their row, so each takes exactly four cycles. The
@@ -182,9 +231,14 @@ Memories
 The fabric uses 48 ``fakeregfile_128x64`` macros, six a station. Three side by
 side make one 128 x 192 queue behind ``rsf_queue_ram`` (``u_bank0`` to
 ``u_bank2``). The macro is 1R1W, 128 x 64, 8.36 x 33.6 um, with all its pins on
-the west edge on M4 and blockages on M1 to M4. Read data is registered inside
-the macro. A read and a write of the same address in one cycle return the old
-data, and the design never relies on this.
+the west edge on M4 and blockages on M1 to M4. ``ren_in`` and ``wen_in`` are
+active high, and a ``wmask_in`` bit of 1 writes. Row bits 191 to 160 are
+written with a mask of 0 and never read.
+
+Read data is registered inside the macro and holds while ``ren_in`` is low.
+The design does not rely on the hold. It reads the waiting entry again in every
+cycle until the head stage takes it. A read and a write of the same address in
+one cycle return the old word, and the design never relies on this either.
 
 The macro's Liberty is typical only, so its timing is derated by 10% and every
 figure that depends on it is an estimate. Read data arrives about 220 ps after
@@ -282,10 +336,18 @@ the reset is synchronous throughout.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``rsf_clock_gate``, with
 the test enable on ``scan_en``, so shift clocks every flop. They gate register
-banks of 32 bits or more that load under one enable (bypass entries, head
-stages, port registers, queue entries and tag-table groups). There is no other
-logic on a clock. The RTL declares the scan ports only (outputs tied low) and
-the flow inserts the scan flops.
+banks of 32 bits or more that load under one enable, and there is no other
+logic on a clock. A station at ``TAGS`` = 128 has 26 of them:
+
+* the port register (160 bits and a 64-bit one-hot of the context),
+* the ``eng_rsp`` register,
+* the two error-buffer entries and the four bypass entries,
+* the head stages of the request and response queues,
+* sixteen tag-table groups, each holding the contexts of eight tags.
+
+Each end station gates its request-queue head, the three entries behind it and
+its four response entries. The RTL declares the scan ports only (outputs tied
+low) and the flow inserts the scan flops.
 
 
 Floorplan
@@ -648,10 +710,13 @@ Verification
 ============
 
 The testbench drives all eight engine ports and models both coprocessors. It is
-self-checking and is written from the interface specification by someone other
-than the RTL's author, with a reference model of the fabric against which every
-response, error and wake is checked. Its checks make no assumption on response
-order at an engine port or request order at a coprocessor port.
+self-checking and is written from the interface specification, independently of
+the RTL, with a reference model of the fabric against which every response,
+error and wake is checked. Its checks make no assumption on response order at
+an engine port or request order at a coprocessor port. It also checks that
+every valid and ready sender holds its offer until the transfer, except across
+a reset and at the disabling of an end station. The coprocessor models drop
+their current offer at a fabric reset and keep their queued work.
 
 .. bench runs: start
 
@@ -664,7 +729,7 @@ order at an engine port or request order at a coprocessor port.
 .. |run-starve| replace:: ``+test=starve``
 .. |run-flood| replace:: ``+test=flood``
 .. |run-out-of-order| replace:: ``+test=out_of_order``
-.. |run-review-cases| replace:: ``+test=review_cases``
+.. |run-fairness| replace:: ``+test=fairness``
 
 .. bench runs: end
 
@@ -681,30 +746,47 @@ order at an engine port or request order at a coprocessor port.
      - No contention. Every station to its far coprocessor at all 20 ring
        phases. Prints the far latency.
    * - |run-reset|
-     - Fabric reset in mid-traffic, with coprocessor models that keep their
-       queued work, then reconfiguration with a new generation and traffic.
-       Accesses in the first cycle after reset ends.
+     - Fabric resets in mid-traffic (five cycles low, then a single edge low,
+       then a reset between station configuration and enable), with
+       coprocessors that keep answering old work. The stations'
+       configuration waits at ``cop_w_rsp`` and must transfer at the first
+       edge after reset ends. After the first reset the engines send for 150
+       cycles before the end stations are enabled.
    * - |run-position-write|
-     - Position write under the full workload.
+     - A position write to each station in turn under load. The other
+       stations must keep their rate.
    * - |run-illegal|
      - Illegal requests (bad ``dest``, opcode, tag out of range, tag in use)
-       mixed into traffic.
+       mixed into traffic, and junk and foreign packets at both ``cop_rsp``
+       ports. Then probes that send a second request of a context at each edge
+       from two before to two after its last response (R-2 to R+2), with the
+       same tag and with another one.
    * - |run-stall-cap|
      - One engine holds ``eng_rsp_ready`` low for 2,000 cycles at its cap
-       while the others run at full rate. Also built with ``TAGS`` at 64 and
-       160.
+       while the others run at full rate. Configuration is sent through and
+       into the stalled station while its bypass buffers fill.
    * - |run-starve|
-     - An end-station queue kept full while requests and heavy response
-       traffic compete for slots. Checks the reservation and the fairness
-       bound.
+     - Three upstream stations fill every slot toward one end, while the target
+       station must get through by its reservation. Checks the wait bound, for
+       a station of each row and each end.
    * - |run-flood|
-     - After each reset, both coprocessors hold their request ports not ready
-       while requests flood the rings. Responses must still arrive.
+     - Both coprocessors hold their request ports not ready for 1,000 cycles
+       while requests flood the rings, once after configuration and once after
+       a reset. Responses must still reach the engines, each within 200
+       cycles of its ``cop_rsp`` transfer.
    * - |run-out-of-order|
-     - Coprocessors of different latency answer out of order. Responses are
-       matched by tag.
-   * - |run-review-cases|
-     - The five cases of the second review, each as a directed sequence.
+     - Coprocessors of different latency and random readiness answer out of
+       order, with random settings and routes. Run with ``+seed=1`` and
+       ``+seed=2``.
+   * - |run-fairness|
+     - Both end-station queues kept full (each coprocessor takes one request
+       every four cycles) while every engine sends. Every request must reach
+       its coprocessor within twice the fairness bound of the interface
+       specification (once to be inserted, once at the end station), plus the
+       threshold and 100 cycles.
+
+``make sim-tags64`` and ``make sim-tags160`` build and run the whole set with
+``TAGS`` at 64 and 160.
 
 The runs print ``FIGURE requests_per_cycle X``, ``FIGURE responses_per_cycle X``
 and ``FIGURE far_latency_cycles N``, which sign-off holds to the goals given in
@@ -722,29 +804,199 @@ and the H-tree's measured tap spread.
 Protocol models
 ===============
 
-Two small Murphi models check the fabric's protocols beside the RTL. ``make model`` runs them, outside CI.
+Two small Murphi models check the slot protocol and the scoreboard pipeline.
+``make model`` turns each into a verifier with rumur, compiles it into
+``build/model/`` and runs it with four threads. The target fails on a failed
+invariant or assertion, a liveness violation, a deadlock, a cover that is never
+reached, or a run longer than 300 s. CI does not run it.
 
-**Slot protocol.** The slots of a ring, the stations' take, insert and claim
-with their reservations, and an end station's request queue with its fairness
-pointer, at the smallest size at which requests collide. A slot that arrives in
-a state that does not expect it is an error. The model checks that no packet
-is lost or duplicated, that both response-only slots survive reset, that a
-reservation is always filled or released, and that the rings cannot deadlock
-while a coprocessor waits on its response output.
+Both models are clocked. One rule computes every register of the next cycle
+from the current ones, and small environment rules stand for what the engines
+and coprocessors transfer at the edge just passed. Fields that hold nothing
+(an empty slot's header, a free tag's context) are left undefined, so idle
+registers add no states and a read of one is an error.
 
-**Scoreboard pipeline.** The engine interface cycle by cycle, with the port
-register, tag table, context counts and count-is-one flags, wake bits and
-select, and only the stalls and bypasses stated here (a tag accepted at the
-edge before counts as in use, an accept cancels a pending wake, select skips
-the context in the port register). It checks the engine's wake rule and that
-no wake comes before its context's last response.
+Slot protocol
+-------------
 
-Model findings
---------------
+The slot model runs both rings with stations n0 and n1 and both end stations,
+so a ring has eight registers (W, n0, n1, E clockwise and W, E, n1, n0
+counter-clockwise). It starts at a fabric reset with one response of the
+previous generation waiting at the west coprocessor. Software then sends the
+positions of n0 and n1 with a new generation, the east enable by hop count and
+the west enable at hop 0. Once configured, each engine sends requests to the
+east end on either lane, so a request goes either the short way or round
+through the west end. The coprocessors take and answer requests whenever they
+choose, and a bypass buffer may be full in any cycle.
 
-The models' findings, what each leaves out, and the choices made in writing
-them are listed here once they are run. Each counterexample becomes a directed
-testbench case.
+.. list-table:: Slot model size
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Model
+     - Design
+   * - Stations
+     - 2
+     - 8
+   * - Registers a ring
+     - 8
+     - 20
+   * - Tags a station
+     - 1
+     - 128
+   * - End-station request and response queues
+     - 1 entry each
+     - 4 entries each
+   * - Reservation threshold
+     - 1 cycle
+     - 40 after reset
+   * - Fairness pointer
+     - 16 slots
+     - 40 slots
+
+Every request and response is tracked from the engine that issued it. The
+model checks that:
+
+* each request and response exists exactly once and keeps its ``dest``,
+  ``src``, generation and payload,
+* no request is ever in a response-only slot,
+* a station holds at most one reservation a lane, carried by exactly one slot,
+* no station fills a slot reserved by another, and no end station puts a
+  response or configuration packet into a reserved general slot,
+* no node meets a packet it does not expect, such as a request addressed to a
+  station or a current-generation response for a free tag,
+* an end station accepts a waiting request after at most two requests of the
+  other station,
+* configuration completes, every request reaches its coprocessor and every
+  response its engine (liveness).
+
+Covers show that the runs reach claims, releases, fills of a station's own
+reserved slot, held queue entries, responses sent round again, stale responses
+dropped by a station and by a disabled end station, and two requests meeting
+one free entry.
+
+The model sends every request to the east end, so the west end's request
+queue and pointer are not modelled, and with one tag a station the two rings
+never write the queue in one cycle. Threshold and direction-table writes are
+not modelled (the lane is chosen freely for each request), and no station is
+reconfigured under traffic, so the wait of a position write is not exercised.
+The payload is one bit a station, illegal requests never reach the rings, and
+the bypass buffers and response queue are one register that may be full.
+Because transfers act at the edge just passed, a coprocessor can take a
+request one cycle sooner than the design allows, which adds behaviour and hides
+none.
+
+Scoreboard pipeline
+-------------------
+
+The scoreboard model follows one station from the engine ports to the wakeup
+port. It holds the port register with the request check, the tag table, the
+counts with their count-is-one flags, the wake bits with round-robin select,
+and the ``eng_wake`` and ``eng_rsp`` registers. The engine sends well-formed
+or malformed requests with any tag and context, reused tags included, and takes
+responses whenever it likes. Responses of outstanding tags return in any order
+through one entry that stands for the bypass buffers and the response queue.
+The model starts with the position set and has no generation, request queue or
+lane logic.
+
+.. list-table:: Scoreboard model size
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Model
+     - Design
+   * - Tags
+     - 4
+     - 64 to 160
+   * - Contexts
+     - 3
+     - 64
+   * - Outstanding cap
+     - 3
+     - 128
+
+The cap is below the tag count, as it is for ``TAGS`` above 128. The model
+checks that:
+
+* no wake of context c is presented while a tag of c accepted before the
+  wake's edge is outstanding, nor for the context of the request in the port
+  register,
+* every wake answers a last response, and a due wake is presented within one
+  cycle for each context unless a request of that context is accepted first or
+  the engine's own traffic of it holds the wake up,
+* a last response followed by an accepted request still gets its wake later
+  (liveness),
+* each count equals the number of outstanding tags of its context, and the
+  count-is-one flag equals ``count = 1``,
+* no response waits or transfers for a free tag, outstanding tags never exceed
+  the cap, and no request is transferred into a busy port register.
+
+Where the models differ from the design
+---------------------------------------
+
+* The scoreboard model holds a rejected request in the port register until
+  ``eng_rsp`` is free, and loads error responses ahead of ordinary ones. The
+  design keeps error responses in a two-entry buffer, takes turns at
+  ``eng_rsp`` and lowers ``eng_req_ready`` by the rule in the interface
+  specification. That buffer and its ready rule are left to the testbench.
+* The scoreboard model's select is a single round robin from the context after
+  the last one woken. With three contexts, all in one group, the design's
+  two-level round robin gives the same order.
+* The scoreboard model writes the tag table, counts, flags and wake bits at the
+  edge that ends the cycle of the accept or transfer. The design takes count
+  events a cycle later and adds them back into the count-is-one flag, which
+  gives the same flags.
+* The slot model decides an end station's take against the entries free at the
+  start of the cycle. The design also counts the entry that ``cop_req`` frees
+  at the end of the cycle, so it can take a request in a cycle in which the
+  model could not. The bound of two overtaking requests is therefore shown for
+  the model only, and the testbench's ``fairness`` run checks the design's
+  bound.
+* The fairness pointer numbers slots and advances as in the design.
+
+Results
+-------
+
+.. list-table:: ``make model`` runs
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Slot protocol
+     - 1,820,502
+     - 105 s
+     - No error. About half the time proves liveness.
+   * - Scoreboard pipeline
+     - 1,163,166
+     - 18 s
+     - No error.
+
+The first version of the scoreboard model found a case that the wake rule had
+left open. Request A (context 0, tag 0) is accepted. At the edge that loads A's
+response into ``eng_rsp``, the engine sends request B with the same context
+and tag, which is rejected because tag 0 is still in use. In the same cycle
+the engine takes A's response, which sets the wake bit of context 0 and moves
+B's error response toward ``eng_rsp``. In the next cycle the port register is
+empty, so select picks context 0, and the wake is presented while B's error
+response still waits. This was settled by stating that a wake covers accepted
+requests only, which is what the design does, and the model's property now
+says so. The testbench's ``illegal`` run exercises the case with its probes.
+
+The slot model found no fault in the protocol. At this size a request waiting
+for the east end was overtaken by at most two requests of the other station,
+and a limit of one fails with a trace in which n1's requests twice take the
+only free entry one slot ahead of n0's.
+
+Each check was shown to fail once on a copy of the model with one fault
+injected, twenty faults in all, from an end station filling a reserved slot to
+a wake bit that is never set. Rumur's deadlock check is on in both models. In
+the slot model it cannot fire, because the phase counter changes every cycle,
+so progress there rests on the liveness properties.
 
 
 Decisions taken in this specification
@@ -755,11 +1007,12 @@ settled here and given in full in the interface specification.
 
 * **Configuration format.** A configuration packet is addressed by hop count
   in ``dest`` on the ring chosen by ``aux[0]``. Hop 0 is the west end, which
-  handles the packet itself at its transfer, and hop 5 the east end. The payload holds write
-  flags for position and generation, threshold, direction table and enable,
-  and their values. Threshold and direction table apply on the next cycle, and
-  a position waits until the station has no outstanding request and no
-  reservation. A later position write replaces a pending one.
+  handles the packet itself at its transfer, and hop 5 the east end. The
+  payload holds write flags for position and generation, threshold, direction
+  table and enable, and their values. Threshold and direction table apply on
+  the next cycle, and a position waits until the station has no outstanding
+  request, an empty port register and no reservation. A later position write
+  replaces a pending one.
 * **Configuration by hop count, without the bypass buffer.** A station takes a
   configuration slot with ``dest`` = 1 into its registers directly, whatever
   its position or bypass room, and otherwise passes it with ``dest`` lowered by
@@ -768,8 +1021,9 @@ settled here and given in full in the interface specification.
 * **Wake rule.** Accepting a request of a context clears that context's
   pending wake and stops a response in the same cycle from setting it, and
   select skips the context in the port register. A wake presented after edge W
-  covers every legal request of its context that transferred before W. Error
-  responses are outside the rule.
+  covers every legal request of its context that transferred before W. A wake
+  covers accepted requests only, so an error response of the same context may
+  still wait when it is presented.
 * **Fairness pointer.** Each end station keeps a phase count and a pointer
   over the 40 slots of both rings, and holds the next free queue entry for the
   pointed slot, so a request cannot be passed over forever at a full queue.
@@ -781,9 +1035,12 @@ settled here and given in full in the interface specification.
   response traffic cannot keep a station's reserved slot full.
 * **Error responses have their own buffer.** An illegal request counts
   toward the cap of 128 only while it is in the port register. Its error
-  response waits in a two-entry buffer beside the response queue, and the
-  station stops accepting requests while that buffer is full.
-* **Disabling an end station** lowers ``cop_req_valid`` at once, so software
-  does it only when no request can be waiting for that end.
+  response waits in a two-entry buffer beside the response queue, and
+  ``eng_req_ready`` is low while that buffer could not take the error response
+  of the request in the port register.
+* **Disabling an end station** lowers ``cop_req_valid`` in the cycle after the
+  edge that writes enable = 0, with no further delay, even for a request
+  already offered. Software does it only when no request can be waiting for
+  that end.
 * **Scan ports in** ``func``. ``scan_en`` is held at 0 by case analysis, so
   ``scan_in`` and ``scan_out`` carry no timed path in that mode.
