@@ -1,0 +1,143 @@
+# Scan insertion by odb: flop swap before placement, stitch after it
+
+# dbInst swapMaster refuses masters with other pins, so each flop is
+# rebuilt on the scan master under its own name, on the same nets.
+proc swap_scan_flops {function_cell scan_cell enable_port} {
+    set block [ord::get_db_block]
+    set scan_master [[ord::get_db] findMaster $scan_cell]
+    if {$scan_master eq "NULL"} {
+        error "scan swap: no master $scan_cell"
+    }
+    set enable_net [[$block findBTerm $enable_port] getNet]
+    if {$enable_net eq "NULL"} {
+        error "scan swap: $enable_port drives nothing"
+    }
+
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $function_cell} continue
+        set name [$inst getName]
+        set scan_inst [odb::dbInst_create $block $scan_master "${name}__scan"]
+        foreach pin {CLK D QN} {
+            set net [[$inst findITerm $pin] getNet]
+            [$inst findITerm $pin] disconnect
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        odb::dbInst_destroy $inst
+        $scan_inst rename $name
+        incr swapped
+    }
+
+    set left 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [$master findMTerm D] ne "NULL" && [$master findMTerm SI] eq "NULL"} {
+            incr left
+            puts "scan swap: [$inst getName] ([$master getName]) has no scan twin"
+        }
+    }
+    if {$left} {
+        error "scan swap: $left flops left without scan"
+    }
+    puts "scan swap: $swapped flops now $scan_cell"
+    return $swapped
+}
+
+# Flops are cut into horizontal bands of equal count, band k from the south
+# for chain k, and each band is chained west to east. SDFHx1 has only QN, so
+# every stage inverts the shifted data.
+proc stitch_scan_chains {chain_count in_port out_port} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+    set flop_count [llength $flops]
+    if {$flop_count < $chain_count} {
+        error "scan stitch: only $flop_count scan flops"
+    }
+
+    set by_height [lsort -integer -index 2 $flops]
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set first [expr {$k * $flop_count / $chain_count}]
+        set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
+        set chain [lsort -integer -index 1 [lrange $by_height $first $last]]
+
+        set in_term [$block findBTerm "${in_port}\[$k\]"]
+        set out_term [$block findBTerm "${out_port}\[$k\]"]
+        set shift_net [$in_term getNet]
+        if {$shift_net eq "NULL"} {
+            set shift_net [odb::dbNet_create $block "${in_port}\[$k\]"]
+            $in_term connect $shift_net
+        }
+        foreach flop $chain {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $shift_net
+            set shift_net [[$inst findITerm QN] getNet]
+        }
+
+        # The RTL ties the scan outputs low. The chain takes the place of the
+        # tie, at the port or at the input of its port buffer.
+        set out_net [$out_term getNet]
+        set port_buffer [port_buffer_of $out_net]
+        if {$port_buffer ne ""} {
+            set buffer_input [port_buffer_input $port_buffer]
+            set tie_net [$buffer_input getNet]
+            $buffer_input disconnect
+            $buffer_input connect $shift_net
+        } else {
+            set tie_net $out_net
+            if {$out_net ne "NULL"} {
+                $out_term disconnect
+            }
+            $out_term connect $shift_net
+        }
+        if {$tie_net ne "NULL"} {
+            remove_unloaded_ties $tie_net
+        }
+        puts "scan stitch: chain $k, [llength $chain] flops"
+    }
+}
+
+# The buffer that drives a port's net alone, if buffer_ports put one there
+proc port_buffer_of {net} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return ""
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+proc port_buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "scan stitch: [$inst getName] has no input"
+}
+
+proc remove_unloaded_ties {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}

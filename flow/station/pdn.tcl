@@ -1,0 +1,72 @@
+# rsf_station power grid: M1/M2 rails, M5 straps, dense M5 over the macros
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_station
+set build_dir build/$design
+
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap pitch
+# A pair of 0.12 um straps every 4.32 um keeps the longest M2 rail run near
+# 2 um. The pairs are offset so that the clk pin falls midway between two,
+# where the top's via stack can land on it.
+set dbu [$block getDbUnitsPerMicron]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set strap_pitch 4.32
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set offset [expr {fmod($clock_x - $core_west - ($strap_pitch + $pair_width) / 2 + 100 * $strap_pitch, $strap_pitch)}]
+set offset [expr {0.048 * round($offset / 0.048)}]
+
+# Standard-cell grid
+# The M5 straps are the station's supply pins, which the top reaches from M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Register file straps
+# Each macro draws its 4.3 mA through M5 alone into its M4 supply bars, so
+# a wide pair is added over each one, in the gap between two narrow pairs
+# nearest its middle. pdngen cuts the core straps over any macro grid that
+# has straps of its own, which would leave these apart from the rest of the
+# grid, so they belong to the core grid and run its full height.
+set wide_pair [expr {0.504 + 0.072 + 0.504}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu - $core_west}]
+    set gap [expr {round(($middle - $offset - ($strap_pitch + $pair_width) / 2) / $strap_pitch)}]
+    set gap_middle [expr {$offset + $gap * $strap_pitch + ($strap_pitch + $pair_width) / 2}]
+    if {abs($gap_middle + $core_west - $clock_x) < $strap_pitch / 2} {
+        set gap_middle [expr {$gap_middle + ($gap_middle + $core_west < $clock_x ? -1 : 1) * $strap_pitch}]
+    }
+    set wide_offset [expr {0.048 * round(($gap_middle - $wide_pair / 2) / 0.048)}]
+    add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 \
+        -pitch $core_width -offset $wide_offset -number_of_straps 1
+}
+
+# The macros' M4 supply bars meet every M5 strap that crosses them
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+    -cells fakeregfile_128x64 -orient {R0} -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen
+
+global_connect
+stop_unless_supplies_connected VDD VSS
+
+write_db $build_dir/3_pdn.odb

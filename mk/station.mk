@@ -1,0 +1,79 @@
+# rsf_station: synthesis to placement, the views for the top, and CI checks
+
+include mk/common.mk
+
+STATION := rsf_station
+STATION_BUILD := build/$(STATION)
+STATION_STAMPS := $(STATION_BUILD)/stamps
+STATION_LOGS := $(STATION_BUILD)/logs
+STATION_JSON := designs/$(STATION).json
+
+# RTL and defines from the design file
+design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' $(STATION_JSON) $(1) 2>/dev/null)
+ifeq ($(origin STATION_RTL),undefined)
+STATION_RTL := $(call design_field,files)
+STATION_DEFINES := $(call design_field,defines)
+STATION_INCLUDES := $(call design_field,inc)
+endif
+
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
+
+# Stage inputs
+$(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/floorplan,$(COMMON_TCL) flow/station/floorplan.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/pdn,$(COMMON_TCL) flow/station/pdn.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/place.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
+
+# Stages
+$(STATION_BUILD)/1_synth.v: $(STATION_STAMPS)/synth
+	$(if $(STATION_RTL),,$(error $(STATION_JSON) lists no RTL files))
+	$(call logged,$(STATION_LOGS)/1_synth.log,SYNTH_RTL="$(STATION_RTL)" SYNTH_DEFINES="$(STATION_DEFINES)" SYNTH_INCLUDES="$(STATION_INCLUDES)" $(YOSYS) -c flow/station/synth.tcl)
+	@grep -A 40 '=== design hierarchy ===' $(STATION_BUILD)/reports/synth_stat.txt | grep -E '^ +[0-9]+ +[0-9.E+]+ +[a-z]' || grep -E '^ +[0-9]+ +[0-9.E+]+ cells$$' $(STATION_BUILD)/reports/synth_stat.txt
+
+$(STATION_BUILD)/2_floorplan.odb: $(STATION_BUILD)/1_synth.v $(STATION_STAMPS)/floorplan
+	$(call logged,$(STATION_LOGS)/2_floorplan.log,$(OPENROAD) -no_init -exit flow/station/floorplan.tcl)
+	@grep -h '^floorplan:\|^macros:\|^check_setup:' $(STATION_LOGS)/2_floorplan.log
+
+$(STATION_BUILD)/3_pdn.odb: $(STATION_BUILD)/2_floorplan.odb $(STATION_STAMPS)/pdn
+	$(call logged,$(STATION_LOGS)/3_pdn.log,$(OPENROAD) -no_init -exit flow/station/pdn.tcl)
+	@grep -h '^supplies:' $(STATION_LOGS)/3_pdn.log
+
+$(STATION_BUILD)/4_place.odb: $(STATION_BUILD)/3_pdn.odb $(STATION_STAMPS)/place
+	$(call logged,$(STATION_LOGS)/4_place.log,$(OPENROAD) -no_init -exit flow/station/place.tcl)
+	@grep -h '^scan \|^vt: \|^cells \|^timing \|^supplies:\|^macros:\|^check_setup:' $(STATION_LOGS)/4_place.log
+
+STATION_VIEWS := $(STATION_BUILD)/abstract/$(STATION).lef $(STATION_BUILD)/abstract/$(STATION)_ss.lib $(STATION_BUILD)/abstract/$(STATION)_ff.lib
+
+# One session a corner; the slow one also writes the LEF
+$(STATION_BUILD)/abstract/$(STATION)_ss.lib: $(STATION_BUILD)/4_place.odb $(STATION_STAMPS)/abstract
+	$(call logged,$(STATION_LOGS)/5_abstract_ss.log,CORNER=ss $(OPENROAD) -no_init -exit flow/station/abstract.tcl)
+
+$(STATION_BUILD)/abstract/$(STATION).lef: $(STATION_BUILD)/abstract/$(STATION)_ss.lib
+
+$(STATION_BUILD)/abstract/$(STATION)_ff.lib: $(STATION_BUILD)/4_place.odb $(STATION_STAMPS)/abstract
+	$(call logged,$(STATION_LOGS)/5_abstract_ff.log,CORNER=ff $(OPENROAD) -no_init -exit flow/station/abstract.tcl)
+
+# Targets
+.PHONY: $(STATION) $(STATION)-synth $(STATION)-floorplan $(STATION)-pdn $(STATION)-place \
+	$(STATION)-abstract $(STATION)-early $(STATION)-check $(STATION)-picture
+
+$(STATION): $(STATION)-abstract
+$(STATION)-synth: $(STATION_BUILD)/1_synth.v
+$(STATION)-floorplan: $(STATION_BUILD)/2_floorplan.odb
+$(STATION)-pdn: $(STATION_BUILD)/3_pdn.odb
+$(STATION)-place: $(STATION_BUILD)/4_place.odb
+$(STATION)-abstract: $(STATION_VIEWS)
+
+$(STATION)-early: $(STATION_BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/$(STATION).toml --early $(STATION_BUILD)/4_place.odb
+
+CHECK_ODB ?= $(STATION_BUILD)/4_place.odb
+$(STATION)-check: $(STATION_BUILD)/4_place.odb
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# save_image renders off screen, without the GUI
+$(STATION)-picture: $(STATION_BUILD)/4_place.odb
+	$(call logged,$(STATION_LOGS)/picture.log,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/station/picture.tcl)
+	cp $(STATION_BUILD)/reports/placed.png runs/$(STATION)_placed.png
