@@ -1,0 +1,130 @@
+# rsf_fabric power grid: rails, M5 to M7 mesh, M8 and M9 from the bumps
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_fabric
+set build_dir build/$design
+file mkdir $build_dir/reports
+
+read_db $build_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Keep-outs while the grid is drawn
+# M5 straps stay out of the port strips above and below the stations, where the engine
+# pins come down on M5 to the stations' own M5 pins, and away from the clock port. M6
+# straps stay clear of each station's clock pin, where the tree lands from M6.
+set keep_outs {}
+proc keep_out {layer_name x_min y_min x_max y_max} {
+    global keep_outs
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend keep_outs [odb::dbObstruction_create [ord::get_db_block] $layer $x_min $y_min $x_max $y_max]
+}
+
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rsf_station"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        keep_out M5 [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+    } else {
+        keep_out M5 [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    }
+    set clock [[$inst findITerm clk] getBBox]
+    keep_out M6 [expr {[$clock xMin] - 1000}] [expr {[$clock yMin] - 1000}] \
+        [expr {[$clock xMax] + 1000}] [expr {[$clock yMax] + 1000}]
+}
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+keep_out M5 [expr {[$clock_box xMin] - 1000}] [expr {[$clock_box yMin] - 5000}] \
+    [expr {[$clock_box xMax] + 1000}] [$die yMax]
+
+# Top grid
+# M1 and M2 rails feed the top's rows. M5 straps in the columns and channels lift them to
+# an M6 and M7 mesh that also crosses the stations. M8 spreads the supply with a strap of
+# each rail every 20 um, and M9 has one strap of each rail every 40 um, under the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 5.0
+
+# Vias above M6 keep to the deck's cut spacing only with an explicit cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Stations
+# The top's M6 straps land on the stations' M5 supply straps.
+define_pdn_grid -name station -macro -cells rsf_station -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid station -layers {M5 M6}
+
+pdngen
+
+foreach obstruction $keep_outs {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# Supply pins on M9 only
+# pdngen also gives the supply pins the rails and straps that reach the die edge. The
+# supply enters at the bumps on M9, so those shapes leave the pins.
+foreach name {VDD VSS} {
+    foreach pin [[$block findBTerm $name] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M9"} {
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}
+
+global_connect
+stop_unless_supplies_connected VDD VSS
+
+# Bump array
+# Each rail has a bump every 40 um in both directions, on its M9 straps, so that VDD and
+# VSS alternate 20 um apart along rows 40 um apart. Sign-off feeds the grid at these
+# points, which signoff/rsf_fabric.toml lists as its power sources.
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+for {set y 20.0} {$y < [$die yMax] / double($dbu) - 10.0} {set y [expr {$y + 40.0}]} {
+    lappend rows $y
+}
+set handle [open $build_dir/reports/bumps.toml w]
+puts $handle "# Bump points from flow/fabric/pdn.tcl, the power sources of signoff/rsf_fabric.toml"
+puts $handle {[power]}
+foreach name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set points {}
+    foreach x [lsort -integer -unique $straps] {
+        foreach y $rows {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] $y]
+        }
+    }
+    puts $handle "sources.$name = \[[join $points {, }]\]"
+    puts "bumps: $name [llength $points] on M9"
+}
+close $handle
+
+write_db $build_dir/3_pdn.odb

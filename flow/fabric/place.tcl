@@ -1,0 +1,127 @@
+# rsf_fabric placement with scan
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/fabric/views.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_fabric
+set build_dir build/$design
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_db $build_dir/3_pdn.odb
+load_libraries
+read_station_liberty
+apply_vt_plan
+set_kit_parasitics
+refuse_empty_matches
+read_strict_sdc constraints/$design.func.sdc
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Scan flops
+# Clock gates already have SE on scan_en from the RTL.
+swap_scan_flops $scan_flop_function_cell $scan_flop_cell scan_en
+
+# Global placement
+# The stations are fixed, and soft blockages keep the channels free.
+global_placement -timing_driven -routability_driven -density 0.60 -skip_io
+
+# Reset register
+# It feeds every node, so it goes to the die centre, about 350 um from the furthest one,
+# together with the inverter that synthesis put after its QN.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set net [[[$block findInst u_station_n0] findITerm rst_n] getNet]
+while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength [$driver getITerms]] > 8} {
+        error "reset register: no plain driver chain on [$net getName]"
+    }
+    $driver setLocation $centre_x $centre_y
+    puts "reset register: [$driver getName] ([[$driver getMaster] getName]) at the die centre"
+    if {[[$driver getMaster] isSequential]} break
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+}
+
+# Scan chains 16 to 19
+# The top's flops are cut into four bands of equal count from the south, and each band is
+# chained west to east, from scan_in[k] on the west edge to scan_out[k] on the east.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    lappend flops [list $inst {*}[$inst getLocation]]
+}
+set flop_count [llength $flops]
+set by_height [lsort -integer -index 2 $flops]
+for {set band 0} {$band < 4} {incr band} {
+    set chain [expr {16 + $band}]
+    set first [expr {$band * $flop_count / 4}]
+    set last [expr {($band + 1) * $flop_count / 4 - 1}]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set shift_net [$in_port getNet]
+    if {$shift_net eq "NULL"} {
+        set shift_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_port connect $shift_net
+    }
+    set length 0
+    foreach flop [lsort -integer -index 1 [lrange $by_height $first $last]] {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $shift_net
+        set shift_net [[$inst findITerm QN] getNet]
+        incr length
+    }
+
+    # The RTL ties the chain's output low
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $shift_net
+    if {$tie_net ne "NULL"} {
+        remove_unloaded_ties $tie_net
+    }
+    puts "scan stitch: chain $chain, $length flops"
+}
+write_db $build_dir/4_1_global_place.odb
+
+# Port buffers and electrical repair
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# Legal placement
+detailed_placement
+
+# Timing repair, the only step that may use SLVT
+allow_repair_vt
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement -verbose
+stop_unless_vt_plan 28
+
+# Checks for CI
+global_connect
+stop_unless_supplies_connected VDD VSS
+stop_unless_macros_legal
+stop_unless_constrained
+
+# Timing at placement
+report_stage_timing place $report_dir/place_timing.rpt
+report_cell_usage -file $report_dir/place_cells.rpt
+report_cell_summary place
+
+write_db $build_dir/4_place.odb

@@ -1,0 +1,26 @@
+# Station views and constraints for the rsf_fabric stages
+
+set station_views build/rsf_station/abstract
+
+proc read_station_liberty {{corners {ss ff}}} {
+    global station_views
+    foreach corner $corners {
+        read_liberty -corner $corner $station_views/rsf_station_$corner.lib
+    }
+}
+
+# A pattern that matches nothing inside a list is only a warning in OpenSTA, so the
+# SDC is read with its messages kept, and any warning stops the run.
+proc read_strict_sdc {file} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "$file: $message"
+    }
+    set warnings [regexp -all -line -inline {^\[WARNING [^\]]+\].*$} $log]
+    if {[llength $warnings]} {
+        error "$file: [llength $warnings] warnings while reading"
+    }
+    puts "sdc: $file read clean"
+}
