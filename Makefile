@@ -1,0 +1,36 @@
+# Cistern-RSF build: simulation, models, both implementation levels and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+THREADS ?= 8
+SIGNOFF_JOBS ?= 12
+
+include mk/common.mk
+include mk/sim.mk
+include mk/model.mk
+include mk/station.mk
+include mk/fabric.mk
+-include mk/checks.mk
+
+.PHONY: help ci ci-function ci-flow signoff
+
+help:
+	@echo "make ci          checks run on every landing (the README's test command)"
+	@echo "make sim         testbench runs in Verilator"
+	@echo "make model       Murphi models of the slot protocol and the scoreboard"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+
+# Landing checks
+# Function checks judge the RTL and bench only; the flow runs the partition
+# through placement and holds both levels' constraints to their limits.
+ci: ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run signoff/rsf_station.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_station
+	$(SIGNOFF) run signoff/rsf_fabric.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_fabric
+
+ci-flow:
+	$(MAKE) rsf_station-place rsf_station-check rsf_station-early
+	$(MAKE) rsf_fabric-place rsf_fabric-check rsf_fabric-early
