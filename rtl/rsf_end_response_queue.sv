@@ -41,8 +41,10 @@ module rsf_end_response_queue (
   logic [159:0] entry [4];
 
   // Entry pairs, one age bit each
-  localparam int PAIR_FIRST  [6] = '{0, 0, 0, 1, 1, 2};
-  localparam int PAIR_SECOND [6] = '{1, 2, 3, 2, 3, 3};
+  // Pair p is entries PAIR_FIRST[2p+1:2p] and PAIR_SECOND[2p+1:2p], packed flat because Icarus
+  // takes no unpacked parameter arrays.
+  localparam logic [11:0] PAIR_FIRST  = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [11:0] PAIR_SECOND = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
   assign in_ready = ready && rst_n;
   assign write    = in_valid && in_ready;
@@ -88,8 +90,8 @@ module rsf_end_response_queue (
       older[i] = 4'(1 << i);
     end
     for (int p = 0; p < 6; p++) begin
-      older[PAIR_FIRST[p]][PAIR_SECOND[p]] = age[p];
-      older[PAIR_SECOND[p]][PAIR_FIRST[p]] = !age[p];
+      older[PAIR_FIRST[2*p +: 2]][PAIR_SECOND[2*p +: 2]] = age[p];
+      older[PAIR_SECOND[2*p +: 2]][PAIR_FIRST[2*p +: 2]] = !age[p];
     end
   end
 
@@ -132,9 +134,9 @@ module rsf_end_response_queue (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         age[p] <= 1'b0;
-      end else if (load[PAIR_FIRST[p]]) begin
+      end else if (load[PAIR_FIRST[2*p +: 2]]) begin
         age[p] <= 1'b0;
-      end else if (load[PAIR_SECOND[p]]) begin
+      end else if (load[PAIR_SECOND[2*p +: 2]]) begin
         age[p] <= 1'b1;
       end
     end

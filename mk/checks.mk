@@ -1,0 +1,71 @@
+# The project's own checks beside sign-off, one target each, and all of them at the final stage
+
+include mk/common.mk
+
+LEVEL ?= station
+STAGE ?= 6_final
+STATION_STAGE ?= $(STAGE)
+CHECKS_THREADS := 4
+CHECKS_BUILD := build/checks
+TCLSH ?= tclsh
+
+CHECKS_DESIGN = rsf_$(LEVEL)
+CHECKS_ODB = build/$(CHECKS_DESIGN)/$(STAGE).odb
+CHECKS_STATION_ODB = build/rsf_station/$(STATION_STAGE).odb
+CHECKS_FABRIC_ODB = build/rsf_fabric/$(STAGE).odb
+
+# Netlists are written from the databases unless named here
+STATION_NETLIST ?=
+FABRIC_NETLIST ?=
+STATION_SPEF ?= build/rsf_station/$(STATION_STAGE).spef
+FABRIC_SPEF ?= build/rsf_fabric/$(STAGE).spef
+
+# NO_PARASITICS=1 times placed databases; its figures are no sign-off figures
+NO_PARASITICS ?=
+CHECKS_PARASITIC_ARGS = $(if $(filter 1,$(NO_PARASITICS)),-no-parasitics,-station-spef $(STATION_SPEF) -fabric-spef $(FABRIC_SPEF))
+CHECKS_NETLIST_ARGS = -station-odb $(CHECKS_STATION_ODB) -fabric-odb $(CHECKS_FABRIC_ODB) \
+	$(if $(STATION_NETLIST),-station-netlist $(STATION_NETLIST)) \
+	$(if $(FABRIC_NETLIST),-fabric-netlist $(FABRIC_NETLIST))
+
+CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares
+
+.PHONY: checks $(CHECKS_NAMES:%=check-%)
+
+# The targets name no database as a prerequisite, so a check never starts
+# the flow: a missing database fails the check.
+check-scan_shift:
+	$(TCLSH) checks/scan_shift.tcl -level $(LEVEL) -odb $(CHECKS_ODB) -station $(CHECKS_STATION_ODB) \
+	  -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/scan_shift/$(CHECKS_DESIGN)/$(STAGE)
+
+check-reset_xcheck:
+	$(TCLSH) checks/reset_xcheck.tcl -top $(CHECKS_DESIGN) -out $(CHECKS_BUILD)/reset_xcheck/$(CHECKS_DESIGN)
+
+check-flat_timing:
+	$(TCLSH) checks/flat_timing.tcl $(CHECKS_NETLIST_ARGS) $(CHECKS_PARASITIC_ARGS) \
+	  -out $(CHECKS_BUILD)/flat_timing/$(STAGE)
+
+check-clock_tree:
+	$(TCLSH) checks/clock_tree.tcl $(CHECKS_NETLIST_ARGS) $(CHECKS_PARASITIC_ARGS) \
+	  -out $(CHECKS_BUILD)/clock_tree/$(STAGE)
+
+check-shares:
+	$(TCLSH) checks/shares.tcl -level $(LEVEL) -odb $(CHECKS_ODB) -out $(CHECKS_BUILD)/shares/$(CHECKS_DESIGN)/$(STAGE)
+
+# Every check runs even when one fails, and the figure lines are gathered at the end
+CHECKS_RUNS := scan_shift:station scan_shift:fabric reset_xcheck:station reset_xcheck:fabric \
+	flat_timing:fabric clock_tree:fabric shares:station shares:fabric
+
+checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@: > $(CHECKS_BUILD)/checks.log; \
+	status=0; \
+	for run in $(CHECKS_RUNS); do \
+	  name=$${run%%:*}; level=$${run##*:}; \
+	  echo "== check-$$name LEVEL=$$level STAGE=6_final" | tee -a $(CHECKS_BUILD)/checks.log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$name LEVEL=$$level STAGE=6_final STATION_STAGE=6_final NO_PARASITICS= 2>&1 \
+	    | tee -a $(CHECKS_BUILD)/checks.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	echo "== figures, log in $(CHECKS_BUILD)/checks.log"; \
+	grep '^CHECK \|^FIGURE ' $(CHECKS_BUILD)/checks.log; \
+	exit $$status
