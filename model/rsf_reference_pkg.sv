@@ -196,6 +196,30 @@ package rsf_reference_pkg;
     longint      owed_cancel [STATIONS][CTX_N];
     longint      serial = 0;
 
+    // Wakeup select, cycle by cycle: wake bits, pointers and the port register it skips
+    bit          wake_bit [STATIONS][CTX_N];
+    logic [2:0]  last_group [STATIONS];
+    logic [2:0]  last_member [STATIONS][8];
+    bit          wake_next [STATIONS];
+    logic [5:0]  wake_next_ctx [STATIONS];
+    logic [5:0]  wake_shown_ctx [STATIONS];
+    bit          port_full [STATIONS];
+    bit          port_accept [STATIONS];
+    logic [5:0]  port_ctx [STATIONS];
+
+    // Error buffer, by the edge at which each error response enters it
+    longint      error_entry [STATIONS][$];
+
+    // Configuration settled: eng_req_ready seen high well after the last position write was sent.
+    // Also the edge of the latest response that left the cap.
+    bit          settled [STATIONS];
+    longint      position_sent [STATIONS];
+    longint      cap_release_edge [STATIONS];
+
+    // Answers a coprocessor sent twice; the later copy frees nothing
+    slot_t       repeated [STATIONS][$];
+    longint      repeated_count [2];
+
     // Counts for the run's report
     longint      accepted_count [STATIONS];
     longint      error_returned [STATIONS];
@@ -220,6 +244,7 @@ package rsf_reference_pkg;
         delivered_count[e]     = 0;
         stale_count[e]         = 0;
         stale_enabled_count[e] = 0;
+        repeated_count[e]      = 0;
       end
       reset();
     endfunction
@@ -242,7 +267,21 @@ package rsf_reference_pkg;
           context_count[s][c] = 0;
           wake_owed[s][c]     = 0;
           owed_cancel[s][c]   = NEVER;
+          wake_bit[s][c]      = 0;
         end
+        for (int g = 0; g < 8; g++) last_member[s][g] = 3'd7;
+        last_group[s]     = 3'd7;
+        wake_next[s]      = 0;
+        wake_next_ctx[s]  = 6'd0;
+        wake_shown_ctx[s] = 6'd0;
+        port_full[s]      = 0;
+        port_accept[s]    = 0;
+        port_ctx[s]       = 6'd0;
+        error_entry[s].delete();
+        repeated[s].delete();
+        settled[s]          = 0;
+        position_sent[s]    = cycle;
+        cap_release_edge[s] = -1;
       end
       enable_written[WEST] = 0;
       enable_written[EAST] = 0;
@@ -260,6 +299,13 @@ package rsf_reference_pkg;
 
     function bit tag_in_use(int station, int tag);
       return table_of[station].exists(tag);
+    endfunction
+
+    function bit tag_answered(int station, int tag);
+      record_t record;
+      if (!table_of[station].exists(tag)) return 0;
+      record = table_of[station][tag];
+      return record.answered;
     endfunction
 
     // Some tag in use at the station, or -1
@@ -291,6 +337,10 @@ package rsf_reference_pkg;
       if (hop > 5) return;
 
       station = ring == 0 ? hop - 1 : hop + 3;
+      if (settings.write_position) begin
+        settled[station]       = 0;
+        position_sent[station] = cycle;
+      end
       if (settings.write_threshold) threshold[station] = settings.threshold;
       if (settings.write_direction) direction[station] = settings.direction;
       if (settings.write_position) begin
@@ -314,12 +364,16 @@ package rsf_reference_pkg;
       int tag = int'(tag_of(request));
       int ctx = int'(ctx_of(request));
 
+      port_full[station] = 1;
+      port_ctx[station]  = 6'(ctx);
       if (!legal_shape(request) || table_of[station].exists(tag)) begin
         expected_errors[station].push_back(as_error(request));
+        error_entry[station].push_back(transfer_edge + 1);
         error_returned[station]++;
         illegal_edge[station] = transfer_edge;
         return 0;
       end
+      port_accept[station] = 1;
 
       record                     = '{default: '0};
       record.request             = request;
@@ -413,6 +467,16 @@ package rsf_reference_pkg;
         table_of[s][tag]     = record;
         return;
       end
+      for (int s = 0; s < STATIONS; s++) begin
+        record_t record;
+        if (!table_of[s].exists(tag)) continue;
+        record = table_of[s][tag];
+        if (record.answered && record.response == response) begin
+          repeated[s].push_back(response);
+          repeated_count[coprocessor]++;
+          return;
+        end
+      end
       stale_count[coprocessor]++;
       if (enable_written[coprocessor]) stale_enabled_count[coprocessor]++;
     endfunction
@@ -421,6 +485,7 @@ package rsf_reference_pkg;
     function void response_delivered(int station, slot_t response, longint transfer_edge);
       int tag = int'(tag_of(response));
       int ctx;
+      bit known;
       record_t record;
 
       if (opcode_of(response) == OP_ERROR) begin
@@ -441,27 +506,35 @@ package rsf_reference_pkg;
         return;
       end
 
-      if (!table_of[station].exists(tag) || !table_of[station][tag].answered ||
-          table_of[station][tag].response != response) begin
-        if (table_of[station].exists(tag) && table_of[station][tag].answered)
+      // Read the record only where the tag exists, because a read of a missing key adds one
+      known = table_of[station].exists(tag);
+      if (known) record = table_of[station][tag];
+      if (!known || !record.answered || record.response != response) begin
+        foreach (repeated[station][i]) begin
+          if (repeated[station][i] == response) begin
+            repeated[station].delete(i);
+            return;
+          end
+        end
+        if (known && record.answered)
           report_error($sformatf("%s tag %0d response differs: got %s, coprocessor sent %s",
-                                 station_name(station), tag, describe(response),
-                                 describe(table_of[station][tag].response)));
+                                 station_name(station), tag, describe(response), describe(record.response)));
         else
           report_error($sformatf("%s got a response that the coprocessors did not send for an outstanding request: %s",
                                  station_name(station), describe(response)));
         return;
       end
 
-      record = table_of[station][tag];
       ctx    = int'(ctx_of(record.request));
       if (transfer_edge - record.answered_edge > longest_return)
         longest_return = transfer_edge - record.answered_edge;
       table_of[station].delete(tag);
+      if (legal_outstanding[station] == OUTSTANDING_CAP) cap_release_edge[station] = transfer_edge;
       legal_outstanding[station]--;
       responses_count[station]++;
       context_count[station][ctx]--;
       if (context_count[station][ctx] == 0) begin
+        wake_bit[station][ctx]    = 1;
         wake_owed[station][ctx]   = 1;
         owed_since[station][ctx]  = transfer_edge;
         owed_cancel[station][ctx] = NEVER;
@@ -480,6 +553,62 @@ package rsf_reference_pkg;
                                station_name(station), ctx, w));
       wake_owed[station][ctx] = 0;
       wake_count[station]++;
+    endfunction
+
+    // Wake port in this cycle against the select of the cycle before
+    function void check_wake_port(int station, logic valid, logic [5:0] ctx);
+      if (valid !== wake_next[station] || (wake_next[station] && ctx !== wake_next_ctx[station]))
+        report_error($sformatf("%s wake port shows valid %b context %0d, select gives valid %b context %0d",
+                               station_name(station), valid, ctx, wake_next[station],
+                               wake_next_ctx[station]));
+      else if (valid !== 1'b1 && ctx !== wake_shown_ctx[station])
+        report_error($sformatf("%s eng_wake_ctx moved to %0d while no wake was presented (last %0d)",
+                               station_name(station), ctx, wake_shown_ctx[station]));
+      if (wake_next[station]) wake_shown_ctx[station] = wake_next_ctx[station];
+    endfunction
+
+    // Two-level round robin over the wake bits, skipping the context in the port register
+    function void select_wake(int station);
+      bit candidate [CTX_N];
+      bit group_any [8];
+      int group  = -1;
+      int member = -1;
+
+      foreach (candidate[c])
+        candidate[c] = wake_bit[station][c] && !(port_full[station] && int'(port_ctx[station]) == c);
+      foreach (group_any[g]) begin
+        group_any[g] = 0;
+        for (int m = 0; m < 8; m++) group_any[g] |= candidate[8 * g + m];
+      end
+      for (int n = 1; n <= 8 && group < 0; n++)
+        if (group_any[(int'(last_group[station]) + n) % 8]) group = (int'(last_group[station]) + n) % 8;
+
+      wake_next[station] = group >= 0;
+      if (group >= 0) begin
+        for (int n = 1; n <= 8 && member < 0; n++)
+          if (candidate[8 * group + (int'(last_member[station][group]) + n) % 8])
+            member = (int'(last_member[station][group]) + n) % 8;
+        last_group[station]               = 3'(group);
+        last_member[station][group]       = 3'(member);
+        wake_next_ctx[station]            = 6'(8 * group + member);
+        wake_bit[station][8 * group + member] = 0;
+      end
+
+      // An accept clears its context's bit at the end of the cycle
+      if (port_accept[station]) wake_bit[station][port_ctx[station]] = 0;
+      port_full[station]   = 0;
+      port_accept[station] = 0;
+    endfunction
+
+    // An error response is loaded into eng_rsp; it leaves the error buffer
+    function void error_loaded(int station);
+      if (error_entry[station].size() != 0) void'(error_entry[station].pop_front());
+    endfunction
+
+    function int errors_buffered(int station, longint k);
+      int count = 0;
+      foreach (error_entry[station][i]) if (error_entry[station][i] <= k) count++;
+      return count;
     endfunction
 
     function void check_wake_deadlines(longint now);

@@ -36,6 +36,13 @@ package rsf_checker_pkg;
     longint latency;
   } latency_t;
 
+  // A packet loaded into an eng_rsp register, as first offered
+  typedef struct {
+    int     station;
+    longint cycle;
+    bit     error;
+  } load_t;
+
   class rsf_checker;
 
     rsf_reference model;
@@ -59,6 +66,8 @@ package rsf_checker_pkg;
     longint   presented_since [2];
     latency_t latencies [$];
     bit       log_latency = 0;
+    load_t    loads [$];
+    bit       log_loads   = 0;
     longint   trace_from  = -1;
     longint   trace_to    = -1;
 
@@ -99,17 +108,22 @@ package rsf_checker_pkg;
         waiting_first_config = 1;
       end
 
+      if (judged && !in_reset) note_loads(k, now);
+
       if (judged) begin
         check_unknown(now);
         if (in_reset) check_quiet(now);
         if (have_last && !in_reset && !was_in_reset) check_held(now);
-        if (!in_reset) check_rules(now);
+        if (!in_reset) check_rules(k, now);
       end
 
       // Wakes presented in this cycle are judged against edges up to k
       if (judged && !in_reset)
-        for (int i = 0; i < ENGINES; i++)
+        for (int i = 0; i < ENGINES; i++) begin
+          model.check_wake_port(i, now.eng_wake_valid[i], now.eng_wake_ctx[i]);
           if (now.eng_wake_valid[i] === 1'b1) model.wake_presented(i, int'(now.eng_wake_ctx[i]), k);
+          model.select_wake(i);
+        end
 
       track_presentation(k, now);
       for (int e = 0; e < 2; e++) begin
@@ -168,11 +182,36 @@ package rsf_checker_pkg;
                                  e == WEST ? "west" : "east"));
     endfunction
 
-    function void check_rules(ports_t now);
+    // First cycle of each offer at eng_rsp; an error response then leaves the error buffer
+    function void note_loads(longint k, ports_t now);
+      for (int i = 0; i < ENGINES; i++) begin
+        bit error;
+        if (now.eng_rsp_valid[i] !== 1'b1) continue;
+        if (have_last && !was_in_reset && last.eng_rsp_valid[i] === 1'b1 && !last.eng_rsp_ready[i]) continue;
+        error = opcode_of(now.eng_rsp_data[i]) == OP_ERROR;
+        if (error) model.error_loaded(i);
+        if (log_loads) loads.push_back('{station: i, cycle: k, error: error});
+      end
+    endfunction
+
+    function void check_rules(longint k, ports_t now);
       string reason;
-      for (int i = 0; i < ENGINES; i++)
+      for (int i = 0; i < ENGINES; i++) begin
+        int waiting = model.errors_buffered(i, k) + (model.port_full[i] ? 1 : 0);
         if (now.eng_req_ready[i] === 1'b1 && !model.request_ready_allowed(i, reason))
           report_error($sformatf("%s eng_req_ready high %s", station_name(i), reason));
+        else if (now.eng_req_ready[i] === 1'b1 && waiting > 1)
+          report_error($sformatf("%s eng_req_ready high with %0d error responses buffered and the port register %s",
+                                 station_name(i), model.errors_buffered(i, k),
+                                 model.port_full[i] ? "full" : "empty"));
+
+        // A response that leaves the cap opens the port in the next cycle. A position write is
+        // taken as settled only 300 cycles after it was sent, once the packet has surely arrived.
+        if (now.eng_req_ready[i] === 1'b1 && k - model.position_sent[i] > 300) model.settled[i] = 1;
+        else if (now.eng_req_ready[i] !== 1'b1 && model.settled[i] && model.cap_release_edge[i] == k && waiting <= 1)
+          report_error($sformatf("%s eng_req_ready low after a response at edge %0d left %0d requests outstanding",
+                                 station_name(i), k, model.legal_outstanding[i]));
+      end
       for (int e = 0; e < 2; e++)
         if (now.cop_req_valid[e] === 1'b1 && !model.coprocessor_valid_allowed(e))
           report_error($sformatf("%s cop_req_valid high before the end station was enabled",

@@ -28,6 +28,8 @@ package rsf_coprocessor_pkg;
     int     ready_period  = 1;
     longint stall_from    = NEVER;
     longint stall_until   = 0;
+    longint open_from     = 0;
+    longint open_until    = 0;
 
     // Answers
     int     latency_min = 8;
@@ -35,6 +37,12 @@ package rsf_coprocessor_pkg;
     int     hold_node   = -1;
     longint hold_until  = 0;
     work_t  work [$];
+
+    // Answers outside the usual pattern: another src, and some sent twice
+    int     source_percent = 0;
+    int     repeat_every   = 0;
+    int     repeat_wait    = 0;
+    longint repeat_count   = 0;
 
     // Configuration and test packets go ahead of answers; the second queue is offered
     // from the fabric's next reset on, so that it meets the first cycle after reset
@@ -51,6 +59,8 @@ package rsf_coprocessor_pkg;
     work_t  presented = '{default: '0};
     longint taken = 0;
     longint answered = 0;
+    slot_t  taken_log [$];
+    bit     log_taken = 0;
 
     function new(int side);
       this.side = side;
@@ -60,7 +70,15 @@ package rsf_coprocessor_pkg;
       work_t item;
       item.response = answer(request);
       item.due      = transfer_edge + $urandom_range(latency_max, latency_min);
+      if (source_percent != 0 && $urandom_range(99) < source_percent)
+        item.response[SRC_LSB +: 4] = 4'($urandom);
       work.push_back(item);
+      if (log_taken) taken_log.push_back(request);
+      if (repeat_every != 0) repeat_count++;
+      if (repeat_every != 0 && repeat_count % repeat_every == 0) begin
+        item.due += repeat_wait;
+        work.push_back(item);
+      end
       taken++;
     endfunction
 
@@ -125,7 +143,8 @@ package rsf_coprocessor_pkg;
       rsp_valid = presenting;
       rsp_data  = presented.response;
 
-      if (next >= stall_from && next < stall_until) req_ready = 0;
+      if (next >= open_from && next < open_until) req_ready = 1;
+      else if (next >= stall_from && next < stall_until) req_ready = 0;
       else if (ready_period > 1) req_ready = next % ready_period == 0;
       else req_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
     endfunction

@@ -65,6 +65,17 @@ package rsf_engine_pkg;
     longint        probe_request_edge  = 0;
     probe_result_t probe_results [$];
 
+    // Pair probe: two held last responses go at consecutive edges, and an illegal request of the
+    // first one's context transfers at the first of them
+    bit            pair_armed          = 0;
+    bit            pair_fired          = 0;
+    logic [7:0]    pair_tags [2]       = '{8'd0, 8'd0};
+    logic [7:0]    pair_first_tag      = 8'd0;
+    slot_t         pair_request        = '0;
+    longint        pair_request_edge   = -1;
+    longint        pair_first_edge     = -1;
+    longint        pair_second_edge    = -1;
+
     // The north and south engines that share a phase start toward opposite ends
     function new(int index, rsf_reference model);
       this.index = index;
@@ -73,7 +84,7 @@ package rsf_engine_pkg;
     endfunction
 
     function bit busy();
-      return holding || directed.size() != 0 || probe_state != PROBE_OFF;
+      return holding || directed.size() != 0 || probe_state != PROBE_OFF || pair_armed;
     endfunction
 
     function slot_t random_slot();
@@ -166,6 +177,20 @@ package rsf_engine_pkg;
       return 1;
     endfunction
 
+    function void arm_pair(int first_tag, int second_tag);
+      pair_armed        = 1;
+      pair_fired        = 0;
+      pair_tags         = '{8'(first_tag), 8'(second_tag)};
+      pair_request_edge = -1;
+      pair_first_edge   = -1;
+      pair_second_edge  = -1;
+    endfunction
+
+    function bit is_pair_response(slot_t response);
+      return is_response(opcode_of(response)) &&
+             (tag_of(response) == pair_tags[0] || tag_of(response) == pair_tags[1]);
+    endfunction
+
     function bit is_probe_response(slot_t response);
       return is_response(opcode_of(response)) && tag_of(response) == tag_of(probe_first);
     endfunction
@@ -187,6 +212,14 @@ package rsf_engine_pkg;
       end
       if (rsp_transferred && probe_state == PROBE_FIRE && is_probe_response(rsp_data_now))
         probe_response_edge = next;
+
+      if (pair_fired && req_transferred && req_data == pair_request) pair_request_edge = next;
+      if (pair_fired && rsp_transferred && is_pair_response(rsp_data_now)) begin
+        if (tag_of(rsp_data_now) == pair_first_tag) pair_first_edge = next;
+        else pair_second_edge = next;
+      end
+      if (pair_fired && pair_request_edge >= 0 && pair_second_edge >= 0) pair_armed = 0;
+
       if (probe_state == PROBE_FIRE && probe_response_edge >= 0 && probe_request_edge >= 0) begin
         probe_results.push_back('{station: index, planned_offset: probe_offset,
                                    same_tag: probe_same_tag, response_edge: probe_response_edge,
@@ -208,7 +241,19 @@ package rsf_engine_pkg;
         end
         PROBE_FIRE: rsp_ready = next == probe_plan || probe_response_edge >= 0;
         default: begin
-          if (next < rsp_hold_until) rsp_ready = 0;
+          if (pair_armed && !pair_fired) begin
+            rsp_ready = 0;
+            if (rsp_valid_now && !rsp_transferred && is_pair_response(rsp_data_now) && !holding) begin
+              pair_fired     = 1;
+              pair_first_tag = tag_of(rsp_data_now);
+              // Node 3 is no end, so the station refuses it
+              pair_request   = legal_request(USABLE_TAGS - 1, int'(ctx_of(rsp_data_now)), 4'd3);
+              req_data       = pair_request;
+              holding        = 1;
+              rsp_ready      = 1;
+            end
+          end else if (pair_armed) rsp_ready = 1;
+          else if (next < rsp_hold_until) rsp_ready = 0;
           else rsp_ready = rsp_ready_percent >= 100 || $urandom_range(99) < rsp_ready_percent;
         end
       endcase

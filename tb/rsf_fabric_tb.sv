@@ -152,6 +152,7 @@ module rsf_fabric_tb;
   longint         trace_from = -1;
   longint         trace_to   = -1;
   logic [15:0]    direction_table [ENGINE_COUNT];
+  int             threshold_of [ENGINE_COUNT];
   bit             seen_ready [ENGINE_COUNT];
 
   function automatic logic [255:0] random_bus();
@@ -265,6 +266,7 @@ module rsf_fabric_tb;
     for (int i = 0; i < ENGINE_COUNT; i++) begin
       engine[i]          = new(i, model);
       direction_table[i] = 16'h0001;
+      threshold_of[i]    = -1;
     end
     coprocessor[WEST] = new(WEST);
     coprocessor[EAST] = new(EAST);
@@ -375,7 +377,8 @@ module rsf_fabric_tb;
   task automatic configure_stations(int generation, int threshold);
     for (int i = 0; i < ENGINE_COUNT; i++) begin
       seen_ready[i] = 0;
-      send_config(station_ring(i), station_hop(i), station_settings(i, generation, threshold));
+      send_config(station_ring(i), station_hop(i),
+                  station_settings(i, generation, threshold_of[i] >= 0 ? threshold_of[i] : threshold));
     end
   endtask
 
@@ -561,6 +564,128 @@ module rsf_fabric_tb;
       report_error($sformatf("far latency %0d cycles exceeds 11", worst));
     port_checker.log_latency = 0;
     drain();
+
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      take_fill_sweep(i, 0);
+      take_fill_sweep(i, 1);
+    end
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = 40;
+      coprocessor[e].latency_max = 40;
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      lane_claim_pair(i, 0);
+      lane_claim_pair(i, 1);
+    end
+  endtask
+
+  // A head request fills the slot that a take empties in the same cycle. A stale answer for the
+  // station meets its request at the lane input at one of five offsets, and the request keeps
+  // the latency it has alone at that phase.
+  task automatic take_fill_sweep(int station, bit west);
+    int         between = west ? 3 - station % 4 : station % 4;
+    int         side    = west ? EAST : WEST;
+    logic [3:0] dest    = west ? NODE_WEST : NODE_EAST;
+    longint     alone   = -1;
+
+    for (int offset = -3; offset <= 2; offset++) begin
+      longint latency = -1;
+      int     waited  = 0;
+      slot_t  stale   = engine[station].random_slot();
+
+      stale[OPCODE_LSB +: 4] = 4'd8;
+      stale[DEST_LSB +: 4]   = station_node(station);
+      stale[AUX_LSB +: 2]    = model.generation[station] + 2'd1;
+      wait_cycle_modulo(20, 0);
+      port_checker.latencies.delete();
+      port_checker.log_latency = 1;
+
+      // An answer pushed 2 + 2 * between cycles ahead of the request meets it; offset -3 sends none
+      for (int c = 0; c <= 6 + 2 * between; c++) begin
+        if (offset > -3 && c == 4 + offset) coprocessor[side].priority_packets.push_back(stale);
+        if (c == 6 + 2 * between)
+          engine[station].directed.push_back(engine[station].legal_request(0, 0, dest));
+        if (c < 6 + 2 * between) wait_cycles(1);
+      end
+      do begin
+        wait_cycles(1);
+        waited++;
+      end while ((engine[station].busy() || !model.idle()) && waited < 200);
+      port_checker.log_latency = 0;
+      foreach (port_checker.latencies[i])
+        if (port_checker.latencies[i].station == station) latency = port_checker.latencies[i].latency;
+      if (offset == -3) alone = latency;
+      else if (latency != alone)
+        report_error($sformatf("%s request took %0d cycles with a stale answer taken at offset %0d on the %s lane, %0d alone",
+                               station_name(station), latency, offset, west ? "westbound" : "eastbound", alone));
+    end
+  endtask
+
+  // Station after this one on a lane, and the lane it is reached on
+  function automatic int next_on_lane(int station, bit west, output bit next_west);
+    if (west) begin
+      next_west = station % 4 != 0;
+      return station % 4 != 0 ? station - 1 : (station < 4 ? 4 : 0);
+    end
+    next_west = station % 4 == 3;
+    return station % 4 != 3 ? station + 1 : (station < 4 ? 7 : 3);
+  endfunction
+
+  task automatic set_lane_settings(int station, int threshold, logic [15:0] direction);
+    settings_t settings = '{default: '0};
+    settings.write_threshold = 1;
+    settings.threshold       = 8'(threshold);
+    settings.write_direction = 1;
+    settings.direction       = direction;
+    send_config(station_ring(station), station_hop(station), settings);
+  endtask
+
+  // Claims stay on the head's lane. With threshold 1 a train held one cycle by the response-only
+  // slot is due for a claim, and the next station on the other lane must see its slots unchanged:
+  // its train gets the same latencies as in a pass without the first train, at the same phase.
+  // The two trains go to different ends, so that they do not meet in an end station's queue.
+  task automatic lane_claim_pair(int station, bit west);
+    bit          next_west;
+    int          next = next_on_lane(station, !west, next_west);
+    int          hops = (west ? station % 4 == 3 : station % 4 == 0) ? 4 : 2;
+    logic [3:0]  dest = next_west ? NODE_EAST : NODE_WEST;
+    logic [15:0] direction = 16'h0001;
+    longint      seen [2][$];
+
+    direction[dest] = west;
+    set_lane_settings(station, 1, direction);
+    wait_config_sent();
+    wait_cycles(30);
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start;
+      int     waited = 0;
+      wait_cycle_modulo(20, 0);
+      start = cycle_count;
+      port_checker.latencies.delete();
+      port_checker.log_latency = 1;
+      if (pass == 0)
+        for (int n = 0; n < 12; n++)
+          engine[station].directed.push_back(engine[station].legal_request(n, n, dest));
+      wait_cycles(hops);
+      for (int n = 0; n < 16; n++)
+        engine[next].directed.push_back(engine[next].legal_request(n, n, next_west ? NODE_WEST : NODE_EAST));
+      do begin
+        wait_cycles(1);
+        waited++;
+      end while ((engine[station].busy() || engine[next].busy() || !model.idle()) && waited < 400);
+      port_checker.log_latency = 0;
+      foreach (port_checker.latencies[i])
+        if (port_checker.latencies[i].station == next)
+          seen[pass].push_back(((port_checker.latencies[i].accepted - start) << 16) + port_checker.latencies[i].latency);
+      seen[pass].sort();
+    end
+    if (seen[0] != seen[1] || seen[0].size() != 16)
+      report_error($sformatf("%s requests on the %s lane changed the timing of %s on the %s lane (%0d and %0d delivered)",
+                             station_name(station), west ? "westbound" : "eastbound", station_name(next),
+                             next_west ? "westbound" : "eastbound", seen[0].size(), seen[1].size()));
+    set_lane_settings(station, 40, direction_table[station]);
+    wait_config_sent();
+    wait_cycles(30);
   endtask
 
   // Reset in mid-traffic, with coprocessors that keep answering old work
@@ -640,6 +765,41 @@ module rsf_fabric_tb;
                                  station_name(s)));
     end
     drain();
+
+    lent_position_phase(0, NODE_EAST, 16'h0021);
+    lent_position_phase(0, NODE_WEST, 16'h0000);
+    lent_position_phase(1, NODE_EAST, 16'h0021);
+    lent_position_phase(1, NODE_WEST, 16'h0000);
+  endtask
+
+  // One row takes an end's id as its position while the other row sends to that end past it.
+  // A station takes only responses for its position, so every request must still arrive.
+  task automatic lent_position_phase(int row, logic [3:0] lent, logic [15:0] direction);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < ENGINE_COUNT; i++) begin
+        settings_t settings = '{default: '0};
+        if (i / 4 == row) begin
+          settings.write_position = 1;
+          settings.position       = pass == 0 ? lent : station_node(i);
+          settings.generation     = model.generation[i];
+        end else begin
+          settings.write_direction = 1;
+          settings.direction       = pass == 0 ? direction : direction_table[i];
+        end
+        send_config(station_ring(i), station_hop(i), settings);
+      end
+      wait_config_sent();
+      wait_cycles(60);
+      if (pass == 1) break;
+
+      for (int i = 0; i < ENGINE_COUNT; i++)
+        if (i / 4 != row) begin
+          engine[i].period = 2;
+          engine[i].route  = lent == NODE_EAST ? TO_EAST : TO_WEST;
+        end
+      wait_cycles(200);
+      drain(1500, 16);
+    end
   endtask
 
   // Junk and foreign packets at the coprocessor response ports
@@ -695,8 +855,9 @@ module rsf_fabric_tb;
 
     default_agents();
     for (int e = 0; e < 2; e++) begin
-      coprocessor[e].latency_min = 4;
-      coprocessor[e].latency_max = 40;
+      coprocessor[e].latency_min    = 4;
+      coprocessor[e].latency_max    = 40;
+      coprocessor[e].source_percent = 30;
     end
     configure(1);
 
@@ -759,6 +920,54 @@ module rsf_fabric_tb;
       if (reached[a][b] == 0)
         report_error($sformatf("no probe placed a %s-tag request at R offset %0d", a ? "same" : "different", b - 2));
     drain();
+
+    error_turn_phase();
+    wake_order_phase();
+    free_tag_phase();
+  endtask
+
+  // Answers with the right generation for tags kept free, sent while the other half of the tags
+  // is busy. The take must drop every one of them.
+  task automatic free_tag_phase();
+    localparam int HALF = USABLE_TAGS / 2;
+
+    for (int half = 0; half < 2; half++) begin
+      int waited = 0;
+      for (int e = 0; e < 2; e++) begin
+        coprocessor[e].latency_min = 120;
+        coprocessor[e].latency_max = 160;
+      end
+      for (int i = 0; i < ENGINE_COUNT; i++) begin
+        engine[i].period    = 2;
+        engine[i].route     = ALTERNATE;
+        engine[i].tag_first = half * HALF;
+        engine[i].tag_count = HALF;
+        engine[i].limit     = HALF;
+      end
+      wait_cycles(150);
+
+      for (int n = 0; n < HALF; n++)
+        for (int s = 0; s < ENGINE_COUNT; s++) begin
+          slot_t packet = engine[s].random_slot();
+          packet[OPCODE_LSB +: 4] = 4'(8 + n % 6);
+          packet[DEST_LSB +: 4]   = station_node(s);
+          packet[TAG_LSB +: 8]    = 8'((1 - half) * HALF + n);
+          packet[AUX_LSB +: 2]    = model.generation[s];
+          coprocessor[(n + s) % 2].priority_packets.push_back(packet);
+        end
+      while ((coprocessor[WEST].priority_packets.size() != 0 || coprocessor[EAST].priority_packets.size() != 0)
+             && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(60);
+      drain();
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].tag_first = 0;
+      engine[i].tag_count = USABLE_TAGS;
+      engine[i].limit     = USABLE_TAGS;
+    end
   endtask
 
   // One engine holds eng_rsp_ready low at its cap while the others run at full rate
@@ -772,8 +981,9 @@ module rsf_fabric_tb;
 
     default_agents();
     for (int e = 0; e < 2; e++) begin
-      coprocessor[e].latency_min = 6;
-      coprocessor[e].latency_max = 20;
+      coprocessor[e].latency_min    = 6;
+      coprocessor[e].latency_max    = 20;
+      coprocessor[e].source_percent = 30;
     end
     configure(1);
     for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 4;
@@ -837,51 +1047,76 @@ module rsf_fabric_tb;
     engine[STALLED].period = 4;
     wait_cycles(300);
     drain();
+
+    full_memory_phase();
   endtask
 
-  // Starved station: upstream stations fill every slot, the target gets through by its reservation
-  task automatic starve_phase(int target, int flooders [3], int others [4], int target_end, int threshold);
-    int bound = threshold + 70;
-    int worst = 0;
-    int count = 0;
+  // Starved stations: the stations upstream of a target fill every slot toward its end, so the
+  // target gets on only through its own claim
+  function automatic bit upstream_of(int station, int target, int target_end);
+    if (station / 4 != target / 4 || station == target) return 0;
+    return target_end == EAST ? station % 4 < target % 4 : station % 4 > target % 4;
+  endfunction
 
-    for (int n = 0; n < 3; n++) begin
-      int i = flooders[n];
-      engine[i].period       = 1;
-      engine[i].backlog_limit = 2;
-      engine[i].limit        = 64;
-      engine[i].route        = EITHER_END;
-      engine[i].east_percent = target_end == EAST ? 75 : 25;
-    end
-    foreach (others[n]) begin
-      engine[others[n]].period = 8;
-      engine[others[n]].route  = target_end == EAST ? TO_WEST : TO_EAST;
+  function automatic int starve_threshold(int station);
+    return 17 + 2 * station;
+  endfunction
+
+  // One target in each row, on different rings' segments, so each end takes one lane's flood
+  task automatic starve_phase(int north, int north_end, int south, int south_end);
+    localparam int SLACK = 6;
+    int targets [2]     = '{north, south};
+    int target_ends [2] = '{north_end, south_end};
+
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period = 0;
+      for (int n = 0; n < 2; n++)
+        if (upstream_of(i, targets[n], target_ends[n])) begin
+          engine[i].period        = 1;
+          engine[i].backlog_limit = 2;
+          engine[i].limit         = 64;
+          engine[i].route         = target_ends[n] == EAST ? TO_EAST : TO_WEST;
+        end
     end
     wait_cycles(200);
 
     port_checker.latencies.delete();
     port_checker.log_latency = 1;
-    engine[target].period = 1;
-    engine[target].limit  = 1;
-    engine[target].route  = target_end == EAST ? TO_EAST : TO_WEST;
-    wait_cycles(900);
-    engine[target].period = 0;
+    for (int n = 0; n < 2; n++) begin
+      engine[targets[n]].period = 1;
+      engine[targets[n]].limit  = 1;
+      engine[targets[n]].route  = target_ends[n] == EAST ? TO_EAST : TO_WEST;
+    end
+    wait_cycles(800);
     quiet_engines();
     drain();
     port_checker.log_latency = 0;
 
-    foreach (port_checker.latencies[i]) begin
-      latency_t entry = port_checker.latencies[i];
-      if (entry.station != target) continue;
-      count++;
-      if (entry.latency > worst) worst = int'(entry.latency);
-      if (entry.latency > bound)
-        report_error($sformatf("%s request accepted at edge %0d reached the %s end after %0d cycles (bound %0d)",
-                               station_name(target), entry.accepted, end_name(target_end), entry.latency, bound));
+    // The claim goes on at the threshold and its slot is back 20 cycles later
+    for (int n = 0; n < 2; n++) begin
+      int target  = targets[n];
+      int between = target_ends[n] == EAST ? 3 - target % 4 : target % 4;
+      int low     = starve_threshold(target) + 20 + 3 + 2 * between;
+      int high    = low + SLACK;
+      int count   = 0;
+      int shortest = 1 << 30;
+      int longest  = 0;
+      foreach (port_checker.latencies[i]) begin
+        latency_t entry = port_checker.latencies[i];
+        if (entry.station != target) continue;
+        count++;
+        if (entry.latency < shortest) shortest = int'(entry.latency);
+        if (entry.latency > longest) longest = int'(entry.latency);
+        if (entry.latency < low || entry.latency > high)
+          report_error($sformatf("%s request accepted at edge %0d reached the %s end after %0d cycles, expected %0d to %0d with threshold %0d",
+                                 station_name(target), entry.accepted, end_name(target_ends[n]), entry.latency,
+                                 low, high, starve_threshold(target)));
+      end
+      $display("starved %s to the %s end, threshold %0d: %0d requests, %0d to %0d cycles, expected %0d to %0d",
+               station_name(target), end_name(target_ends[n]), starve_threshold(target), count, shortest, longest,
+               low, high);
+      if (count < 5) report_error($sformatf("starved %s got only %0d requests through", station_name(target), count));
     end
-    $display("starved %s to the %s end: %0d requests, longest %0d cycles, bound %0d", station_name(target),
-             end_name(target_end), count, worst, bound);
-    if (count < 5) report_error($sformatf("starved %s got only %0d requests through", station_name(target), count));
     for (int i = 0; i < ENGINE_COUNT; i++) begin
       engine[i].limit         = USABLE_TAGS;
       engine[i].backlog_limit = 2;
@@ -889,17 +1124,17 @@ module rsf_fabric_tb;
   endtask
 
   task automatic test_starve();
-    localparam int THRESHOLD = 24;
     default_agents();
     for (int e = 0; e < 2; e++) begin
       coprocessor[e].latency_min = 4;
       coprocessor[e].latency_max = 4;
     end
-    configure(1, THRESHOLD);
-    starve_phase(3, '{0, 1, 2}, '{4, 5, 6, 7}, EAST, THRESHOLD);
-    starve_phase(7, '{4, 5, 6}, '{0, 1, 2, 3}, EAST, THRESHOLD);
-    starve_phase(0, '{3, 2, 1}, '{4, 5, 6, 7}, WEST, THRESHOLD);
-    starve_phase(4, '{7, 6, 5}, '{0, 1, 2, 3}, WEST, THRESHOLD);
+    for (int i = 0; i < ENGINE_COUNT; i++) threshold_of[i] = starve_threshold(i);
+    configure(1);
+    starve_phase(3, EAST, 4, WEST);
+    starve_phase(2, EAST, 5, WEST);
+    starve_phase(0, WEST, 7, EAST);
+    starve_phase(1, WEST, 6, EAST);
   endtask
 
   // Both coprocessors stop taking requests while the rings flood; answers must still get home
@@ -955,9 +1190,10 @@ module rsf_fabric_tb;
       if ($urandom_range(3) == 0) direction_table[i] = $urandom_range(1) ? 16'h0000 : 16'h0021;
     end
     for (int e = 0; e < 2; e++) begin
-      coprocessor[e].latency_min   = 1;
-      coprocessor[e].latency_max   = 120;
-      coprocessor[e].ready_percent = $urandom_range(100, 60);
+      coprocessor[e].latency_min    = 1;
+      coprocessor[e].latency_max    = 120;
+      coprocessor[e].ready_percent  = $urandom_range(100, 60);
+      coprocessor[e].source_percent = 20;
     end
     configure($urandom_range(3), $urandom_range(60, 8), $urandom_range(60), $urandom_range(1));
     for (int round = 0; round < 4; round++) begin
@@ -1013,6 +1249,198 @@ module rsf_fabric_tb;
     fairness_phase(WEST, THRESHOLD);
     for (int e = 0; e < 2; e++) coprocessor[e].ready_period = 4;
     fairness_phase(EAST, THRESHOLD);
+
+    for (int e = 0; e < 2; e++) coprocessor[e].ready_period = 1;
+    held_entry_phase(WEST);
+    held_entry_phase(EAST);
+  endtask
+
+  // A request that finds its end's queue full gets an entry held once the pointer reaches its
+  // slot. After three pops, two requests that meet at the end in one cycle with cop_req_ready
+  // low still fit beside the held entry, so both reach the coprocessor ahead of the held one.
+  task automatic held_entry_phase(int side);
+    int         feeder   = side == WEST ? 1 : 2;
+    int         first    = side == WEST ? 4 : 3;
+    int         second   = side == WEST ? 0 : 7;
+    logic [3:0] end_node = side == WEST ? NODE_WEST : NODE_EAST;
+    slot_t      queued [5];
+    slot_t      pair [2];
+    int         place [4];
+    longint     sent;
+
+    coprocessor[side].stall_from = cycle_count + 1;
+    coprocessor[side].stall_until = NEVER;
+    coprocessor[side].taken_log.delete();
+    coprocessor[side].log_taken = 1;
+    foreach (queued[n]) queued[n] = engine[feeder].legal_request(n, n, end_node);
+    for (int n = 0; n < 4; n++) engine[feeder].directed.push_back(queued[n]);
+    wait_cycles(20);
+
+    // The fifth goes round; its slot reaches the end 4 or 5 cycles after the request transfers
+    engine[feeder].directed.push_back(queued[4]);
+    sent = cycle_count + 3;
+    coprocessor[side].open_from  = sent + 48;
+    coprocessor[side].open_until = sent + 51;
+    wait_cycles(51);
+    pair[0] = engine[first].legal_request(8, 8, end_node);
+    pair[1] = engine[second].legal_request(8, 8, end_node);
+    engine[first].directed.push_back(pair[0]);
+    engine[second].directed.push_back(pair[1]);
+    wait_cycles(26);
+    coprocessor[side].stall_until = cycle_count + 3;
+    wait_cycles(20);
+    coprocessor[side].log_taken = 0;
+
+    // Delivery order by payload, which carries each engine's serial number
+    place = '{-1, -1, -1, -1};
+    foreach (coprocessor[side].taken_log[i]) begin
+      logic [127:0] payload = coprocessor[side].taken_log[i][PAYLOAD_W-1:0];
+      if (payload == queued[3][PAYLOAD_W-1:0]) place[0] = i;
+      if (payload == pair[0][PAYLOAD_W-1:0]) place[1] = i;
+      if (payload == pair[1][PAYLOAD_W-1:0]) place[2] = i;
+      if (payload == queued[4][PAYLOAD_W-1:0]) place[3] = i;
+    end
+    $display("held entry at the %s end: fourth queued, pair and held request taken as %0d, %0d, %0d, %0d",
+             end_name(side), place[0], place[1], place[2], place[3]);
+    if (place[0] < 0 || place[1] != place[0] + 1 || place[2] != place[0] + 2 || place[3] != place[0] + 3)
+      report_error($sformatf("%s end: requests meeting a held entry delivered out of turn (%0d, %0d, %0d, %0d)",
+                             end_name(side), place[0], place[1], place[2], place[3]));
+    coprocessor[side].open_until = 0;
+    drain();
+  endtask
+
+  // Engine port phases: turns at eng_rsp, wake order after a skipped context, a full response memory
+  task automatic wait_answered(int station, int tag_from, int tag_count, int limit_cycles);
+    int waited = 0;
+    bit answered;
+    do begin
+      wait_cycles(1);
+      answered = 1;
+      for (int t = tag_from; t < tag_from + tag_count; t++)
+        answered &= model.tag_answered(station, t);
+      waited++;
+    end while (!answered && waited < limit_cycles);
+    if (!answered)
+      report_error($sformatf("%s requests for tags %0d to %0d not answered within %0d cycles", station_name(station),
+                             tag_from, tag_from + tag_count - 1, limit_cycles));
+  endtask
+
+  task automatic error_turn_phase();
+    localparam int ANSWERS = 9;
+
+    // Nine answers wait behind a held eng_rsp, then two error responses join them
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].rsp_hold_until = NEVER;
+      for (int n = 0; n < ANSWERS; n++)
+        engine[i].directed.push_back(engine[i].legal_request(n, n, n % 2 ? NODE_EAST : NODE_WEST));
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) wait_answered(i, 0, ANSWERS, 1000);
+    wait_cycles(80);
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      for (int n = 0; n < 2; n++) begin
+        slot_t request = engine[i].legal_request(ANSWERS + n, 30 + n, NODE_WEST);
+        request[DEST_LSB +: 4] = 4'd3;
+        engine[i].directed.push_back(request);
+      end
+    wait_cycles(12);
+
+    port_checker.loads.delete();
+    port_checker.log_loads = 1;
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].rsp_hold_until = 0;
+    wait_cycles(40);
+    port_checker.log_loads = 0;
+
+    // With both kinds waiting, each load takes the other kind from the one before
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      int position = 0;
+      int error_at [$];
+      foreach (port_checker.loads[n]) begin
+        if (port_checker.loads[n].station != i) continue;
+        if (port_checker.loads[n].error) error_at.push_back(position);
+        position++;
+      end
+      if (position != ANSWERS + 1 || error_at.size() != 2)
+        report_error($sformatf("%s loaded %0d packets with %0d error responses after the hold, expected %0d with 2",
+                               station_name(i), position, error_at.size(), ANSWERS + 1));
+      else if (error_at[0] > 1 || error_at[1] != error_at[0] + 2)
+        report_error($sformatf("%s error responses at loads %0d and %0d while answers waited, not in turn",
+                               station_name(i), error_at[0], error_at[1]));
+    end
+    drain(1000, 16);
+  endtask
+
+  task automatic wake_order_phase();
+    // Contexts 40 (group 5), 17 (group 2) and 50 (group 6)
+    localparam int LEAD   = 40;
+    localparam int FIRST  = 17;
+    localparam int SECOND = 50;
+
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      engine[i].directed.push_back(engine[i].legal_request(20, LEAD, NODE_EAST));
+    drain(1000, 16);
+
+    // Both answers held, then taken at consecutive edges; the first one's context sits in the
+    // port register with an illegal request at the first edge, so both wake bits meet in select
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].rsp_hold_until = NEVER;
+      engine[i].directed.push_back(engine[i].legal_request(21, FIRST, NODE_WEST));
+      engine[i].directed.push_back(engine[i].legal_request(22, SECOND, NODE_EAST));
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) wait_answered(i, 21, 2, 1000);
+    wait_cycles(80);
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].arm_pair(21, 22);
+      engine[i].rsp_hold_until = 0;
+    end
+    wait_cycles(40);
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      if (engine[i].pair_first_edge < 0 || engine[i].pair_request_edge != engine[i].pair_first_edge ||
+          engine[i].pair_second_edge != engine[i].pair_first_edge + 1)
+        report_error($sformatf("%s wake order probe missed: responses at edges %0d and %0d, request at %0d",
+                               station_name(i), engine[i].pair_first_edge, engine[i].pair_second_edge,
+                               engine[i].pair_request_edge));
+      engine[i].pair_armed = 0;
+    end
+    drain(1000, 16);
+  endtask
+
+  task automatic full_memory_phase();
+    localparam int HOLD = 1400;
+    longint release_edge = cycle_count + HOLD;
+    int     fullest = 0;
+
+    // Every station at its cap with its answers held; repeated answers overfill the response memory
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].repeat_every = 8;
+      coprocessor[e].repeat_wait  = 3;
+    end
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].period         = 1;
+      engine[i].limit          = USABLE_TAGS;
+      engine[i].budget         = USABLE_TAGS;
+      engine[i].route          = ALTERNATE;
+      engine[i].rsp_hold_until = release_edge;
+    end
+    wait_cycles(HOLD - 20);
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      int answers = model.repeated[i].size();
+      foreach (model.table_of[i][t]) answers += model.table_of[i][t].answered;
+      if (answers > fullest) fullest = answers;
+    end
+    $display("full response memory: %0d answers repeated, at most %0d answers held for one station",
+             model.repeated_count[WEST] + model.repeated_count[EAST], fullest);
+    if (USABLE_TAGS == OUTSTANDING_CAP && fullest < OUTSTANDING_CAP + 6)
+      report_error($sformatf("no station held more answers (%0d) than its response memory and buffers", fullest));
+    for (int e = 0; e < 2; e++) coprocessor[e].repeat_every = 0;
+    wait_cycles(20);
+    drain(3000);
+
+    // A repeat still on the ring is dropped at the take once its tag is free
+    wait_cycles(100);
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      model.repeated[i].delete();
+      engine[i].budget = -1;
+    end
   endtask
 
   initial begin : test_sequence
