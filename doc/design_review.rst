@@ -46,7 +46,8 @@ testbench run, model or sign-off check that covers it.
      - serious
      - ``eng_req_ready`` is low once 128 requests are outstanding, the
        response queue's depth, whatever ``TAGS`` is.
-     - |run-stall-cap| at ``TAGS`` 64, 128 and 160
+     - |run-stall-cap| in ``make sim``, ``make sim-tags64`` and
+       ``make sim-tags160``
    * - P4
      - After a fabric reset in mid-traffic, about 40 stale responses from each
        coprocessor enter the rings before any station has a position, fill
@@ -56,7 +57,8 @@ testbench run, model or sign-off check that covers it.
      - End stations discard coprocessor packets until enabled. Requests carry
        a 2-bit generation, and a response of another generation or for a tag
        not in use is discarded at the take without touching the scoreboard.
-     - |run-reset|
+     - |run-reset|, and |run-illegal| with responses of an old generation or
+       for free tags
    * - P5
      - A request with ``dest`` 12 goes round forever holding its tag. One
        with ``dest`` 3 is taken by n2 as a response and frees n2's own tag.
@@ -72,7 +74,8 @@ testbench run, model or sign-off check that covers it.
      - Lookup and select run side by side. Select reads the registered wake
        bits, and a count-is-one flag makes the zero test a one-bit select.
        The wake comes one cycle after the last response.
-     - sign-off ``slack`` on the station, wake check in every run
+     - sign-off ``slack`` on the station, and in every run the wake port is
+       checked against the reference's select
    * - P7
      - Budgets read from the ideal clock edge leave 226 to 323 ps for about
        400 ps of insertion, and zero minimum delays need about 245 ps of hold
@@ -83,7 +86,8 @@ testbench run, model or sign-off check that covers it.
        receiving station owns hold on boundary paths through a -60 ps minimum
        input delay, placement distance and the mid-station descriptor flop.
      - sign-off ``sdc``, ``clocks`` and ``slack`` at both levels in both
-       modes, flat timing, hold-buffer share after the clock tree
+       modes, ``make check-flat_timing``, and ``make check-shares`` after the
+       clock tree
    * - P8
      - End stations left reset one cycle before the stations, so their
        response-only slots moved into station registers still in reset and
@@ -91,7 +95,8 @@ testbench run, model or sign-off check that covers it.
      - minor
      - Every node registers the reset once more, and all leave reset on the
        same edge.
-     - |run-flood|, slot protocol model (``make model``)
+     - |run-reset|, |run-flood| after its reset, slot protocol model
+       (``make model``)
    * - P9
      - Under load a position write never takes effect, because the station
        keeps accepting requests and never reaches zero outstanding.
@@ -122,7 +127,7 @@ testbench run, model or sign-off check that covers it.
      - serious
      - A phase count and a pointer over the 40 slots of both rings. The next
        entry that frees is held for the pointed slot.
-     - |run-fairness|, slot protocol model
+     - |run-fairness| with its held-entry phase, slot protocol model
    * - S2
      - After a reset, a configured station sends a request before its end
        station is enabled. The coprocessor gets it, its response is discarded
@@ -159,7 +164,7 @@ testbench run, model or sign-off check that covers it.
        in the same cycle from setting it. Select skips the context in the port
        register.
      - |run-illegal| probes from R-2 to R+2, scoreboard pipeline model, wake
-       check in every run
+       port check in every run
    * - M1
      - Request A of context c is accepted. At the edge that loads A's response
        into ``eng_rsp``, the engine sends B with A's context and tag, and B is

@@ -324,8 +324,10 @@ edge and 4 to 7 on the south edge, each in west-to-east order.
      - east
      - The same buses, four cycles later.
 
-Inside the fabric, the top registers ``rst_n`` once (``u_reset_pipe``) and
-wires the nodes as follows. Station lanes join neighbours in a row
+Inside the fabric, the top registers ``rst_n`` once for each node (``u_reset_pipe_n0``
+to ``u_reset_pipe_s3``, ``u_reset_pipe_west`` and ``u_reset_pipe_east``, each placed
+beside its node), so every node still leaves reset on the same edge. It wires the
+nodes as follows. Station lanes join neighbours in a row
 (``n(i).eb_out`` to ``n(i+1).eb_in`` and ``n(i+1).wb_out`` to ``n(i).wb_in``,
 and the same in the south row).
 

@@ -161,8 +161,8 @@ End stations and top level
 ==========================
 
 ``rsf_fabric`` holds the eight stations, the two end stations
-(``rsf_end_station``, west and east), the reset pipeline ``rsf_reset_pipe`` and
-the clock H-tree.
+(``rsf_end_station``, west and east), a reset register for each node
+(``rsf_reset_pipe``) and the clock H-tree.
 
 An end station has an input and an output register on each ring, a four-entry
 request queue toward its coprocessor that both rings can write in one cycle, a
@@ -210,9 +210,13 @@ The descriptor buses ``desc_n`` and ``desc_s`` run west to east through the
 flop stage of each station of their row, so each takes exactly four cycles. The
 top adds no flop to them.
 
-``rst_n`` is registered once at the top and once more inside every station and
-end station, so every node leaves reset on the same edge and no response-only
-slot is lost at reset.
+``rst_n`` is registered at the top by ten registers, one placed beside each
+node (``u_reset_pipe_n0`` to ``u_reset_pipe_s3``, ``u_reset_pipe_west`` and
+``u_reset_pipe_east``), and once more inside every station and end station.
+All ten sample ``rst_n`` on the same edge, so every node leaves reset on the
+same edge and no response-only slot is lost at reset. One register at the die
+centre could not reach nodes 600 um apart within the station's ``rst_n``
+budget.
 
 
 Latency
@@ -711,12 +715,27 @@ Verification
 
 The testbench drives all eight engine ports and models both coprocessors. It is
 self-checking and is written from the interface specification, independently of
-the RTL, with a reference model of the fabric against which every response,
-error and wake is checked. Its checks make no assumption on response order at
-an engine port or request order at a coprocessor port. It also checks that
-every valid and ready sender holds its offer until the transfer, except across
-a reset and at the disabling of an end station. The coprocessor models drop
-their current offer at a fabric reset and keep their queued work.
+the RTL. A transaction-level reference of the fabric follows every transfer at
+the ports and checks each response, error response and wake against it. Its
+checks make no assumption on response order at an engine port or request order
+at a coprocessor port. The coprocessor models drop their current offer at a
+fabric reset and keep their queued work.
+
+Some checks apply in every cycle of every run:
+
+* every valid and ready sender holds its offer until the transfer, except
+  across a reset and at the disabling of an end station,
+* no port transfers while the logic behind it is in reset, and each row's
+  descriptor bus is exactly four stages,
+* the reference runs the two-level wakeup select exactly as the interface
+  specification gives it, with the skip of the context in the port register,
+  and the wake port must show the same context in the same cycle,
+* ``eng_req_ready`` is low before configuration, at the cap of 128, and while
+  the error responses waiting and the request in the port register number more
+  than one, and it must rise in the cycle after a response leaves the cap,
+* ``cop_req_valid`` is low until its end station is enabled,
+* at the end of a run every request has reached its coprocessor, every
+  response its engine and every completed context has been woken.
 
 .. bench runs: start
 
@@ -735,55 +754,92 @@ their current offer at a fabric reset and keep their queued work.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - Run
      - What it does
    * - |run-workload|
-     - Sustained workload. Prints the throughput figures and gives the
-       activity for power.
+     - Every cluster offers one request every four cycles, alternating between
+       the ends, and the coprocessors are always ready. Over 4,000 cycles,
+       starting on a whole ring lap, requests and responses a cycle must each
+       be at least 2.0. The run prints the window's start and end for the
+       power analysis.
    * - |run-latency|
-     - No contention. Every station to its far coprocessor at all 20 ring
-       phases. Prints the far latency.
+     - Every station sends alone to its far coprocessor at all 20 ring phases,
+       and the worst latency must be at most 11 cycles. Then, for each station
+       and lane, a stale response for the station meets its request at the lane
+       input at five offsets, and the request must keep the latency it has
+       alone. Last, with threshold 1, a train of requests on one lane must not
+       change the timing of the next station's requests on the other lane, so
+       claims stay on the head's lane.
    * - |run-reset|
-     - Fabric resets in mid-traffic (five cycles low, then a single edge low,
-       then a reset between station configuration and enable), with
-       coprocessors that keep answering old work. The stations'
-       configuration waits at ``cop_w_rsp`` and must transfer at the first
-       edge after reset ends. After the first reset the engines send for 150
-       cycles before the end stations are enabled.
+     - Resets in mid-traffic, with coprocessors that keep answering old work:
+       five cycles low with the engines sending for 150 cycles before the end
+       stations are enabled, a single edge low, and a reset between station
+       configuration and enable. Each time the stations' configuration waits
+       at ``cop_w_rsp`` and must transfer at the first edge after reset, with
+       a new generation. After the first two resets responses must flow
+       again.
    * - |run-position-write|
-     - A position write to each station in turn under load. The other
-       stations must keep their rate.
+     - A position write to each station in turn under load. It must take
+       effect within 1,500 cycles with nothing outstanding, no request may
+       carry the old generation after one with the new, and the other
+       stations must keep their rate. Then each row in turn takes an end
+       station's id (0, then 5) as its position while the other row sends to
+       that end past it, and every request must still arrive.
    * - |run-illegal|
-     - Illegal requests (bad ``dest``, opcode, tag out of range, tag in use)
-       mixed into traffic, and junk and foreign packets at both ``cop_rsp``
-       ports. Then probes that send a second request of a context at each edge
-       from two before to two after its last response (R-2 to R+2), with the
-       same tag and with another one.
+     - A quarter of the requests are illegal (bad ``dest``, opcode, tag out of
+       range, tag in use), and the coprocessors give 30% of their responses a
+       random ``src``. Junk and foreign packets go in at both ``cop_rsp``
+       ports, among them configuration for hops 6 to 15, responses for no
+       station or of an old generation, and responses for tags not in use or
+       beyond ``TAGS``. Then the same tag on consecutive edges, and probes
+       that send a second request of a context at each edge from two before to
+       two after its last response (R-2 to R+2), with the same tag and with
+       another one. Three phases follow. Nine responses wait behind a held
+       ``eng_rsp`` and two error responses join them, and once released the
+       two kinds must take turns. Two last responses of contexts 17 and 50 are
+       taken at consecutive edges while an illegal request of context 17 is in
+       the port register, so both wake bits meet in select. Responses of the
+       right generation for tags that are not in use must all be dropped at the
+       take.
    * - |run-stall-cap|
-     - One engine holds ``eng_rsp_ready`` low for 2,000 cycles at its cap
-       while the others run at full rate. Configuration is sent through and
-       into the stalled station while its bypass buffers fill.
+     - n1 sends every cycle and holds ``eng_rsp_ready`` low for 2,000 cycles,
+       and its responses come back in one burst on both lanes. It must reach
+       the cap with ``eng_req_ready`` low. Configuration is sent through and
+       into it, n2 and n3 while its bypass buffers fill, and the other
+       stations must keep their rate. Then every station reaches its cap with
+       its responses held for 1,400 cycles while the coprocessors send every
+       eighth response twice. With ``TAGS`` of 128 or more a station must hold
+       more responses than its response queue and buffers, so the queue runs
+       from its memory at the cap, and the second copies must free nothing.
    * - |run-starve|
-     - Three upstream stations fill every slot toward one end, while the target
-       station must get through by its reservation. Checks the wait bound, for
-       a station of each row and each end.
+     - Each station has its own threshold (17 + 2i for engine i), and the
+       stations upstream of a target fill every slot toward its end. With
+       threshold T and b stations between the target and the end, each of
+       the target's requests must reach the coprocessor after T + 23 + 2b to
+       T + 29 + 2b cycles, so the claim is seen to start at the station's own
+       threshold. Every station is a target once, two at a time, one in each
+       row.
    * - |run-flood|
      - Both coprocessors hold their request ports not ready for 1,000 cycles
-       while requests flood the rings, once after configuration and once after
-       a reset. Responses must still reach the engines, each within 200
-       cycles of its ``cop_rsp`` transfer.
+       while requests flood the rings, once after configuration and once
+       after a reset. Each response must reach its engine within 200 cycles of
+       its ``cop_rsp`` transfer.
    * - |run-out-of-order|
-     - Coprocessors of different latency and random readiness answer out of
-       order, with random settings and routes. Run with ``+seed=1`` and
-       ``+seed=2``.
+     - Random settings (generation, threshold, direction tables, the wait
+       before enable), coprocessors of random latency and readiness that give
+       20% of their responses a random ``src``, and four rounds of random engine traffic, illegal
+       requests and ``eng_rsp_ready``. Run with ``+seed=1`` and ``+seed=2``.
    * - |run-fairness|
-     - Both end-station queues kept full (each coprocessor takes one request
-       every four cycles) while every engine sends. Every request must reach
-       its coprocessor within twice the fairness bound of the interface
-       specification (once to be inserted, once at the end station), plus the
-       threshold and 100 cycles.
+     - Each coprocessor takes one request every four cycles while every engine
+       sends, the rows toward opposite ends and then swapped. Every request
+       must reach its coprocessor within twice the fairness bound of the
+       interface specification plus the threshold (24) and 100 cycles. Then,
+       at each end, a request that finds the queue full waits for its held
+       entry, and two requests that arrive on both rings in one cycle with
+       ``cop_req_ready`` low must still fit beside the held entry. The order at
+       the coprocessor is checked.
 
 ``make sim-tags64`` and ``make sim-tags160`` build and run the whole set with
 ``TAGS`` at 64 and 160.
@@ -799,6 +855,60 @@ The project's own scripts cover the rest: a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
 after reset, flat timing across both levels, the hold-buffer and SLVT shares,
 and the H-tree's measured tap spread.
+
+The RTL reaches 100% of lines and branches at both levels. Sign-off's draw of
+mutants is caught as follows.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - All
+     - Control
+   * - ``rsf_fabric``
+     - 27 of 30
+     - 20 of 20
+   * - ``rsf_station``
+     - 29 of 30
+     - 17 of 20
+
+We count the survivors as weaknesses of the testbench. None of them shows at
+a port in any run, for the reasons below.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - Top 21
+     - ``rsf_scoreboard.sv:220``, the late-lower bit of a count-is-one flag
+       stuck at 0.
+     - The flag differs only when a context's count is 0 while an accept and
+       a release of it are both pending, which needs a tag released at the
+       edge after its accept. A tag is released at least two cycles after its
+       accept, so the state never occurs.
+   * - Top 23
+     - An opcode bit inverted in the west end's response filter.
+     - Equivalent for all 16 opcodes, but not proved within the time limit.
+   * - Top 24
+     - ``opcode >= 1`` stuck at 1 in the west end's counter-clockwise request
+       decode.
+     - Visible only for a valid slot with opcode 0, and nothing puts one on
+       a ring.
+   * - Station 29
+     - Bit 4 of the direction table inverted on write.
+     - The table is read only at ``dest`` 0 and 5.
+   * - Station 92 and 99
+     - Which bypass buffer spills first.
+     - This changes only the order of responses at ``eng_rsp``, which is
+       free.
+   * - Station 94
+     - No direct push into the response queue's head stage.
+     - Every response takes the memory path, which adds a few cycles that no
+       rule bounds.
 
 
 Protocol models

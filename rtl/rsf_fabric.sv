@@ -114,7 +114,17 @@ module rsf_fabric (
   output logic [255:0] desc_s_out
 );
 
-  logic node_rst_n;
+  // Registered reset, one register a node
+  logic reset_n0_n;
+  logic reset_n1_n;
+  logic reset_n2_n;
+  logic reset_n3_n;
+  logic reset_s0_n;
+  logic reset_s1_n;
+  logic reset_s2_n;
+  logic reset_s3_n;
+  logic reset_west_n;
+  logic reset_east_n;
 
   // Station lane outputs, indexed by station
   logic         north_eb_valid [4];
@@ -172,17 +182,73 @@ module rsf_fabric (
   logic [255:0] south_desc [3];
   logic [7:0]   south_scan [3];
 
-  // Reset register
-  rsf_reset_pipe u_reset_pipe (
+  // Reset registers
+  // A register a node keeps each reset net short after the edge. All ten sample rst_n
+  // on the same edge, so every node still leaves reset in the same cycle.
+  rsf_reset_pipe u_reset_pipe_n0 (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .rst_n_out (node_rst_n)
+    .rst_n_out (reset_n0_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_n1 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_n1_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_n2 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_n2_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_n3 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_n3_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_s0 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_s0_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_s1 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_s1_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_s2 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_s2_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_s3 (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_s3_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_west (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_west_n)
+  );
+
+  rsf_reset_pipe u_reset_pipe_east (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_east_n)
   );
 
   // North row
   rsf_station u_station_n0 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_n0_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
     .scan_out       (north_scan[0]),
@@ -220,7 +286,7 @@ module rsf_fabric (
 
   rsf_station u_station_n1 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_n1_n),
     .scan_en        (scan_en),
     .scan_in        (north_scan[0]),
     .scan_out       (north_scan[1]),
@@ -258,7 +324,7 @@ module rsf_fabric (
 
   rsf_station u_station_n2 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_n2_n),
     .scan_en        (scan_en),
     .scan_in        (north_scan[1]),
     .scan_out       (north_scan[2]),
@@ -296,7 +362,7 @@ module rsf_fabric (
 
   rsf_station u_station_n3 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_n3_n),
     .scan_en        (scan_en),
     .scan_in        (north_scan[2]),
     .scan_out       (scan_out[7:0]),
@@ -335,7 +401,7 @@ module rsf_fabric (
   // South row
   rsf_station u_station_s0 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_s0_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
     .scan_out       (south_scan[0]),
@@ -373,7 +439,7 @@ module rsf_fabric (
 
   rsf_station u_station_s1 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_s1_n),
     .scan_en        (scan_en),
     .scan_in        (south_scan[0]),
     .scan_out       (south_scan[1]),
@@ -411,7 +477,7 @@ module rsf_fabric (
 
   rsf_station u_station_s2 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_s2_n),
     .scan_en        (scan_en),
     .scan_in        (south_scan[1]),
     .scan_out       (south_scan[2]),
@@ -449,7 +515,7 @@ module rsf_fabric (
 
   rsf_station u_station_s3 (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_s3_n),
     .scan_en        (scan_en),
     .scan_in        (south_scan[2]),
     .scan_out       (scan_out[15:8]),
@@ -490,7 +556,7 @@ module rsf_fabric (
     .EAST (1'b0)
   ) u_end_west (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_west_n),
     .scan_en        (scan_en),
     .cw_in_valid    (south_wb_valid[0]),
     .cw_in_cls      (south_wb_cls[0]),
@@ -525,7 +591,7 @@ module rsf_fabric (
     .EAST (1'b1)
   ) u_end_east (
     .clk            (clk),
-    .rst_n          (node_rst_n),
+    .rst_n          (reset_east_n),
     .scan_en        (scan_en),
     .cw_in_valid    (north_eb_valid[3]),
     .cw_in_cls      (north_eb_cls[3]),

@@ -1,4 +1,4 @@
-// Fabric reset register, ahead of the one in every node
+// Reset register of one node, ahead of the node's own
 module rsf_reset_pipe (
   input  logic clk,
   input  logic rst_n_in,
