@@ -19,12 +19,23 @@ endif
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 
+# The final database comes from detailed routing, or from the ECO once
+# sign-off has asked for one (make STATION_ECO=1)
+STATION_ECO ?=
+STATION_ROUTED := $(if $(STATION_ECO),6_eco.odb,6_route.odb)
+
 # Stage inputs
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/floorplan,$(COMMON_TCL) flow/station/floorplan.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/pdn,$(COMMON_TCL) flow/station/pdn.tcl))
 $(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/place.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/cts.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/global_route.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/station/route.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/eco.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))
 
 # Stages
 $(STATION_BUILD)/1_synth.v: $(STATION_STAMPS)/synth
@@ -44,6 +55,37 @@ $(STATION_BUILD)/4_place.odb: $(STATION_BUILD)/3_pdn.odb $(STATION_STAMPS)/place
 	$(call logged,$(STATION_LOGS)/4_place.log,$(OPENROAD) -no_init -exit flow/station/place.tcl)
 	@grep -h '^scan \|^vt: \|^cells \|^timing \|^supplies:\|^macros:\|^check_setup:' $(STATION_LOGS)/4_place.log
 
+$(STATION_BUILD)/5_cts.odb: $(STATION_BUILD)/4_place.odb $(STATION_STAMPS)/cts
+	$(call logged,$(STATION_LOGS)/5_cts.log,$(OPENROAD) -no_init -exit flow/station/cts.tcl)
+	@grep -h '^clock \|^hung clock\|^hold buffers\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/5_cts.log
+
+$(STATION_BUILD)/6_1_global_route.odb: $(STATION_BUILD)/5_cts.odb $(STATION_STAMPS)/global_route
+	$(call logged,$(STATION_LOGS)/6_1_global_route.log,$(OPENROAD) -no_init -exit flow/station/global_route.tcl)
+	@grep -h 'Total overflow\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/6_1_global_route.log
+
+$(STATION_BUILD)/6_route.odb: $(STATION_BUILD)/6_1_global_route.odb $(STATION_STAMPS)/route
+	$(call logged,$(STATION_LOGS)/6_2_route.log,$(OPENROAD) -no_init -exit flow/station/route.tcl)
+	@grep -h 'Number of violations' $(STATION_LOGS)/6_2_route.log | tail -n 1
+
+$(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_STAMPS)/eco
+	$(call logged,$(STATION_LOGS)/6_3_eco.log,$(OPENROAD) -no_init -exit flow/station/eco.tcl)
+	@grep -h '^eco: \|^vt: \|^cells \|Number of violations' $(STATION_LOGS)/6_3_eco.log
+
+$(STATION_BUILD)/6_final.odb: $(STATION_BUILD)/$(STATION_ROUTED) $(STATION_STAMPS)/finish
+	$(call logged,$(STATION_LOGS)/6_4_finish.log,ROUTED_DB=$(STATION_ROUTED) $(OPENROAD) -no_init -exit flow/station/finish.tcl)
+	@grep -h '^cells \|^gds: \|ERROR' $(STATION_LOGS)/6_4_finish.log
+
+$(STATION_BUILD)/6_final.gds: $(STATION_BUILD)/6_final.odb
+
+# Hand-off views, one session a corner
+STATION_FINAL_VIEWS := $(foreach corner,ss tt ff,$(STATION_BUILD)/views/$(STATION)_$(corner).lib)
+
+$(STATION_BUILD)/views/$(STATION)_%.lib: $(STATION_BUILD)/6_final.odb $(STATION_STAMPS)/views
+	$(call logged,$(STATION_LOGS)/7_views_$*.log,CORNER=$* $(OPENROAD) -no_init -exit flow/station/views.tcl)
+	@grep -h '^views ' $(STATION_LOGS)/7_views_$*.log
+
+$(STATION_BUILD)/views/$(STATION).lef: $(STATION_BUILD)/views/$(STATION)_ss.lib
+
 STATION_VIEWS := $(STATION_BUILD)/abstract/$(STATION).lef $(STATION_BUILD)/abstract/$(STATION)_ss.lib $(STATION_BUILD)/abstract/$(STATION)_ff.lib
 
 # One session a corner; the slow one also writes the LEF
@@ -57,7 +99,9 @@ $(STATION_BUILD)/abstract/$(STATION)_ff.lib: $(STATION_BUILD)/4_place.odb $(STAT
 
 # Targets
 .PHONY: $(STATION) $(STATION)-synth $(STATION)-floorplan $(STATION)-pdn $(STATION)-place \
-	$(STATION)-abstract $(STATION)-early $(STATION)-check $(STATION)-picture
+	$(STATION)-abstract $(STATION)-early $(STATION)-check $(STATION)-picture \
+	$(STATION)-cts $(STATION)-global-route $(STATION)-route $(STATION)-eco $(STATION)-final \
+	$(STATION)-views $(STATION)-signoff $(STATION)-routed-picture
 
 $(STATION): $(STATION)-abstract
 $(STATION)-synth: $(STATION_BUILD)/1_synth.v
@@ -65,6 +109,15 @@ $(STATION)-floorplan: $(STATION_BUILD)/2_floorplan.odb
 $(STATION)-pdn: $(STATION_BUILD)/3_pdn.odb
 $(STATION)-place: $(STATION_BUILD)/4_place.odb
 $(STATION)-abstract: $(STATION_VIEWS)
+$(STATION)-cts: $(STATION_BUILD)/5_cts.odb
+$(STATION)-global-route: $(STATION_BUILD)/6_1_global_route.odb
+$(STATION)-route: $(STATION_BUILD)/6_route.odb
+$(STATION)-eco: $(STATION_BUILD)/6_eco.odb
+$(STATION)-final: $(STATION_BUILD)/6_final.odb
+$(STATION)-views: $(STATION_FINAL_VIEWS) $(STATION_BUILD)/views/$(STATION).lef
+
+$(STATION)-signoff: $(STATION_BUILD)/6_final.odb
+	$(SIGNOFF) run signoff/$(STATION).toml -j $(THREADS) --out build/signoff/$(STATION)
 
 $(STATION)-early: $(STATION_BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/$(STATION).toml --early $(STATION_BUILD)/4_place.odb
@@ -77,3 +130,7 @@ $(STATION)-check: $(STATION_BUILD)/4_place.odb
 $(STATION)-picture: $(STATION_BUILD)/4_place.odb
 	$(call logged,$(STATION_LOGS)/picture.log,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/station/picture.tcl)
 	cp $(STATION_BUILD)/reports/placed.png runs/$(STATION)_placed.png
+
+$(STATION)-routed-picture: $(STATION_BUILD)/6_final.odb
+	$(call logged,$(STATION_LOGS)/routed_picture.log,QT_QPA_PLATFORM=offscreen STAGE_DB=6_final.odb PICTURE=routed.png $(OPENROAD) -no_init -exit flow/station/picture.tcl)
+	cp $(STATION_BUILD)/reports/routed.png runs/$(STATION)_routed.png

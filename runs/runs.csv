@@ -6,3 +6,9 @@ rsf_station_4_gain_buffering,rsf_station,place,-1.4,-3.1,-52.1,,,3561.3,26139,8a
 rsf_station_5_committed_rtl,rsf_station,place,-1.4,-3.1,-52.1,,,3561.3,26139,b42d22e,committed RTL; same netlist and figures as run 4; early sign-off PARTIAL with 5 passed
 rsf_fabric_1_first_place,rsf_fabric,place,-117.4,-117.4,7.5,,,2602.3,16400,b42d22e,work-tree top RTL (rsf_fabric.sv 84260e0c) over the station abstract; reset register left to the placer
 rsf_fabric_2_reset_register,rsf_fabric,place,0.6,0.0,8.6,,,2600.5,16382,b42d22e,same RTL and station views; reset register at the die centre
+rsf_station_6_clock_tree,rsf_station,cts,-15.4,-29.5,5.9,,,3895.4,29259,9b73322,gate clones and hung gate and macro clock pins; insertion 190.8-256.3 ps (mean 220.3) at ss and 99.0-152.3 ps at ff; hold buffers 4.2% of area; SLVT 2.2%
+rsf_station_7_global_route,rsf_station,global_route,,,,36767,,3895.4,29259,9b73322,overflow at adjustment 0.25 after 5 extra iterations (10740 at 0.05); the nets across each cut of the macro row exceed its horizontal tracks; not detail-routed
+rsf_fabric_3_node_reset_registers,rsf_fabric,place,0.4,0.0,9.1,,,2607.6,16437,3ddc074,work-tree RTL with ten reset registers (keep on each flop); reset registers placed by their nodes within 400 um of rst_n
+rsf_fabric_4_clock_tree_and_route,rsf_fabric,cts,-42.5,-1188.1,-38.1,,,2807.2,17531,3ddc074,scripted H-tree and three register trees over a station stand-in view from its clock-tree database; hold at ss; ff hold -19.7
+rsf_fabric_4_clock_tree_and_route,rsf_fabric,global_route,-26.4,-601.4,-48.3,0,,2819.1,17646,3ddc074,same; H-tree route guides on M6 and M7; ff hold -35.9
+rsf_station_8_tall_core,rsf_station,global_route,-53.8,-109.5,2.6,41,,3878.9,29036,9b73322,trial floorplan with an 86.94 um core (build/rsf_station/tall_core); figures after the tree; overflow after 50 extra iterations at adjustment 0.25; not detail-routed

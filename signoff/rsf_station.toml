@@ -1,5 +1,6 @@
 include = "signoff/rsf_station.limits.toml"
 design = "designs/rsf_station.json"
+patience = 2
 
 [files]
 synth = "build/rsf_station/1_synth.v"
@@ -74,6 +75,26 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Power from the fabric bench's workload run, in which the station stands as
+# dut.u_station_n0, over the window that the run measures
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+# The top lands its via stacks on the station's M5 straps. The feed points
+# are a grid at the 40 um bump pitch of each rail, with the VSS grid set
+# 20 um east of the VDD grid as the bumps are: each point lies on the
+# strap of its rail nearest the grid position, in rows at y = 15.5 and
+# 55.5 um, clear of the clock pin at the centre.
+sources.VDD = [
+    ["M5", 27.744, 15.5], ["M5", 66.624, 15.5], ["M5", 109.824, 15.5],
+    ["M5", 27.744, 55.5], ["M5", 66.624, 55.5], ["M5", 109.824, 55.5]
+]
+sources.VSS = [
+    ["M5", 10.272, 15.5], ["M5", 49.152, 15.5], ["M5", 88.032, 15.5], ["M5", 126.912, 15.5],
+    ["M5", 10.272, 55.5], ["M5", 49.152, 55.5], ["M5", 88.032, 55.5], ["M5", 126.912, 55.5]
+]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,7 +1,9 @@
-# rsf_station placed layout as a picture
+# rsf_station layout as a picture, placed or routed
 
 set design rsf_station
-read_db build/$design/4_place.odb
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_place.odb"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "placed.png"}]
+read_db build/$design/$stage_db
 file mkdir build/$design/reports
 
 # Cells, macros, pins and the M5 straps; the rails and lower vias would
@@ -10,4 +12,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden build/$design/reports/placed.png
+save_image -width 1600 {*}$hidden build/$design/reports/$picture

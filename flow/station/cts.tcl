@@ -1,0 +1,262 @@
+# rsf_station clock tree and timing repair at both corners
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_station
+set build_dir build/$design
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_db $build_dir/4_place.odb
+load_libraries
+apply_vt_plan
+set_kit_parasitics
+refuse_empty_matches
+read_sdc constraints/$design.func.sdc
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+set block [ord::get_db_block]
+
+# Scan enable tree
+# The functional SDC holds scan_en at 0, so no repair so far has seen its
+# 4,429 loads, and it would be routed as one net. The case is lifted for
+# this repair only; the SDC is read again after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Clock gate clones
+# A gate that drives a whole bank gets a tree of its own below it, so its
+# CLK pin sits 130 ps ahead of the flops and its enable loses that much.
+# Each gate is cloned once for every group of at most 24 nearby flops, on
+# ICGx5, so a clone drives its group without a buffer.
+set gate_group_size 24
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+proc split_sinks {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clone_count 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set groups [split_sinks $sinks $gate_group_size]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr clone_count
+        }
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $gates] gates, $clone_count clones of at most $gate_group_size flops"
+detailed_placement
+
+# Gates and register files off the tree
+# The tree builder gives macros and clock gates trees of their own, which
+# clock them well before the flops. Their clock pins are taken off clk here
+# and hung on the register tree once it is built.
+set hung_pins {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "fakeregfile_128x64"} {
+        set pins {rclk wclk}
+    } elseif {[string match ICG* $master_name]} {
+        set pins {CLK}
+    } else {
+        continue
+    }
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        lappend hung_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# Register tree
+# BUFx12 on RVT, like the flops. The stock clusters of 20 flops over 50 um
+# left 78 um of wire a sink and 130 ps in each leaf buffer here, so the
+# clusters are kept to 12 flops within 20 um.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx12_ASAP7_75t_R} \
+    -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 20 \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# Gates and register files on the register tree
+# Leaves are tree buffers that drive flops, found from the clk port down. A
+# register file joins the nearest leaf net. A gate joins the nearest leaf
+# buffer's input instead, one buffer ahead, which makes up for its own delay
+# to its flops. Each net takes a few hung pins at most, so none is slowed.
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match {SDFH*} [$master getName]]} {
+            set drives_flops 1
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$drives_flops && $driver ne "NULL"} {
+        set box [[$driver getInst] getBBox]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        lappend leaves [list $net $parent [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set parents {}
+foreach leaf $leaves {
+    if {[lindex $leaf 1] ni $parents} {
+        lappend parents [lindex $leaf 1]
+    }
+}
+puts "hung clock pins: [llength $leaves] leaf nets below [llength $parents] branch nets"
+array set taken {}
+foreach iterm $hung_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set on_branch [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+    set limit [expr {$on_branch ? 8 : 2}]
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf net parent x y
+        set target [expr {$on_branch ? $parent : $net}]
+        if {[info exists taken($target)] && $taken($target) >= $limit} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $target
+        }
+    }
+    if {$best eq ""} {
+        error "hung clock pins: no room left for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    incr taken($best)
+}
+puts "hung clock pins: [llength $hung_pins] gate and register file clock pins on the register tree"
+
+detailed_placement
+estimate_parasitics -placement
+
+# Budgets against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+write_db $build_dir/5_1_tree.odb
+
+# Insertion and skew at the registers, each corner
+set latencies [lindex [::clock_arrival::measure clk] 1]
+foreach corner {ss ff} {
+    set times {}
+    dict for {pin by_corner} $latencies {
+        lappend times [sta::time_sta_ui [dict get $by_corner $corner]]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "clock %s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps over %d registers" \
+        $corner $low $high [mean_clock_arrival clk $corner] [expr {$high - $low}] [llength $times]]
+}
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+report_stage_timing tree $report_dir/cts_tree_timing.rpt
+
+# Timing repair at both corners
+# The lane and descriptor inputs own their hold through a -60 ps minimum
+# delay, so most hold buffers sit behind those ports. HB1 and HB2 are freed
+# for that, each standing for a few BUFx2. HB4 stays barred: placed at a
+# port it drove the long wire to the descriptor flops with 190 ps at ss.
+allow_repair_vt
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+repair_timing -setup -setup_margin 2
+detailed_placement
+check_placement -verbose
+stop_unless_vt_plan 28
+
+# Hold buffer share
+set hold_area 0.0
+set hold_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr hold_count
+}
+puts [format "hold buffers: %d cells, %.1f um2" $hold_count $hold_area]
+
+global_connect
+stop_unless_supplies_connected VDD VSS
+stop_unless_constrained
+
+report_stage_timing cts $report_dir/cts_timing.rpt
+report_cell_usage -file $report_dir/cts_cells.rpt
+report_cell_summary cts
+report_clock_skew -digits 1 >> $report_dir/cts_skew.rpt
+
+write_db $build_dir/5_cts.odb

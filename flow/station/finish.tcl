@@ -1,0 +1,56 @@
+# rsf_station fill, final database and GDS
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_station
+set build_dir build/$design
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_db $build_dir/$::env(ROUTED_DB)
+report_cell_summary final
+
+# Fill
+# Plain fillers only, since decap cells added after routing can break
+# spacing to the wires. Each Vt has its own, as the placer keeps implants
+# apart. Taps stay where the floorplan put them.
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+stop_unless_supplies_connected VDD VSS
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# GDS
+# The technology file is generated with absolute LEF paths, because KLayout
+# counts relative ones from the DEF's folder and drops the vias without an
+# error. The register file has no layout, so its cell is allowed empty.
+set tech_file $build_dir/klayout.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $platform_dir/KLayout/asap7.lyt \
+    --output $tech_file \
+    --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs \
+    --reference-dir $build_dir
+set cell_gds {}
+foreach vt {R L SL} {
+    lappend cell_gds [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
+}
+set ::env(GDS_ALLOW_EMPTY) {fakeregfile_128x64.*}
+exec klayout -zz \
+    -rd design_name=$design \
+    -rd in_def=$build_dir/6_final.def \
+    -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= \
+    -rd out_file=$build_dir/6_final.gds \
+    -rd tech_file=$tech_file \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "gds: $build_dir/6_final.gds"

@@ -1,0 +1,24 @@
+# rsf_station detailed routing
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(THREADS)
+
+set design rsf_station
+set build_dir build/$design
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_db $build_dir/6_1_global_route.odb
+load_libraries
+set_kit_parasitics
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+detailed_route \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M5 \
+    -output_drc $report_dir/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+write_db $build_dir/6_route.odb
