@@ -31,6 +31,9 @@ ci-function:
 	$(SIGNOFF) run signoff/rsf_station.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_station
 	$(SIGNOFF) run signoff/rsf_fabric.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_fabric
 
+# The top is placed over views written from the station's clock-tree database,
+# so the station's flow runs one stage past placement here.
 ci-flow:
 	$(MAKE) rsf_station-place rsf_station-check rsf_station-early
+	$(MAKE) rsf_station-cts
 	$(MAKE) rsf_fabric-place rsf_fabric-check rsf_fabric-early

@@ -1,4 +1,4 @@
-# rsf_fabric: synthesis to placement over the station abstracts, and CI checks
+# rsf_fabric: synthesis to GDS and hand-off views over the station's views, and CI checks
 
 include mk/common.mk
 
@@ -16,15 +16,37 @@ FABRIC_DEFINES ?= $(call fabric_field,defines)
 FABRIC_TCL := $(sort $(wildcard flow/common/*.tcl)) flow/fabric/views.tcl
 FABRIC_SDC := constraints/$(FABRIC).func.sdc constraints/$(FABRIC).shift.sdc
 
-# The station's views live under build/, where dates hold, so stages depend on them directly
-FABRIC_STATION_VIEWS := build/rsf_station/abstract/rsf_station.lef \
-	build/rsf_station/abstract/rsf_station_ss.lib build/rsf_station/abstract/rsf_station_ff.lib
+# The station's views live under build/, where dates hold, so stages depend on them directly.
+# The routed station's views serve once they exist. Until then the top is timed on views
+# written from the station's clock-tree database, since the placed abstract has an
+# unbuffered clock pin (1.19 pF) and no internal latency.
+FABRIC_STATION_DIR := $(if $(wildcard build/rsf_station/views/rsf_station_tt.lib),build/rsf_station/views,build/rsf_fabric/station_cts)
+FABRIC_STATION_VIEWS := $(FABRIC_STATION_DIR)/rsf_station.lef \
+	$(FABRIC_STATION_DIR)/rsf_station_ss.lib $(FABRIC_STATION_DIR)/rsf_station_ff.lib
+FABRIC_STATION_GDS := build/rsf_station/6_final.gds
+export FABRIC_STATION_DIR
+
+# Stand-in station views, one session a corner
+# The station's database is hashed rather than named as a prerequisite, so that the top
+# never starts the station's flow.
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/station_cts,$(FABRIC_TCL) flow/fabric/station_stand_in.tcl constraints/rsf_station.func.sdc build/rsf_station/5_cts.odb))
+
+build/rsf_fabric/station_cts/rsf_station_%.lib: $(FABRIC_STAMPS)/station_cts
+	$(call logged,$(FABRIC_LOGS)/station_cts_$*.log,CORNER=$* $(OPENROAD) -no_init -exit flow/fabric/station_stand_in.tcl)
+
+build/rsf_fabric/station_cts/rsf_station.lef: build/rsf_fabric/station_cts/rsf_station_ss.lib
 
 # Stage inputs
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/synth,$(FABRIC_RTL) flow/common/platform.tcl flow/fabric/synth.tcl,$(FABRIC_DEFINES)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/floorplan,$(FABRIC_TCL) flow/fabric/floorplan.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/pdn,$(FABRIC_TCL) flow/fabric/pdn.tcl))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/place,$(FABRIC_TCL) flow/fabric/place.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/tree,$(FABRIC_TCL) flow/fabric/cts.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/cts,$(FABRIC_TCL) flow/fabric/cts_repair.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/global_route,$(FABRIC_TCL) flow/fabric/global_route.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/fabric/route.tcl))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 
 # Stages
 $(FABRIC_BUILD)/1_synth.v: $(FABRIC_STAMPS)/synth build/rsf_station/abstract/rsf_station_ss.lib
@@ -44,14 +66,55 @@ $(FABRIC_BUILD)/4_place.odb: $(FABRIC_BUILD)/3_pdn.odb $(FABRIC_STAMPS)/place $(
 	$(call logged,$(FABRIC_LOGS)/4_place.log,$(OPENROAD) -no_init -exit flow/fabric/place.tcl)
 	@grep -h '^reset register:\|^scan \|^vt: \|^cells \|^timing \|^supplies:\|^macros:\|^check_setup:' $(FABRIC_LOGS)/4_place.log
 
+$(FABRIC_BUILD)/5_1_tree.odb: $(FABRIC_BUILD)/4_place.odb $(FABRIC_STAMPS)/tree $(FABRIC_STATION_VIEWS)
+	$(call logged,$(FABRIC_LOGS)/5_1_tree.log,$(OPENROAD) -no_init -exit flow/fabric/cts.tcl)
+	@grep -h '^H-tree: \|^register tree \|^hung clock\|^station latency\|^clock ' $(FABRIC_LOGS)/5_1_tree.log
+
+$(FABRIC_BUILD)/5_cts.odb: $(FABRIC_BUILD)/5_1_tree.odb $(FABRIC_STAMPS)/cts
+	$(call logged,$(FABRIC_LOGS)/5_2_repair.log,$(OPENROAD) -no_init -exit flow/fabric/cts_repair.tcl)
+	@grep -h '^hold buffers\|^vt: \|^cells \|^timing ' $(FABRIC_LOGS)/5_2_repair.log
+
+$(FABRIC_BUILD)/6_1_global_route.odb: $(FABRIC_BUILD)/5_cts.odb $(FABRIC_STAMPS)/global_route
+	$(call logged,$(FABRIC_LOGS)/6_1_global_route.log,$(OPENROAD) -no_init -exit flow/fabric/global_route.tcl)
+	@grep -h 'Total overflow\|^H-tree guides\|^hold buffers\|^vt: \|^cells \|^timing ' $(FABRIC_LOGS)/6_1_global_route.log
+
+$(FABRIC_BUILD)/6_route.odb: $(FABRIC_BUILD)/6_1_global_route.odb $(FABRIC_STAMPS)/route
+	$(call logged,$(FABRIC_LOGS)/6_2_route.log,$(OPENROAD) -no_init -exit flow/fabric/route.tcl)
+	@grep -h 'Number of violations' $(FABRIC_LOGS)/6_2_route.log | tail -n 1
+
+# The stations' GDS is merged into the top's
+$(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
+	$(call logged,$(FABRIC_LOGS)/6_3_finish.log,$(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
+	@grep -h '^cells \|^gds: \|ERROR' $(FABRIC_LOGS)/6_3_finish.log
+
+$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_final.odb
+
+# Hand-off views, one session a corner
+FABRIC_FINAL_VIEWS := $(foreach corner,ss tt ff,$(FABRIC_BUILD)/views/$(FABRIC)_$(corner).spef)
+
+$(FABRIC_BUILD)/views/$(FABRIC)_%.spef: $(FABRIC_BUILD)/6_final.odb $(FABRIC_STAMPS)/views $(FABRIC_STATION_DIR)/rsf_station_%.lib
+	$(call logged,$(FABRIC_LOGS)/7_views_$*.log,CORNER=$* $(OPENROAD) -no_init -exit flow/fabric/write_views.tcl)
+	@grep -h '^views ' $(FABRIC_LOGS)/7_views_$*.log
+
 # Targets
 .PHONY: $(FABRIC)-synth $(FABRIC)-floorplan $(FABRIC)-pdn $(FABRIC)-place \
-	$(FABRIC)-early $(FABRIC)-check $(FABRIC)-picture
+	$(FABRIC)-tree $(FABRIC)-cts $(FABRIC)-global-route $(FABRIC)-route $(FABRIC)-final $(FABRIC)-views \
+	$(FABRIC)-signoff $(FABRIC)-early $(FABRIC)-check $(FABRIC)-picture $(FABRIC)-routed-picture
 
 $(FABRIC)-synth: $(FABRIC_BUILD)/1_synth.v
 $(FABRIC)-floorplan: $(FABRIC_BUILD)/2_floorplan.odb
 $(FABRIC)-pdn: $(FABRIC_BUILD)/3_pdn.odb
 $(FABRIC)-place: $(FABRIC_BUILD)/4_place.odb
+$(FABRIC)-tree: $(FABRIC_BUILD)/5_1_tree.odb
+$(FABRIC)-cts: $(FABRIC_BUILD)/5_cts.odb
+$(FABRIC)-global-route: $(FABRIC_BUILD)/6_1_global_route.odb
+$(FABRIC)-route: $(FABRIC_BUILD)/6_route.odb
+$(FABRIC)-final: $(FABRIC_BUILD)/6_final.odb
+$(FABRIC)-views: $(FABRIC_FINAL_VIEWS)
+
+# The top is judged after the stations' own whole run
+$(FABRIC)-signoff: $(FABRIC_BUILD)/6_final.odb $(FABRIC_FINAL_VIEWS)
+	$(SIGNOFF) run signoff/$(FABRIC).toml -j $(THREADS) --out build/signoff/$(FABRIC)
 
 # On the placed database, so that taps and the stitched chains are judged too
 $(FABRIC)-early: $(FABRIC_BUILD)/4_place.odb
@@ -63,3 +126,7 @@ $(FABRIC)-check: $(FABRIC_BUILD)/4_place.odb
 
 $(FABRIC)-picture: $(FABRIC_BUILD)/4_place.odb
 	$(call logged,$(FABRIC_LOGS)/picture.log,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/fabric/picture.tcl)
+
+$(FABRIC)-routed-picture: $(FABRIC_BUILD)/6_final.odb
+	$(call logged,$(FABRIC_LOGS)/routed_picture.log,QT_QPA_PLATFORM=offscreen STAGE_DB=6_final.odb PICTURE=routed.png $(OPENROAD) -no_init -exit flow/fabric/picture.tcl)
+	cp $(FABRIC_BUILD)/reports/routed.png runs/$(FABRIC)_routed.png

@@ -12,3 +12,4 @@ rsf_fabric_3_node_reset_registers,rsf_fabric,place,0.4,0.0,9.1,,,2607.6,16437,3d
 rsf_fabric_4_clock_tree_and_route,rsf_fabric,cts,-42.5,-1188.1,-38.1,,,2807.2,17531,3ddc074,scripted H-tree and three register trees over a station stand-in view from its clock-tree database; hold at ss; ff hold -19.7
 rsf_fabric_4_clock_tree_and_route,rsf_fabric,global_route,-26.4,-601.4,-48.3,0,,2819.1,17646,3ddc074,same; H-tree route guides on M6 and M7; ff hold -35.9
 rsf_station_8_tall_core,rsf_station,global_route,-53.8,-109.5,2.6,41,,3878.9,29036,9b73322,trial floorplan with an 86.94 um core (build/rsf_station/tall_core); figures after the tree; overflow after 50 extra iterations at adjustment 0.25; not detail-routed
+rsf_fabric_4_clock_tree_and_route,rsf_fabric,detailed_route,,,,,9229,2819.1,17646,3ddc074,first router pass only (30 min at 6 threads); later passes still running; no extraction

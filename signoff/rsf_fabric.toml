@@ -1,6 +1,9 @@
 include = "signoff/rsf_fabric.limits.toml"
 design = "design.json"
 
+# Drc of the whole top takes most of a run
+patience = 4
+
 [files]
 synth = "build/rsf_fabric/1_synth.v"
 odb = "build/rsf_fabric/6_final.odb"
@@ -14,12 +17,12 @@ sdc = ["constraints/rsf_fabric.func.sdc"]
 name = "shift"
 sdc = ["constraints/rsf_fabric.shift.sdc"]
 
-# The eight stations, hardened from their own run
+# The eight stations, hardened from their own run, with the views of its routed database
 [[macro]]
 name = "rsf_station"
-lef = "build/rsf_station/abstract/rsf_station.lef"
+lef = "build/rsf_station/views/rsf_station.lef"
 gds = "build/rsf_station/6_final.gds"
-lib = { slow = "build/rsf_station/abstract/rsf_station_ss.lib", typical = "build/rsf_station/abstract/rsf_station_tt.lib", fast = "build/rsf_station/abstract/rsf_station_ff.lib" }
+lib = { slow = "build/rsf_station/views/rsf_station_ss.lib", typical = "build/rsf_station/views/rsf_station_tt.lib", fast = "build/rsf_station/views/rsf_station_ff.lib" }
 
 # Six in each station
 [[macro]]

@@ -29,32 +29,64 @@ swap_scan_flops $scan_flop_function_cell $scan_flop_cell scan_en
 # The stations are fixed, and soft blockages keep the channels free.
 global_placement -timing_driven -routability_driven -density 0.60 -skip_io
 
-# Reset register
-# It feeds every node, so it goes to the die centre, about 350 um from the furthest one,
-# together with the inverter that synthesis put after its QN.
+# Reset registers
+# Each node's register goes beside the loads of its reset net: the station's rst_n pin, or
+# the node register of an end station. The rst_n port has 420 ps of budget, so a register
+# may lie at most reset_reach from the port. One whose node is further away waits in the
+# channel between the rows at that distance, and its own net covers the rest.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set net [[[$block findInst u_station_n0] findITerm rst_n] getNet]
-while {1} {
-    set driver {}
+set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set reset_reach [expr {400 * $dbu}]
+
+foreach node {n0 n1 n2 n3 s0 s1 s2 s3 west east} {
+    set net [$block findNet reset_${node}_n]
+    if {$net eq "NULL"} {
+        error "reset register: no net reset_${node}_n"
+    }
+    set x 0
+    set y 0
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance > $reset_reach} {
+        set y $centre_y
+        set x [expr {$port_x + $reset_reach - abs($centre_y - $port_y)}]
+    }
+
+    # The flop and the inverter that synthesis put after its QN move together
+    set cells {}
+    set driven $net
+    while {1} {
+        set driver [$driven getFirstOutput]
+        if {$driver eq "NULL" || [llength [[$driver getInst] getITerms]] > 8} {
+            error "reset register: no plain driver chain on reset_${node}_n"
+        }
+        set inst [$driver getInst]
+        $inst setLocation $x $y
+        lappend cells [$inst getName]
+        if {[[$inst getMaster] isSequential]} break
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set driven [$iterm getNet]
+            }
         }
     }
-    if {$driver eq "" || [llength [$driver getITerms]] > 8} {
-        error "reset register: no plain driver chain on [$net getName]"
-    }
-    $driver setLocation $centre_x $centre_y
-    puts "reset register: [$driver getName] ([[$driver getMaster] getName]) at the die centre"
-    if {[[$driver getMaster] isSequential]} break
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
+    puts [format "reset register: %s at (%.1f, %.1f) um, %.0f um from rst_n, %d loads" \
+        [join $cells " and "] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}] $loads]
 }
 
 # Scan chains 16 to 19

@@ -33,13 +33,14 @@ read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 setparam -unset TAGS t:rsf_station
 hierarchy -check -top $design
 
-# The end stations and the reset register are flattened around the stations
+# The end stations and the reset registers are flattened around the stations
 synth -top $design -flatten -run :coarse
 yosys proc
 
-# Every node registers the reset once more. The registers have equal inputs, and a
-# merge would leave one flop driving both end stations across the die.
-setattr -set keep 1 w:*node_rst_n %ci1 {t:$*dff*} %i
+# The top has a reset register for each node, and each end station registers the reset
+# once more. Registers of one rank have equal inputs, and a merge would leave one flop
+# driving nodes across the die.
+setattr -set keep 1 w:*node_rst_n w:u_reset_pipe_*.rst_n_out %u %ci1 {t:$*dff*} %i
 
 synth -top $design -run coarse:check -noabc
 opt -purge
