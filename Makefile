@@ -37,3 +37,10 @@ ci-flow:
 	$(MAKE) rsf_station-place rsf_station-check rsf_station-early
 	$(MAKE) rsf_station-cts
 	$(MAKE) rsf_fabric-place rsf_fabric-check rsf_fabric-early
+
+# Every level from a clean checkout to GDS and views, then sign-off and the
+# project's own checks; the station first, since the top needs its views
+signoff:
+	$(MAKE) rsf_station-views rsf_station-signoff
+	$(MAKE) rsf_fabric-views rsf_fabric-signoff
+	$(MAKE) checks
