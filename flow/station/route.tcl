@@ -14,9 +14,9 @@ load_libraries
 set_kit_parasitics
 
 set_routing_layers -signal M2-M5 -clock M4-M5
+# This build refuses -bottom_routing_layer (DRT-0509), so the layers are
+# left to the global route guides, as at the top
 detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer M5 \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
