@@ -25,7 +25,10 @@ help:
 # Landing checks
 # Function checks judge the RTL and bench only; the flow runs the partition
 # through placement and holds both levels' constraints to their limits.
-ci: ci-function ci-flow
+# The two halves run side by side: 7 sign-off jobs beside an 8-thread flow
+# keep the 15 cores busy without oversubscribing them.
+ci:
+	$(MAKE) -j2 --output-sync=line ci-function ci-flow SIGNOFF_JOBS=7 THREADS=8
 
 ci-function:
 	$(SIGNOFF) run signoff/rsf_station.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_station

@@ -9,7 +9,8 @@ Cistern-RSF design review
 The plan review worked concrete cases through the first plan and kept only the
 faults it could show. Its eleven findings are rows P1 to P11. The second review
 added five cases, rows S1 to S5, and the scoreboard model found one more, row
-M1. Every fix is part of the current specification, and each row names the
+M1. The station's first global route gave row F1, which changes the outline
+of the plan. Every fix is part of the current specification, and each row names the
 testbench run, model or sign-off check that covers it.
 
 .. list-table::
@@ -175,3 +176,19 @@ testbench run, model or sign-off check that covers it.
      - No change to the hardware. The interface states that a wake covers
        accepted requests only, and the model's property says the same.
      - scoreboard pipeline model, |run-illegal| probes with the same tag
+   * - F1
+     - On the 2:1 station outline (core 133.16 x 66.69 um) every lane and
+       descriptor bit crosses the station above the macro row, where M2 and
+       M4 are the only horizontal layers: 1,216 to 1,646 nets cross each cut
+       there, 83 to 112% of the tracks left, and global routing overflowed
+       by 36,767 (station run 7). A core of 86.94 um left 41 overflows, in
+       the strip beside the macros where the descriptor pins turned north
+       (station run 8).
+     - serious
+     - The core keeps its width and grows to 322 rows (86.94 um, die 137.48
+       x 91.26 um, about 1.5:1), and every east and west pin moves above the
+       macro row and its halo, one M4 track each, partners level. The
+       fabric's height follows from the new outline; the channels, columns
+       and the order of pins stay.
+     - station floorplan check (``core height``, ``pins above macros``),
+       station global route overflow (station run 9), fabric floorplan check

@@ -383,6 +383,28 @@ A 2:1 rectangle of 11,636 um\ :sup:`2` is 152.6 x 76.3 um. We round up to a
 first estimate of about 156 x 78 um (12,168 um\ :sup:`2`, 45.9% on the
 estimates). The first synthesis sets the outline.
 
+**Outline as built.** The first synthesis gave 2,577 um\ :sup:`2` of cells,
+and a 2:1 core at 48% came to 133.16 x 66.69 um. That core did not route
+(design review row F1): every lane and descriptor bit crosses the station
+above the macro row, where M2 and M4 are the only horizontal layers, and
+1,216 to 1,646 nets crossed each cut there against 83 to 112% of the tracks.
+The core therefore keeps the 2:1 width and is 322 rows tall:
+
+.. list-table:: Station outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 133.164 x 86.94 um (2,466 sites x 322 rows), margin 2.16 um
+   * - Die
+     - 137.484 x 91.26 um, about 1.5:1
+   * - Utilization at floorplan
+     - 36.8% (cells from synthesis and macros over the core)
+   * - Free height above the macros and their 1.08 um halo
+     - 49.6 um, about 1,030 M4 and 1,380 M2 tracks
+
 The six macros stand upright along the station's south edge, the request queue
 to the west, each with a pin channel of about 6 um on its west side. The row
 takes 6 x (8.36 + 6) = 86.2 um of the 156 um edge and 33.6 um of the 78 um
@@ -420,12 +442,13 @@ and the queues. The descriptor flop sits mid-station.
      -
 
 The west and east edges are the tight ones. Their pins must be on the
-horizontal layer, M4 (48 nm pitch), since M5 runs north-south. 600 pins at 130
-nm use 37% of the 1,625 M4 tracks along the edge, so they fit on one layer
-with room between pins. Packed on every second track (96 nm) they would need
-57.6 um. We spread them over the whole edge and place the east and west pins in
-the same order, so that every lane and descriptor hop is a straight M4 wire
-across the channel. The north edge needs less than a tenth of its M5 tracks,
+horizontal layer, M4 (48 nm pitch), since M5 runs north-south. On the built
+outline they lie above the macro row and its halo, from y = 37.3 um to 88.1 um:
+600 pins at about 87 nm, each on its own M4 track (one or two tracks apart),
+58% of the tracks there. No lane or descriptor net then has to turn north
+through the strip beside the macros. The east and west pins are in the same
+order and level with their partners, so that every lane and descriptor hop is
+a straight M4 wire across the channel. The north edge needs less than a tenth of its M5 tracks,
 which leaves room for the M5 supply straps.
 
 Fabric outline

@@ -53,10 +53,14 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - 48.0) <= 1.0}] \
-    [format "%.1f%% at floorplan (taps add %.1f%%), target 48 +/- 1" $utilization [expr {100.0 * $tap_area / $core_area}]]
+verdict utilization [expr {$utilization <= 48.0 && $utilization >= 30.0}] \
+    [format "%.1f%% at floorplan (taps add %.1f%%), target 30 to 48" $utilization [expr {100.0 * $tap_area / $core_area}]]
 set same_core [expr {[$floorplan_core xMin] == [$core xMin] && [$floorplan_core yMin] == [$core yMin] &&
                      [$floorplan_core xMax] == [$core xMax] && [$floorplan_core yMax] == [$core yMax]}]
+# The core is 322 rows tall for the east-west wiring above the macro row
+set core_rows [expr {round(double([$core dy]) / 270)}]
+verdict "core height" [expr {[$core dy] == 322 * 270}] \
+    [format "%d rows, %.2f um, target 322 rows" $core_rows [um [$core dy]]]
 verdict outline $same_core [format "core %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
     [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] [expr {double([$core dx]) / [$core dy]}]]
 
@@ -167,6 +171,23 @@ foreach {side patterns} $sides {
     verdict "pins $side" [expr {$count > 0 && [llength $wrong] == 0}] \
         "$count pins on [dict get $layers $side], [llength $wrong] elsewhere [lrange $wrong 0 4]"
 }
+
+# East and west pins lie above the macro row and its halo
+set macro_top 0
+foreach inst [concat $request $response] {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+}
+set low {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk} || [string match eng_* $name] || [$bterm getSigType] in {POWER GROUND}} continue
+    set box [pin_box $block $name]
+    if {$box ne "" && [lindex $box 1] < $macro_top + 1080} {
+        lappend low $name
+    }
+}
+verdict "pins above macros" [expr {[llength $low] == 0}] \
+    [format "%d east or west pins below y %.2f um (macro top and halo) %s" [llength $low] [um [expr {$macro_top + 1080}]] [lrange $low 0 4]]
 
 set unpaired {}
 set pairs 0

@@ -17,8 +17,8 @@ CHECKS_FABRIC_ODB = build/rsf_fabric/$(STAGE).odb
 # Netlists are written from the databases unless named here
 STATION_NETLIST ?=
 FABRIC_NETLIST ?=
-STATION_SPEF ?= build/rsf_station/$(STATION_STAGE).spef
-FABRIC_SPEF ?= build/rsf_fabric/$(STAGE).spef
+STATION_SPEF ?= $(if $(filter 6_final,$(STATION_STAGE)),build/rsf_station/views/rsf_station_ss.spef,build/rsf_station/$(STATION_STAGE).spef)
+FABRIC_SPEF ?= $(if $(filter 6_final,$(STAGE)),build/rsf_fabric/views/rsf_fabric_ss.spef,build/rsf_fabric/$(STAGE).spef)
 
 # NO_PARASITICS=1 times placed databases; its figures are no sign-off figures
 NO_PARASITICS ?=

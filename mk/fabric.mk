@@ -17,10 +17,11 @@ FABRIC_TCL := $(sort $(wildcard flow/common/*.tcl)) flow/fabric/views.tcl
 FABRIC_SDC := constraints/$(FABRIC).func.sdc constraints/$(FABRIC).shift.sdc
 
 # The station's views live under build/, where dates hold, so stages depend on them directly.
-# The routed station's views serve once they exist. Until then the top is timed on views
-# written from the station's clock-tree database, since the placed abstract has an
-# unbuffered clock pin (1.19 pF) and no internal latency.
-FABRIC_STATION_DIR := $(if $(wildcard build/rsf_station/views/rsf_station_tt.lib),build/rsf_station/views,build/rsf_fabric/station_cts)
+# The top is built on views written from the station's clock-tree database, so that it can
+# start while the station routes and so that a rebuild takes the same inputs whatever the
+# station has reached. The placed abstract has an unbuffered clock pin (1.19 pF) and no
+# internal latency. The top's hand-off views and sign-off take the routed station's views.
+FABRIC_STATION_DIR := build/rsf_fabric/station_cts
 FABRIC_STATION_VIEWS := $(FABRIC_STATION_DIR)/rsf_station.lef \
 	$(FABRIC_STATION_DIR)/rsf_station_ss.lib $(FABRIC_STATION_DIR)/rsf_station_ff.lib
 FABRIC_STATION_GDS := build/rsf_station/6_final.gds
@@ -92,8 +93,8 @@ $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_final.odb
 # Hand-off views, one session a corner
 FABRIC_FINAL_VIEWS := $(foreach corner,ss tt ff,$(FABRIC_BUILD)/views/$(FABRIC)_$(corner).spef)
 
-$(FABRIC_BUILD)/views/$(FABRIC)_%.spef: $(FABRIC_BUILD)/6_final.odb $(FABRIC_STAMPS)/views $(FABRIC_STATION_DIR)/rsf_station_%.lib
-	$(call logged,$(FABRIC_LOGS)/7_views_$*.log,CORNER=$* $(OPENROAD) -no_init -exit flow/fabric/write_views.tcl)
+$(FABRIC_BUILD)/views/$(FABRIC)_%.spef: $(FABRIC_BUILD)/6_final.odb $(FABRIC_STAMPS)/views build/rsf_station/views/rsf_station_%.lib
+	$(call logged,$(FABRIC_LOGS)/7_views_$*.log,CORNER=$* FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/write_views.tcl)
 	@grep -h '^views ' $(FABRIC_LOGS)/7_views_$*.log
 
 # Targets

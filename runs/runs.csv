@@ -13,3 +13,5 @@ rsf_fabric_4_clock_tree_and_route,rsf_fabric,cts,-42.5,-1188.1,-38.1,,,2807.2,17
 rsf_fabric_4_clock_tree_and_route,rsf_fabric,global_route,-26.4,-601.4,-48.3,0,,2819.1,17646,3ddc074,same; H-tree route guides on M6 and M7; ff hold -35.9
 rsf_station_8_tall_core,rsf_station,global_route,-53.8,-109.5,2.6,41,,3878.9,29036,9b73322,trial floorplan with an 86.94 um core (build/rsf_station/tall_core); figures after the tree; overflow after 50 extra iterations at adjustment 0.25; not detail-routed
 rsf_fabric_4_clock_tree_and_route,rsf_fabric,detailed_route,,,,,9229,2819.1,17646,3ddc074,first router pass only (30 min at 6 threads); later passes still running; no extraction
+rsf_station_9_pins_above_macros,rsf_station,cts,-59.8,-81.8,-6.6,,,3896.0,29265,85a8fe3+,work tree on 85a8fe3 with the pin move of this record; core 133.16 x 86.94 um (review row F1); east and west pins above the macro row; hold at ff
+rsf_station_9_pins_above_macros,rsf_station,global_route,-95.7,-6998.1,-25.4,392,,,,85a8fe3+,work tree on 85a8fe3; trial copy of the stage with 10 extra iterations and -allow_congestion; 271 overflows over the easternmost macro; timing before repair

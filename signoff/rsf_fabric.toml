@@ -38,13 +38,15 @@ sources.VDD = [
     ["M9", 25.0, 20.0], ["M9", 65.0, 20.0], ["M9", 105.0, 20.0], ["M9", 145.0, 20.0], ["M9", 185.0, 20.0], ["M9", 225.0, 20.0], ["M9", 265.0, 20.0], ["M9", 305.0, 20.0], ["M9", 345.0, 20.0], ["M9", 385.0, 20.0], ["M9", 425.0, 20.0], ["M9", 465.0, 20.0], ["M9", 505.0, 20.0], ["M9", 545.0, 20.0], ["M9", 585.0, 20.0], ["M9", 625.0, 20.0],
     ["M9", 25.0, 60.0], ["M9", 65.0, 60.0], ["M9", 105.0, 60.0], ["M9", 145.0, 60.0], ["M9", 185.0, 60.0], ["M9", 225.0, 60.0], ["M9", 265.0, 60.0], ["M9", 305.0, 60.0], ["M9", 345.0, 60.0], ["M9", 385.0, 60.0], ["M9", 425.0, 60.0], ["M9", 465.0, 60.0], ["M9", 505.0, 60.0], ["M9", 545.0, 60.0], ["M9", 585.0, 60.0], ["M9", 625.0, 60.0],
     ["M9", 25.0, 100.0], ["M9", 65.0, 100.0], ["M9", 105.0, 100.0], ["M9", 145.0, 100.0], ["M9", 185.0, 100.0], ["M9", 225.0, 100.0], ["M9", 265.0, 100.0], ["M9", 305.0, 100.0], ["M9", 345.0, 100.0], ["M9", 385.0, 100.0], ["M9", 425.0, 100.0], ["M9", 465.0, 100.0], ["M9", 505.0, 100.0], ["M9", 545.0, 100.0], ["M9", 585.0, 100.0], ["M9", 625.0, 100.0],
-    ["M9", 25.0, 140.0], ["M9", 65.0, 140.0], ["M9", 105.0, 140.0], ["M9", 145.0, 140.0], ["M9", 185.0, 140.0], ["M9", 225.0, 140.0], ["M9", 265.0, 140.0], ["M9", 305.0, 140.0], ["M9", 345.0, 140.0], ["M9", 385.0, 140.0], ["M9", 425.0, 140.0], ["M9", 465.0, 140.0], ["M9", 505.0, 140.0], ["M9", 545.0, 140.0], ["M9", 585.0, 140.0], ["M9", 625.0, 140.0]
+    ["M9", 25.0, 140.0], ["M9", 65.0, 140.0], ["M9", 105.0, 140.0], ["M9", 145.0, 140.0], ["M9", 185.0, 140.0], ["M9", 225.0, 140.0], ["M9", 265.0, 140.0], ["M9", 305.0, 140.0], ["M9", 345.0, 140.0], ["M9", 385.0, 140.0], ["M9", 425.0, 140.0], ["M9", 465.0, 140.0], ["M9", 505.0, 140.0], ["M9", 545.0, 140.0], ["M9", 585.0, 140.0], ["M9", 625.0, 140.0],
+    ["M9", 25.0, 180.0], ["M9", 65.0, 180.0], ["M9", 105.0, 180.0], ["M9", 145.0, 180.0], ["M9", 185.0, 180.0], ["M9", 225.0, 180.0], ["M9", 265.0, 180.0], ["M9", 305.0, 180.0], ["M9", 345.0, 180.0], ["M9", 385.0, 180.0], ["M9", 425.0, 180.0], ["M9", 465.0, 180.0], ["M9", 505.0, 180.0], ["M9", 545.0, 180.0], ["M9", 585.0, 180.0], ["M9", 625.0, 180.0]
 ]
 sources.VSS = [
     ["M9", 5.0, 20.0], ["M9", 45.0, 20.0], ["M9", 85.0, 20.0], ["M9", 125.0, 20.0], ["M9", 165.0, 20.0], ["M9", 205.0, 20.0], ["M9", 245.0, 20.0], ["M9", 285.0, 20.0], ["M9", 325.0, 20.0], ["M9", 365.0, 20.0], ["M9", 405.0, 20.0], ["M9", 445.0, 20.0], ["M9", 485.0, 20.0], ["M9", 525.0, 20.0], ["M9", 565.0, 20.0], ["M9", 605.0, 20.0],
     ["M9", 5.0, 60.0], ["M9", 45.0, 60.0], ["M9", 85.0, 60.0], ["M9", 125.0, 60.0], ["M9", 165.0, 60.0], ["M9", 205.0, 60.0], ["M9", 245.0, 60.0], ["M9", 285.0, 60.0], ["M9", 325.0, 60.0], ["M9", 365.0, 60.0], ["M9", 405.0, 60.0], ["M9", 445.0, 60.0], ["M9", 485.0, 60.0], ["M9", 525.0, 60.0], ["M9", 565.0, 60.0], ["M9", 605.0, 60.0],
     ["M9", 5.0, 100.0], ["M9", 45.0, 100.0], ["M9", 85.0, 100.0], ["M9", 125.0, 100.0], ["M9", 165.0, 100.0], ["M9", 205.0, 100.0], ["M9", 245.0, 100.0], ["M9", 285.0, 100.0], ["M9", 325.0, 100.0], ["M9", 365.0, 100.0], ["M9", 405.0, 100.0], ["M9", 445.0, 100.0], ["M9", 485.0, 100.0], ["M9", 525.0, 100.0], ["M9", 565.0, 100.0], ["M9", 605.0, 100.0],
-    ["M9", 5.0, 140.0], ["M9", 45.0, 140.0], ["M9", 85.0, 140.0], ["M9", 125.0, 140.0], ["M9", 165.0, 140.0], ["M9", 205.0, 140.0], ["M9", 245.0, 140.0], ["M9", 285.0, 140.0], ["M9", 325.0, 140.0], ["M9", 365.0, 140.0], ["M9", 405.0, 140.0], ["M9", 445.0, 140.0], ["M9", 485.0, 140.0], ["M9", 525.0, 140.0], ["M9", 565.0, 140.0], ["M9", 605.0, 140.0]
+    ["M9", 5.0, 140.0], ["M9", 45.0, 140.0], ["M9", 85.0, 140.0], ["M9", 125.0, 140.0], ["M9", 165.0, 140.0], ["M9", 205.0, 140.0], ["M9", 245.0, 140.0], ["M9", 285.0, 140.0], ["M9", 325.0, 140.0], ["M9", 365.0, 140.0], ["M9", 405.0, 140.0], ["M9", 445.0, 140.0], ["M9", 485.0, 140.0], ["M9", 525.0, 140.0], ["M9", 565.0, 140.0], ["M9", 605.0, 140.0],
+    ["M9", 5.0, 180.0], ["M9", 45.0, 180.0], ["M9", 85.0, 180.0], ["M9", 125.0, 180.0], ["M9", 165.0, 180.0], ["M9", 205.0, 180.0], ["M9", 245.0, 180.0], ["M9", 285.0, 180.0], ["M9", 325.0, 180.0], ["M9", 365.0, 180.0], ["M9", 405.0, 180.0], ["M9", 445.0, 180.0], ["M9", 485.0, 180.0], ["M9", 525.0, 180.0], ["M9", 565.0, 180.0], ["M9", 605.0, 180.0]
 ]
 
 [[inserted]]

@@ -85,15 +85,15 @@ to_ns = "window_end_ns"
 # The top lands its via stacks on the station's M5 straps. The feed points
 # are a grid at the 40 um bump pitch of each rail, with the VSS grid set
 # 20 um east of the VDD grid as the bumps are: each point lies on the
-# strap of its rail nearest the grid position, in rows at y = 15.5 and
-# 55.5 um, clear of the clock pin at the centre.
+# strap of its rail nearest the grid position, in rows at y = 25.6 and
+# 65.6 um, 40 um apart and clear of the clock pin at the centre.
 sources.VDD = [
-    ["M5", 27.744, 15.5], ["M5", 66.624, 15.5], ["M5", 109.824, 15.5],
-    ["M5", 27.744, 55.5], ["M5", 66.624, 55.5], ["M5", 109.824, 55.5]
+    ["M5", 27.744, 25.6], ["M5", 66.624, 25.6], ["M5", 109.824, 25.6],
+    ["M5", 27.744, 65.6], ["M5", 66.624, 65.6], ["M5", 109.824, 65.6]
 ]
 sources.VSS = [
-    ["M5", 10.272, 15.5], ["M5", 49.152, 15.5], ["M5", 88.032, 15.5], ["M5", 126.912, 15.5],
-    ["M5", 10.272, 55.5], ["M5", 49.152, 55.5], ["M5", 88.032, 55.5], ["M5", 126.912, 55.5]
+    ["M5", 10.272, 25.6], ["M5", 49.152, 25.6], ["M5", 88.032, 25.6], ["M5", 126.912, 25.6],
+    ["M5", 10.272, 65.6], ["M5", 49.152, 65.6], ["M5", 88.032, 65.6], ["M5", 126.912, 65.6]
 ]
 
 [[inserted]]

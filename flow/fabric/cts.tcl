@@ -50,8 +50,12 @@ proc midpoint {a b} {
 # H-tree buffers
 # Each node of the tree gets a BUFx16f at the point midway between the two points that it
 # feeds, in the channels: the fabric centre, the centres of the west and east halves, and
-# the channel between the stations of each pair at the height of their clock pins.
-set tree_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+# the channel between the stations of each pair at the height of their clock pins. A root
+# buffer in the port strip just below the clock port takes the trunk, so that the port
+# drives no long wire. They are SLVT: with RVT the taps came 360 to 362 ps after the port
+# at the slow corner (the port alone 97 ps into the 100 um trunk), which with the
+# stations' 181 to 271 ps inside put their latest flops over the 595 ps limit.
+set tree_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set tree_buffers {}
 set tree_nets {}
 proc tree_buffer {name point input_net} {
@@ -84,7 +88,10 @@ foreach side {west east} {
 }
 set centre_point [midpoint [dict get $half_points west] [dict get $half_points east]]
 
-set centre_net [tree_buffer clock_tree_centre $centre_point $clock_net]
+set port_point [pin_point [lindex [[$block findBTerm clk] getBPins] 0]]
+set root_point [list [lindex $port_point 0] [expr {[[$block getDieArea] yMax] - round(2.7 * $dbu)}]]
+set root_net [tree_buffer clock_tree_root $root_point $clock_net]
+set centre_net [tree_buffer clock_tree_centre $centre_point $root_net]
 foreach side {west east} {
     set half_net [tree_buffer clock_tree_$side [dict get $half_points $side] $centre_net]
     foreach row {north south} {
@@ -214,7 +221,7 @@ foreach region {west east middle} {
     set count [llength [dict get $sinks $region]]
     if {$region eq "middle"} {
         set point $centre_point
-        set feed $clock_net
+        set feed $root_net
     } else {
         set point [list [expr {$x / $count}] [expr {$y / $count}]]
         set feed [[[lindex $tree_buffers [lsearch -exact [lmap inst $tree_buffers {$inst getName}] clock_tree_$region]] findITerm Y] getNet]

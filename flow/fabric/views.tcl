@@ -1,6 +1,6 @@
 # Station views and constraints for the rsf_fabric stages
 
-# The routed station's views once its back end has written them, else the placed abstract
+# The views named by the make flow (FABRIC_STATION_DIR), else the placed abstract
 set station_views build/rsf_station/abstract
 if {[info exists ::env(FABRIC_STATION_DIR)]} {
     set station_views $::env(FABRIC_STATION_DIR)

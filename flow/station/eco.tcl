@@ -48,8 +48,6 @@ foreach inst $before {
 }
 global_route -end_incremental
 detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer M5 \
     -output_drc $report_dir/eco_drc.rpt \
     -verbose 1
 stop_unless_vt_plan 28

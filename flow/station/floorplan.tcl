@@ -27,8 +27,13 @@ proc microns {value} {
 }
 
 # Outline
-# The core holds the synthesized cells and the six register files at 48%,
-# 2:1 east-west, on whole rows and sites.
+# The width is that of a 2:1 core holding the synthesized cells and the six
+# register files at 48%. The height is set by the east-west wiring: every
+# lane and descriptor bit crosses the station above the macro row, where M2
+# and M4 are the only horizontal layers. On a 66.69 um core those nets needed
+# 83 to 112% of the tracks left there; the core is therefore 86.94 um tall
+# (322 rows), which leaves 49.6 um above the macros' halo (specification,
+# Floorplan, Station outline).
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,8 +47,10 @@ foreach inst [$block getInsts] {
 }
 set utilization 0.48
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set estimate_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $estimate_height / $site_width) * $site_width}]
+set core_rows 322
+set core_height [expr {$core_rows * $row_height}]
 
 # The margin is a whole number of rows, sites and M4 tracks, so macro pins
 # at the core's south edge fall on M4 tracks.
@@ -60,8 +67,11 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, u
 
 # Register files
 # Six upright along the south edge, request queue to the west, each with a
-# pin channel on its west side, where all its pins are (M4). A strip of rows
-# is left west of the first channel for the west pins beside the macros.
+# pin channel on its west side, where all its pins are (M4). The row ends at
+# the core's east edge. With rows east of the last macro, the placer put
+# logic there whose nets reach that macro's west-side pins, and global
+# routing took 271 of its 362 overflows straight through the macro; west of
+# the row, logic faces the first macro's channel directly.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -75,11 +85,11 @@ if {[llength $macros] != 6 || [llength $request_macros] != 3 || [llength $respon
 }
 
 set pin_channel 6.0
-set west_strip 10.8
 set macro_width [microns [[[$block findInst [lindex $macros 0]] getMaster] getWidth]]
-set x [expr {$margin + $west_strip + $pin_channel}]
+set row_width [expr {6 * $macro_width + 5 * $pin_channel}]
+set x [expr {floor(($margin + $core_width - $row_width) / $site_width) * $site_width}]
 foreach name [concat $request_macros $response_macros] {
-    set x [expr {round($x / $site_width) * $site_width}]
+    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
     place_inst -name $name -origin [list $x $margin] -orientation R0 -status FIRM
     set x [expr {$x + $macro_width + $pin_channel}]
 }
@@ -96,10 +106,12 @@ tapcell -distance 25 \
     -halo_width_y [expr {4 * $row_height}]
 
 # Pins
-# The west and east edges carry the descriptor bus at the south, beside the
-# macros, then the westbound and the eastbound lanes. Each east pin shares
-# its y with its west partner, and scan_in[k] and scan_out[k] sit in the
-# middle of the k-th eighth of the edge, where chain k runs.
+# The west and east edges carry the descriptor bus, then the westbound and
+# the eastbound lanes, all above the macro row and its halo, so that no net
+# has to turn north through the strip beside the macros. Each pin sits on
+# its own M4 track, each east pin shares its y with its west partner, and
+# scan_in[k] and scan_out[k] sit in the middle of the k-th eighth of the
+# pins, where chain k runs.
 set partners {}
 for {set bit 0} {$bit < 256} {incr bit} {
     lappend partners "desc_in\[$bit\]" "desc_out\[$bit\]"
@@ -123,12 +135,19 @@ for {set k 0} {$k < 8} {incr k} {
 set middle [expr {$slot_count / 2 + 1}]
 set partners [linsert $partners [expr {2 * $middle}] rst_n {} scan_en {}]
 
-set edge_low [expr {$margin + 1.0}]
+set macro_height [microns [[[$block findInst [lindex $macros 0]] getMaster] getHeight]]
+set edge_low [expr {$margin + $macro_height + 4 * $row_height + 0.5}]
 set edge_high [expr {$die_height - $margin - 1.0}]
 set step [expr {($edge_high - $edge_low) / $slot_count}]
+set m4_pitch 0.048
+set m4_offset 0.012
+if {$step < $m4_pitch} {
+    error "floorplan: [expr {$slot_count}] east-west pins need [expr {$slot_count * $m4_pitch}] um above the macros"
+}
 set slot 0
 foreach {west east} $partners {
     set y [expr {$edge_low + ($slot + 0.5) * $step}]
+    set y [expr {$m4_offset + $m4_pitch * round(($y - $m4_offset) / $m4_pitch)}]
     if {$west ne ""} {
         place_pin -pin_name $west -layer M4 -location [list 0 $y] \
             -pin_size {0.24 0.024} -force_to_die_boundary
