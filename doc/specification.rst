@@ -263,6 +263,21 @@ rows and each station pair, and ends on each station's ``clk`` pin at the
 station centre. Its buffers sit in the channels. The end stations are fed from
 the tree and balanced to the stations' internal latency.
 
+The tree's seven buffers are BUFx16f in SLVT, with a root buffer in the port
+strip just below the port, so that the port drives no long wire. With RVT
+buffers and the port driving the trunk, the taps came 360 ps after the port at
+the slow corner, which put the stations' latest flops over the insertion
+limit; as built they come at 226 ps (fabric run 5).
+
+Inside the station the tree builder's tree comes from the ``clk`` pin at the
+centre. Sign-off holds the registers on port paths within 5% of the period
+(42 ps) of the mean arrival from which every budget counts, so a port register
+whose clock comes more than 25 ps early gets a chain of up to four buffers on
+its clock pin. A flop that misses setup because its clock comes early, and
+whose own outputs have slack, gets the same, up to 25 ps past the mean: the
+engine request check (``port_legal``) is the case, with 370 ps of SLVT logic
+behind a flop that was clocked 40 ps before the mean (station run 10).
+
 With the floorplan below the legs are easy to place. The port is above the
 channel between n1 and n2, so the trunk runs 87.5 um down that channel to the
 centre. The half legs run 168 um along the centre channel, the row legs 45 um
@@ -404,6 +419,13 @@ The core therefore keeps the 2:1 width and is 322 rows tall:
      - 36.8% (cells from synthesis and macros over the core)
    * - Free height above the macros and their 1.08 um halo
      - 49.6 um, about 1,030 M4 and 1,380 M2 tracks
+   * - Macro row
+     - x = 55.13 to 135.04 um, ending at the core's east edge; the first
+       pin channel faces 47 um of rows to its west
+
+The macro row ends at the core's east edge. With rows east of it, logic that
+the placer put there reached the last macro's west-side pins straight through
+the macro, and global routing left 271 overflows there (station run 9).
 
 The six macros stand upright along the station's south edge, the request queue
 to the west, each with a pin channel of about 6 um on its west side. The row

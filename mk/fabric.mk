@@ -27,6 +27,11 @@ FABRIC_STATION_VIEWS := $(FABRIC_STATION_DIR)/rsf_station.lef \
 FABRIC_STATION_GDS := build/rsf_station/6_final.gds
 export FABRIC_STATION_DIR
 
+# The final database comes from detailed routing, or from the ECO once sign-off has
+# asked for one (make FABRIC_ECO=1), which repairs against the routed station's views
+FABRIC_ECO ?=
+FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco.odb,6_route.odb)
+
 # Stand-in station views, one session a corner
 # The station's database is hashed rather than named as a prerequisite, so that the top
 # never starts the station's flow.
@@ -45,8 +50,9 @@ $(eval $(call content_stamp,$(FABRIC_STAMPS)/place,$(FABRIC_TCL) flow/fabric/pla
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/tree,$(FABRIC_TCL) flow/fabric/cts.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/cts,$(FABRIC_TCL) flow/fabric/cts_repair.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/global_route,$(FABRIC_TCL) flow/fabric/global_route.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/fabric/route.tcl))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/antenna.tcl flow/fabric/route.tcl))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl,$(FABRIC_ROUTED)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 
 # Stages
@@ -83,9 +89,13 @@ $(FABRIC_BUILD)/6_route.odb: $(FABRIC_BUILD)/6_1_global_route.odb $(FABRIC_STAMP
 	$(call logged,$(FABRIC_LOGS)/6_2_route.log,$(OPENROAD) -no_init -exit flow/fabric/route.tcl)
 	@grep -h 'Number of violations' $(FABRIC_LOGS)/6_2_route.log | tail -n 1
 
+$(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/eco build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
+	$(call logged,$(FABRIC_LOGS)/6_3_eco.log,FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco.tcl)
+	@grep -h '^timing eco\|^vt: \|^cells \|Number of violations' $(FABRIC_LOGS)/6_3_eco.log
+
 # The stations' GDS is merged into the top's
-$(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
-	$(call logged,$(FABRIC_LOGS)/6_3_finish.log,$(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
+$(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/$(FABRIC_ROUTED) $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
+	$(call logged,$(FABRIC_LOGS)/6_4_finish.log,ROUTED_DB=$(FABRIC_ROUTED) $(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
 	@grep -h '^cells \|^gds: \|ERROR' $(FABRIC_LOGS)/6_3_finish.log
 
 $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_final.odb
@@ -99,7 +109,7 @@ $(FABRIC_BUILD)/views/$(FABRIC)_%.spef: $(FABRIC_BUILD)/6_final.odb $(FABRIC_STA
 
 # Targets
 .PHONY: $(FABRIC)-synth $(FABRIC)-floorplan $(FABRIC)-pdn $(FABRIC)-place \
-	$(FABRIC)-tree $(FABRIC)-cts $(FABRIC)-global-route $(FABRIC)-route $(FABRIC)-final $(FABRIC)-views \
+	$(FABRIC)-tree $(FABRIC)-cts $(FABRIC)-global-route $(FABRIC)-route $(FABRIC)-eco $(FABRIC)-final $(FABRIC)-views \
 	$(FABRIC)-signoff $(FABRIC)-early $(FABRIC)-check $(FABRIC)-picture $(FABRIC)-routed-picture
 
 $(FABRIC)-synth: $(FABRIC_BUILD)/1_synth.v
@@ -110,6 +120,7 @@ $(FABRIC)-tree: $(FABRIC_BUILD)/5_1_tree.odb
 $(FABRIC)-cts: $(FABRIC_BUILD)/5_cts.odb
 $(FABRIC)-global-route: $(FABRIC_BUILD)/6_1_global_route.odb
 $(FABRIC)-route: $(FABRIC_BUILD)/6_route.odb
+$(FABRIC)-eco: $(FABRIC_BUILD)/6_eco.odb
 $(FABRIC)-final: $(FABRIC_BUILD)/6_final.odb
 $(FABRIC)-views: $(FABRIC_FINAL_VIEWS)
 

@@ -32,7 +32,7 @@ $(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/p
 $(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/cts.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/global_route.tcl $(STATION_SDC)))
-$(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/station/route.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/antenna.tcl flow/station/route.tcl))
 $(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/eco.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))

@@ -15,3 +15,5 @@ rsf_station_8_tall_core,rsf_station,global_route,-53.8,-109.5,2.6,41,,3878.9,290
 rsf_fabric_4_clock_tree_and_route,rsf_fabric,detailed_route,,,,,9229,2819.1,17646,3ddc074,first router pass only (30 min at 6 threads); later passes still running; no extraction
 rsf_station_9_pins_above_macros,rsf_station,cts,-59.8,-81.8,-6.6,,,3896.0,29265,85a8fe3+,work tree on 85a8fe3 with the pin move of this record; core 133.16 x 86.94 um (review row F1); east and west pins above the macro row; hold at ff
 rsf_station_9_pins_above_macros,rsf_station,global_route,-95.7,-6998.1,-25.4,392,,,,85a8fe3+,work tree on 85a8fe3; trial copy of the stage with 10 extra iterations and -allow_congestion; 271 overflows over the easternmost macro; timing before repair
+rsf_fabric_5_taller_stations,rsf_fabric,cts,-67.9,-2366.7,-18.9,,,2793.7,17394,e79a44c,die 632.448 x 201.960 um over station run 9 stand-in views; SLVT H-tree with root buffer; taps 226 ps at ss; hold at ss
+rsf_fabric_5_taller_stations,rsf_fabric,global_route,-92.8,-4561.2,-2.5,0,,2806.7,17458,e79a44c,same; hold at ff; engine inputs into stations limit setup

@@ -240,10 +240,14 @@ foreach inst $tree_buffers {
     $inst setPlacementStatus FIRM
 }
 
+# The register trees are LVT. With RVT their flops came 24 ps after the
+# stations' at the slow corner with no delay buffer added (fabric run 5),
+# so the balance below could not reach the target from beneath, and every
+# budget into a station, counted from the top's mean, lost those 24 ps.
 clock_tree_synthesis \
     -clk_nets [lmap region {west east middle} {expr {"clock_registers_$region"}}] \
-    -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx12_ASAP7_75t_R} \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 12 \
     -sink_clustering_max_diameter 20 \

@@ -10,12 +10,16 @@ set build_dir build/$design
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/$::env(ROUTED_DB)
 
 # Fill
 # Plain fillers only, because decap cells added after routing can break spacing to the
-# wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# wires. Each Vt has its own, as in the station, since the top holds LVT and SLVT cells.
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 stop_unless_supplies_connected VDD VSS

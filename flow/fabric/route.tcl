@@ -15,6 +15,11 @@ load_libraries
 read_station_liberty
 set_kit_parasitics
 
+# Antennas
+# No rule and no diode in the kit: the guard stops the stage if one appears
+source flow/antenna.tcl
+stop_unless_no_antenna_rules
+
 # Signals reach down to M1 at the pins, and M8 and M9 carry the supply alone
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \

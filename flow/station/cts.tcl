@@ -221,6 +221,135 @@ foreach corner {ss ff} {
 report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
 report_stage_timing tree $report_dir/cts_tree_timing.rpt
 
+# Port registers and useful skew
+# Sign-off holds the registers on port paths within 5% of the period (42 ps)
+# of the mean clock arrival, from which every budget counts, at each corner.
+# A register that comes more than 25 ps early gets a chain of buffers on its
+# clock pin, about 18 ps each at ss and four at most, which brings it toward
+# the mean. A flop that misses setup because its clock comes early, and
+# whose own outputs have slack to give, gets the same, as far as 25 ps past
+# the mean: the engine request check was the case, its flop clocked 40 ps
+# before the mean with 370 ps of SLVT logic behind it.
+proc delay_clock_pin {inst count tag} {
+    global block skew_master
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    $clock_pin disconnect
+    for {set k 0} {$k < $count} {incr k} {
+        set name "skew_${tag}_$k"
+        set buffer [odb::dbInst_create $block $skew_master $name]
+        set delayed [odb::dbNet_create $block $name]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $delayed
+    }
+    $clock_pin connect $net
+}
+
+# With "align", only the port registers are moved, before timing repair;
+# with "setup", only the flops that still miss setup after a repair pass.
+proc useful_skew {kind} {
+    global block skew_master skew_index
+    set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set step 18.0
+    set mean [mean_clock_arrival clk ss]
+    set arrival {}
+    dict for {pin by_corner} [lindex [::clock_arrival::measure clk] 1] {
+        dict set arrival [get_full_name [$pin instance]] [sta::time_sta_ui [dict get $by_corner ss]]
+    }
+
+    # Registers on port paths
+    set port_registers {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+        lappend port_registers [get_full_name [$pin instance]]
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        lappend port_registers [get_full_name [$pin instance]]
+    }
+    set port_registers [lsort -unique $port_registers]
+
+    # Setup misses at flops, taken before any edit
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+
+    set delayed {}
+    set late 0
+    if {$kind eq "setup"} {
+        set port_registers {}
+    }
+    foreach name $port_registers {
+        if {![dict exists $arrival $name]} continue
+        set early [expr {$mean - [dict get $arrival $name]}]
+        if {$early < -30.0} {
+            incr late
+            continue
+        }
+        if {$early <= 25.0} continue
+        dict set delayed $name [expr {min(4, int(round($early / $step)))}]
+    }
+    set port_count [dict size $delayed]
+    if {$kind eq "align"} {
+        set misses {}
+    }
+    foreach miss $misses {
+        lassign $miss pin_name slack
+        set pins [get_pins -quiet $pin_name]
+        if {[llength $pins] != 1} continue
+        set name [get_full_name [$pins instance]]
+        set cell [get_full_name [get_property [$pins instance] liberty_cell]]
+        set lib_pin [get_property $pins lib_pin_name]
+        if {[string match */SDFH* $cell] && $lib_pin eq "D" && [dict exists $arrival $name]} {
+            set output_slack [get_property [get_pins $name/QN] slack_max]
+            set latest [dict get $arrival $name]
+        } elseif {[string match */ICG* $cell] && $lib_pin eq "ENA"} {
+            # A clock gate moves all its flops: their latest clock and
+            # their least output slack bound the delay
+            set output_slack inf
+            set latest -inf
+            set gated_net [[[sta::sta_to_db_inst [$pins instance]] findITerm GCLK] getNet]
+            foreach iterm [$gated_net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set flop [string map {\\\[ \[ \\\] \]} [[$iterm getInst] getName]]
+                if {![dict exists $arrival $flop]} continue
+                set latest [expr {max($latest, [dict get $arrival $flop])}]
+                set output_slack [expr {min($output_slack, [get_property [get_pins $flop/QN] slack_max])}]
+            }
+            if {$latest == -inf} continue
+        } else {
+            continue
+        }
+        set room [expr {$mean + 25.0 - $latest}]
+        set bound [expr {min($output_slack - 15.0, $room)}]
+        set count [expr {min(4, int(ceil((-$slack + 3.0) / $step)), int(floor($bound / $step)))}]
+        if {$count < 1} continue
+        if {![dict exists $delayed $name] || [dict get $delayed $name] < $count} {
+            dict set delayed $name $count
+            puts [format "useful skew: %s, setup slack %.1f ps, output slack %.1f ps, latest register clock %.1f ps against a mean of %.1f ps, %d buffers" \
+                $name $slack $output_slack $latest $mean $count]
+        }
+    }
+    if {![info exists skew_index]} {
+        set skew_index 0
+    }
+    set buffers 0
+    dict for {name count} $delayed {
+        delay_clock_pin [sta::sta_to_db_inst [get_cells $name]] $count $skew_index
+        incr skew_index
+        incr buffers $count
+    }
+    puts [format "useful skew %s: mean %.1f ps at ss, %d port registers over 25 ps early, %d over 30 ps late; %d registers delayed by %d buffers" \
+        $kind $mean $port_count $late [dict size $delayed] $buffers]
+}
+useful_skew align
+detailed_placement
+estimate_parasitics -placement
+
 # Timing repair at both corners
 # The lane and descriptor inputs own their hold through a -60 ps minimum
 # delay, so most hold buffers sit behind those ports. HB1 and HB2 are freed
@@ -230,6 +359,12 @@ allow_repair_vt
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+useful_skew setup
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
