@@ -2,7 +2,7 @@
 Cistern-RSF integration
 =======================
 
-The chip integrates ``rsf_fabric`` as one hard block of 632 x 161 um. It
+The chip integrates ``rsf_fabric`` as one hard block of 632.448 x 201.960 um. It
 holds eight ``rsf_station`` partitions in two rows, the two end stations, the
 reset registers and the clock H-tree, and it is placed like a macro with the
 engine clusters to its north and south and the coprocessors to its west and

@@ -490,6 +490,13 @@ gives 175 um. The first estimate is therefore 710 x 175 um. The top's own
 columns (8,750 um\ :sup:`2`), and the H-tree and port buffers take the
 channels.
 
+**Outline as built.** With the station outline of 137.484 x 91.26 um, columns
+of 25 um, channels of 10.8 um and port strips of 4.32 um, the die is
+632.448 x 201.960 um (2 x 25 + 4 x 137.484 + 3 x 10.8 = 632.336 um, rounded up
+to 0.432 um; 2 x 4.32 + 2 x 91.26 + 10.8 = 201.96 um). The stations move by a
+few sites and rows so that their engine and lane pins fall on the top's
+tracks.
+
 Stations route M1 to M5 with their supply pins on M5. The top routes M1 to M7
 and uses M8 and M9 for power, with via stacks down to the stations' M5
 straps.

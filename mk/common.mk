@@ -24,8 +24,8 @@ export TMPDIR := /tmp
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2) && echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$$(notdir $$@): inputs changed"; fi
 endef
 
 # Logged runs

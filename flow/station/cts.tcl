@@ -221,12 +221,14 @@ foreach corner {ss ff} {
 report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
 report_stage_timing tree $report_dir/cts_tree_timing.rpt
 
-# Port registers and useful skew
+# Register alignment and useful skew
 # Sign-off holds the registers on port paths within 5% of the period (42 ps)
-# of the mean clock arrival, from which every budget counts, at each corner.
-# A register that comes more than 25 ps early gets a chain of buffers on its
-# clock pin, about 18 ps each at ss and four at most, which brings it toward
-# the mean. A flop that misses setup because its clock comes early, and
+# of the mean clock arrival, from which every budget counts, at each corner,
+# and the fabric's skew over every flop of both levels is held to 100 ps,
+# where the tree alone spread the station's flops over 97 ps at ss (169 to
+# 266 ps). A register that comes more than 25 ps early gets a chain of
+# buffers on its clock pin, about 18 ps each at ss and four at most, which
+# brings it toward the mean. A flop that misses setup because its clock comes early, and
 # whose own outputs have slack to give, gets the same, as far as 25 ps past
 # the mean: the engine request check was the case, its flop clocked 40 ps
 # before the mean with 370 ps of SLVT logic behind it.
@@ -280,20 +282,46 @@ proc useful_skew {kind} {
 
     set delayed {}
     set late 0
-    if {$kind eq "setup"} {
-        set port_registers {}
-    }
-    foreach name $port_registers {
-        if {![dict exists $arrival $name]} continue
-        set early [expr {$mean - [dict get $arrival $name]}]
-        if {$early < -30.0} {
-            incr late
-            continue
+    set port_count 0
+    if {$kind eq "align"} {
+        # A clock gate whose flops all come early moves them together, which
+        # also gives its enable the time; its flops take that as credit
+        set credit {}
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} continue
+            set latest -inf
+            set flops {}
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set flop [string map {\\\[ \[ \\\] \]} [[$iterm getInst] getName]]
+                if {![dict exists $arrival $flop]} continue
+                lappend flops $flop
+                set latest [expr {max($latest, [dict get $arrival $flop])}]
+            }
+            if {![llength $flops] || $mean - $latest <= 25.0} continue
+            set count [expr {min(4, int(round(($mean - $latest) / $step)))}]
+            set gate [string map {\\\[ \[ \\\] \]} [$inst getName]]
+            dict set delayed $gate $count
+            foreach flop $flops {
+                dict set credit $flop [expr {$count * $step}]
+            }
         }
-        if {$early <= 25.0} continue
-        dict set delayed $name [expr {min(4, int(round($early / $step)))}]
+        set gate_count [dict size $delayed]
+        dict for {name time} $arrival {
+            if {[dict exists $credit $name]} {
+                set time [expr {$time + [dict get $credit $name]}]
+            }
+            set early [expr {$mean - $time}]
+            set on_port [expr {[lsearch -exact -sorted $port_registers $name] >= 0}]
+            if {$early < -30.0} {
+                incr late $on_port
+                continue
+            }
+            if {$early <= 25.0} continue
+            dict set delayed $name [expr {min(4, int(round($early / $step)))}]
+            incr port_count $on_port
+        }
     }
-    set port_count [dict size $delayed]
     if {$kind eq "align"} {
         set misses {}
     }
@@ -343,12 +371,26 @@ proc useful_skew {kind} {
         incr skew_index
         incr buffers $count
     }
-    puts [format "useful skew %s: mean %.1f ps at ss, %d port registers over 25 ps early, %d over 30 ps late; %d registers delayed by %d buffers" \
+    if {$kind eq "align"} {
+        puts "useful skew align: $gate_count clock gates whose flops all come over 25 ps early"
+    }
+    puts [format "useful skew %s: mean %.1f ps at ss, %d port registers among those over 25 ps early, %d port registers over 30 ps late; %d registers and gates delayed by %d buffers" \
         $kind $mean $port_count $late [dict size $delayed] $buffers]
 }
 useful_skew align
 detailed_placement
 estimate_parasitics -placement
+set latencies [lindex [::clock_arrival::measure clk] 1]
+foreach corner {ss ff} {
+    set times {}
+    dict for {pin by_corner} $latencies {
+        lappend times [sta::time_sta_ui [dict get $by_corner $corner]]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "clock %s aligned: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps over %d registers" \
+        $corner $low $high [mean_clock_arrival clk $corner] [expr {$high - $low}] [llength $times]]
+}
 
 # Timing repair at both corners
 # The lane and descriptor inputs own their hold through a -60 ps minimum
