@@ -17,3 +17,7 @@ rsf_station_9_pins_above_macros,rsf_station,cts,-59.8,-81.8,-6.6,,,3896.0,29265,
 rsf_station_9_pins_above_macros,rsf_station,global_route,-95.7,-6998.1,-25.4,392,,,,85a8fe3+,work tree on 85a8fe3; trial copy of the stage with 10 extra iterations and -allow_congestion; 271 overflows over the easternmost macro; timing before repair
 rsf_fabric_5_taller_stations,rsf_fabric,cts,-67.9,-2366.7,-18.9,,,2793.7,17394,e79a44c,die 632.448 x 201.960 um over station run 9 stand-in views; SLVT H-tree with root buffer; taps 226 ps at ss; hold at ss
 rsf_fabric_5_taller_stations,rsf_fabric,global_route,-92.8,-4561.2,-2.5,0,,2806.7,17458,e79a44c,same; hold at ff; engine inputs into stations limit setup
+rsf_station_10_macro_row_east,rsf_station,place,-1.6,-3.0,-54.0,,,3564.2,26153,e79a44c,macro row at the core's east edge
+rsf_station_10_macro_row_east,rsf_station,cts,-7.2,-11.8,9.9,,,3973.9,30244,4672f1f,port registers aligned and useful skew after a repair pass; station skew 99.4 ps at ss before alignment
+rsf_station_11_aligned_registers,rsf_station,cts,-13.1,-39.5,9.7,,,3939.5,29799,72e34d6,every register over 25 ps early aligned; skew 63.1 ps at ss
+rsf_station_11_aligned_registers,rsf_station,global_route,-101.5,-5751.3,9.7,0,,3996.0,30384,72e34d6,0 overflow after 24 extra iterations at adjustment 0.25; fetched fan-out tree across the station

@@ -22,8 +22,18 @@ read_sdc constraints/$design.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extracted parasitics, as sign-off sees them
-define_process_corner -ext_model_index 0 ss
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# ASAP7 has one set of extraction rules. The SPEF is read into each corner,
+# since extracting into one process corner leaves the other without wires.
+proc extract_both_corners {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 ss
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+extract_both_corners $report_dir/eco_before.spef
 report_corner_timing eco_before
 
 # Edits
@@ -45,6 +55,9 @@ foreach inst [$block getInsts] {
 allow_repair_vt
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 global_route -start_incremental
+# On the station's routed database (run 11) this stops with RSZ-0074, no
+# tree from the global routes of u_response_queue/u_queue/head_load, with or
+# without -skip_buffering; the stage is not used until that is solved.
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5 -max_buffer_percent 3
 foreach inst $before {
@@ -61,7 +74,7 @@ detailed_route \
 stop_unless_vt_plan 28
 global_connect
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_both_corners $report_dir/eco_after.spef
 report_corner_timing eco
 report_cell_summary eco
 

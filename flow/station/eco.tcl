@@ -19,8 +19,18 @@ read_sdc constraints/$design.func.sdc
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # Extracted parasitics, as sign-off sees them
-define_process_corner -ext_model_index 0 ss
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# ASAP7 has one set of extraction rules. The SPEF is read into each corner,
+# since extracting into one process corner leaves the other without wires.
+proc extract_both_corners {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 ss
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+extract_both_corners $report_dir/eco_before.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
@@ -37,6 +47,9 @@ foreach inst [$block getInsts] {
 allow_repair_vt
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
 global_route -start_incremental
+# On the station's routed database (run 11) this stops with RSZ-0074, no
+# tree from the global routes of u_response_queue/u_queue/head_load, with or
+# without -skip_buffering; the stage is not used until that is solved.
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 foreach inst $before {
