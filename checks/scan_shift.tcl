@@ -36,6 +36,7 @@ run_check scan_shift_$arg(level) {
         set ::env(CHECK_ODB) $odb
         set ::env(CHECK_NETLIST) $out/$name/$name.v
         set ::env(CHECK_OUT) $out/$name
+        set ::env(CHECK_RENAME_APART) 1
         run_logged $out/$name/netlist.log openroad -no_init -threads 4 -exit $check_dir/write_netlist.tcl
         run_logged $out/$name/chains.log openroad -no_init -threads 4 -exit $check_dir/scan_chains.tcl
         set ::env(CHECK_STATION_CHAINS) $out/$name/chains.txt

@@ -15,6 +15,23 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
+# Verilator refuses an instance that shares its name with a wire, as the
+# flows' clock buffers do (clock_tree_*, skew_*). For simulation only
+# (CHECK_RENAME_APART=1), such wires get a suffix in this session, which is
+# never saved; timing keeps the names, which the SPEF uses.
+set renamed 0
+set block [ord::get_db_block]
+if {[info exists ::env(CHECK_RENAME_APART)] && $::env(CHECK_RENAME_APART)} {
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename "${name}_net"
+            incr renamed
+        }
+    }
+}
+puts "netlist: $renamed wires renamed apart from instances of the same name"
+
 file mkdir [file dirname $netlist]
 write_verilog -remove_cells $physical $netlist
 puts "netlist: [[ord::get_db_block] getName] from $odb in $netlist"

@@ -96,7 +96,7 @@ $(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/eco buil
 # The stations' GDS is merged into the top's
 $(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/$(FABRIC_ROUTED) $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
 	$(call logged,$(FABRIC_LOGS)/6_4_finish.log,ROUTED_DB=$(FABRIC_ROUTED) $(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
-	@grep -h '^cells \|^gds: \|ERROR' $(FABRIC_LOGS)/6_3_finish.log
+	@grep -a -h '^cells \|^names: \|^gds: \|ERROR' $(FABRIC_LOGS)/6_4_finish.log
 
 $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_final.odb
 

@@ -73,7 +73,7 @@ $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_STAMPS)/eco
 
 $(STATION_BUILD)/6_final.odb: $(STATION_BUILD)/$(STATION_ROUTED) $(STATION_STAMPS)/finish
 	$(call logged,$(STATION_LOGS)/6_4_finish.log,ROUTED_DB=$(STATION_ROUTED) $(OPENROAD) -no_init -exit flow/station/finish.tcl)
-	@grep -h '^cells \|^gds: \|ERROR' $(STATION_LOGS)/6_4_finish.log
+	@grep -a -h '^cells \|^names: \|^gds: \|ERROR' $(STATION_LOGS)/6_4_finish.log
 
 $(STATION_BUILD)/6_final.gds: $(STATION_BUILD)/6_final.odb
 

@@ -21,3 +21,7 @@ rsf_station_10_macro_row_east,rsf_station,place,-1.6,-3.0,-54.0,,,3564.2,26153,e
 rsf_station_10_macro_row_east,rsf_station,cts,-7.2,-11.8,9.9,,,3973.9,30244,4672f1f,port registers aligned and useful skew after a repair pass; station skew 99.4 ps at ss before alignment
 rsf_station_11_aligned_registers,rsf_station,cts,-13.1,-39.5,9.7,,,3939.5,29799,72e34d6,every register over 25 ps early aligned; skew 63.1 ps at ss
 rsf_station_11_aligned_registers,rsf_station,global_route,-101.5,-5751.3,9.7,0,,3996.0,30384,72e34d6,0 overflow after 24 extra iterations at adjustment 0.25; fetched fan-out tree across the station
+rsf_fabric_6_routed,rsf_fabric,cts,2.3,0.0,-17.4,,,2771.5,17278,72e34d6,stand-in views from station run 11; register trees LVT; hold at ff (ss -21.4)
+rsf_fabric_6_routed,rsf_fabric,global_route,-52.4,-1064.3,5.6,0,,2781.6,17313,72e34d6,cop and reset inputs lead setup; hold at ff
+rsf_fabric_6_routed,rsf_fabric,detailed_route,,,,,0,2781.6,17313,72e34d6,7 passes in 1 h 49 min at 6 threads
+rsf_station_11_aligned_registers,rsf_station,detailed_route,-135.5,,3.0,,0,3996.0,30384,72e34d6,15 passes in 84 min at 8 threads; extracted timing (setup ss, hold ff); ECO setup repair stops with RSZ-0074

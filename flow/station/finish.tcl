@@ -25,6 +25,22 @@ global_connect
 check_placement -verbose
 stop_unless_supplies_connected VDD VSS
 
+# Names
+# The clock stages name a buffer and the net it drives alike (skew_*,
+# clock_tree_*). Yosys refuses a cell that shares its name with a wire, and
+# sign-off's extraction left those nets without parasitics, so each such net
+# takes a suffix here, before any hand-off file is written.
+set renamed 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+puts "names: $renamed nets renamed apart from the instance of the same name"
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
