@@ -9,51 +9,72 @@ registers and the clock H-tree. The fabric carries two requests and two
 responses a cycle, and a request reaches the farthest coprocessor in at most
 ten cycles.
 
-<img src="runs/rsf_fabric_placed.png" width="640" alt="rsf_fabric placed">
+<img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the placed top level of run `rsf_fabric_2_reset_register`
-(`make rsf_fabric-picture`), with the station abstracts in two rows.
+The picture is the routed top level of run `rsf_fabric_6_routed`
+(`make rsf_fabric-routed-picture`), with the stations' abstracts in two rows;
+`runs/rsf_station_routed.png` is the routed station of run
+`rsf_station_11_aligned_registers`.
 
-**Status: not signed off.** Both levels are placed at full size and meet
-840 ps at the slow corner after placement. The station's clock tree is built,
-but its global routing overflows: the nets that cross the station above its
-macro row need more M2 and M4 tracks than are left there, and the station's
-outline must grow (a trial with an 86.9 um core left 41 overflows). The top's
-H-tree and clock trees are built over views from the station's clock-tree
-database, its global routing has no overflow, and its detailed routing has not
-converged yet. No level has a routed database, GDS or whole sign-off run yet;
-every open item stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels are routed to GDS at full size, and
+each has been through one whole `signoff run` in both modes. Neither passes:
+
+- The station (`SIGNOFF FAIL`, 22 checks pass) misses setup by 135.5 ps at
+  SS on the response queue's head select, misses IR drop badly (72.7% on VDD,
+  37.0% on VSS, against 0.8%), has slow `scan_en` edges at the clock gates'
+  SE pins, three unbuffered `scan_out` ports, four late port registers and
+  slow clock edges behind the delayed head-gate clones, a few picoseconds of
+  hold at FF, and no `--record` row yet. The `rtl` check matches registers by
+  name and reports 169 differing next states, while `equiv` and `gatesim`
+  pass on the same netlist.
+- The top (`SIGNOFF FAIL`, see `runs/rsf_fabric_6_routed.rst`) misses setup
+  on its outputs from the stations' descriptor pipes and inside the end
+  stations, has an unbuffered 4,306-pin `scan_en` net, and cannot pass
+  `levels` while the station fails.
+
+Every miss stands in `signoff/pending` with its figure and cause. RTL freeze
+is declared below.
 
 ## Targets and results
 
-Figures marked "top only" come from the top's own timing with the stations
-taken from their Liberty views, not from the project's flat check, which
-needs both levels routed.
+SS is the slow corner, FF the fast one. "Flat" figures come from the
+project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -1.4 ps placed (ideal clock), -15.4 ps after the clock tree | rsf_station_5, rsf_station_6 | b42d22e, 9b73322 |
-| setup at SS, top | WNS >= 0 | +0.4 ps placed, -26.4 ps at global route | rsf_fabric_3, rsf_fabric_4 | 3ddc074 |
-| hold at FF | WNS >= 0 | station +5.9 ps after the tree; top -35.9 ps at global route (-48.3 ps at SS) | rsf_station_6, rsf_fabric_4 | 9b73322, 3ddc074 |
-| flat timing across both levels, SS and FF | no violation | not run: no routed database | | |
-| insertion delay | <= 595 ps | station 191 to 256 ps at SS; fabric 585.4 ps at SS (top only) | rsf_station_6, rsf_fabric_4 | 9b73322, 3ddc074 |
-| skew, fabric-wide | <= 100 ps | station 65.5 ps; fabric 82.0 ps at SS (top only) | rsf_station_6, rsf_fabric_4 | 9b73322, 3ddc074 |
-| H-tree tap spread | <= 20 ps | 1.7 ps at SS, 1.6 ps at FF (top only) | rsf_fabric_4 | 3ddc074 |
-| hold buffers | < 8% of cell area a level | station 4.2%, top 2.0% | rsf_station_6, rsf_fabric_4 | 9b73322, 3ddc074 |
-| SLVT share | <= 28% of cells | station 2.2%, top 2.9% | rsf_station_6, rsf_fabric_4 | 9b73322, 3ddc074 |
-| static IR drop | station 0.8%, top 2.2% | not measured: no routed database | | |
+| setup at SS, station | WNS >= 0 | -135.5 ps (sign-off, 156 endpoints) | rsf_station_11 | 3a5673f |
+| hold, station | WNS >= 0 | -16.4 ps at FF, -1.9 ps at SS (sign-off) | rsf_station_11 | 3a5673f |
+| setup at SS, top | WNS >= 0 | -96.3 ps on outputs, -57.2 ps inside (sign-off) | rsf_fabric_6 | 3a5673f |
+| flat timing, both levels, SS | no violation | setup -135.5 ps (-131.4 ps through a station edge), hold +11.0 ps | rsf_fabric_6 | 3a5673f |
+| flat timing, both levels, FF | no violation | setup +39.9 ps, hold +1.8 ps | rsf_fabric_6 | 3a5673f |
+| insertion delay | <= 595 ps | 499.2 ps at SS, flat (latest of 38,454 flops) | rsf_fabric_6 | 3a5673f |
+| skew, fabric-wide | <= 100 ps | 145.8 ps at SS, flat: **missed** (a west end-station register to a station s1 scoreboard flop) | rsf_fabric_6 | 3a5673f |
+| H-tree tap spread | <= 20 ps | 3.0 ps at SS, flat (taps 162.8 to 165.8 ps) | rsf_fabric_6 | 3a5673f |
+| hold buffers | < 8% of cell area a level | station 5.78%; top 2.03% | rsf_station_11, rsf_fabric_6 | 3a5673f |
+| SLVT share | <= 28% of cells | station 4.90%; top 1.45% | rsf_station_11, rsf_fabric_6 | 3a5673f |
+| utilization | (no limit after the floorplan) | station 49.4%; top 81.4% with the stations as macros | rsf_station_11, rsf_fabric_6 | 3a5673f |
+| static IR drop | station 0.8%, top 2.2% | station 72.7% VDD, 37.0% VSS; top 15.8% VDD, 10.3% VSS | rsf_station_11, rsf_fabric_6 | 3a5673f |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | rsf_station_11, rsf_fabric_6 | 3a5673f |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks | 3a5673f |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | far latency | <= 11 cycles | 10 | signoff bench | 0867135 |
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage | 3a223c3 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants | dc0f038 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants | dc0f038 |
-| cells | about 26,000 a station, 16,000 top | 26,139 a station, 16,437 top (placed) | rsf_station_5, rsf_fabric_3 | b42d22e, 3ddc074 |
+| cells | about 26,000 a station, 16,000 top | 30,384 a station, 17,313 top (routed) | rsf_station_11, rsf_fabric_6 | 3a5673f |
 
-The surviving mutants and the reason no port shows them are listed in the
-specification. `TAGS` stays at 128 (`runs/rsf_station_tags.rst`). The SRAM
-macro has a typical Liberty view only, so every timing figure that involves it
-is an estimate.
+The station's outline is 137.484 x 91.26 um, not the plan's 2:1, and the
+fabric's 632.448 x 201.960 um (design review row F1). The surviving mutants
+and the reason no port shows them are listed in the specification. `TAGS`
+stays at 128 (`runs/rsf_station_tags.rst`). The SRAM macro has a typical
+Liberty view only, so every timing figure that involves it is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit `0867135`. The runs of this pass called for no
+RTL change: each miss above has a physical cause. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Tools
 
@@ -85,6 +106,10 @@ judges the top without the stations' arcs.
 | `make rsf_station-cts` | the station's clock tree (later stages: `-global-route`, `-route`, `-final`, `-views`) |
 | `make rsf_fabric-place` | the top level to placement over the station's views |
 | `make rsf_fabric-cts` | the top's H-tree and clock trees (later stages as for the station) |
+| `make rsf_station-final` | the station routed, filled and streamed to `build/rsf_station/6_final.gds` |
+| `make rsf_station-views` | the station's hand-off views: LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, one session a corner |
+| `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level, then `make checks` |
 | `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares |
 
 Each stage writes a database under `build/` and reruns only when the content
