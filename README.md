@@ -19,7 +19,11 @@ The picture is the routed top level of run `rsf_fabric_6_routed`
 **Status: not signed off.** Both levels are routed to GDS at full size, and
 each has been through one whole `signoff run` in both modes. Neither passes:
 
-- The station (`SIGNOFF FAIL`, 22 checks pass) misses setup by 135.5 ps at
+- The station (first whole run `SIGNOFF FAIL`, 22 checks pass; second run
+  with `--record`: 22 pass, rtl, ir, slack, clocks and electrical open under
+  their pending rows, and record failed only because its pending row was
+  still listed when the run started; excerpts in
+  `runs/rsf_station_11_signoff*.txt`) misses setup by 135.5 ps at
   SS on the response queue's head select, misses IR drop badly (72.7% on VDD,
   37.0% on VSS, against 0.8%), has slow `scan_en` edges at the clock gates'
   SE pins, three unbuffered `scan_out` ports, four late port registers and
@@ -27,10 +31,14 @@ each has been through one whole `signoff run` in both modes. Neither passes:
   hold at FF, and no `--record` row yet. The `rtl` check matches registers by
   name and reports 169 differing next states, while `equiv` and `gatesim`
   pass on the same netlist.
-- The top (`SIGNOFF FAIL`, see `runs/rsf_fabric_6_routed.rst`) misses setup
-  on its outputs from the stations' descriptor pipes and inside the end
-  stations, has an unbuffered 4,306-pin `scan_en` net, and cannot pass
-  `levels` while the station fails.
+- The top's whole run (over the routed station's views) misses setup on its
+  outputs from the stations' descriptor pipes (-96.3 ps) and inside the end
+  stations (-57.2 ps), has an unbuffered 4,306-pin `scan_en` net, IR drop of
+  15.8% in its port strips, one LVS short and LEF obstruction differences
+  against the routed station's abstract, and cannot pass `levels` while the
+  station fails. Its drc check was still running when this was written; the
+  run was started with the pending rows of the previous pass, so several
+  passing checks also failed on stale rows, which are now removed.
 
 Every miss stands in `signoff/pending` with its figure and cause. RTL freeze
 is declared below.
@@ -89,12 +97,14 @@ needs Debian's `rumur`.
 make ci
 ```
 
-`.ci/run` calls it on every landing. It runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the station's flow through
-placement and its clock tree, the top's flow through placement, the floorplan
-and scan check of both levels, and `signoff run --early` at both levels. In CI
-no station timing view exists yet when the top's early run starts, so that run
-judges the top without the stations' arcs.
+`.ci/run` calls it on every landing. It runs two halves side by side: `signoff
+run --only lock,design,bench,coverage,mutants` at both levels (7 jobs), and the
+flow (8 threads) through the station's placement and clock tree and the top's
+placement, with the floorplan and scan check of both levels and `signoff run
+--early` at both levels. In CI no routed station view exists when the top's
+early run starts, so that run judges the top without the stations' arcs. On a
+clean clone with an empty HOME here it passed in 1,584 s (26 minutes), over
+the 20-minute aim.
 
 ## Building
 
