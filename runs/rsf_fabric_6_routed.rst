@@ -33,4 +33,35 @@ Detailed routing at 6 threads took 1 hour 49 minutes and ended clean:
    violations after each pass: 8866, 990, 544, 39, 10, 4, 0
    first pass (34 minutes): 8866, mostly eolKeepOut and shorts on M2 to M5
 
-Sign-off's figures for this database are in the record of its sign-off run.
+The views were written from the routed database in a session a corner over
+the routed station's views:
+
+.. code-block:: text
+
+   views ff: setup WNS 78.7 ps, TNS 0.0 ps, hold WNS 6.1 ps, TNS 0.0 ps, mean clock arrival 226.5 ps
+   views tt: setup WNS 14.8 ps, TNS 0.0 ps, hold WNS 7.4 ps, TNS 0.0 ps, mean clock arrival 271.5 ps
+   views ss: setup WNS -102.5 ps, TNS -6952.5 ps, hold WNS 13.2 ps, TNS 0.0 ps, mean clock arrival 351.2 ps
+
+The project's own checks on both routed levels (``make checks`` targets):
+
+.. code-block:: text
+
+   CHECK flat_setup_ss -135.5 0 FAIL (ps)
+   CHECK flat_hold_ss 11.0 0 PASS (ps)
+   CHECK flat_boundary_setup_ss -131.4 0 FAIL (ps, worst path through a station edge, to desc_s_out[68])
+   CHECK flat_setup_ff 39.9 0 PASS (ps)
+   CHECK flat_hold_ff 1.8 0 PASS (ps)
+   CHECK clock_insertion_ss 499.2 595 PASS (ps, latest of 38454 flops)
+   CHECK clock_skew_ss 145.8 100 FAIL (ps, u_end_west.u_request_queue.read_pointer[0]_reg/CLK to u_station_s1/u_scoreboard/g_group[12].ctx[0][19]$_DFFE_PP_/CLK)
+   CHECK clock_tap_spread_ss 3.0 20 PASS (ps, taps 162.8 to 165.8 ps)
+   CHECK shares_hold_buffers_rsf_fabric 2.03 8 PASS
+   CHECK shares_slvt_rsf_fabric 1.45 28 PASS
+   FIGURE shares_utilization_rsf_fabric 81.4 % (stations as macros)
+   scan_shift: 20 chains of the fabric, station netlists inside, 0 bits wrong; 3990 of 3990 top flops on a chain
+
+With extracted parasitics the taps come at 163 to 166 ps, against 226 ps on
+the placement estimate from which the top's registers were balanced, so the
+earliest top registers now lead the stations' latest flops by 145.8 ps.
+
+The whole sign-off run of this database is in
+``runs/rsf_fabric_6_signoff.txt``; its misses stand in ``signoff/pending``.

@@ -25,3 +25,5 @@ rsf_fabric_6_routed,rsf_fabric,cts,2.3,0.0,-17.4,,,2771.5,17278,72e34d6,stand-in
 rsf_fabric_6_routed,rsf_fabric,global_route,-52.4,-1064.3,5.6,0,,2781.6,17313,72e34d6,cop and reset inputs lead setup; hold at ff
 rsf_fabric_6_routed,rsf_fabric,detailed_route,,,,,0,2781.6,17313,72e34d6,7 passes in 1 h 49 min at 6 threads
 rsf_station_11_aligned_registers,rsf_station,detailed_route,-135.5,,3.0,,0,3996.0,30384,72e34d6,15 passes in 84 min at 8 threads; extracted timing (setup ss, hold ff); ECO setup repair stops with RSZ-0074
+rsf_fabric_6_routed,rsf_fabric,signoff,-96.3,,6.1,,,2781.6,17313,3a5673f,whole sign-off run over the routed station's views; output setup -96.3 ps and internal -57.2 ps at ss; hold at ff from the views stage
+rsf_station_11_aligned_registers,rsf_station,signoff,-135.5,,-16.4,,,3996.0,30384,3a5673f,two whole sign-off runs (second with --record); hold at ff
