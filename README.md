@@ -36,9 +36,13 @@ each has been through one whole `signoff run` in both modes. Neither passes:
   stations (-57.2 ps), has an unbuffered 4,306-pin `scan_en` net, IR drop of
   15.8% in its port strips, one LVS short and LEF obstruction differences
   against the routed station's abstract, and cannot pass `levels` while the
-  station fails. Its drc check was still running when this was written; the
-  run was started with the pending rows of the previous pass, so several
-  passing checks also failed on stale rows, which are now removed.
+  station fails; its drc finds 1,961 M5 bends and 134 M5 spacing errors,
+  most in the south port strip. Verdict `SIGNOFF FAIL` (excerpt in
+  `runs/rsf_fabric_6_signoff.txt`): the run was started with the pending rows
+  of the previous pass, so checks that pass (gatesim, equiv, rtl, structure,
+  crossings, placement, grid, routing, antenna, power, corners, parasitics,
+  sdc, constrained, exceptions) also failed on stale rows, which are now
+  removed, and has not been repeated with the new rows.
 
 Every miss stands in `signoff/pending` with its figure and cause. RTL freeze
 is declared below.
