@@ -347,9 +347,11 @@ proc clock_summary {corner} {
 # The top's flops must see the clock when the stations' flops do, at the tap plus the
 # internal latency. Delay buffers go in front of a register root until the mean arrival
 # of its flops comes within half a buffer (15 ps) of that at the slow corner.
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival when it is read, so the wires are in the timer first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-estimate_parasitics -placement
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 proc add_delay_buffer {root name} {

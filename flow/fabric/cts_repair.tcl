@@ -17,6 +17,9 @@ read_station_liberty
 apply_vt_plan
 set_kit_parasitics
 refuse_empty_matches
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival when it is read, so the wires are in the timer first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -17,8 +17,6 @@ read_station_liberty
 apply_vt_plan
 set_kit_parasitics
 refuse_empty_matches
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -48,7 +46,15 @@ proc extract_both_corners {spef} {
     }
 }
 
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, so it is read once the wires are in the timer, and the SPEF again
+# after it for the loads that it sets
 extract_both_corners $report_dir/eco_before.spef
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+foreach corner {ss ff} {
+    read_spef -corner $corner $report_dir/eco_before.spef
+}
 report_corner_timing eco_before
 
 # H-tree kept as drawn

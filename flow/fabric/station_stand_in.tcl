@@ -15,8 +15,10 @@ load_libraries [list $corner]
 set_kit_parasitics
 set ::clock_tree_built 1
 set ::writing_timing_model 1
-read_sdc constraints/rsf_station.func.sdc
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival when it is read, so the wires are in the timer first
 estimate_parasitics -placement
+read_sdc constraints/rsf_station.func.sdc
 puts [format "station view %s: mean clock arrival %.1f ps" $corner [mean_clock_arrival clk]]
 write_timing_model -library_name rsf_station_$corner -cell_name rsf_station $view_dir/rsf_station_$corner.lib
 

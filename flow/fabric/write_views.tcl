@@ -24,7 +24,10 @@ define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $view_dir/${design}_$corner.spef
 
-# The SDC sets loads, so the SPEF is read again after it
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, so the wires are read before it; it sets loads, so the SPEF is
+# read again after it
+read_spef $view_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 read_spef $view_dir/${design}_$corner.spef

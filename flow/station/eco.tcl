@@ -14,8 +14,6 @@ load_libraries
 apply_vt_plan
 set_kit_parasitics
 refuse_empty_matches
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.20
 
@@ -54,7 +52,15 @@ proc report_corner_timing {stage} {
     return $figures
 }
 
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, so it is read once the wires are in the timer, and the SPEF again
+# after it for the loads that it sets
 extract_both_corners $report_dir/eco_before.spef
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+foreach corner {ss ff} {
+    read_spef -corner $corner $report_dir/eco_before.spef
+}
 set before [report_corner_timing eco_before]
 report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $report_dir/eco_before_timing.rpt
 report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> $report_dir/eco_before_timing.rpt

@@ -14,17 +14,19 @@ load_libraries
 apply_vt_plan
 set_kit_parasitics
 refuse_empty_matches
+
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival when it is read, so the wires must be in the timer by then. Read
+# with no parasitics, it took a register 19 ps from the mean at ff (station
+# run 11), and hold at the inputs read 30 ps better in the flow than at sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
 # Layers
 # Signals and clock stay on M2 to M5, under the top's M6 and M7.
 set_routing_layers -signal M2-M5 -clock M4-M5
-# At 0.25 the maze router still had overflow after 65 extra iterations on
-# station run 13 (1,375 after three, most of it where the queues' read data
-# crosses the macro row), so each layer keeps a fifth of its tracks back
-# instead of a quarter.
-set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M2-M5 0.25
 
 # report_stage_timing estimates from placement, so the figures here are
 # taken on the global routes
@@ -38,20 +40,22 @@ proc report_route_timing {stage report_file} {
     report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 >> $report_file
 }
 
-# Residual overflow
-# Since run 13 the maze router has not reached zero overflow on this outline
-# within 50 extra iterations (65 and 53 tried), most of it where the queues'
-# read data crosses the macro row. The stage goes on with what is left after
-# 30, reports it with its map, and leaves it to the detailed router.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Overflow stops the stage here, with the map in the congestion report.
+# Station run 13, whose register arrays were mapped word by word, did not
+# converge within 65 extra iterations; run 11 and run 14 map them wide.
+global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 report_route_timing global_route_before_repair $report_dir/grt_before_repair_timing.rpt
 
-# No repair on route parasitics
-# With overflow left, the incremental global route that repair needs
-# stopped with GRT-0228 (edge usage 65535 against 2500) on run 13, so this
-# stage only reports. Repair happens at the clock tree stage, on placement
-# estimates.
+# Repair on route parasitics
+allow_repair_vt
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+global_route -start_incremental
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose
 stop_unless_vt_plan 28
 

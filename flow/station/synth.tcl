@@ -32,19 +32,13 @@ foreach directory $::env(SYNTH_INCLUDES) {
 read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 hierarchy -check -top $design
 
-# Register arrays
-# Map the arrays to flops word by word before synth's memory pass, whose
-# opt_mem_widen packs count into two 256-bit words and each ctx into two
-# 24-bit words. The flops then lose their RTL names (count[33][2] became
-# count[1][10]) and the rtl check cannot pair them.
-yosys proc
-memory -nowiden -nordff
-
 # Hierarchy
 # Units keep their own modules so that paths and cell counts can be traced
 # to them. The clock gate and SRAM wrappers are dissolved into their
-# parents, where they are only a cell or three.
-synth -top $design -run :fine
+# parents, where they are only a cell or three. The log of the coarse steps
+# is kept, since the register names below depend on what their memory pass
+# widened.
+tee -o $report_dir/synth_coarse.log synth -top $design -run :fine
 foreach module [tee -q -s result.string select -list-mod =A:liberty_cell %n] {
     if {[regexp {^(rsf_clock_gate|rsf_queue_ram)\M} $module]} continue
     setattr -mod -set keep_hierarchy 1 $module
@@ -58,6 +52,59 @@ opt -purge
 
 # Registers keep the names of the RTL signals they drive
 yosys rename -wire {t:$_*DFF*}
+
+# Register arrays
+# synth's memory pass packs neighbouring words of a register array into one
+# wide word (opt_mem_widen), so memory_map names the flops after the wide
+# words: count, 64 words of 8 bits, comes out as count[0][0..255] and
+# count[1][0..255], and count[1][10] holds bit 2 of word 33. The flops are
+# given back the names of the RTL words (word w*f + b/width, bit b%width for
+# a widening factor f), so that the rtl check can pair them. Mapping the
+# arrays word by word instead (memory -nowiden) kept the names, but gave a
+# netlist with twice the global-route overflow at placement (station run 14).
+set handle [open $report_dir/synth_coarse.log]
+set memory_log [read $handle]
+close $handle
+set renamed 0
+foreach {line memory module factor} [regexp -all -inline -line \
+    {Widening base width of memory (\S+) in module (\S+) by factor ([0-9]+)} $memory_log] {
+    set cells [tee -q -s result.string select -list "$module/c:*"]
+    set words {}
+    foreach cell $cells {
+        set name [string range $cell [string length $module/] end]
+        if {![string equal -length [string length "$memory\["] $name "$memory\["]} continue
+        if {![regexp {^\[([0-9]+)\]\[([0-9]+)\](\$.*)$} [string range $name [string length $memory] end] -> word bit suffix]} continue
+        dict lappend words $word [list $bit $suffix $name]
+    }
+    if {[dict size $words] == 0} {
+        error "synth: no flops found for widened memory $memory in $module"
+    }
+    set pairs {}
+    dict for {word bits} $words {
+        set wide_width [llength $bits]
+        if {$wide_width % $factor != 0} {
+            error "synth: $memory word $word has $wide_width bits, not a multiple of $factor"
+        }
+        set width [expr {$wide_width / $factor}]
+        foreach entry $bits {
+            lassign $entry bit suffix name
+            set new_word [expr {$word * $factor + $bit / $width}]
+            lappend pairs $name "$memory\[$new_word\]\[[expr {$bit % $width}]\]$suffix"
+        }
+    }
+    yosys cd $module
+    foreach {old new} $pairs {
+        yosys rename $old renamed_register_$renamed
+        incr renamed
+    }
+    set index [expr {$renamed - [llength $pairs] / 2}]
+    foreach {old new} $pairs {
+        yosys rename renamed_register_$index $new
+        incr index
+    }
+    yosys cd ..
+    puts "registers: $memory in $module, widened by $factor, [expr {[llength $pairs] / 2}] flops renamed after the RTL words"
+}
 
 # Flops: RVT DFFHQNx1 and its sizes, which SDFHx1 replaces in the scan swap
 set register_liberty [lindex [kit_liberty ss $register_vt SEQ] 0]
