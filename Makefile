@@ -42,8 +42,26 @@ ci-flow:
 	$(MAKE) rsf_fabric-synth rsf_fabric-early-synth
 
 # Every level from a clean checkout to GDS and views, then sign-off and the
-# project's own checks; the station first, since the top needs its views
+# project's own checks. The top is built on views of the station's clock-tree
+# database, so once the station has its tree the top routes (6 threads)
+# while the station routes and is signed off (8 threads). The top is then
+# finished with the station's GDS and views and signed off, beside the
+# project's checks (4 threads). Every step runs even when an earlier one
+# fails, so that each level gets its verdict; the target fails if any did.
+# SIGNOFF_ARGS goes to both sign-off runs (for example --record).
+SIGNOFF_ARGS ?=
+SIDE_THREADS ?= 6
 signoff:
-	$(MAKE) rsf_station-views rsf_station-signoff
-	$(MAKE) rsf_fabric-views rsf_fabric-signoff
-	$(MAKE) checks
+	$(MAKE) rsf_station-cts rsf_station-abstract
+	@status=0; \
+	$(MAKE) rsf_fabric-route THREADS=$(SIDE_THREADS) > build/signoff_fabric_route.log 2>&1 & fabric=$$!; \
+	$(MAKE) rsf_station-views || status=1; \
+	$(MAKE) rsf_station-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	wait $$fabric || { status=1; tail -n 40 build/signoff_fabric_route.log; }; \
+	cat build/signoff_fabric_route.log; \
+	$(MAKE) rsf_fabric-views || status=1; \
+	$(MAKE) rsf_fabric-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > build/signoff_fabric.log 2>&1 & fabric=$$!; \
+	$(MAKE) checks || status=1; \
+	wait $$fabric || status=1; \
+	cat build/signoff_fabric.log; \
+	exit $$status

@@ -126,7 +126,7 @@ $(FABRIC)-views: $(FABRIC_FINAL_VIEWS)
 
 # The top is judged after the stations' own whole run
 $(FABRIC)-signoff: $(FABRIC_BUILD)/6_final.odb $(FABRIC_FINAL_VIEWS)
-	$(SIGNOFF) run signoff/$(FABRIC).toml -j $(THREADS) --out build/signoff/$(FABRIC)
+	$(SIGNOFF) run signoff/$(FABRIC).toml -j $(THREADS) --out build/signoff/$(FABRIC) $(SIGNOFF_ARGS)
 
 # On the placed database, so that taps and the stitched chains are judged too
 $(FABRIC)-early: $(FABRIC_BUILD)/4_place.odb

@@ -117,7 +117,7 @@ $(STATION)-final: $(STATION_BUILD)/6_final.odb
 $(STATION)-views: $(STATION_FINAL_VIEWS) $(STATION_BUILD)/views/$(STATION).lef
 
 $(STATION)-signoff: $(STATION_BUILD)/6_final.odb
-	$(SIGNOFF) run signoff/$(STATION).toml -j $(THREADS) --out build/signoff/$(STATION)
+	$(SIGNOFF) run signoff/$(STATION).toml -j $(THREADS) --out build/signoff/$(STATION) $(SIGNOFF_ARGS)
 
 $(STATION)-early: $(STATION_BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/$(STATION).toml --early $(STATION_BUILD)/4_place.odb

@@ -106,9 +106,9 @@ built from the routed databases of station run 11 and fabric run 6. Station run
 ## RTL freeze
 
 The RTL is frozen at commit `0867135`. No RTL change was made since. The
-station's synthesis now maps its register arrays word by word
-(`runs/rsf_station_rtl_registers.rst`), which changes the netlist, not the
-RTL. A later RTL change needs a reason from a report, a review or a failing
+station's synthesis renames the flops of the register arrays that it widens
+after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
+names in the netlist, not the RTL. A later RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
 ## Tools
@@ -146,7 +146,7 @@ is not placed in CI. On a clean clone of commit `dab0a96` with an empty HOME it 
 | `make rsf_station-views` | the station's hand-off views: LEF, netlist, both modes' SDC, and Liberty and SPEF at SS, TT and FF, one session a corner |
 | `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout |
 | `make station-feeds` | the station's IR feed points, taken from the top's power grid into `signoff/rsf_station.feeds.toml` |
-| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level, then `make checks` |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level and `make checks`; the top routes beside the station once the station has its clock tree; `SIGNOFF_ARGS=--record` records both runs |
 | `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares |
 | `make check-model` | the station's Liberty views against flat timing at its edges |
 | `make check-bad-inputs` | every project check on its own bad input from `tests/cases` |
