@@ -125,3 +125,23 @@ setup timing must be looked at again after placement.
 (``build/rtl_dev/signoff_equiv_old``) fails with 951 of 4279 registers
 differing. The cause is the same name overlap in the other direction, so that
 run does not compare function. The comparison with the RTL above does.
+
+Since run 14: wide arrays, renamed flops
+----------------------------------------
+
+The word-by-word mapping above doubled the station's global-route overflow
+at placement (``runs/rsf_station_14_release.rst``). Synthesis therefore maps
+the arrays wide again and renames each flop of a widened array after its RTL
+word instead (``flow/station/synth.tcl``, section Register arrays): flop
+``b`` of wide word ``w``, widened by a factor ``f``, becomes bit
+``b mod width`` of word ``w * f + b / width``, where ``width`` is the wide
+word's flop count divided by ``f``. The log of that synthesis shows the
+count array widened by 32 and each ``ctx`` array by 4, and
+``count[1][10]`` is renamed ``count[33][2]``. ``signoff run --only
+rtl,equiv`` on the synthesized netlist and its floorplan:
+
+.. code-block:: text
+
+   PASS  equiv   4308 of 4308 registers' next states proved equal to the synthesised netlist
+   PASS  rtl     4307 of 4307 registers' next states proved equal to the RTL
+                 4307 of 4307 registers' clocks and edges, resets and sets proved equal

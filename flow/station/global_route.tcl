@@ -26,7 +26,16 @@ read_sdc constraints/$design.func.sdc
 # Layers
 # Signals and clock stay on M2 to M5, under the top's M6 and M7.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+# The horizontal layers keep a fifth of their tracks back and the vertical
+# ones a quarter. At 0.25 on every layer, station run 14 ended its 50 extra
+# iterations with 49 gcells over by one track, all of them horizontal and all
+# in the columns of the strap pairs' via stacks at x = 85 to 88 um, above the
+# macro row; a three-iteration probe on that tree database left 805
+# overflows at 0.25 and 517 with M2 and M4 at 0.20.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.25
 
 # report_stage_timing estimates from placement, so the figures here are
 # taken on the global routes
@@ -41,9 +50,9 @@ proc report_route_timing {stage report_file} {
 }
 
 # Overflow stops the stage here, with the map in the congestion report.
-# Station run 13, whose register arrays were mapped word by word, did not
-# converge within 65 extra iterations; run 11 and run 14 map them wide.
-global_route -congestion_iterations 50 -verbose \
+# Run 11 converged after 24 extra iterations; station run 13, whose
+# register arrays were mapped word by word, did not within 65.
+global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 report_route_timing global_route_before_repair $report_dir/grt_before_repair_timing.rpt
 

@@ -1,0 +1,101 @@
+rsf_station run 14: register arrays mapped wide again, the release run
+=====================================================================
+
+Station run 13 did not reach zero global-route overflow on the outline that
+run 11 had routed. This run finds the cause at placement, removes it, and is
+the first station built by ``make signoff`` from a clean checkout.
+
+Cause of the slower global route
+--------------------------------
+
+Each candidate cause was put alone into a copy of the flow, run from the
+stage it changes to placement (4 threads), and judged by a global route of
+three extra iterations at a layer adjustment of 0.25 on the placed database
+(no clock tree, no timing). The floorplan, grid and netlist were otherwise
+those of run 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - setup at placement
+     - cells
+     - M2 / M3 / M4 / M5 overflow
+     - total overflow
+   * - run 13 as committed
+     - -19.9 ps
+     - 26,159
+     - 834 / 175 / 988 / 13
+     - 2,010
+   * - engine pins left where the floorplan put them
+     - -19.2 ps
+     - 26,162
+     - 825 / 138 / 1,001 / 9
+     - 1,973
+   * - scan enable kept out of the tree built before placement
+     - -19.9 ps
+     - 26,159
+     - 834 / 175 / 988 / 13
+     - 2,010
+   * - arrays mapped word by word, read registers left to synth (``memory -nowiden``)
+     - -19.9 ps
+     - 26,159
+     - 834 / 175 / 988 / 13
+     - 2,010
+   * - arrays mapped wide, as in run 11
+     - -2.3 ps
+     - 26,030
+     - 373 / 134 / 456 / 10
+     - 973
+   * - arrays mapped wide, flops renamed after their RTL words
+     - -1.4 ps
+     - 25,983
+     - 509 / 142 / 439 / 10
+     - 1,100
+
+Two variants gave the committed netlist and placement bit for bit: the
+pre-placement repair builds no tree on ``scan_en`` with or without its case
+analysis, and no register of the arrays is merged into a read port. Only the
+word-by-word mapping of the scoreboard's ``count`` and ``ctx`` arrays
+(``memory -nowiden``, which came with the rtl check fix of run 13) halves
+the overflow when taken out, and it cost 18 ps of setup at placement. Which
+part of the word-by-word netlist takes the extra wiring was not traced.
+
+Fix
+---
+
+Synthesis maps the arrays wide again, as in run 11, and renames each flop of
+a widened array after its RTL word: flop ``b`` of wide word ``w`` of an array
+widened by a factor ``f`` holds bit ``b mod width`` of word
+``w * f + b / width``. The factors are read from synthesis's own log
+(``Widening base width of memory ... by factor``), and the stage stops if a
+wide word's flop count is not a multiple of its factor. On this netlist:
+
+.. code-block:: text
+
+   signoff run ... --only rtl,equiv (synthesized netlist and its floorplan)
+   PASS  equiv   4308 of 4308 registers' next states proved equal to the synthesised netlist
+   PASS  rtl     4307 of 4307 registers' next states proved equal to the RTL
+
+The global-route stage returns to run 11's form: a layer adjustment of 0.25,
+the stage stops on overflow, and repair runs on the global routes.
+
+Reference register of the port budgets
+--------------------------------------
+
+The SDC takes its port budgets from the register nearest the mean clock
+arrival (``at_mean_arrival``), chosen when the SDC is read. The global-route,
+ECO and view stages read the SDC before any parasitics were in the timer. On
+run 11's routed database with its extracted SPEF, the flow's reference was
+``u_scoreboard/g_group[0].ctx[0][0]`` at 148.5 ps at ff, 19 ps after the
+extracted mean of 129.4 ps, so the hold of ``desc_in[122]`` read +13.6 ps in
+the flow and -16.4 ps at sign-off, whose reference
+(``u_engine_if/eng_rsp_data[73]``) came at 118.6 ps. Every post-tree stage
+at both levels now puts the wires in the timer before it reads the SDC:
+placement estimates at the tree and global-route stages, the SPEF at the
+views and ECO stages.
+
+Flow figures
+------------
+
+Filled in from the release run below.
