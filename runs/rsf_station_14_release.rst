@@ -95,6 +95,45 @@ at both levels now puts the wires in the timer before it reads the SDC:
 placement estimates at the tree and global-route stages, the SPEF at the
 views and ECO stages.
 
+Global route
+------------
+
+The first ``make signoff`` from a clean checkout (commit ``638a70c``) built
+the station to its tree (setup -37.9 ps, hold +9.8 ps, port registers within
+25.8 ps of the mean at ss) and then stopped at global route: 50 extra
+iterations at 0.25 left overflow, and the stage stops on overflow.
+
+.. code-block:: text
+
+   6_1_global_route: FAILED after 1631 s
+   congestion report: 49 gcells, each over by one track, all "Horizontal congestion"
+     42 at x = 87.78 to 88.35 um, 6 at x = 84.93 to 86.07 um, 1 at x = 96.33 um, y = 45 to 89 um
+     capacity 9 to 21 tracks, usage one more
+
+Every overflowing gcell lies in a column that holds a station strap pair
+(VDD at x = 85.81 to 86.32 um, a register file's wide pair, and the narrow
+pair at x = 88.16 um), above the macro row, where the straps' via stacks to
+the M2 rails take horizontal tracks out of each gcell. The nets there are
+the east-west lane, descriptor and engine-response nets and the scoreboard's
+enables. Three-iteration probes on that run's tree database, by layer
+adjustment:
+
+.. code-block:: text
+
+   M2-M5 0.25                          M2 422  M3  13  M4 368  M5  2  total  805
+   M2, M4 0.20; M3, M5 0.25            M2 263  M3   9  M4 245  M5  0  total  517
+   M2-M5 0.20                          M2 491  M3 143  M4 376  M5 25  total 1035
+   M2 0.20, M4 0.15; M3, M5 0.25       M2 290  M3 144  M4 351  M5 20  total  805
+   M2 0.15, M4 0.20; M3, M5 0.25       M2 323  M3 140  M4 352  M5 23  total  838
+   M2, M4 0.20; M3, M5 0.30            M2 253  M3   6  M4 236  M5  0  total  495
+
+The stage now keeps a fifth of the horizontal layers' tracks back (M2 and
+M4 at 0.20) and a quarter of the vertical ones (M3 and M5 at 0.25), and
+allows up to 100 extra iterations (commit ``a1275e0``). The clean-checkout
+run was started again from that commit. The probes are three iterations
+each and show the first overflow only; convergence was judged on the full
+stage below.
+
 Flow figures
 ------------
 

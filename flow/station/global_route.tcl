@@ -62,6 +62,13 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Hold buffers are timed from placement estimates for the nets they change,
+# while every other net keeps its global-route parasitics. With the global
+# routes as the source, each buffer rerouted the dirty nets with the full
+# maze router, one thread: on station run 14 the hold repair (659 endpoints)
+# had not left its first pass after 55 minutes. The routes of the changed
+# nets are made once, at the end of the incremental route.
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
