@@ -134,6 +134,29 @@ run was started again from that commit. The probes are three iterations
 each and show the first overflow only; convergence was judged on the full
 stage below.
 
+The second clean-checkout run (commit ``a1275e0``) converged: global
+routing ended without overflow after 18 of its 100 extra iterations, and
+setup repair on the global routes took setup from -146.2 ps to -71.2 ps in
+about 11 minutes:
+
+.. code-block:: text
+
+   Total          1212293        561279           46.30%             0 /  0 /  0
+   timing global_route_before_repair: setup WNS -146.2 ps, TNS -9209.3 ps, hold WNS -23.1 ps
+   final | 31 | 273 | 81 | 2 | 38 | +0.1% | -71.235 | -841.3 | -379.2 | 21 | u_response_queue/u_queue/u_head_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 659 endpoints with hold violations.
+
+Hold repair then did not leave its first pass in 55 minutes. A stack of the
+process showed where the time went: every hold buffer called
+``EstimateParasitics::updateParasitics``, which rerouted the dirty nets with
+``FastRouteCore::mazeRouteMSMD`` on one thread. Run 11's stage, the same
+code, took 18 minutes in all; how many hold endpoints it found was not
+kept. The stage now times the nets that hold repair changes
+from placement estimates (``est::set_parasitics_src placement``), while the
+other nets keep their global-route parasitics, and the incremental route
+draws the changed nets once at its end (commit ``ff4b050``). The run was
+started again, clean, from that commit.
+
 Flow figures
 ------------
 
