@@ -157,7 +157,50 @@ other nets keep their global-route parasitics, and the incremental route
 draws the changed nets once at its end (commit ``ff4b050``). The run was
 started again, clean, from that commit.
 
+Third clean run (commit ``77eab67``)
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone, empty HOME.
+The station's stages up to the tree gave the same figures as the second
+run (tree: setup -37.9 ps, hold +9.8 ps, 2,582 hold buffers, 29,410 cells).
+Global routing converged again with no overflow, and the whole stage took
+1,471 s, so the hold repair no longer stalls. But it left the station worse
+than before repair:
+
+.. code-block:: text
+
+   timing global_route_before_repair: setup WNS -146.2 ps, TNS -9209.3 ps, hold WNS -23.1 ps
+   final | 31 | 273 | 81 | 2 | 38 | +0.1% | -71.235 | -841.3 | -379.2 | 21 | u_response_queue/u_queue/u_head_gate.u_icg/ENA
+   final | 40 | 708 | 0 | +0.9% | 10.005 | 0.000 | u_response_queue/u_eb_bypass/g_entry[1].value[108]$_DFF_P_/SI
+   timing global_route: setup WNS -245.1 ps, TNS -1965.6 ps, hold WNS -40.5 ps
+
+The worst setup path (``grt_timing.rpt``) is a lane input: ``wb_in_data[81]``
+drives ``hold11432`` (HB2xp67, added by this hold repair), which drives
+25.8 fF with a 606.6 ps slew and a 289.9 ps delay, then ``hold9539``
+(BUFx2, 217.2 ps), the port buffer and a tree-stage hold cell: -245.1 ps.
+Hold repair judged its buffers on placement estimates of the nets it
+changed; on their global routes a weak hold cell at the port drives the long
+wire to the lane register. The fix tried next is a second repair pass on the
+global routes after the hold repair (slew and setup, with buffer removal
+off so that the hold buffers stay); it is judged at global route on this
+run's tree database before any routing.
+
+Detailed routing of this database (8 threads, up to 64 iterations) did not
+converge. After 4 h 35 min and 36 iterations the markers were:
+
+.. code-block:: text
+
+   19191 6572 6789 2122 1064 774 564 530 497 453 330 212 158 157 115 111 111
+   643 304 266 159 152 148 148 112 166 151 139 113 84 74 68 68 132 106 79
+
+The fabric routed beside it over the station's tree views (run
+``rsf_fabric_8_release``): tree at SS setup -59.3 ps and hold -19.9 ps, tap
+spread 1.6 ps at SS and FF; global route with no overflow, setup -80.2 ps
+(TNS -5,164.7 ps) at SS and hold +5.0 ps at FF after repair; detailed route
+done in 3,934 s at 6 threads. Neither level reached sign-off in this
+session, since the station has no routed database.
+
 Flow figures
 ------------
 
-Filled in from the release run below.
+Filled in from a release run that reaches sign-off.
