@@ -16,42 +16,30 @@ The picture is the routed top level of run `rsf_fabric_7_routed`
 `runs/rsf_station_placed.png` is the placed station of run
 `rsf_station_13_routed_outline`.
 
-**Status: not signed off, and release 1.0 is not declared.** This pass fixed the causes of most of the
-misses of the last whole sign-off runs (station run 11 and fabric run 6) and
-rebuilt both levels, but the rebuilt levels have not been through sign-off
-yet:
+**Status: not signed off, and release 1.0 is not declared.** The last
+whole sign-off runs are still station run 11 and fabric run 6; the figures
+below marked with those runs come from them. The clean-checkout release run
+at commit `77eab67` (station run 14, fabric run 8,
+`runs/rsf_station_14_release.rst`) built both levels from a clean clone:
 
-- The station's IR drop is fed at the top's real via landings (576 VDD and
-  540 VSS points, taken from the top's grid by `make station-feeds`): 0.39%
-  on VDD and 0.37% on VSS against 0.8%, measured by `signoff run --only ir`
-  on run 11's database (`runs/rsf_station_ir_feeds.rst`). It was 72.7% and
-  37.0%.
-- The station's `rtl` check now pairs every register (4,307 of 4,307, was
-  169 differing), from a synthesis that keeps each register array word by
-  word (`runs/rsf_station_rtl_registers.rst`).
-- Both levels now buffer `scan_en` (the top's was one net to 4,306 pins), the
-  station buffers every `scan_out`, and the station's abstract is written
-  with its obstructions over the whole outline at every stage, so that the
-  placed and the routed abstract agree (not yet judged by sign-off).
-- The top carries each station strap pair on through its port strips (IR in
-  the strips) and keeps its M6 off the stations' pin edges, where run 6's
-  via arrays overhung strap ends (run 6's 2,095 M5 markers). Its register
-  trees are balanced with run 6's extraction offsets. The top is routed with
-  no detailed-route violation (run 7, `runs/rsf_fabric_7_routed.rst`).
-- The station (run 13) did not reach zero global-route overflow on its
-  routed outline any more (80 left after 30 iterations), and the
-  incremental route for repair stopped with a tool error, so it went to
-  detailed routing with setup at -176.5 ps on global-route parasitics,
-  before repair (`runs/rsf_station_13_routed_outline.rst`). Its detailed
-  route was stopped unfinished in its fourth pass, at 5,681 markers (22,457
-  after the first, 6,921 after the third), so neither level has a final database, hand-off views
-  or a sign-off run from this pass. The figures below marked run 11 or run 6 are from the last
-  pair that was signed off as a whole.
+- The station's synthesis pairs every register with the RTL (`rtl` 4,307 of
+  4,307 and `equiv` 4,308 of 4,308 on the new netlist,
+  `runs/rsf_station_rtl_registers.rst`), and its global route converges with
+  no overflow.
+- The station's hold repair at global route, timed on placement estimates so
+  that it no longer stalls, left a weak hold cell driving a long wire at a
+  lane input: setup -245.1 ps at `wb_in_data[81]`, hold -40.5 ps, against
+  -146.2 ps before repair. Its detailed route had not converged after 36
+  iterations (79 markers), so the station has no routed database from this
+  pass and neither level has been through sign-off again.
+- The top routed beside it over the station's tree views with no
+  detailed-route marker (setup -80.2 ps at SS after global-route repair).
+- The station's IR drop is fed at the top's real via landings: 0.39% on VDD
+  and 0.37% on VSS against 0.8% (`signoff run --only ir` on run 11's
+  database, `runs/rsf_station_ir_feeds.rst`).
 - The station's Liberty views are up to 181 ps optimistic at the station
-  edges against flat timing (`runs/rsf_fabric_model_check.rst`), so the
-  top's sign-off over the views is no bound there; flat timing is.
-- The station's routed ECO stage still does not work
-  (`runs/rsf_station_eco_stage.rst`), and no ECO is used.
+  edges against flat timing (`runs/rsf_fabric_model_check.rst`), and the
+  station's routed ECO stage does not work (`runs/rsf_station_eco_stage.rst`).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
