@@ -186,12 +186,24 @@ off so that the hold buffers stay); it is judged at global route on this
 run's tree database before any routing.
 
 Detailed routing of this database (8 threads, up to 64 iterations) did not
-converge. After 4 h 35 min and 36 iterations the markers were:
+converge, and it was stopped after 42 iterations and about 5 h 33 min, at
+33 markers, four iterations in a row unchanged. The markers per iteration:
 
 .. code-block:: text
 
    19191 6572 6789 2122 1064 774 564 530 497 453 330 212 158 157 115 111 111
    643 304 266 159 152 148 148 112 166 151 139 113 84 74 68 68 132 106 79
+   79 57 33 33 33 33
+
+The second repair pass was tried on this run's tree database, at 4 threads
+(a separate build folder, the stage script with the pass added after the
+incremental route ends). Up to the hold repair it repeated the release
+run's figures exactly (setup -71.235 ps after setup repair, 708 hold
+buffers, then -245.1 ps and hold -40.5 ps on the global routes). Its
+``repair_design`` on the global routes then ran on one thread, rerouting
+each changed net with the incremental router, and had not finished after
+about 45 minutes, when the session ended; it was not judged, and the flow
+in the repository does not carry it.
 
 The fabric routed beside it over the station's tree views (run
 ``rsf_fabric_8_release``): tree at SS setup -59.3 ps and hold -19.9 ps, tap

@@ -35,6 +35,6 @@ rsf_fabric_7_routed,rsf_fabric,global_route,-55.0,-3894.0,4.5,0,,2858.9,17503,27
 rsf_fabric_7_routed,rsf_fabric,detailed_route,,,,,0,2858.9,17503,27cc028,55 min at 6 threads
 rsf_station_13_routed_outline,rsf_station,detailed_route,,,,,5681,,,2314ec1,stopped unfinished in the fourth pass after 35 min at 12 threads (22457 after the first, 6921 after the third)
 rsf_station_14_release,rsf_station,global_route,-245.1,-1965.6,-40.5,0,,3980.3,30195,77eab67,clean clone; hold repair on placement estimates left a weak hold cell at wb_in_data[81] driving 25.8 fF (607 ps slew); before repair -146.2 ps
-rsf_station_14_release,rsf_station,detailed_route,,,,,79,,,77eab67,not converged: 79 markers after 36 iterations and 4 h 35 min at 8 threads; run continues
+rsf_station_14_release,rsf_station,detailed_route,,,,,33,,,77eab67,not converged: stopped at 33 markers after 42 iterations (four unchanged) and about 5 h 33 min at 8 threads
 rsf_fabric_8_release,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,77eab67,over the station's run 14 tree views; hold +12.6 ps at SS and +5.0 ps at FF
 rsf_fabric_8_release,rsf_fabric,detailed_route,,,,,0,2862.9,17523,77eab67,3934 s at 6 threads; markers 6581 1175 756 24 0

@@ -29,8 +29,8 @@ at commit `77eab67` (station run 14, fabric run 8,
 - The station's hold repair at global route, timed on placement estimates so
   that it no longer stalls, left a weak hold cell driving a long wire at a
   lane input: setup -245.1 ps at `wb_in_data[81]`, hold -40.5 ps, against
-  -146.2 ps before repair. Its detailed route had not converged after 36
-  iterations (79 markers), so the station has no routed database from this
+  -146.2 ps before repair. Its detailed route did not converge in 42
+  iterations and was stopped at 33 markers, so the station has no routed database from this
   pass and neither level has been through sign-off again.
 - The top routed beside it over the station's tree views with no
   detailed-route marker (setup -80.2 ps at SS after global-route repair).
