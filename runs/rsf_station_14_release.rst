@@ -199,11 +199,25 @@ The second repair pass was tried on this run's tree database, at 4 threads
 (a separate build folder, the stage script with the pass added after the
 incremental route ends). Up to the hold repair it repeated the release
 run's figures exactly (setup -71.235 ps after setup repair, 708 hold
-buffers, then -245.1 ps and hold -40.5 ps on the global routes). Its
-``repair_design`` on the global routes then ran on one thread, rerouting
-each changed net with the incremental router, and had not finished after
-about 45 minutes, when the session ended; it was not judged, and the flow
-in the repository does not carry it.
+buffers, then -245.1 ps and hold -40.5 ps on the global routes). The
+second pass then ran on one thread for about 60 minutes, rerouting each
+changed net with the incremental router:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 37 buffers in 25 nets.
+   0*    | 31 |  0 |  0 | 0 |  0 | +0.0% | -114.489 | -1523.6 | -1004.5 | 48 | u_wb_lane/slot_data\[50\]$_DFF_P_/D
+   final | 31 | 74 | 10 | 0 | 14 | +0.0% |  -71.317 |  -975.1 |  -461.3 | 22 | u_response_queue/u_queue/u_head_gate.u_icg/ENA
+   [WARNING DPL-0011] Padding check failed (21).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Slew repair alone took the lane inputs from -245.1 ps to -114.5 ps, and
+setup repair brought the station back to -71.3 ps on the head gate's enable,
+the path that led before hold repair. The probe had no legalization after
+the pass, so the new cells failed the placement check. The stage now
+carries the pass with ``detailed_placement`` before the incremental route
+ends (commit after ``013c419``); the whole stage has not run with it, and
+the hold figure after the pass was not reached.
 
 The fabric routed beside it over the station's tree views (run
 ``rsf_fabric_8_release``): tree at SS setup -59.3 ps and hold -19.9 ps, tap

@@ -72,6 +72,20 @@ est::set_parasitics_src placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# The hold buffers were timed from placement estimates. On their global
+# routes, weak hold cells at the lane input ports drove long wires (station
+# run 14: HB2xp67 into 25.8 fF, 607 ps slew, setup -245.1 ps at
+# wb_in_data[81]). A second pass on the global routes repairs slew and setup
+# again, keeping the hold buffers. On run 14's tree database it took setup
+# from -245.1 ps to -71.3 ps; that probe had no legalization after the pass
+# and stopped at check_placement (DPL-0011, 21 cells).
+estimate_parasitics -global_routing
+report_route_timing global_route_after_hold $report_dir/grt_after_hold_timing.rpt
+global_route -start_incremental
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair2.rpt
 check_placement -verbose
 stop_unless_vt_plan 28
 
