@@ -29,7 +29,9 @@ at commit `77eab67` (station run 14, fabric run 8,
 - The station's hold repair at global route, timed on placement estimates so
   that it no longer stalls, left a weak hold cell driving a long wire at a
   lane input: setup -245.1 ps at `wb_in_data[81]`, hold -40.5 ps, against
-  -146.2 ps before repair. Its detailed route did not converge in 42
+  -146.2 ps before repair. A second slew and setup pass on the global
+  routes, probed on the same tree database, brought it back to -71.3 ps; the
+  stage now carries that pass, and has not run whole with it. Its detailed route did not converge in 42
   iterations and was stopped at 33 markers, so the station has no routed database from this
   pass and neither level has been through sign-off again.
 - The top routed beside it over the station's tree views with no
