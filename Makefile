@@ -44,7 +44,8 @@ ci-flow:
 # Every level from a clean checkout to GDS and views, then sign-off and the
 # project's own checks. The top is built on views of the station's clock-tree
 # database, so once the station has its tree the top routes (6 threads)
-# while the station routes and is signed off (8 threads). The top is then
+# during the station's global route (8 threads). The station's detailed route
+# then takes 14 threads, and its sign-off 8. The top is then
 # finished with the station's GDS and views and signed off, beside the
 # project's checks (4 threads). Every step runs even when an earlier one
 # fails, so that each level gets its verdict; the target fails if any did.

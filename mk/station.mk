@@ -32,7 +32,11 @@ $(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/p
 $(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/cts.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/global_route.tcl $(STATION_SDC)))
-$(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/antenna.tcl flow/station/route.tcl))
+# Detailed routing runs when nothing else of the build does (the top's route
+# ends during the station's global route), so it takes 14 threads, pinned so
+# that the route repeats exactly
+STATION_ROUTE_THREADS := 14
+$(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/antenna.tcl flow/station/route.tcl,threads=$(STATION_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/eco.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))
@@ -64,7 +68,7 @@ $(STATION_BUILD)/6_1_global_route.odb: $(STATION_BUILD)/5_cts.odb $(STATION_STAM
 	@grep -h 'Total overflow\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/6_1_global_route.log
 
 $(STATION_BUILD)/6_route.odb: $(STATION_BUILD)/6_1_global_route.odb $(STATION_STAMPS)/route
-	$(call logged,$(STATION_LOGS)/6_2_route.log,$(OPENROAD) -no_init -exit flow/station/route.tcl)
+	$(call logged,$(STATION_LOGS)/6_2_route.log,THREADS=$(STATION_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/station/route.tcl)
 	@grep -h 'Number of violations' $(STATION_LOGS)/6_2_route.log | tail -n 1
 
 $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_STAMPS)/eco

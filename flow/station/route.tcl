@@ -21,9 +21,45 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 source flow/antenna.tcl
 stop_unless_no_antenna_rules
 
+# A marker report every four iterations shows where markers stay while the
+# router still runs
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 64 \
+    -drc_report_iter_step 4 \
+    -droute_end_iter 38 \
     -verbose 1
+
+# Stuck markers
+# Station run 15 kept two M2 shorts in the scoreboard from iteration 36 to
+# 46, and those iterations ran on one thread, one of them for 22 minutes. So
+# the route stops after 38 iterations, the nets named at each marker lose
+# their wires, and the router draws them again from their guides.
+set marker_nets {}
+set handle [open $report_dir/route_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                lappend marker_nets $name
+            }
+        }
+    }
+}
+close $handle
+set marker_nets [lsort -unique $marker_nets]
+if {[llength $marker_nets] > 0} {
+    set block [ord::get_db_block]
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "route: [llength $marker_nets] nets at the markers rerouted: $marker_nets"
+    detailed_route \
+        -output_drc $report_dir/route_drc_reroute.rpt \
+        -droute_end_iter 16 \
+        -verbose 1
+}
 
 write_db $build_dir/6_route.odb
