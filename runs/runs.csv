@@ -38,3 +38,9 @@ rsf_station_14_release,rsf_station,global_route,-245.1,-1965.6,-40.5,0,,3980.3,3
 rsf_station_14_release,rsf_station,detailed_route,,,,,33,,,77eab67,not converged: stopped at 33 markers after 42 iterations (four unchanged) and about 5 h 33 min at 8 threads
 rsf_fabric_8_release,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,77eab67,over the station's run 14 tree views; hold +12.6 ps at SS and +5.0 ps at FF
 rsf_fabric_8_release,rsf_fabric,detailed_route,,,,,0,2862.9,17523,77eab67,3934 s at 6 threads; markers 6581 1175 756 24 0
+rsf_station_15_routed,rsf_station,cts,-37.9,-115.2,9.8,,,3915.3,29410,deb0b6b,repeats run 14 exactly; port registers within 25.8 ps of the mean at ss
+rsf_station_15_routed,rsf_station,global_route,-170.9,-1185.4,-40.3,0,,3990.7,30242,deb0b6b,second slew and setup pass after hold repair (-71.3 ps before the last legalization and incremental route); hold at ff from clock nets read 60 ps later than a fresh route; 2124 s
+rsf_station_15_routed,rsf_station,detailed_route,,,,,7,3990.7,30242,a1c772a,38 iterations at 14 threads left 2 M2 shorts (unchanged from iteration 36); a reroute of their 4 nets left 7 markers at two OA222x2 cells; 104 min
+rsf_station_15_routed,rsf_station,signoff,-178.9,-2580.0,-30.7,,0,3990.7,30242,a1c772a,whole run with --record: failed routing lvs slack clocks electrical; open goals; drc passes and routing holds 5 router markers; rtl ir power port skew pass; hold at ff on scan paths into the scoreboard
+rsf_fabric_9_routed,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,deb0b6b,over the station's run 15 tree views (the same as run 14's); hold +12.6 ps at SS
+rsf_fabric_9_routed,rsf_fabric,detailed_route,,,,,0,2862.9,17523,deb0b6b,1595 s at 6 threads; markers 6581 1175 756 24 0
