@@ -572,48 +572,46 @@ Station port budgets
 --------------------
 
 The eight stations are one block, so every station has the same budgets. The
-table gives each port group's budgets, where they come from, and the slack
-that sign-off measured on each side of the station pin. The station side is
-the station's whole sign-off run on the routed database of station run 11
-(``rsf_station_11_aligned_registers``, the run with ``--record``), timed
-against these budgets. The top side is the fabric's whole sign-off run on
-fabric run 6 (``rsf_fabric_6_routed``) over the routed station's views, which
-times the real path from the other end to the station pin.
+table gives each port group's budgets, where they come from, and the worst
+slack that sign-off measured on each side of the station pin in ``func``.
+The station side is the station's whole sign-off run on station run 15
+(``rsf_station_15_routed``, with ``--record``), timed against these budgets.
+The top side is the fabric's whole sign-off run on fabric run 9
+(``rsf_fabric_9_routed``) over the views of station run 15, which times the
+real path from the other end to the station pin. Each figure is the worst
+endpoint of the group in sign-off's own slack table
+(``timing/MODE/CORNER/sta.tsv`` of each run), so a negative figure is a miss.
+Top-side figures come from the station's Liberty views, which can be
+optimistic at the station edges (the model check), and are estimates.
 
-Sign-off reports the worst endpoint of each check at each mode and corner,
-not each port group. A figure is given where that worst endpoint lies in the
-group. "Met" means the check passed at that corner, so no path of the group
-has negative slack. "Not measured" means the check failed elsewhere and the
-run holds no figure for the group.
-
-.. list-table:: Station port budgets and slack at sign-off
+.. list-table:: Station port budgets and worst slack at sign-off, ``func``
    :header-rows: 1
-   :widths: 16 5 9 9 23 19 19
+   :widths: 15 5 9 9 22 20 20
 
    * - Ports
      - Dir
      - ``func`` max / min (ps)
      - ``shift`` max / min (ps)
      - Derivation
-     - Station side, SS and FF (station run 11)
-     - Top side, SS and FF (fabric run 6)
+     - Station side, setup SS / hold FF (station run 15)
+     - Top side, setup SS / hold FF (fabric run 9)
    * - ``eng_req_valid``, ``eng_req_data``, ``eng_rsp_ready``
      - in
      - 380 / 0
      - 4,000 / 0
      - The fabric's 336 ps at its engine ports and about 40 ps of top wire
        and port buffer, rounded up. The station keeps 840 - 380 - 25 = 435 ps.
-     - Setup not measured at SS, met at FF. Hold -1.9 ps at SS
-       (``eng_req_data[79]``), met at FF.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - -121.4 ps (``eng_rsp_ready`` into the response head clock gate) /
+       +5.3 ps
+     - -98.3 ps (``eng2_rsp_ready`` to ``u_station_n2``) / +31.6 ps
    * - ``eng_req_ready``, ``eng_rsp_valid``, ``eng_rsp_data``,
        ``eng_wake_*``
      - out
      - 380 / 0
      - 4,000 / 0
      - As for the engine inputs.
-     - Setup not measured at SS, met at FF. Hold met at both.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - +81.3 ps / +62.4 ps
+     - +58.4 ps / +90.2 ps
    * - ``eb_in_*``, ``wb_in_*``
      - in
      - 340 / -60
@@ -621,56 +619,55 @@ run holds no figure for the group.
      - The driver's 300 ps share of the hop and 40 ps of channel. The
        minimum is the most a neighbour's clock can lead, 20 ps of tap spread
        and 40 ps of OCV.
-     - Setup not measured at SS, met at FF. Hold met at both.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - -27.5 ps (``wb_in_data[69]``) / +18.4 ps
+     - +28.9 ps / +163.3 ps
    * - ``eb_out_*``, ``wb_out_*``
      - out
      - 540 / 0
      - 4,000 / 0
      - 40 ps of channel and the receiver's 500 ps share. The driver keeps
        840 - 540 - 25 = 275 ps.
-     - Setup -69.8 ps at SS (``wb_out_data[140]``), met at FF. Hold met at
-       both.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - -13.9 ps (``wb_out_data[109]``) / +57.8 ps
+     - +28.9 ps / +34.1 ps
    * - ``desc_in``
      - in
      - 420 / -60
      - 4,000 / 0
      - The fabric's 378 ps at its descriptor ports and 40 ps of top, rounded
        up. The minimum is that of the lanes.
-     - Setup not measured at SS, met at FF. Hold met at SS, -16.4 ps at FF
-       (``desc_in[122]``, 20 endpoints).
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - -40.8 ps (``desc_in[149]``) / -8.8 ps (``desc_in[155]``)
+     - -66.8 ps (``u_station_s0/desc_in[149]``) / +76.9 ps
    * - ``desc_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``desc_in``.
-     - Setup not measured at SS, met at FF. Hold met at both.
-     - Setup -96.3 ps at SS (``u_station_s3/desc_out[68]`` to the fabric's
-       ``desc_s_out[68]``), met at FF. Hold met at both.
+     - +2.0 ps / +50.3 ps
+     - -58.8 ps (``u_station_n3/desc_out[194]`` to ``desc_n_out[194]``) /
+       +78.4 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - in
      - 420 / 0
      - 4,000 / 0
      - The fabric's 420 ps for its other ports. ``scan_en`` is 0 in
        ``func``.
-     - Setup not measured at SS, met at FF. Hold met at both.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - +135.3 ps / +21.1 ps
+     - +86.5 ps / +40.1 ps
    * - ``scan_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``scan_in``.
-     - Setup not measured at SS, met at FF. Hold met at both.
-     - Setup not measured at SS, met at FF. Hold met at both.
+     - -21.0 ps (``scan_out[0]``) / +41.5 ps
+     - -90.4 ps (``u_station_s3/scan_out[0]`` to ``scan_out[8]``) /
+       +65.6 ps
 
-The ``shift`` budgets are 40% of 10 ns with a minimum of 0. In ``shift`` the
-station met every budget at SS and FF except the engine input of the first
-row, which keeps its -1.9 ps of hold at SS, and the top met every path at both
-corners. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 5 fF at both levels. A
-figure on a path through a register file rests on its typical-only view and
-is an estimate.
+The ``shift`` budgets are 40% of 10 ns with a minimum of 0. In ``shift``
+every port group of both runs has over 5 ns of setup slack at SS, and hold
+in ``shift`` equals the ``func`` figures except at the lane and descriptor
+inputs, whose minimum is 0 there. Drivers are ``BUFx4_ASAP7_75t_R`` and loads
+5 fF at both levels. A figure on a path through a register file rests on its
+typical-only view and is an estimate.
 
 **Engine ports.** Between a fabric engine port and the station pin the top
 adds about 40 ps of wire and buffering. An input arriving 336 ps after the

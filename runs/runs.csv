@@ -44,3 +44,4 @@ rsf_station_15_routed,rsf_station,detailed_route,,,,,7,3990.7,30242,a1c772a,38 i
 rsf_station_15_routed,rsf_station,signoff,-178.9,-2580.0,-30.7,,0,3990.7,30242,a1c772a,whole run with --record: failed routing lvs slack clocks electrical; open goals; drc passes and routing holds 5 router markers; rtl ir power port skew pass; hold at ff on scan paths into the scoreboard
 rsf_fabric_9_routed,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,deb0b6b,over the station's run 15 tree views (the same as run 14's); hold +12.6 ps at SS
 rsf_fabric_9_routed,rsf_fabric,detailed_route,,,,,0,2862.9,17523,deb0b6b,1595 s at 6 threads; markers 6581 1175 756 24 0
+rsf_fabric_9_routed,rsf_fabric,signoff,-98.3,-4302.0,7.3,,0,2862.9,17523,a1c772a,whole run with --record over station run 15's views; failed only on stale pending rows (lef; lvs short; three M5 drc rules; record); open ir 11.9% slack clocks electrical levels goals

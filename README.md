@@ -13,35 +13,33 @@ ten cycles.
 
 The picture is the routed top level of run `rsf_fabric_7_routed`
 (`flow/fabric/picture.tcl` on its routed database), with the stations' abstracts in two rows.
-`runs/rsf_station_placed.png` is the placed station of run
-`rsf_station_13_routed_outline`.
+`runs/rsf_station_routed.png` is the routed station of run
+`rsf_station_15_routed`.
 
 **Status: not signed off, and release 1.0 is not declared.** The last
-whole sign-off runs are still station run 11 and fabric run 6; the figures
-below marked with those runs come from them. The clean-checkout release run
-at commit `77eab67` (station run 14, fabric run 8,
-`runs/rsf_station_14_release.rst`) built both levels from a clean clone:
+whole sign-off runs are station run 15 (commit `a1c772a`,
+`runs/rsf_station_15_routed.rst`) and fabric run 9 over that station's
+views, both built stage by stage in one build folder, not from a clean
+checkout. Both levels fail:
 
-- The station's synthesis pairs every register with the RTL (`rtl` 4,307 of
-  4,307 and `equiv` 4,308 of 4,308 on the new netlist,
-  `runs/rsf_station_rtl_registers.rst`), and its global route converges with
-  no overflow.
-- The station's hold repair at global route, timed on placement estimates so
-  that it no longer stalls, left a weak hold cell driving a long wire at a
-  lane input: setup -245.1 ps at `wb_in_data[81]`, hold -40.5 ps, against
-  -146.2 ps before repair. A second slew and setup pass on the global
-  routes, probed on the same tree database, brought it back to -71.3 ps; the
-  stage now carries that pass, and has not run whole with it. Its detailed route did not converge in 42
-  iterations and was stopped at 33 markers, so the station has no routed database from this
-  pass and neither level has been through sign-off again.
-- The top routed beside it over the station's tree views with no
-  detailed-route marker (setup -80.2 ps at SS after global-route repair).
-- The station's IR drop is fed at the top's real via landings: 0.39% on VDD
-  and 0.37% on VSS against 0.8% (`signoff run --only ir` on run 11's
-  database, `runs/rsf_station_ir_feeds.rst`).
-- The station's Liberty views are up to 181 ps optimistic at the station
-  edges against flat timing (`runs/rsf_fabric_model_check.rst`), and the
-  station's routed ECO stage does not work (`runs/rsf_station_eco_stage.rst`).
+- The station passes `rtl` (every register paired with the RTL), `ir`,
+  `drc`, `power` and its port-register skew, all of which failed in run 11.
+- The station's setup misses by 178.9 ps at SS on the response queue's head
+  select and by 121.4 ps on `eng_rsp_ready` into the head clock gate. Hold
+  misses by 30.7 ps at FF on scan paths inside the scoreboard, where the
+  gated clock nets read about 60 ps later on their routes than at the tree
+  stage. No repair runs after detailed routing, since the routed ECO stage
+  is still not in the flow (`runs/rsf_station_eco_stage.rst`).
+- The station's detailed route now ends (38 iterations and a reroute of the
+  nets at the markers left, 104 minutes at 14 threads), but leaves 5 router
+  markers and one M2 short at two OA222x2 cells in the scoreboard, so
+  `routing` and `lvs` fail.
+- The top routes clean, and its `lvs` and LEF comparison now pass. Its setup
+  misses by 98.3 ps at SS on the engine response ready inputs into the
+  stations, its IR drop is 11.9% on VDD against 2.2%, and its slew and
+  capacitance repair after global routing leaves 61 to 85 pins over.
+- Flat skew over both levels is 160.7 ps at SS against 100 ps, led by the
+  same scoreboard clock nets.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -52,23 +50,24 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -135.5 ps (sign-off, 156 endpoints); run 13: -176.5 ps at global route before repair | rsf_station_11; rsf_station_13 | 3a5673f; dc44dd3 |
-| hold, station | WNS >= 0 | -16.4 ps at FF, -1.9 ps at SS (sign-off) | rsf_station_11 | 3a5673f |
-| setup at SS, top | WNS >= 0 | -96.3 ps on outputs, -57.2 ps inside (sign-off); run 7: -55.0 ps at global route over stand-in views | rsf_fabric_6; rsf_fabric_7 | 3a5673f; 27cc028 |
-| flat timing, both levels, SS | no violation | setup -135.5 ps (-131.4 ps through a station edge), hold +11.0 ps | rsf_fabric_6 | 3a5673f |
-| flat timing, both levels, FF | no violation | setup +39.9 ps, hold +1.8 ps | rsf_fabric_6 | 3a5673f |
-| insertion delay | <= 595 ps | 499.2 ps at SS, 331.7 ps at FF, flat | rsf_fabric_6 | 5353a89 |
-| skew, fabric-wide | <= 100 ps | 145.8 ps at SS and 103.1 ps at FF, flat: **missed** (skew across the centre, n1 to n2: 118.5 and 99.1 ps) | rsf_fabric_6 | 5353a89 |
-| H-tree tap spread | <= 20 ps | 3.0 ps at SS, 2.5 ps at FF, flat (taps 162.8 to 165.8 ps at SS) | rsf_fabric_6 | 5353a89 |
-| station port registers | within 42 ps of the mean | 60.6 ps (sign-off); run 13: 28.8 ps at SS after the tree, estimated | rsf_station_11; rsf_station_13 | 3a5673f; dc44dd3 |
-| hold buffers | < 8% of cell area a level | station 5.78%; top 2.03% | rsf_station_11, rsf_fabric_6 | 3a5673f |
-| SLVT share | <= 28% of cells | station 4.90%; top 1.45% | rsf_station_11, rsf_fabric_6 | 3a5673f |
-| static IR drop, station | <= 0.8% | 0.39% VDD, 0.37% VSS at the top's landings (sign-off `ir` on run 11's database) | rsf_station_11 | 6a88e94 |
-| static IR drop, top | <= 2.2% | 15.8% VDD, 10.3% VSS in the port strips (before the strip straps) | rsf_fabric_6 | 3a5673f |
+| setup at SS, station | WNS >= 0 | -178.9 ps, 216 endpoints (sign-off) | rsf_station_15_routed | a1c772a |
+| hold, station | WNS >= 0 | met at SS, -13.7 ps at TT, -30.7 ps at FF (sign-off) | rsf_station_15_routed | a1c772a |
+| setup at SS, top | WNS >= 0 | -98.3 ps inside, -90.4 ps on outputs (sign-off over the station's views) | rsf_fabric_9_routed | a1c772a |
+| flat timing, both levels, SS | no violation | setup -178.9 ps (-99.9 ps through a station edge), hold +2.0 ps | make checks on runs 15 and 9 | a1c772a |
+| flat timing, both levels, FF | no violation | setup +101.6 ps, hold -30.7 ps | make checks on runs 15 and 9 | a1c772a |
+| insertion delay | <= 595 ps | 540.7 ps at SS, 367.7 ps at FF, flat | make checks on runs 15 and 9 | a1c772a |
+| skew, fabric-wide | <= 100 ps | 160.7 ps at SS and 139.8 ps at FF, flat: **missed** (across the centre, n1 to n2: 158.8 and 138.8 ps) | make checks on runs 15 and 9 | a1c772a |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 15 and 9 | a1c772a |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_15_routed | a1c772a |
+| hold buffers | < 8% of cell area a level | station 6.65%; top 2.00% | make checks on runs 15 and 9 | a1c772a |
+| SLVT share | <= 28% of cells | station 2.86%; top 3.95% | make checks on runs 15 and 9 | a1c772a |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_15_routed | a1c772a |
+| static IR drop, top | <= 2.2% | 11.9% VDD, 7.3% VSS (sign-off `ir`): **missed** | rsf_fabric_9_routed | a1c772a |
+| routing and LVS, station | no marker, no short | 5 router markers and 1 short on M2: **missed** | rsf_station_15_routed | a1c772a |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** | rsf_station_12, rsf_fabric_7 | 29602d3 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | rsf_station_11, rsf_fabric_6 | 3a5673f |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks | 3a5673f |
-| rtl registers paired | every register | 4,307 of 4,307 (sign-off `rtl` on the new synthesis) | rsf_station_rtl_registers | e6d24da |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 15 and 9 | a1c772a |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks | a1c772a |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_15_routed | a1c772a |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | far latency | <= 11 cycles | 10 | signoff bench | 0867135 |
@@ -88,10 +87,11 @@ involves it is an estimate.
 
 ## Release
 
-Release 1.0 is not declared, and `signoff run --release` has not been run at
-this commit: neither level passes its whole run. The last hand-off views were
-built from the routed databases of station run 11 and fabric run 6. Station run
-13 has no routed database, so fabric run 7 has no final database or views. Every open item stands in `signoff/pending` with its figure and cause.
+Release 1.0 is not declared, and `signoff run --release` has not been run:
+neither level passes its whole run. The hand-off views (`make
+rsf_station-views`, `make rsf_fabric-views`) were last built from the routed
+databases of station run 15 and fabric run 9. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
