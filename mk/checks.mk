@@ -29,8 +29,9 @@ CHECKS_NETLIST_ARGS = -station-odb $(CHECKS_STATION_ODB) -fabric-odb $(CHECKS_FA
 
 CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares
 
-# The station's Liberty for check-model
-STATION_VIEWS ?= build/rsf_station/views
+# The station's Liberty for check-model. The name is its own, since the
+# station's makefile uses STATION_VIEWS for its placement abstract.
+MODEL_STATION_VIEWS ?= build/rsf_station/views
 
 .PHONY: checks check-model $(CHECKS_NAMES:%=check-%)
 
@@ -57,7 +58,7 @@ check-shares:
 # Not in the checks below, as it takes three sta sessions a corner
 check-model:
 	$(TCLSH) checks/model_check.tcl $(CHECKS_NETLIST_ARGS) -station-spef $(STATION_SPEF) -fabric-spef $(FABRIC_SPEF) \
-	  -station-views $(STATION_VIEWS) -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/model_check/$(STAGE)
+	  -station-views $(MODEL_STATION_VIEWS) -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/model_check/$(STAGE)
 
 # Every check runs even when one fails, and the figure lines are gathered at the end
 CHECKS_RUNS := scan_shift:station scan_shift:fabric reset_xcheck:station reset_xcheck:fabric \

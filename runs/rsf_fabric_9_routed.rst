@@ -70,5 +70,12 @@ What went unchecked
 * The IR drop's worst points lie inside station outlines, at the top's
   level; how the top's analysis loads the stations there was not traced.
 * ``drc`` ran on a sample of 269 windows, as sign-off draws them.
-* ``make check-model`` stopped with "no scratch folder given" before timing
-  anything, so the views were not compared with flat timing in this run.
+* ``make check-model`` first stopped with "no scratch folder given" before
+  timing anything: the station's makefile also defines ``STATION_VIEWS`` (its
+  placement abstract, three files), so the check got a file list in place of
+  the views folder. The check's variable now has a name of its own. Run
+  again, it found the views of station run 15 up to 225.7 ps optimistic for
+  setup at SS and 177.2 ps at FF (``u_station_n3/eb_out_data[80]`` into
+  ``u_end_east``: 420.2 ps over the Liberty, 194.5 ps flat), and up to
+  89.7 ps for hold at SS (``u_station_s3/wb_in_data[69]``). The top-side
+  figures of this run are therefore no bound at the station edges.
