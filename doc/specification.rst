@@ -268,7 +268,7 @@ strip just below the port, so that the port drives no long wire. With RVT
 buffers and the port driving the trunk, the taps came 360 ps after the port at
 the slow corner, which put the stations' latest flops over the insertion
 limit. As built they come at 226 ps on placement estimates and at 162.8 to
-165.8 ps extracted (fabric run 6). The top's register trees are balanced to
+164.3 ps extracted at SS (the flat check of fabric run 9). The top's register trees are balanced to
 the stations' flops with that difference taken into account (fabric run 7).
 
 Inside the station the tree builder's tree comes from the ``clk`` pin at the
@@ -719,14 +719,17 @@ of tap spread plus about 40 ps of OCV at the n1 to n2 boundary. The launching
 flop's clock-to-output (about 34 ps at the fast corner) and the channel wire
 are left as margin. The driving station owes only a minimum output delay of 0.
 Where an end station receives, the top owns the hold, and the fabric's
-sign-off met it at SS and FF (fabric run 6). As built, the taps are closer
-than the budget assumes, 3.0 ps apart at SS with extracted parasitics (the
-flat check of fabric run 6).
+sign-off met it at SS and FF (fabric run 9). As built, the taps are closer
+than the budget assumes, 1.5 ps apart at SS and 1.1 ps at FF with extracted
+parasitics (the flat check of fabric run 9 over station run 15).
 
-The project's flat check over both routed levels (fabric run 6) times the
-hops with the real clocks of both stations. Its worst setup through a station
-edge is -131.4 ps at SS, on the path to ``desc_s_out[68]``, and its worst hold
-over every path of the design is +11.0 ps at SS and +1.8 ps at FF.
+The project's flat check over both routed levels (station run 15 with fabric
+run 9) times the hops with the real clocks of both stations. Its worst setup
+through a station edge is -99.9 ps at SS, on ``eng_rsp_ready`` into
+``u_station_n2``'s response head clock gate, and its worst hold through a
+station edge is +12.2 ps at SS and +8.4 ps at FF. Over every path of the
+design, hold is +2.0 ps at SS and -30.7 ps at FF, the latter on scan paths
+inside the stations' scoreboards.
 
 .. list-table:: Hold on the boundary hops, ``func``
    :header-rows: 1
@@ -739,15 +742,15 @@ over every path of the design is +11.0 ps at SS and +1.8 ps at FF.
    * - Eastbound lane, ``eb_out`` to ``eb_in``
      - The station or end station to the west
      - The receiving station, -60 ps
-     - Met at SS and FF on the station side (station run 11)
+     - +46.9 ps at SS and +18.4 ps at FF on the station side (station run 15)
    * - Westbound lane, ``wb_out`` to ``wb_in``
      - The station or end station to the east
      - The receiving station, -60 ps
-     - Met at SS and FF on the station side (station run 11)
+     - +65.3 ps at SS and +19.7 ps at FF on the station side (station run 15)
    * - Descriptor, ``desc_out`` to ``desc_in``
      - The station to the west, or the chip for n0 and s0
      - The receiving station, -60 ps
-     - Met at SS, -16.4 ps at FF on ``desc_in[122]`` (station run 11)
+     - +27.8 ps at SS, -8.8 ps at FF on ``desc_in[155]`` (station run 15)
    * - Scan, ``scan_out[k]`` to ``scan_in[k]``, ``shift`` only
      - The station to the west, or the chip for n0 and s0
      - Neither side, the minimum is 0
