@@ -34,65 +34,66 @@ GDS and views read the station's.
      - ``build/rsf_station/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
      - ``rsf_station-final``
-     - LVS (7 of 7 items) and DRC (3 of 3) pass in the sign-off of station
-       run 11.
+     - DRC (3 of 3 items) passes in the sign-off of station run 15. LVS
+       finds one M2 short (``u_scoreboard/_03700_`` to ``net5615``), and the
+       routing check finds 5 router markers beside it.
    * - Fabric layout, with the stations' layout merged in
      - ``build/rsf_fabric/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
      - ``rsf_fabric-final``
-     - Sign-off of fabric run 6. LVS finds one short (VDD, VSS,
-       ``east_ccw_data[34]`` and ``[36]``), and DRC finds 1,961 M5 bends and
-       134 M5 spacing errors, most in the south port strip.
+     - LVS (every item) and DRC (on 269 of the die's 1,344 windows, as
+       sign-off samples them) pass in the sign-off of fabric run 9. The
+       stations are traced to their pins and not checked inside there.
    * - Station abstract
      - ``build/rsf_station/views/rsf_station.lef``
      - ``rsf_station-views``
      - Pins and supply straps as drawn, with every obstruction widened to the
-       whole outline. In fabric run 6 the abstract differed from the routed
-       station in 13 implant and Vt obstructions. The widening came after
-       that run and has not been checked by sign-off.
+       whole outline. It agrees with the routed station's layout in the
+       macros check of fabric run 9.
    * - Station Liberty at SS, TT and FF
      - ``build/rsf_station/views/rsf_station_ss.lib``, ``_tt.lib``,
        ``_ff.lib``
      - ``rsf_station-views``
      - Written from the routed database and its SPEF, one corner a session,
        in ``func`` with the clock propagated. Its pins agree with the
-       abstract (fabric run 6, macros check), and the top's sign-off is timed
-       over it.
+       abstract (fabric run 9, macros check), and the top's sign-off is timed
+       over it. Against flat timing it is up to 225.7 ps optimistic for setup
+       at SS at the station edges (``make check-model``), so it is no bound
+       there.
    * - Station netlist
      - ``build/rsf_station/views/rsf_station.v``
      - ``rsf_station-views``
      - Equivalence (6 of 6 items) and the testbench on the final netlist
-       (22 of 22 runs) pass in the sign-off of station run 11. Fill and tap
+       (22 of 22 runs) pass in the sign-off of station run 15. Fill and tap
        cells are left out.
    * - Fabric netlist
      - ``build/rsf_fabric/views/rsf_fabric.v``
      - ``rsf_fabric-views``
      - Every equivalence and testbench item passes in the sign-off of fabric
-       run 6. The stations are instances of ``rsf_station``.
+       run 9. The stations are instances of ``rsf_station``.
    * - Station SPEF at SS, TT and FF
      - ``build/rsf_station/views/rsf_station_ss.spef``, ``_tt.spef``,
        ``_ff.spef``
      - ``rsf_station-views``
-     - Every loaded net has parasitics at each corner (station run 11).
+     - Every loaded net has parasitics at each corner (station run 15).
    * - Fabric SPEF at SS, TT and FF
      - ``build/rsf_fabric/views/rsf_fabric_ss.spef``, ``_tt.spef``,
        ``_ff.spef``
      - ``rsf_fabric-views``
      - The top level only, with the stations as blocks. Every loaded net has
-       parasitics (fabric run 6).
+       parasitics (fabric run 9).
    * - Station SDC, both modes
      - ``build/rsf_station/views/rsf_station.func.sdc``,
        ``rsf_station.shift.sdc``
      - ``rsf_station-views``
      - Copies of the sign-off constraints. The sdc check passes in both
-       modes at three corners (station run 11). The ``shift`` copy was added
-       after that run.
+       modes at three corners (station run 15).
    * - Fabric SDC, both modes
      - ``build/rsf_fabric/views/rsf_fabric.func.sdc``,
        ``rsf_fabric.shift.sdc``
      - ``rsf_fabric-views``
      - Copies of the sign-off constraints, checked as for the station
-       (fabric run 6).
+       (fabric run 9).
    * - Fabric timing reports
      - ``build/rsf_fabric/views/setup_ss.rpt``, ``hold_ss.rpt`` and the same
        for TT and FF
@@ -132,12 +133,8 @@ The RTL is listed in ``design.json`` (top ``rsf_fabric``). Simulation needs
 the behavioural register-file model ``tb/models/fakeregfile_128x64.sv`` and
 the kit's sequential cell models for the clock gates.
 
-The checks above are those of station run 11 and fabric run 6. The flow has
-changed since in the ways this document describes (engine pins clear of the
-strap columns, strap columns through the port strips, M6 kept off the station
-margins, the widened abstract, a buffer on every scan output and the station's
-``shift`` SDC among its views), and no sign-off run has checked those changes
-yet.
+The checks above are those of station run 15 and fabric run 9, both at
+commit ``a1c772a``.
 
 
 Pins
@@ -189,7 +186,7 @@ are 0.024 x 0.192 um and at least two tracks apart.
 
 In fabric run 6 the descriptor pins ran from y = 36.9 to 61.7 um (south row)
 and 143.2 to 168.0 um (north row), and the ``cop_w_*`` pins from 61.8 to
-170.1 um.
+170.1 um. Those positions were not read again from fabric run 9.
 
 The station's own pins are given in its own orientation. In the south row
 the station is mirrored about the X axis, so its north edge faces the
@@ -280,10 +277,10 @@ Both modes set ``scan_en`` by case analysis, to 0 in ``func`` and to 1 in
 OCV derate 5% early and late on cells and nets, with 10% on the register
 files.
 
-In the sign-off of fabric run 6, the outputs missed setup at SS by up to
-96.3 ps, on the south descriptor outputs (``u_station_s3/desc_out[68]`` to
-``desc_s_out[68]``, 122 of 2,208 output endpoints). Setup at FF and hold at SS
-and FF were met on every path.
+In the sign-off of fabric run 9, the outputs missed setup at SS by up to
+90.4 ps, on ``scan_out[8]`` in ``func`` (from ``u_station_s3/scan_out[0]``)
+and by 58.8 ps on ``desc_n_out[194]``, 26 of 2,208 output endpoints. Setup at
+FF and hold at SS, TT and FF were met on every path.
 
 Each station owns the hold on every lane and descriptor hop into it. Its
 ``eb_in_*``, ``wb_in_*`` and ``desc_in`` inputs carry a minimum input delay of
@@ -314,33 +311,39 @@ clock domain.
      - Measured
      - Run
    * - Station taps (each station's ``clk`` pin)
-     - 162.8 to 165.8 ps at SS, extracted, both levels routed
-     - fabric run 6, flat check
+     - 162.8 to 164.3 ps at SS, 115.8 to 116.9 ps at FF, extracted, both
+       levels routed
+     - fabric run 9, flat check
    * - Spread over the eight taps
-     - 3.0 ps at SS, against 20 ps
-     - fabric run 6, flat check
+     - 1.5 ps at SS and 1.1 ps at FF, against 20 ps
+     - fabric run 9, flat check
    * - Mean at the top's registers, from which the fabric's budgets count
-     - 351.2 ps at SS, 271.5 ps at TT, 226.5 ps at FF
-     - fabric run 6, views
+     - 382.2 ps at SS, 293.0 ps at TT, 242.5 ps at FF
+     - fabric run 9, views
    * - Latest flop of both levels
-     - 499.2 ps at SS, against 595 ps
-     - fabric run 6, flat check
+     - 540.7 ps at SS and 367.7 ps at FF, against 595 ps
+     - fabric run 9, flat check
    * - Skew over every flop of both levels
-     - 145.8 ps at SS, against 100 ps (missed)
-     - fabric run 6, flat check
+     - 160.7 ps at SS and 139.8 ps at FF, against 100 ps (missed)
+     - fabric run 9, flat check
+   * - Skew between the stations on either side of the centre
+     - n1 to n2 158.8 ps, s1 to s2 159.0 ps at SS; 138.8 ps at FF
+     - fabric run 9, flat check
 
 The chip treats ``clk`` as the pin of a block with its own clock tree. Its
 clock must reach the pin early by the mean arrival above, so that the
 fabric's registers see the edge when the chip's own registers do.
 
 Inside a station the clock runs from the tap through the station's own tree.
-The mean arrival from which the station's budgets count was 233.2 ps after
-its ``clk`` pin at SS, 166.6 ps at TT and 129.4 ps at FF in the sign-off of
-station run 11. On placement estimates the taps came
-at 224.6 to 226.1 ps at SS (fabric run 6, clock tree), and the top's registers
-were balanced to that. With extracted parasitics the taps come about 60 ps
-earlier, so the top's earliest registers lead the stations' latest flops by
-the 145.8 ps of the skew miss.
+The mean arrival from which the station's budgets count is 225.6 ps after
+its ``clk`` pin at SS, 162.4 ps at TT and 127.1 ps at FF in the views of
+station run 15. On placement estimates the taps came at 224.7 to 226.3 ps at
+SS (fabric run 9, clock tree), and the top's registers were balanced to
+that. The skew miss comes from inside the stations. The latest flops of both
+levels are in the stations' scoreboards (``g_group[9].ctx[6][3]`` at 540.7 ps
+at SS), whose gated clock nets read later on their routes than at the
+station's tree stage, and the earliest are station registers near 380 ps
+(``u_station_n3/u_wb_lane/out_data[2]``).
 
 
 Reset
@@ -450,13 +453,11 @@ station's IR figure and must repeat the station's IR analysis with its own
 via points.
 
 The static IR drop may be at most 3% a rail at 0.7 V, split between the two
-levels as given in the Cistern-RSF specification, Power. Both levels miss it
-at present. The station's drop in the sign-off of station run 11 was 72.7% on
-VDD and 37.0% on VSS, measured with 14 sources on a 40 um grid, before the
-sources came from the top's grid. Its drop with the via points above is not
-measured yet. The top's drop in the sign-off of fabric run 6 was 15.8% on VDD
-and 10.3% on VSS, worst in the south port strip. All these figures take
-3 mW for each register file and are estimates.
+levels as given in the Cistern-RSF specification, Power. The station, fed
+at the via points above, meets its 0.8% in the sign-off of station run 15.
+The top misses its 2.2% in the sign-off of fabric run 9, with 11.9% on VDD
+and 7.3% on VSS, worst inside the outlines of s1 and n1. All these figures
+take 3 mW for each register file and are estimates.
 
 
 Scan
@@ -485,42 +486,44 @@ using chain k mod 8 of each station. Chains 16 to 19 hold the top's own flops.
    * - Station, even
      - 538
      - as shifted in
-     - station run 11 (4,308 flops)
+     - station run 15 (4,308 flops)
    * - Station, odd
      - 539
      - inverted
-     - station run 11
+     - station run 15
    * - Fabric 0 to 15, even
      - 2,152 (4 x 538)
      - as shifted in
-     - fabric run 6
+     - fabric run 9
    * - Fabric 0 to 15, odd
      - 2,156 (4 x 539)
      - as shifted in
-     - fabric run 6
+     - fabric run 9
    * - Fabric 16 and 18
      - 997
      - inverted
-     - fabric run 6 (3,990 top flops)
+     - fabric run 9 (3,990 top flops)
    * - Fabric 17 and 19
      - 998
      - as shifted in
-     - fabric run 6
+     - fabric run 9
 
 The lengths change whenever a level's flop count does. ``make check-scan_shift``
 traces every chain of the netlist for its length and polarity and shifts a
 pattern through it. It found 0 bits wrong on the station's 8 chains (station
-run 11) and the fabric's 20 chains with the station netlists inside (fabric
-run 6). This is a logic simulation without delays.
+run 15) and the fabric's 20 chains with the station netlists inside (fabric
+run 9). This is a logic simulation without delays.
 
 ``scan_en`` is not timed as a signal, since both modes hold it constant. The
 chip must change it only while ``clk`` is stopped or allow it several cycles
-to settle. In fabric run 6 it was one unbuffered net to the top's 4,306 SE
-pins, with edges of up to 87 ns. In ``shift`` the station met every budget at
-SS and FF except one engine input, -1.9 ps of hold at SS (station run 11), and
-the top met every path at both corners (fabric run 6). The scan hops between
-neighbouring stations keep a minimum input delay of 0, and their hold across
-the boundary is not checked yet.
+to settle. At the top it reaches every SE pin through a buffer tree within
+the 0.32 ns slew limit (fabric run 9). Inside the station, 10 clock gates'
+SE pins are over that limit by up to 33 ps at SS (station run 15). In
+``shift`` the station missed hold by 13.7 ps at TT and 30.7 ps at FF on scan
+paths inside its scoreboard (station run 15), and the top met every path at
+SS, TT and FF (fabric run 9). The scan hops between neighbouring stations
+keep a minimum input delay of 0, and their hold across the boundary is not
+checked yet.
 
 
 Register file
@@ -537,11 +540,12 @@ must supply the macro's layout when it streams out.
 Open items
 ==========
 
-Neither level is signed off. The station of run 11 misses setup by 135.5 ps
-at SS inside the response queue and 69.8 ps on its lane outputs, misses hold
-by 16.4 ps at FF on ``desc_in``, and misses IR drop. The fabric of run 6
-misses setup on its descriptor outputs (96.3 ps) and inside the east end
-station (57.2 ps), misses skew, IR drop, LVS and DRC as above, and cannot pass
-while the station fails. Each miss stands with its cause in the sign-off
+Neither level is signed off. The station of run 15 misses setup by
+178.9 ps at SS inside the response queue and 121.4 ps on ``eng_rsp_ready``,
+misses hold by 30.7 ps at FF on scan paths in its scoreboard, and keeps one
+M2 short and 5 router markers. The fabric of run 9 misses setup on the
+engine response inputs into the stations (98.3 ps) and on its outputs
+(90.4 ps), misses skew and IR drop as above, and cannot pass while the
+station fails. Each miss stands with its cause in the sign-off
 pending list, and the Cistern-RSF README, Targets and results, gives the
 measured figures.
