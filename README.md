@@ -11,8 +11,8 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_7_routed`
-(`flow/fabric/picture.tcl` on its routed database), with the stations' abstracts in two rows.
+The picture is the routed top level of run `rsf_fabric_9_routed`
+(`make rsf_fabric-routed-picture` on its final database), with the stations' abstracts in two rows.
 `runs/rsf_station_routed.png` is the routed station of run
 `rsf_station_15_routed`.
 
