@@ -150,6 +150,31 @@ routes than at placement. The routed ECO stage, which would repair setup,
 hold and slew on the extracted database, is still not in the flow; its last
 attempt is in ``runs/rsf_station_eco_stage.rst``.
 
+Probe: padding at the two cells
+-------------------------------
+
+On a copy of the routed database, the two OA222x2 cells got
+``set_placement_padding -left 1 -right 1``, ``detailed_placement`` moved the
+one neighbour that the padding needed (``u_scoreboard/_18326_``), the wires
+of its five nets were taken off, and ``detailed_route`` ran up to 20
+iterations at 14 threads (22 minutes). It ended with 4 M2 shorts, all in the
+same column:
+
+.. code-block:: text
+
+   133 49 49 40 40 6 5 5 5 5 ... 4 4
+   Short  u_scoreboard/_03709_ and net8303       (91.27, 63.59) on M2
+   Short  u_scoreboard/_03700_ and net5609       (90.97, 68.99) on M2
+   Short  u_scoreboard/net2777 and net5646       (90.82, 66.76) on M2
+   Short  u_scoreboard/_03553_ and net5646       (91.08, 66.76) on M2
+
+So the shorts follow a column of the scoreboard at x = 90.8 to 91.3 um and
+y = 63 to 69 um, not the two cells. That column lies between the strap pair
+at x = 88.2 um and the next one at x = 92.5 um, in the patch where 384 of the
+498 markers of iteration 8 sat. Its cause (pin density of the OA222x2 and
+OA22x2 cluster, or the M2 tracks that the straps' via stacks leave there) was
+not found in this session.
+
 What went unchecked
 -------------------
 
