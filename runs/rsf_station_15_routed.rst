@@ -173,7 +173,18 @@ y = 63 to 69 um, not the two cells. That column lies between the strap pair
 at x = 88.2 um and the next one at x = 92.5 um, in the patch where 384 of the
 498 markers of iteration 8 sat. Its cause (pin density of the OA222x2 and
 OA22x2 cluster, or the M2 tracks that the straps' via stacks leave there) was
-not found in this session.
+not settled in this session. A count of cells over the routed database
+points at pin density rather than area:
+
+.. code-block:: text
+
+   x 90.0-92.5, y 62-70 um     50% of the area in cells, 85 cells: OA222x2 25, OA22x2 14, BUFx2 8, AND4x1 6
+   x 80-100,   y 55-80 um      56%, 2,215 cells (OA222x2 132)
+   x 20-40,    y 55-80 um      54%, 2,225 cells (OA222x2 0 among the top six masters)
+
+The shorts' column holds 25 OA222x2 and 14 OA22x2 in 20 um2, at no more
+area than elsewhere. Padding on those masters at placement, so that the
+placer spreads them, is the next fix to judge at global route.
 
 What went unchecked
 -------------------
