@@ -51,7 +51,10 @@ $(eval $(call content_stamp,$(FABRIC_STAMPS)/tree,$(FABRIC_TCL) flow/fabric/cts.
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/cts,$(FABRIC_TCL) flow/fabric/cts_repair.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/global_route,$(FABRIC_TCL) flow/fabric/global_route.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/antenna.tcl flow/fabric/route.tcl))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+# The ECO routes too, so its thread count is pinned
+FABRIC_ECO_THREADS := 8
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_extract,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco_extract.tcl))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl,$(FABRIC_ROUTED)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 
@@ -89,9 +92,13 @@ $(FABRIC_BUILD)/6_route.odb: $(FABRIC_BUILD)/6_1_global_route.odb $(FABRIC_STAMP
 	$(call logged,$(FABRIC_LOGS)/6_2_route.log,$(OPENROAD) -no_init -exit flow/fabric/route.tcl)
 	@grep -h 'Number of violations' $(FABRIC_LOGS)/6_2_route.log | tail -n 1
 
-$(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/eco build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
-	$(call logged,$(FABRIC_LOGS)/6_3_eco.log,FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco.tcl)
-	@grep -h '^timing eco\|^vt: \|^cells \|Number of violations' $(FABRIC_LOGS)/6_3_eco.log
+# Extraction in a session of its own, which writes no database
+$(FABRIC_BUILD)/reports/eco_before.spef: $(FABRIC_BUILD)/6_route.odb $(FABRIC_STAMPS)/eco_extract
+	$(call logged,$(FABRIC_LOGS)/6_3_eco_extract.log,$(OPENROAD) -no_init -exit flow/fabric/eco_extract.tcl)
+
+$(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_BUILD)/reports/eco_before.spef $(FABRIC_STAMPS)/eco build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
+	$(call logged,$(FABRIC_LOGS)/6_3_eco.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco.tcl)
+	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco.log
 
 # The stations' GDS is merged into the top's
 $(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/$(FABRIC_ROUTED) $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)

@@ -28,16 +28,19 @@ STATION_ROUTED := $(if $(STATION_ECO),6_eco.odb,6_route.odb)
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/floorplan,$(COMMON_TCL) flow/station/floorplan.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/pdn,$(COMMON_TCL) flow/station/pdn.tcl))
-$(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/place.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/padding.tcl flow/station/place.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
-$(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/cts.tcl $(STATION_SDC)))
-$(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/global_route.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/padding.tcl flow/station/cts.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/padding.tcl flow/station/global_route.tcl $(STATION_SDC)))
 # Detailed routing runs when nothing else of the build does (the top's route
 # ends during the station's global route), so it takes 14 threads, pinned so
 # that the route repeats exactly
 STATION_ROUTE_THREADS := 14
 $(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/antenna.tcl flow/station/route.tcl,threads=$(STATION_ROUTE_THREADS)))
-$(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/eco.tcl $(STATION_SDC)))
+# The ECO routes too, so its thread count is pinned as well
+STATION_ECO_THREADS := 8
+$(eval $(call content_stamp,$(STATION_STAMPS)/eco_extract,$(COMMON_TCL) flow/routed.tcl flow/station/eco_extract.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/eco.tcl $(STATION_SDC),threads=$(STATION_ECO_THREADS)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))
 
@@ -71,9 +74,13 @@ $(STATION_BUILD)/6_route.odb: $(STATION_BUILD)/6_1_global_route.odb $(STATION_ST
 	$(call logged,$(STATION_LOGS)/6_2_route.log,THREADS=$(STATION_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/station/route.tcl)
 	@grep -h 'Number of violations' $(STATION_LOGS)/6_2_route.log | tail -n 1
 
-$(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_STAMPS)/eco
-	$(call logged,$(STATION_LOGS)/6_3_eco.log,$(OPENROAD) -no_init -exit flow/station/eco.tcl)
-	@grep -h '^eco: \|^vt: \|^cells \|Number of violations' $(STATION_LOGS)/6_3_eco.log
+# Extraction in a session of its own, which writes no database
+$(STATION_BUILD)/reports/eco_before.spef: $(STATION_BUILD)/6_route.odb $(STATION_STAMPS)/eco_extract
+	$(call logged,$(STATION_LOGS)/6_3_eco_extract.log,$(OPENROAD) -no_init -exit flow/station/eco_extract.tcl)
+
+$(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_BUILD)/reports/eco_before.spef $(STATION_STAMPS)/eco
+	$(call logged,$(STATION_LOGS)/6_3_eco.log,THREADS=$(STATION_ECO_THREADS) $(OPENROAD) -no_init -exit flow/station/eco.tcl)
+	@grep -h '^eco\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/6_3_eco.log
 
 $(STATION_BUILD)/6_final.odb: $(STATION_BUILD)/$(STATION_ROUTED) $(STATION_STAMPS)/finish
 	$(call logged,$(STATION_LOGS)/6_4_finish.log,ROUTED_DB=$(STATION_ROUTED) $(OPENROAD) -no_init -exit flow/station/finish.tcl)

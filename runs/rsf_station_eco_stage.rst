@@ -188,3 +188,110 @@ What failed or went unchecked
   sign-off found -16.4 ps (``desc_in[122]`` to ``u_desc_pipe/desc_out[122]``).
   The difference was not looked into.
 * ``flow/fabric/eco.tcl`` was changed the same way but was not run.
+
+Second attempt: the stage on station run 15's routed database
+-------------------------------------------------------------
+
+The stage was run again, with 4 threads, on a copy of station run 15's
+``6_route.odb`` in a scratch build folder, with the master padding of
+``flow/station/padding.tcl`` left out (run 15 was placed without it, so
+``check_placement`` stopped on 444 cells whose neighbours sit in their
+padding, DPL-0011 and DPL-0033).
+
+The cause of the 685,549 violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt extracted the routed database in the session that then
+routed the edits. ``extract_parasitics`` reorders every wire of the block
+(``odb::orderWires``), and that rewrite is reported not to keep the geometry
+(OpenROAD issue 11471, "extract_parasitics corrupts the routing it
+measures", 0 to 599 DRC violations on a clean routed block). The stage now
+takes its SPEF from an extraction stage of its own
+(``flow/station/eco_extract.tcl``, ``build/rsf_station/reports/eco_before.spef``),
+which writes no database, and extracts in its own session only after
+``6_eco.odb`` is written. With that change the detailed route of the edits
+started at 2,006 violations at 30% of the 0th iteration, where the first
+attempt had 685,549.
+
+Three more changes came from this run:
+
+* The incremental global route of the cleared nets counts the routed nets'
+  wires as blockages and ended with 149 gcell overflows on M2 to M4 after 50
+  iterations for 882 nets (GRT-0116). It now runs with
+  ``-allow_congestion`` and leaves the overflow to the detailed router.
+* The detailed route stopped in its second iteration with
+  ``[ERROR DRT-1231] Pin u_scoreboard/count\[7\]\[1\]$_SDFFCE_PN0P_/SI
+  does not have access point``. The stage now clears the wires of every net
+  of the named cell and routes again, at most four times
+  (``detailed_route_clearing_pins`` in ``flow/routed.tcl``). One retry
+  (five nets, one of them the leaf clock net ``clknet_leaf_81_clk``) got past
+  it.
+* Slew and capacitance are repaired first (``repair_design``, 38 nets, 20
+  buffers), clock gates are not cloned (``-skip_gate_cloning``), and the
+  cells within 0.5 um of the route's last markers (23 cells, from
+  ``route_drc_final.rpt``, which the route stage now writes) get two more
+  free sites at each side and are legalized with the new cells.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing (ps)
+     - Extracted, before
+     - After slew repair
+     - After setup repair
+     - After hold repair
+   * - Setup WNS at ss
+     - -178.9
+     - -178.9
+     - -57.9
+     - -57.9
+   * - Setup TNS at ss
+     - -2,685.3
+     - -2,665.0
+     - -205.6
+     - -327.9
+   * - Hold WNS at ss
+     - 2.0
+     - 2.0
+     - 2.0
+     - 10.1
+   * - Hold WNS at ff
+     - -30.7
+     - -30.7
+     - -30.7
+     - 8.0
+
+The extracted figures before the edits equal sign-off's for run 15 (setup
+-178.9 ps at SS, hold -30.7 ps at FF). The repair figures have the changed
+nets on placement estimates. Setup repair left 8 endpoints, led by the
+response head clock gate's enable (``u_head_gate.u_icg/ENA``). Hold repair
+inserted 243 hold buffers, most on scan paths into ``u_scoreboard``.
+The edits were 295 new cells, 86 resized and 13 moved; 585 routed nets lost
+their wires.
+
+The route did not converge. The detailed router's violations by iteration
+were 7,127 and 786, then DRT-1231; after the retry 7,956, 1,592, 1,451,
+1,134, 1,007, 941 and then 883 to 792 from the 10th to the 38th iteration.
+The 792 markers lay in the scoreboard's routing hot spot, 318 of them in the
+20 x 10 um window at x = 80 to 100 um, y = 60 to 70 um, where run 15's own
+route had left its last markers. The reroute of the 484 nets named at them
+(clock nets and port nets among them) rose to 8,817 violations in its first
+iteration and 1,617 in its third, and the run was stopped there, 107
+minutes after it started. No ``6_eco.odb`` was written, so there are no extracted figures
+after the ECO.
+
+What this leaves
+~~~~~~~~~~~~~~~~
+
+The stage now repairs on sign-off's parasitics and routes its edits, but in
+the scoreboard's hot spot the router cannot place the hold buffers that the
+scan paths there need on top of a finished route. The hold misses there come
+from the clock: the scoreboard's gated clock nets reach their flops later on
+their routes than at the tree stage. The stage is therefore not in the
+default flow (``make STATION_ECO=1`` selects it). Not tried: a reroute of the
+whole block from the new guides, which the closing notes report at about 20
+minutes on a smaller block and which took 104 minutes for run 15's own
+route; and keeping the repair out of the hot spot.

@@ -2,6 +2,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/station/padding.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_station
@@ -12,6 +13,7 @@ file mkdir $report_dir
 read_db $build_dir/4_place.odb
 load_libraries
 apply_vt_plan
+pad_pin_dense_cells
 set_kit_parasitics
 refuse_empty_matches
 read_sdc constraints/$design.func.sdc

@@ -1,7 +1,15 @@
 # rsf_station timing ECO on the routed database
+#
+# Reads the routed database and the SPEF that the extraction stage wrote from
+# it in a session of its own, repairs slew, capacitance, setup and hold on
+# those parasitics, pads the cells at the route's markers, legalizes the new,
+# resized and padded cells, clears the nets that they touch, routes them
+# again and writes 6_eco.odb.
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/station/padding.tcl
+source flow/routed.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_station
@@ -12,35 +20,19 @@ file mkdir $report_dir
 read_db $build_dir/6_route.odb
 load_libraries
 apply_vt_plan
+pad_pin_dense_cells
 set_kit_parasitics
 refuse_empty_matches
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.20
+# The same track adjustments as the global route stage
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.25
 
-# Names
-# A net named like its driving clock buffer (skew_*, clock_tree_*) reads
-# back from SPEF without its inner nodes, so the clock would be timed without
-# wires. The nets take the suffix that the finish stage gives them.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
-    }
-}
-
-# Extracted parasitics
-# ASAP7 has one set of extraction rules. The SPEF is read into each corner,
-# since extracting into one process corner leaves the other without wires.
-proc extract_both_corners {spef} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 ss
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
+set renamed [rename_nets_apart_from_instances]
+puts "names: $renamed nets renamed apart from the instance of the same name"
 
 proc report_corner_timing {stage} {
     set figures [list \
@@ -52,145 +44,81 @@ proc report_corner_timing {stage} {
     return $figures
 }
 
+# Extracted parasitics
 # The SDC takes its port budgets from the register nearest the mean clock
 # arrival, so it is read once the wires are in the timer, and the SPEF again
-# after it for the loads that it sets
-extract_both_corners $report_dir/eco_before.spef
+# after it for the loads that it sets.
+read_spef_corners $report_dir/eco_before.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-foreach corner {ss ff} {
-    read_spef -corner $corner $report_dir/eco_before.spef
-}
+read_spef_corners $report_dir/eco_before.spef
 set before [report_corner_timing eco_before]
 report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $report_dir/eco_before_timing.rpt
 report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> $report_dir/eco_before_timing.rpt
 
-# Snapshot
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set locations [$inst getName] [$inst getLocation]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+set snapshot [snapshot_block]
+
+# Cells at the route's markers
+# Each cell within half a micron of a marker that the route left gets two
+# more free sites at each side and is legalized with the new cells, so that
+# its pins draw apart and its nets are routed again.
+set markers [read_route_markers $report_dir/route_drc_final.rpt]
+set dbu [$block getDbUnitsPerMicron]
+set marker_cells {}
+foreach marker $markers {
+    lassign $marker x1 y1 x2 y2
+    set lx [expr {round(($x1 - 0.5) * $dbu)}]
+    set ly [expr {round(($y1 - 0.5) * $dbu)}]
+    set ux [expr {round(($x2 + 0.5) * $dbu)}]
+    set uy [expr {round(($y2 + 0.5) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $lx || [$box xMin] > $ux || [$box yMax] < $ly || [$box yMin] > $uy} continue
+        lappend marker_cells [$inst getName]
     }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
 }
-set connections [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set connections [$net getName] [net_pins $net]
+set marker_cells [lsort -unique $marker_cells]
+if {[llength $marker_cells] > 0} {
+    set_placement_padding -instances [get_cells $marker_cells] -left 2 -right 2
 }
+puts "eco markers: [llength $markers] markers in the route report, [llength $marker_cells] cells padded: $marker_cells"
 
 # Repair
-# On a routed database repair_timing times every net it changes on trees
-# read back from the stored guides, and after detailed routing those miss
-# pins (RSZ-0074 on u_response_queue/u_queue/head_load). The repair is
-# therefore told the design is unrouted, so it estimates the nets it changes
-# from placement while every other net keeps its extracted parasitics.
-proc repair_on_placement_estimates {args} {
-    rename ::design_is_routed ::checked_design_is_routed
-    proc ::design_is_routed {args} {return 0}
-    est::set_parasitics_src placement
-    catch {repair_timing {*}$args} message options
-    rename ::design_is_routed {}
-    rename ::checked_design_is_routed ::design_is_routed
-    return -options $options $message
-}
-
+# Clock gates are not cloned: a clone would clock part of a gate's
+# registers from a branch that the tree did not balance.
 allow_repair_vt
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
-repair_on_placement_estimates -setup -setup_margin 2
+on_placement_estimates repair_design_with_scan_enable
+report_corner_timing eco_design_repair
+on_placement_estimates repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 report_corner_timing eco_setup_repair
-repair_on_placement_estimates -hold -hold_margin 8 -max_buffer_percent 5
+on_placement_estimates repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 report_corner_timing eco_hold_repair
 
-# Legalization
-# Cells that kept their master and place are locked, so only new and
-# resized cells move.
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        lappend unchanged $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute
-# Every net whose pins changed, or whose cells changed or moved, loses its
-# wires, so the router draws it again from the new guides.
-set added 0
-set resized 0
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-        lappend touched $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-        lappend touched $inst
-    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
-        lappend touched $inst
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco edits: $added cells added, $resized resized, $rerouted nets to reroute"
+legalize_edits $snapshot $marker_cells
+clear_edited_nets $snapshot
 
 # Supplies of the new cells are joined before routing, as in the global
 # route stage
 global_connect
-
-# global_route leaves nets that have wires alone, so it routes exactly the
-# nets cleared above
-global_route -congestion_iterations 50 -verbose
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-    error "detailed_route left $violations violations ($report_dir/eco_drc.rpt)"
-}
+stop_unless_supplies_connected VDD VSS
 stop_unless_vt_plan 28
 
-extract_both_corners $report_dir/eco_after.spef
+set violations [route_edits $report_dir 38]
+puts "eco route: $violations violations left"
+report_cell_summary eco
+
+write_db $build_dir/6_eco.odb
+
+# Figures after the ECO, from an extraction made once the database is written
+extract_to_spef $report_dir/eco_after.spef
+read_spef_corners $report_dir/eco_after.spef
 set after [report_corner_timing eco_after]
 report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $report_dir/eco_timing.rpt
 report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> $report_dir/eco_timing.rpt
-
 puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps before the edits (extracted)" \
     [lindex $before 0] [expr {min([lindex $before 2], [lindex $before 4])}]]
 puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after the edits (extracted)" \
     [lindex $after 0] [expr {min([lindex $after 2], [lindex $after 4])}]]
-report_cell_summary eco
-
-write_db $build_dir/6_eco.odb

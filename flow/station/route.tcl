@@ -21,6 +21,10 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 source flow/antenna.tcl
 stop_unless_no_antenna_rules
 
+# The report of the last route is kept as route_drc_final.rpt for the ECO
+# stage, so that a report of an earlier run is never read as this one's
+file delete -force $report_dir/route_drc_reroute.rpt $report_dir/route_drc_final.rpt
+
 # A marker report every four iterations shows where markers stay while the
 # router still runs
 detailed_route \
@@ -60,6 +64,14 @@ if {[llength $marker_nets] > 0} {
         -output_drc $report_dir/route_drc_reroute.rpt \
         -droute_end_iter 16 \
         -verbose 1
+}
+
+# The router writes no report when it ends without markers
+set last_report [expr {[llength $marker_nets] > 0 ? "route_drc_reroute.rpt" : "route_drc.rpt"}]
+if {[file exists $report_dir/$last_report]} {
+    file copy -force $report_dir/$last_report $report_dir/route_drc_final.rpt
+} else {
+    close [open $report_dir/route_drc_final.rpt w]
 }
 
 write_db $build_dir/6_route.odb

@@ -1,0 +1,253 @@
+# Procedures shared by the stages of both levels that read a routed database
+
+# A net named like its driving clock buffer (skew_*, clock_tree_*) reads
+# back from SPEF without its inner nodes, so the clock would be timed without
+# wires. The nets take the suffix that the finish stage gives them.
+proc rename_nets_apart_from_instances {} {
+    set renamed 0
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename "${name}_net"
+            incr renamed
+        }
+    }
+    return $renamed
+}
+
+# Extraction reorders every wire of the block (odb::orderWires), and that
+# rewrite is not always geometry-preserving: a repair session that extracted
+# its own routed database and then routed the edits started its detailed
+# route at 685,549 violations (the station's ECO stage on station run 11), where the
+# untouched database had one. So the SPEF comes from a session of its own
+# that writes no database, and a session that routes only reads it.
+proc extract_to_spef {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 ss
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+}
+
+# Markers of a detailed-route report: a list of {x1 y1 x2 y2 sources}, in um
+proc read_route_markers {report} {
+    set markers {}
+    set sources {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list $x1 $y1 $x2 $y2 [string trim $sources]]
+            set sources {}
+        }
+    }
+    close $handle
+    return $markers
+}
+
+# The SPEF is read into each corner, since ASAP7 has one set of extraction
+# rules and extracting into one process corner leaves the other without wires
+proc read_spef_corners {spef {corners {ss ff}}} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# On a routed database repair_timing and repair_design time every net they
+# change on trees read back from the stored guides, and after detailed
+# routing those miss pins (RSZ-0074 on the station's
+# u_response_queue/u_queue/head_load). A repair is therefore told that the
+# design is unrouted, so it estimates the nets it changes from placement
+# while every other net keeps its extracted parasitics. The tool's own
+# design_is_routed is put back whether the repair succeeded or not.
+proc on_placement_estimates {command args} {
+    rename ::design_is_routed ::checked_design_is_routed
+    proc ::design_is_routed {args} {return 0}
+    est::set_parasitics_src placement
+    catch {$command {*}$args} message options
+    rename ::design_is_routed {}
+    rename ::checked_design_is_routed ::design_is_routed
+    return -options $options $message
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Each cell's master and place and each net's pins before the edits
+proc snapshot_block {} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    set locations [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set locations [$inst getName] [$inst getLocation]
+    }
+    set connections [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set connections [$net getName] [net_pins $net]
+    }
+    return [dict create masters $masters locations $locations connections $connections]
+}
+
+# Cells that kept their master and place are locked, so only new and
+# resized cells, and those named in free, move
+proc legalize_edits {snapshot {free {}}} {
+    set block [ord::get_db_block]
+    set masters [dict get $snapshot masters]
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {$name in $free} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            lappend unchanged $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Every net whose pins changed, or whose cells are new, resized or moved,
+# loses its wires, so that the router draws it again
+proc clear_edited_nets {snapshot} {
+    set block [ord::get_db_block]
+    set masters [dict get $snapshot masters]
+    set locations [dict get $snapshot locations]
+    set connections [dict get $snapshot connections]
+    set added 0
+    set resized 0
+    set moved 0
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+            lappend touched $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+            lappend touched $inst
+        } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+            incr moved
+            lappend touched $inst
+        }
+    }
+    set cleared {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            lappend cleared $net
+        }
+    }
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend cleared $net
+            }
+        }
+    }
+    set rerouted 0
+    foreach net [lsort -unique $cleared] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco edits: $added cells added, $resized resized, $moved moved, $rerouted routed nets cleared"
+}
+
+# The router can stop on a routed database with DRT-1231 (a pin without an
+# access point), on a net that the edits did not touch (station ECO on run
+# 15: u_scoreboard/count[7][1]/SI in the second iteration). The nets of that
+# pin's cell then lose their wires too, and the route starts again, at most
+# four times.
+proc detailed_route_clearing_pins {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message options]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+            return -options $options $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $inst_name, which is not in the block"
+        }
+        set cleared {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared [$net getName]
+            }
+        }
+        puts "eco route: DRT-1231 at [$inst getName]/$pin_name, attempt $attempt; nets cleared: $cleared"
+    }
+}
+
+# Routes the cleared nets. global_route leaves nets that have wires alone,
+# so it routes only those. It counts the routed nets' wires as blockages,
+# so it finds overflow where the new nets crowd between them (149 gcell
+# overflows on M2 to M4 after 50 iterations for 882 nets on station run 15),
+# and the detailed router, which may move other nets' wires, is left to
+# resolve it. If markers stay after end_iter iterations, the nets named at
+# them lose their wires and are drawn again, as in the station's route
+# stage. Returns the number of violations left.
+proc route_edits {report_dir end_iter} {
+    set block [ord::get_db_block]
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $report_dir/eco_congestion.rpt
+    detailed_route_clearing_pins \
+        -output_drc $report_dir/eco_drc.rpt \
+        -droute_end_iter $end_iter \
+        -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco route: $violations violations after the first route"
+    if {$violations == 0} {
+        return 0
+    }
+    set marker_nets {}
+    foreach marker [read_route_markers $report_dir/eco_drc.rpt] {
+        foreach source [lindex $marker 4] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                lappend marker_nets $name
+            }
+        }
+    }
+    set marker_nets [lsort -unique $marker_nets]
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco route: [llength $marker_nets] nets at the markers rerouted: $marker_nets"
+    detailed_route_clearing_pins \
+        -output_drc $report_dir/eco_drc_reroute.rpt \
+        -droute_end_iter 16 \
+        -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco route: $violations violations after the reroute"
+    return $violations
+}
