@@ -295,3 +295,29 @@ default flow (``make STATION_ECO=1`` selects it). Not tried: a reroute of the
 whole block from the new guides, which the closing notes report at about 20
 minutes on a smaller block and which took 104 minutes for run 15's own
 route; and keeping the repair out of the hot spot.
+
+Third attempt: the stage on station run 16's routed database
+------------------------------------------------------------
+
+Run with 8 threads on a copy of run 16's ``6_route.odb`` (102 router
+markers) in a scratch build folder, with the master padding in place, since
+run 16 was placed with it.
+
+.. code-block:: text
+
+   timing eco_before: setup ss WNS -77.3 ps, TNS -3954.7 ps, hold ss WNS 11.3 ps, TNS 0.0 ps, hold ff WNS -7.5 ps, TNS -58.3 ps
+   timing eco_design_repair: setup ss WNS -77.3 ps, TNS -3937.9 ps, hold ss WNS 11.3 ps, TNS 0.0 ps, hold ff WNS -15.5 ps, TNS -99.3 ps
+   timing eco_setup_repair: setup ss WNS -69.9 ps, TNS -541.5 ps, hold ss WNS 11.3 ps, TNS 0.0 ps, hold ff WNS -15.5 ps, TNS -99.3 ps
+   timing eco_hold_repair: setup ss WNS -69.9 ps, TNS -541.5 ps, hold ss WNS 11.3 ps, TNS 0.0 ps, hold ff WNS 8.0 ps, TNS 0.0 ps
+   eco edits: 194 cells added, 96 resized, 58 moved, 639 routed nets cleared
+
+The extracted figures before the edits agree with sign-off's for run 16
+(setup -77.6 ps, hold -7.5 ps at FF) to 0.3 ps. The cells within 0.5 um of
+the 102 markers were 115. The route stopped once with DRT-1231
+(``u_scoreboard/count[62][2]/SE``), and after the retry the violations by
+iteration were 13,661, 5,741, 5,357, 4,764 and 4,595. The run was stopped
+there, about 25 minutes into the route, to give its threads to the top's
+ECO: at that pace it would not have reached run 16's own 102 markers. The
+worst setup path that the repair leaves, ``eng_rsp_ready`` into the head
+clock gate (-69.9 ps on estimates), is not one that sizing or buffering
+reaches.

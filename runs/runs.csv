@@ -45,3 +45,7 @@ rsf_station_15_routed,rsf_station,signoff,-178.9,-2580.0,-30.7,,0,3990.7,30242,a
 rsf_fabric_9_routed,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,deb0b6b,over the station's run 15 tree views (the same as run 14's); hold +12.6 ps at SS
 rsf_fabric_9_routed,rsf_fabric,detailed_route,,,,,0,2862.9,17523,deb0b6b,1595 s at 6 threads; markers 6581 1175 756 24 0
 rsf_fabric_9_routed,rsf_fabric,signoff,-98.3,-4302.0,7.3,,0,2862.9,17523,a1c772a,whole run with --record over station run 15's views; failed only on stale pending rows (lef; lvs short; three M5 drc rules; record); open ir 11.9% slack clocks electrical levels goals
+rsf_station_16_padded,rsf_station,cts,-38.3,-116.5,9.3,,,3917.6,29428,f6f259a,OA222x2 AO222x2 OA22x2 padded one site each side; tree as in run 15
+rsf_station_16_padded,rsf_station,global_route,-70.2,-421.1,9.3,0,,3983.0,30147,f6f259a,incremental routes with 50 iterations and overflow allowed (the first try stopped with GRT-0116 after 612 hold buffers); 526 s
+rsf_station_16_padded,rsf_station,detailed_route,,,,,102,3983.0,30147,f6f259a,26 markers after 38 iterations; the reroute of their 18 nets ended at 102 (30 shorts) in the scoreboard hot spot; 10015 s at 14 threads
+rsf_station_16_padded,rsf_station,signoff,-77.6,-3821.0,-7.5,,102,3983.0,30147,f6f259a,whole run with --record: failed drc and slack (a stale hold TT row); open routing lvs clocks electrical goals; setup leads on eng_rsp_ready into the head clock gate; ir power rtl equiv bench gatesim mutants pass
