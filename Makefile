@@ -45,9 +45,10 @@ ci-flow:
 # project's own checks. The top is built on views of the station's clock-tree
 # database, so once the station has its tree the top routes (6 threads)
 # during the station's global route (8 threads). The station's detailed route
-# then takes 14 threads, and its sign-off 8. The top is then
-# finished with the station's GDS and views and signed off, beside the
-# project's checks (4 threads). Every step runs even when an earlier one
+# then takes 14 threads, and its sign-off 8. The top then runs its routed
+# ECO against the station's final views (8 threads), is finished with the
+# station's GDS and views and signed off, beside the project's checks
+# (4 threads). Every step runs even when an earlier one
 # fails, so that each level gets its verdict; the target fails if any did.
 # SIGNOFF_ARGS goes to both sign-off runs (for example --record).
 SIGNOFF_ARGS ?=

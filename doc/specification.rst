@@ -574,13 +574,14 @@ Station port budgets
 The eight stations are one block, so every station has the same budgets. The
 table gives each port group's budgets, where they come from, and the worst
 slack that sign-off measured on each side of the station pin in ``func``.
-The station side is the station's whole sign-off run on station run 15
-(``rsf_station_15_routed``, with ``--record``), timed against these budgets.
-The top side is the fabric's whole sign-off run on fabric run 9
-(``rsf_fabric_9_routed``) over the views of station run 15, which times the
+The station side is the station's whole sign-off run on station run 16
+(``rsf_station_16_padded``, with ``--record``), timed against these budgets.
+The top side is the fabric's whole sign-off run on fabric run 10
+(``rsf_fabric_10_eco``) over the views of station run 16, which times the
 real path from the other end to the station pin. Each figure is the worst
 endpoint of the group in sign-off's own slack table
-(``timing/MODE/CORNER/sta.tsv`` of each run), so a negative figure is a miss.
+(``timing/MODE/CORNER/sta.tsv`` of each run, read by
+``doc/tools/port_group_slack.py``), so a negative figure is a miss.
 Top-side figures come from the station's Liberty views, which can be
 optimistic at the station edges (the model check), and are estimates.
 
@@ -593,25 +594,25 @@ optimistic at the station edges (the model check), and are estimates.
      - ``func`` max / min (ps)
      - ``shift`` max / min (ps)
      - Derivation
-     - Station side, setup SS / hold FF (station run 15)
-     - Top side, setup SS / hold FF (fabric run 9)
+     - Station side, setup SS / hold FF (station run 16)
+     - Top side, setup SS / hold FF (fabric run 10)
    * - ``eng_req_valid``, ``eng_req_data``, ``eng_rsp_ready``
      - in
      - 380 / 0
      - 4,000 / 0
      - The fabric's 336 ps at its engine ports and about 40 ps of top wire
        and port buffer, rounded up. The station keeps 840 - 380 - 25 = 435 ps.
-     - -121.4 ps (``eng_rsp_ready`` into the response head clock gate) /
-       +5.3 ps
-     - -98.3 ps (``eng2_rsp_ready`` to ``u_station_n2``) / +31.6 ps
+     - -77.6 ps (``eng_rsp_ready`` into the response head clock gate) /
+       +5.7 ps
+     - -58.2 ps (``eng2_rsp_ready`` to ``u_station_n2``) / +32.2 ps
    * - ``eng_req_ready``, ``eng_rsp_valid``, ``eng_rsp_data``,
        ``eng_wake_*``
      - out
      - 380 / 0
      - 4,000 / 0
      - As for the engine inputs.
-     - +81.3 ps / +62.4 ps
-     - +58.4 ps / +90.2 ps
+     - +88.7 ps / +63.7 ps
+     - +69.3 ps / +89.6 ps
    * - ``eb_in_*``, ``wb_in_*``
      - in
      - 340 / -60
@@ -619,48 +620,48 @@ optimistic at the station edges (the model check), and are estimates.
      - The driver's 300 ps share of the hop and 40 ps of channel. The
        minimum is the most a neighbour's clock can lead, 20 ps of tap spread
        and 40 ps of OCV.
-     - -27.5 ps (``wb_in_data[69]``) / +18.4 ps
-     - +28.9 ps / +163.3 ps
+     - -41.3 ps (``eb_in_data[123]``) / +2.1 ps
+     - +53.6 ps / +166.5 ps
    * - ``eb_out_*``, ``wb_out_*``
      - out
      - 540 / 0
      - 4,000 / 0
      - 40 ps of channel and the receiver's 500 ps share. The driver keeps
        840 - 540 - 25 = 275 ps.
-     - -13.9 ps (``wb_out_data[109]``) / +57.8 ps
-     - +28.9 ps / +34.1 ps
+     - -21.8 ps (``eb_out_data[85]``) / +59.1 ps
+     - +53.6 ps / +30.8 ps
    * - ``desc_in``
      - in
      - 420 / -60
      - 4,000 / 0
      - The fabric's 378 ps at its descriptor ports and 40 ps of top, rounded
        up. The minimum is that of the lanes.
-     - -40.8 ps (``desc_in[149]``) / -8.8 ps (``desc_in[155]``)
-     - -66.8 ps (``u_station_s0/desc_in[149]``) / +76.9 ps
+     - -17.1 ps (``desc_in[247]``) / +7.4 ps
+     - -2.7 ps (``u_station_n0/desc_in[247]``) / +87.5 ps
    * - ``desc_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``desc_in``.
-     - +2.0 ps / +50.3 ps
-     - -58.8 ps (``u_station_n3/desc_out[194]`` to ``desc_n_out[194]``) /
-       +78.4 ps
+     - +3.5 ps / +50.1 ps
+     - -0.9 ps (``u_station_n3/desc_out[189]`` to ``desc_n_out[189]``) /
+       +75.7 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - in
      - 420 / 0
      - 4,000 / 0
      - The fabric's 420 ps for its other ports. ``scan_en`` is 0 in
        ``func``.
-     - +135.3 ps / +21.1 ps
-     - +86.5 ps / +40.1 ps
+     - +179.0 ps / +10.4 ps
+     - +123.4 ps / +35.9 ps
    * - ``scan_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``scan_in``.
-     - -21.0 ps (``scan_out[0]``) / +41.5 ps
-     - -90.4 ps (``u_station_s3/scan_out[0]`` to ``scan_out[8]``) /
-       +65.6 ps
+     - +42.8 ps / +40.6 ps
+     - +1.3 ps (``u_station_s3/scan_out[0]`` to ``scan_out[8]``) /
+       +62.5 ps
 
 The ``shift`` budgets are 40% of 10 ns with a minimum of 0. In ``shift``
 every port group of both runs has over 5 ns of setup slack at SS, and hold
@@ -719,7 +720,7 @@ of tap spread plus about 40 ps of OCV at the n1 to n2 boundary. The launching
 flop's clock-to-output (about 34 ps at the fast corner) and the channel wire
 are left as margin. The driving station owes only a minimum output delay of 0.
 Where an end station receives, the top owns the hold, and the fabric's
-sign-off met it at SS and FF (fabric run 9). As built, the taps are closer
+sign-off met it at SS and FF (fabric run 10). As built, the taps are closer
 than the budget assumes, 1.5 ps apart at SS and 1.1 ps at FF with extracted
 parasitics (the flat check of fabric run 9 over station run 15).
 
@@ -742,15 +743,15 @@ inside the stations' scoreboards.
    * - Eastbound lane, ``eb_out`` to ``eb_in``
      - The station or end station to the west
      - The receiving station, -60 ps
-     - +46.9 ps at SS and +18.4 ps at FF on the station side (station run 15)
+     - +33.7 ps at SS and +2.1 ps at FF on the station side (station run 16)
    * - Westbound lane, ``wb_out`` to ``wb_in``
      - The station or end station to the east
      - The receiving station, -60 ps
-     - +65.3 ps at SS and +19.7 ps at FF on the station side (station run 15)
+     - +49.4 ps at SS and +18.9 ps at FF on the station side (station run 16)
    * - Descriptor, ``desc_out`` to ``desc_in``
      - The station to the west, or the chip for n0 and s0
      - The receiving station, -60 ps
-     - +27.8 ps at SS, -8.8 ps at FF on ``desc_in[155]`` (station run 15)
+     - +40.2 ps at SS and +7.4 ps at FF on the station side (station run 16)
    * - Scan, ``scan_out[k]`` to ``scan_in[k]``, ``shift`` only
      - The station to the west, or the chip for n0 and s0
      - Neither side, the minimum is 0

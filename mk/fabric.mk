@@ -27,9 +27,10 @@ FABRIC_STATION_VIEWS := $(FABRIC_STATION_DIR)/rsf_station.lef \
 FABRIC_STATION_GDS := build/rsf_station/6_final.gds
 export FABRIC_STATION_DIR
 
-# The final database comes from detailed routing, or from the ECO once sign-off has
-# asked for one (make FABRIC_ECO=1), which repairs against the routed station's views
-FABRIC_ECO ?=
+# The final database comes from the ECO, which repairs slew, capacitance, setup and hold
+# on the extracted routes against the routed station's views; on fabric run 9 it routed
+# its edits clean in 22 minutes. make FABRIC_ECO= takes detailed routing's database.
+FABRIC_ECO ?= 1
 FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco.odb,6_route.odb)
 
 # Stand-in station views, one session a corner

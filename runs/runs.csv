@@ -49,3 +49,7 @@ rsf_station_16_padded,rsf_station,cts,-38.3,-116.5,9.3,,,3917.6,29428,f6f259a,OA
 rsf_station_16_padded,rsf_station,global_route,-70.2,-421.1,9.3,0,,3983.0,30147,f6f259a,incremental routes with 50 iterations and overflow allowed (the first try stopped with GRT-0116 after 612 hold buffers); 526 s
 rsf_station_16_padded,rsf_station,detailed_route,,,,,102,3983.0,30147,f6f259a,26 markers after 38 iterations; the reroute of their 18 nets ended at 102 (30 shorts) in the scoreboard hot spot; 10015 s at 14 threads
 rsf_station_16_padded,rsf_station,signoff,-77.6,-3821.0,-7.5,,102,3983.0,30147,f6f259a,whole run with --record: failed drc and slack (a stale hold TT row); open routing lvs clocks electrical goals; setup leads on eng_rsp_ready into the head clock gate; ir power rtl equiv bench gatesim mutants pass
+rsf_fabric_10_eco,rsf_fabric,global_route,-80.6,-5169.4,5.0,0,,2863.4,17523,f6f259a,over the station's run 16 tree views; hold +12.6 ps at SS
+rsf_fabric_10_eco,rsf_fabric,detailed_route,,,,,0,2863.4,17523,f6f259a,1989 s at 6 threads
+rsf_fabric_10_eco,rsf_fabric,eco,-58.4,-605.0,7.4,,0,2874.7,17630,f6f259a,extracted after the routed ECO against station run 16's views (-85.1 ps before); 104 buffers for slew and capacitance, 5 hold buffers; edits routed clean in 1472 s at 8 threads
+rsf_fabric_10_eco,rsf_fabric,signoff,-58.2,-593.9,7.4,,0,2874.7,17630,f6f259a,whole run with --record over station run 16's views: nothing failed; open ir slack clocks electrical levels goals; drc routing lvs pass; slew 4 and capacitance 3 pins over after the ECO

@@ -11,35 +11,45 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_9_routed`
+The picture is the routed top level of run `rsf_fabric_10_eco`
 (`make rsf_fabric-routed-picture` on its final database), with the stations' abstracts in two rows.
 `runs/rsf_station_routed.png` is the routed station of run
-`rsf_station_15_routed`.
+`rsf_station_16_padded`.
 
 **Status: not signed off, and release 1.0 is not declared.** The last
-whole sign-off runs are station run 15 (commit `a1c772a`,
-`runs/rsf_station_15_routed.rst`) and fabric run 9 over that station's
-views, both built stage by stage in one build folder, not from a clean
-checkout. Both levels fail:
+whole sign-off runs are station run 16 (commit `f6f259a`,
+`runs/rsf_station_16_padded.rst`) and fabric run 10 over that station's
+views (`runs/rsf_fabric_10_eco.rst`), both built stage by stage in one build
+folder, not from a clean checkout. Neither level is signed off: the
+station's run ends `SIGNOFF FAIL` (`drc`, and `slack` on a pending row for
+hold at TT that no longer fails and is now removed), and the top's run ends
+`SIGNOFF OPEN`, with nothing failed and six checks open under their pending
+rows:
 
-- The station passes `rtl` (every register paired with the RTL), `ir`,
-  `drc`, `power` and its port-register skew, all of which failed in run 11.
-- The station's setup misses by 178.9 ps at SS on the response queue's head
-  select and by 121.4 ps on `eng_rsp_ready` into the head clock gate. Hold
-  misses by 30.7 ps at FF on scan paths inside the scoreboard, where the
-  gated clock nets read about 60 ps later on their routes than at the tree
-  stage. No repair runs after detailed routing, since the routed ECO stage
-  is still not in the flow (`runs/rsf_station_eco_stage.rst`).
-- The station's detailed route now ends (38 iterations and a reroute of the
-  nets at the markers left, 104 minutes at 14 threads), but leaves 5 router
-  markers and one M2 short at two OA222x2 cells in the scoreboard, so
-  `routing` and `lvs` fail.
-- The top routes clean, and its `lvs` and LEF comparison now pass. Its setup
-  misses by 98.3 ps at SS on the engine response ready inputs into the
-  stations, its IR drop is 11.9% on VDD against 2.2%, and its slew and
-  capacitance repair after global routing leaves 61 to 85 pins over.
-- Flat skew over both levels is 160.7 ps at SS against 100 ps, led by the
-  same scoreboard clock nets.
+- The station passes `rtl`, `ir`, `power`, `equiv`, `bench`, `gatesim`,
+  `mutants`, `coverage` and its port-register skew. Its setup misses by
+  77.6 ps at SS on `eng_rsp_ready` into the response head clock gate (run 15:
+  -178.9 ps), and hold by 7.5 ps at FF on scan paths inside the scoreboard
+  (run 15: -30.7 ps); hold at TT now passes.
+- The station's route leaves 102 markers, 30 of them shorts, in one
+  scoreboard window above the macro row, so `routing`, `lvs` and two `drc`
+  rules fail. Padding the pin-dense cells did not remove that hot spot, and
+  the route stage's reroute of the nets at the last markers made them worse
+  (26 before it).
+- The station's routed ECO stage now works up to the route of its edits
+  (`runs/rsf_station_eco_stage.rst`), but that route does not converge in the
+  same hot spot, so the stage is not in the default flow.
+- The top's routed ECO stage is in the flow. The top routes clean and passes
+  `lvs`, `routing`, `drc` and the LEF check. Its setup misses by 58.2 ps at SS on
+  the engine response ready inputs into the stations (run 9: -98.3 ps), its
+  output setup by 0.9 ps (run 9: -90.4 ps), and 3 to 4 pins stay over the
+  slew and capacitance limits (run 9: 61 to 85). Its IR drop is 11.9% on VDD
+  against 2.2%, and its clock port skew (48.4 ps against 42 ps; run 9: 45.9 ps)
+  and clock slew at the middle reset registers come from the middle register
+  tree, which this run did not change.
+- Flat skew over both levels is 119.3 ps at SS against 100 ps (run 15 with
+  run 9: 160.7 ps), led by the stations' scoreboard clock nets; at FF it is
+  99.1 ps.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -50,24 +60,24 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -178.9 ps, 216 endpoints (sign-off) | rsf_station_15_routed | a1c772a |
-| hold, station | WNS >= 0 | met at SS, -13.7 ps at TT, -30.7 ps at FF (sign-off) | rsf_station_15_routed | a1c772a |
-| setup at SS, top | WNS >= 0 | -98.3 ps inside, -90.4 ps on outputs (sign-off over the station's views) | rsf_fabric_9_routed | a1c772a |
-| flat timing, both levels, SS | no violation | setup -178.9 ps (-99.9 ps through a station edge), hold +2.0 ps | make checks on runs 15 and 9 | a1c772a |
-| flat timing, both levels, FF | no violation | setup +101.6 ps, hold -30.7 ps | make checks on runs 15 and 9 | a1c772a |
-| insertion delay | <= 595 ps | 540.7 ps at SS, 367.7 ps at FF, flat | make checks on runs 15 and 9 | a1c772a |
-| skew, fabric-wide | <= 100 ps | 160.7 ps at SS and 139.8 ps at FF, flat: **missed** (across the centre, n1 to n2: 158.8 and 138.8 ps) | make checks on runs 15 and 9 | a1c772a |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 15 and 9 | a1c772a |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_15_routed | a1c772a |
-| hold buffers | < 8% of cell area a level | station 6.65%; top 2.00% | make checks on runs 15 and 9 | a1c772a |
-| SLVT share | <= 28% of cells | station 2.86%; top 3.95% | make checks on runs 15 and 9 | a1c772a |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_15_routed | a1c772a |
-| static IR drop, top | <= 2.2% | 11.9% VDD, 7.3% VSS (sign-off `ir`): **missed** | rsf_fabric_9_routed | a1c772a |
-| routing and LVS, station | no marker, no short | 5 router markers and 1 short on M2: **missed** | rsf_station_15_routed | a1c772a |
+| setup at SS, station | WNS >= 0 | -77.6 ps, 217 endpoints (sign-off) | rsf_station_16_padded | f6f259a |
+| hold, station | WNS >= 0 | met at SS and TT, -7.5 ps at FF (sign-off) | rsf_station_16_padded | f6f259a |
+| setup at SS, top | WNS >= 0 | -58.2 ps inside, -0.9 ps on outputs (sign-off over the station's views) | rsf_fabric_10_eco | f6f259a |
+| flat timing, both levels, SS | no violation | setup -57.9 ps (through a station edge, to `desc_n_out[36]`), hold +10.2 ps | make checks on runs 16 and 10 | f6f259a |
+| flat timing, both levels, FF | no violation | setup +85.0 ps, hold -7.5 ps | make checks on runs 16 and 10 | f6f259a |
+| insertion delay | <= 595 ps | 500.6 ps at SS, 330.4 ps at FF, flat | make checks on runs 16 and 10 | f6f259a |
+| skew, fabric-wide | <= 100 ps | 119.3 ps at SS: **missed**; 99.1 ps at FF (across the centre, n1 to n2: 117.5 and 98.0 ps) | make checks on runs 16 and 10 | f6f259a |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 16 and 10 | f6f259a |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_16_padded | f6f259a |
+| hold buffers | < 8% of cell area a level | station 6.48%; top 1.98% | make checks on runs 16 and 10 | f6f259a |
+| SLVT share | <= 28% of cells | station 2.91%; top 4.33% | make checks on runs 16 and 10 | f6f259a |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_16_padded | f6f259a |
+| static IR drop, top | <= 2.2% | 11.9% VDD, 7.3% VSS (sign-off `ir`): **missed** | rsf_fabric_10_eco | f6f259a |
+| routing and LVS, station | no marker, no short | 102 router markers, 30 shorts, 7 shorted groups: **missed** | rsf_station_16_padded | f6f259a |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** | rsf_station_12, rsf_fabric_7 | 29602d3 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 15 and 9 | a1c772a |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks | a1c772a |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_15_routed | a1c772a |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 16 and 10 | f6f259a |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks on runs 16 and 10 | f6f259a |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_16_padded | f6f259a |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | far latency | <= 11 cycles | 10 | signoff bench | 0867135 |
@@ -90,7 +100,8 @@ involves it is an estimate.
 Release 1.0 is not declared, and `signoff run --release` has not been run:
 neither level passes its whole run. The hand-off views (`make
 rsf_station-views`, `make rsf_fabric-views`) were last built from the routed
-databases of station run 15 and fabric run 9. Every open item stands in
+database of station run 16 (`6_route.odb`, since the station's ECO is not
+in the flow) and the ECO database of fabric run 10 (`6_eco.odb`). Every open item stands in
 `signoff/pending` with its figure and cause.
 
 ## RTL freeze
@@ -134,7 +145,8 @@ is not placed in CI. On a clean clone of commit `1c7c35b` with an empty HOME it 
 | `make rsf_fabric-cts` | the top's H-tree and clock trees (later stages as for the station) |
 | `make rsf_station-final` | the station routed, filled and streamed to `build/rsf_station/6_final.gds` |
 | `make rsf_station-views` | the station's hand-off views: LEF, netlist, both modes' SDC, and Liberty and SPEF at SS, TT and FF, one session a corner |
-| `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout |
+| `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout; the top's final database comes from its routed ECO (`make rsf_fabric-eco`; `FABRIC_ECO=` skips it) |
+| `make rsf_station-eco STATION_ECO=1` | the station's routed ECO, not in the default flow since its route does not converge in the scoreboard's hot spot |
 | `make station-feeds` | the station's IR feed points, taken from the top's power grid into `signoff/rsf_station.feeds.toml` |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level and `make checks`; the top routes beside the station once the station has its clock tree; `SIGNOFF_ARGS=--record` records both runs |
 | `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares |
