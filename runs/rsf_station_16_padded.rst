@@ -69,9 +69,12 @@ other load there (run 14's global route overflowed in those columns). This
 was not traced further.
 
 The stage's second route should keep the better of the two results; as
-written it keeps the last one. That is listed as a weakness and was not
-changed in this run, since the route stage is the input of every later
-stage of this build.
+run here it kept the last one. After this run the stage was changed to
+write the first route before the reroute and to keep it unless the reroute
+ends with fewer markers (``flow/station/route.tcl``). That version has not
+been run: every figure of this run comes from the stage as it stood at
+commit ``f6f259a``, and a rebuild from the later commit routes the station
+again.
 
 Views
 -----

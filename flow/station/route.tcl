@@ -39,19 +39,30 @@ detailed_route \
 # the route stops after 38 iterations, the nets named at each marker lose
 # their wires, and the router draws them again from their guides.
 set marker_nets {}
-set handle [open $report_dir/route_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-                lappend marker_nets $name
+if {[file exists $report_dir/route_drc.rpt]} {
+    set handle [open $report_dir/route_drc.rpt]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                    lappend marker_nets $name
+                }
             }
         }
     }
+    close $handle
+} elseif {[drt::detailed_route_num_drvs] > 0} {
+    error "detailed_route left [drt::detailed_route_num_drvs] violations and no report"
 }
-close $handle
 set marker_nets [lsort -unique $marker_nets]
+# The reroute can end worse than the route it started from: on station run
+# 16 the 18 nets at 26 markers came back with 102. So the first route is
+# written first, and it stays the stage's result unless the reroute ends
+# with fewer markers.
+set first_count [drt::detailed_route_num_drvs]
+set kept first
 if {[llength $marker_nets] > 0} {
+    write_db $build_dir/6_route_first.odb
     set block [ord::get_db_block]
     foreach name $marker_nets {
         set net [$block findNet $name]
@@ -64,14 +75,24 @@ if {[llength $marker_nets] > 0} {
         -output_drc $report_dir/route_drc_reroute.rpt \
         -droute_end_iter 16 \
         -verbose 1
+    set reroute_count [drt::detailed_route_num_drvs]
+    if {$reroute_count < $first_count} {
+        set kept reroute
+    }
+    puts "route: $first_count markers after the first route, $reroute_count after the reroute; the $kept one is kept"
 }
 
 # The router writes no report when it ends without markers
-set last_report [expr {[llength $marker_nets] > 0 ? "route_drc_reroute.rpt" : "route_drc.rpt"}]
+set last_report [expr {$kept eq "reroute" ? "route_drc_reroute.rpt" : "route_drc.rpt"}]
 if {[file exists $report_dir/$last_report]} {
     file copy -force $report_dir/$last_report $report_dir/route_drc_final.rpt
 } else {
     close [open $report_dir/route_drc_final.rpt w]
 }
 
-write_db $build_dir/6_route.odb
+if {$kept eq "reroute" || [llength $marker_nets] == 0} {
+    write_db $build_dir/6_route.odb
+} else {
+    file copy -force $build_dir/6_route_first.odb $build_dir/6_route.odb
+}
+file delete -force $build_dir/6_route_first.odb
