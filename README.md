@@ -35,7 +35,9 @@ rows:
   scoreboard window above the macro row, so `routing`, `lvs` and two `drc`
   rules fail. Padding the pin-dense cells did not remove that hot spot, and
   the route stage's reroute of the nets at the last markers made them worse
-  (26 before it).
+  (26 before it). The stage now keeps the better of the two (commit
+  `082c125`), which has not been run yet, so a rebuild at that commit routes
+  the station again and does not reproduce run 16's markers.
 - The station's routed ECO stage now works up to the route of its edits
   (`runs/rsf_station_eco_stage.rst`), but that route does not converge in the
   same hot spot, so the stage is not in the default flow.
