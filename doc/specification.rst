@@ -268,7 +268,7 @@ strip just below the port, so that the port drives no long wire. With RVT
 buffers and the port driving the trunk, the taps came 360 ps after the port at
 the slow corner, which put the stations' latest flops over the insertion
 limit. As built they come at 226 ps on placement estimates and at 162.8 to
-164.3 ps extracted at SS (the flat check of fabric run 9). The top's register trees are balanced to
+164.3 ps extracted at SS (the flat check of fabric run 10). The top's register trees are balanced to
 the stations' flops with that difference taken into account (fabric run 7).
 
 Inside the station the tree builder's tree comes from the ``clk`` pin at the
@@ -722,15 +722,14 @@ are left as margin. The driving station owes only a minimum output delay of 0.
 Where an end station receives, the top owns the hold, and the fabric's
 sign-off met it at SS and FF (fabric run 10). As built, the taps are closer
 than the budget assumes, 1.5 ps apart at SS and 1.1 ps at FF with extracted
-parasitics (the flat check of fabric run 9 over station run 15).
+parasitics (the flat check of fabric run 10 over station run 16).
 
-The project's flat check over both routed levels (station run 15 with fabric
-run 9) times the hops with the real clocks of both stations. Its worst setup
-through a station edge is -99.9 ps at SS, on ``eng_rsp_ready`` into
-``u_station_n2``'s response head clock gate, and its worst hold through a
-station edge is +12.2 ps at SS and +8.4 ps at FF. Over every path of the
-design, hold is +2.0 ps at SS and -30.7 ps at FF, the latter on scan paths
-inside the stations' scoreboards.
+The project's flat check over both routed levels (station run 16 with fabric
+run 10) times the hops with the real clocks of both stations. Its worst setup
+through a station edge is -57.9 ps at SS, to ``desc_n_out[36]``, and its
+worst hold through a station edge is +10.2 ps at SS and +7.2 ps at FF. Over
+every path of the design, hold is +10.2 ps at SS and -7.5 ps at FF, the
+latter on scan paths inside the stations' scoreboards.
 
 .. list-table:: Hold on the boundary hops, ``func``
    :header-rows: 1
