@@ -75,3 +75,8 @@ scan paths); insertion 500.6 and 330.4 ps; skew 119.3 ps at SS (missed) and
 station's cell area and 1.98% of the top's; SLVT 2.91% and 4.33%;
 utilization 49.3% and 81.4%. ``make check-model`` found the station's
 Liberty up to 194.5 ps optimistic for setup at SS at the station edges.
+
+The pending rows were rewritten for this run while the whole run went on. A
+partial run afterwards (``--only slack,clocks,electrical,ir,levels,goals``,
+its own output folder) found every miss open under the new rows and no row
+without a miss.

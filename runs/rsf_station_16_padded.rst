@@ -112,3 +112,8 @@ passed; ``drc`` and ``slack`` failed; ``routing``, ``lvs``, ``clocks``,
   ``mutants`` and ``coverage`` pass.
 
 The routed picture (``runs/rsf_station_routed.png``) is of this run.
+
+After the pending rows were updated for this run, partial runs
+(``--only slack,drc,routing,lvs,clocks,electrical`` and, after the clock slew
+row was traced, ``--only slack,clocks,electrical``, each with its own output
+folder) found every miss open under its row and no row without a miss.
