@@ -417,10 +417,11 @@ the bump points, and the top's IR check takes its sources there.
      - Straps
      - Where
    * - M9
-     - 1.6 um, one of each rail every 40 um
-     - Under the bumps, over the whole block.
+     - 1.6 um, one of each rail every 8 um
+     - Over the whole block; every fifth strap of each rail lies under a
+       bump column.
    * - M8
-     - 1.6 um, one of each rail every 20 um
+     - 1.6 um, one of each rail every 5.6 um
      - Over the whole block.
    * - M7
      - 0.544 um pairs every 10.8 um
@@ -440,7 +441,9 @@ the bump points, and the top's IR check takes its sources there.
 A station's supply pins are its M5 straps, which run north to south over the
 station's core. There is a pair of 0.12 um straps every 4.32 um and a pair of
 0.504 um straps over each register file, whose six macros draw their current
-through M5 alone.
+through M5 alone. The wide pairs run the core's full height, but they reach
+down to the rails only over the macros: above the macro row they carry no
+via stack, so that M3 and M4 stay free for signals there.
 
 The level above a station must land an M5-M6 via stack on every station M5
 strap wherever one of its M6 straps of the same rail crosses it. The top does

@@ -194,15 +194,22 @@ proc detailed_route_clearing_pins {args} {
         if {$inst eq "NULL"} {
             error "DRT-1231 names $inst_name, which is not in the block"
         }
+        # A clock net is cleared only when the same pin fails again with
+        # its other nets cleared: on fabric run 11 the first retry took a
+        # register tree's leaf net, whose new route moved hold at FF by
+        # about 9 ps
+        set key "[$inst getName]/$pin_name"
+        set with_clocks [expr {[info exists failed_pins($key)]}]
+        set failed_pins($key) 1
         set cleared {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend cleared [$net getName]
-            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK" && !$with_clocks} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend cleared [$net getName]
         }
-        puts "eco route: DRT-1231 at [$inst getName]/$pin_name, attempt $attempt; nets cleared: $cleared"
+        puts "eco route: DRT-1231 at $key, attempt $attempt; nets cleared: $cleared"
     }
 }
 
@@ -211,8 +218,8 @@ proc detailed_route_clearing_pins {args} {
 # so it finds overflow where the new nets crowd between them (149 gcell
 # overflows on M2 to M4 after 50 iterations for 882 nets on station run 15),
 # and the detailed router, which may move other nets' wires, is left to
-# resolve it. If markers stay after end_iter iterations, the nets named at
-# them lose their wires and are drawn again (on the station's run 16 route
+# resolve it. If markers stay after end_iter iterations, the signal nets
+# named at them lose their wires and are drawn again (on the station's run 16 route
 # that made 26 markers 102, so the station's route stage no longer does it).
 # Returns the number of violations left.
 proc route_edits {report_dir end_iter} {
@@ -236,14 +243,24 @@ proc route_edits {report_dir end_iter} {
             }
         }
     }
+    # Clock nets keep their wires: the tree was balanced on them, and on
+    # fabric run 11 redrawing the register trees' root nets here went with
+    # hold at FF moving from +5.7 ps on estimates to -3.4 ps extracted
     set marker_nets [lsort -unique $marker_nets]
+    set rerouted {}
+    set clock_nets {}
     foreach name $marker_nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $name
+            continue
         }
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
     }
-    puts "eco route: [llength $marker_nets] nets at the markers rerouted: $marker_nets"
+    puts "eco route: [llength $rerouted] nets at the markers rerouted: $rerouted"
+    puts "eco route: [llength $clock_nets] clock nets at the markers kept as drawn: $clock_nets"
     detailed_route_clearing_pins \
         -output_drc $report_dir/eco_drc_reroute.rpt \
         -droute_end_iter 16 \

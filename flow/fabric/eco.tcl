@@ -55,14 +55,22 @@ foreach inst [$block getInsts] {
 
 set snapshot [snapshot_block]
 
-# Repair, with the global route stage's margins; clock gates are not cloned
+# Repair, with the global route stage's setup margin; clock gates are not
+# cloned
 allow_repair_vt
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-on_placement_estimates repair_design_with_scan_enable
+# Slew and capacitance take 15% of margin for the same reason: on fabric
+# run 11 the nets that this repair had changed came out of the route up to
+# 7% over the slew limit (11 pins) and 11.5% over the capacitance limit
+# (3 pins) at sign-off
+on_placement_estimates repair_design_with_scan_enable -slew_margin 15 -cap_margin 15
 report_corner_timing eco_design_repair
 on_placement_estimates repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 report_corner_timing eco_setup_repair
-on_placement_estimates repair_timing -hold -hold_margin 5 -max_buffer_percent 3
+# Hold takes 10 ps of margin: the nets that the repair touches are timed on
+# placement estimates, and on fabric run 11 hold at FF read +5.7 ps on them
+# and -3.4 ps once extracted after the route
+on_placement_estimates repair_timing -hold -hold_margin 10 -max_buffer_percent 3
 report_corner_timing eco_hold_repair
 
 legalize_edits $snapshot

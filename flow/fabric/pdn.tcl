@@ -52,9 +52,8 @@ keep_out M5 [expr {[$clock_box xMin] - 1000}] [expr {[$clock_box yMin] - 5000}] 
 
 # Top grid
 # M1 and M2 rails feed the top's rows. M5 straps lift them to an M6 and M7
-# mesh that also crosses the stations. M8 spreads the supply with a strap of
-# each rail every 20 um, and M9 has one strap of each rail every 40 um,
-# under the bumps.
+# mesh that also crosses the stations. M8 and M9 spread the supply from the
+# bumps (below).
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -127,8 +126,17 @@ puts "pdn: $continued station strap columns go on through the port strips"
 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 5.0
+# M8 and M9 carry the supply from the bumps across the die. The
+# specification's drop estimate takes about 40% of each of them for each
+# rail; one 1.6 um strap of each rail every 20 um on M8 and every 40 um on
+# M9 gave 8% and 4%, and fabric runs 10 and 11 read 27 to 57 mV of drop in
+# the top's own grid (11.9% at the stations). The straps are now a pair
+# every 5.6 um on M8 (29% a rail) and every 8 um on M9 (20% a rail), at
+# the width that sign-off's drc passed. 8 um is the widest M9 pitch below
+# 40 um that keeps each rail's straps under its bumps (VSS at 5 + 40 k um,
+# VDD 20 um east of them). Neither layer carries signals.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 5.0
 
 # Vias above M6 keep to the deck's cut spacing only with an explicit cut pitch.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -186,10 +194,16 @@ foreach name {VDD VSS} {
             }
         }
     }
+    # One bump column every 40 um: VSS from x = 5 um, VDD from x = 25 um,
+    # each on a strap of its own rail
+    set first [expr {$name eq "VSS" ? 5.0 : 25.0}]
     set points {}
-    foreach x [lsort -integer -unique $straps] {
+    for {set x $first} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + 40.0}]} {
+        if {[lsearch -exact -integer $straps [expr {round($x * $dbu)}]] < 0} {
+            error "bumps: no $name strap on M9 at x = $x um"
+        }
         foreach y $rows {
-            lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] $y]
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
         }
     }
     puts $handle "sources.$name = \[[join $points {, }]\]"

@@ -94,6 +94,17 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $report_dir/congestion_repair2.rpt
+# That pass resizes hold buffers too: on station run 18 it took hold at FF
+# from +4.7 ps to -8.6 ps on the descriptor inputs (desc_in[155], a hold
+# buffer swapped to BUFx2 on SLVT). A last hold pass, timed as the first,
+# restores the margin before detailed routing.
+report_route_timing global_route_after_setup $report_dir/grt_after_setup_timing.rpt
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $report_dir/congestion_repair3.rpt
 check_placement -verbose
 stop_unless_vt_plan 28
 

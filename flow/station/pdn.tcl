@@ -66,6 +66,73 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
 
+# Wide pairs above the register files
+# Above the macro row, pdngen drops a 14-cut M2-M3, 9-cut M3-M4 and 8-cut
+# M4-M5 stack on each wide strap at every rail, about 97 stacks a strap,
+# which leave few M3 and M4 tracks in those 1.08 um columns. Beside the
+# wide pair over the request queue's third register file, in the
+# scoreboard's logic, the router left the station's last markers (station
+# runs 15 to 17, x = 80 to 100 um, y = 60 to 72 um), and global route with
+# those columns kept clear overflowed there (run 17's record). The logic
+# rows are fed by the narrow pairs 2 um to either side, and the wide pairs
+# serve the macros' M4 bars, so above the macros they keep their M5 metal
+# (where the top lands its via stacks) and lose their stacks to the rails,
+# vias and M3 and M4 landings alike.
+set wide_columns {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" \
+                    && [$box getDX] == round(0.504 * $dbu)} {
+                lappend wide_columns [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+if {[llength $wide_columns] != 2 * [llength $macro_boxes]} {
+    error "pdn: [llength $wide_columns] wide M5 straps for [llength $macro_boxes] register files (expected one a net each)"
+}
+set removed 0
+foreach net {VDD VSS} {
+    set doomed {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set on_wide 0
+            foreach column $wide_columns {
+                if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+                    set on_wide 1
+                    break
+                }
+            }
+            if {!$on_wide} continue
+            set over_macro 0
+            foreach macro $macro_boxes {
+                if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+                    set over_macro 1
+                    break
+                }
+            }
+            if {!$over_macro} {
+                lappend doomed $box
+            }
+        }
+    }
+    foreach box $doomed {
+        odb::dbSBox_destroy $box
+    }
+    incr removed [llength $doomed]
+}
+puts "pdn: removed $removed via and landing shapes from [llength $wide_columns] wide M5 straps above the register files"
+
 global_connect
 stop_unless_supplies_connected VDD VSS
 
