@@ -140,3 +140,45 @@ Hold fell on register-file write data at FF, where a register file hung on
 a leaf now saw its clock 61 ps after its source flop. The change was taken
 out before routing, and the run went on with the count-bounded groups. The
 clock slew miss is therefore still expected.
+
+The routed ECO stage on this run
+--------------------------------
+
+With one marker left, the routed ECO stage (``make STATION_ECO=1``) was run
+twice on this run's ``6_route.odb`` in the development build folder, at its
+pinned 8 threads. Both times it routed its edits clean, which it never did
+on runs 15 and 16, and both times it broke setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First try (stage as committed)
+     - Second try (HB1xp67 and HB2xp67 kept out)
+   * - Extracted before the edits: setup SS / hold FF
+     - -73.4 / -1.6 ps
+     - -73.4 / -1.6 ps
+   * - Repair on estimates: setup SS / hold FF
+     - -62.3 / +8.1 ps
+     - -62.3 / +8.0 ps
+   * - Edits
+     - 98 cells added, 107 resized, 5 moved, 437 nets cleared
+     - 99 added, 107 resized, 5 moved, 438 nets cleared
+   * - Violations by iteration
+     - 5,070 at 90% of the first, then down to 3 and 0
+     - 7126 669 399 178 95 64 52 37 35 35 27 26 24 20 20 15 15 15 15 1 1 0
+   * - Extracted after the route: setup SS / hold FF
+     - -304.9 / +7.3 ps
+     - -335.1 / +6.7 ps
+
+In the first try the worst path ran from ``wb_in_data[1]`` through a new
+HB2xp67 hold buffer at the port (x = 112 um) that drove 26 um of the net
+(251.6 ps) and an older HB1xp67 (273.1 ps) to the lane's flop at x = 35 um.
+Keeping those cells out of the repair moved the worst path elsewhere:
+``stored_none`` to ``head_data[19]`` in the response queue, through a
+BUFx12f (``gain2730``, 299.4 ps) and an AND2x2 (216.1 ps) whose nets had
+been cleared and routed again. The views written from the second try's
+database (in their own sessions) read the same -335.1 ps at SS, so the
+figure is not the in-session extraction. Why the rerouted nets came out so
+slow was not traced. Neither ECO database is used: the run's final database
+is its detailed route, and the stage stays out of the default flow.
