@@ -182,3 +182,24 @@ database (in their own sessions) read the same -335.1 ps at SS, so the
 figure is not the in-session extraction. Why the rerouted nets came out so
 slow was not traced. Neither ECO database is used: the run's final database
 is its detailed route, and the stage stays out of the default flow.
+
+Sign-off
+--------
+
+``make rsf_station-signoff SIGNOFF_ARGS=--record`` on the route's final
+database, after the pending rows were brought to this run
+(``runs/rsf_station_18_signoff.txt``), ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsf_station (not signed off): 22 passed; open: routing, lvs, slack, clocks, electrical, goals
+
+A first whole run without ``--record``, on the old rows, had failed only on
+the M4.S.2 row, since no M4 spacing error is left (the row is removed).
+``drc``, ``ir`` (with the unchanged feed points) and the port-register skew
+pass. Open, each under its row: setup -72.9 ps at SS (172 endpoints; run
+17: -77.6 ps, 217), output setup -20.6 ps (14), hold -0.3 ps at FF on one
+lane input (run 17: -7.5 ps on 24 scan paths), slew 95 pins at SS and 59
+to 61 at TT and FF (run 17: 78 and 34), clock slew 75.9 ps at TT at 127
+pins (run 17: 80.7 ps at 169), the one short in ``routing`` and ``lvs``,
+and the die-area goal.

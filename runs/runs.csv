@@ -59,3 +59,9 @@ rsf_fabric_11_middle_tree,rsf_fabric,global_route,-79.6,-4920.7,5.0,0,,2863.2,17
 rsf_fabric_11_middle_tree,rsf_fabric,detailed_route,,,,,0,2863.2,17529,c7e0299,1869 s at 6 threads (now pinned)
 rsf_fabric_11_middle_tree,rsf_fabric,eco,-58.5,-627.2,-3.4,,80,,,c7e0299,extracted after the routed ECO against station run 17's views (-65.3 ps before); 97 cells added 80 resized; the route of the edits left 80 router markers in the end-station columns and its reroute redrew clock nets; hold at FF -3.4 ps extracted against +5.7 ps estimated
 rsf_fabric_11_middle_tree,rsf_fabric,signoff,-57.4,-598.7,-2.7,,0,2872.8,17620,c7e0299,whole run with --record over station run 17 views: failed slack (new hold FF miss -2.7 ps) and clocks (stale port skew row: the port skew passes); open ir electrical levels goals; drc routing lvs pass; clock slew 72.9 ps at 2 pins (105.9 at 3)
+rsf_station_18_wide_straps,rsf_station,global_route,-62.7,-367.1,10.0,0,,3989.6,30298,2985133,wide strap pairs without rail vias above the macro row; last hold pass at global route (hold -8.6 to +10.0 ps); placement and tree equal to run 17
+rsf_station_18_wide_straps,rsf_station,detailed_route,,,,,1,3989.6,30298,2985133,3556 s at 14 threads; 1 M2 short in the scoreboard window (run 17: 26 markers)
+rsf_station_18_wide_straps,rsf_station,eco,-335.1,,6.7,,0,3999.5,30381,2985133,routed ECO tried twice (-304.9 and -335.1 ps extracted after its clean route); not used
+rsf_station_18_wide_straps,rsf_station,signoff,-72.9,-1762.0,-0.3,,1,3989.6,30298,2985133,whole run with --record: SIGNOFF OPEN; routing lvs slack clocks electrical goals open; drc passes
+rsf_fabric_12_top_metal,rsf_fabric,detailed_route,,,,,0,2863.2,17529,2985133,M8/M9 strap pairs every 5.6/8 um; 2109 s at 6 threads; earlier stages equal to run 11
+rsf_fabric_12_top_metal,rsf_fabric,eco,-55.6,-872.9,9.9,,0,,,2985133,extracted after the routed ECO over station run 18 views; 347 cells added 63 resized; clock nets kept; route of edits clean

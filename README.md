@@ -14,54 +14,39 @@ ten cycles.
 The picture is the routed top level of run `rsf_fabric_11_middle_tree`
 (`make rsf_fabric-routed-picture` on its final database), with the stations' abstracts in two rows.
 `runs/rsf_station_routed.png` is the routed station of run
-`rsf_station_17_route`.
+`rsf_station_17_route`. Neither picture has been redrawn for the runs
+below.
 
 **Status: not signed off, and release 1.0 is not declared.** The last
-whole sign-off runs are station run 17 (`runs/rsf_station_17_route.rst`)
-and fabric run 11 over station run 17's views
-(`runs/rsf_fabric_11_middle_tree.rst`), both from the flow at commit
-`c7e0299`, built stage by stage in one build folder, not from a clean
-checkout. Station run 17 reroutes run 16's global route with the current
-route stage; its wires outside the scoreboard window match run 16's, and so
-do its timing figures. Neither level is signed off. The station's run ends
-`SIGNOFF FAIL` on one stale pending row (V4 spacing errors of run 16 that
-run 17 no longer has; the row is removed), with six checks open under their
-rows. The top's run ends `SIGNOFF FAIL` on a new hold miss at FF (-2.7 ps,
-now a pending row) and on the stale port-skew row (the port skew now
-passes; the row is removed), with four checks open. Both levels' `signoff
-run --release` are listed under Release.
+whole sign-off runs are station run 18 (`runs/rsf_station_18_wide_straps.rst`)
+and fabric run 12 over station run 18's views
+(`runs/rsf_fabric_12_top_metal.rst`), from the flow at commit `2985133`,
+built stage by stage in one build folder, not from a clean checkout. The
+station's run with `--record` ends `SIGNOFF OPEN`: every miss stands under
+its pending row, and routing, lvs, slack, clocks, electrical and goals stay
+open. The top's run is listed in `runs/rsf_fabric_12_signoff.txt`.
 
-- The station passes `rtl`, `ir`, `power`, `equiv`, `bench`, `gatesim`,
-  `mutants`, `coverage` and its port-register skew. Its setup misses by
-  77.6 ps at SS on `eng_rsp_ready` into the response head clock gate (run 15:
-  -178.9 ps), and hold by 7.4 ps at FF on scan paths inside the scoreboard
-  (run 15: -30.7 ps); hold at TT passes.
-- The station's route leaves 26 markers, 4 of them shorts, 25 in one
-  scoreboard window above the macro row among clustered OA222x2 and OA22x2
-  cells beside the strap columns, so `routing`, `lvs` (4 shorted pairs) and
-  one `drc` rule (2 M4 spacing errors) stay open. The route stage no longer
-  reroutes the nets at the markers, which took run 16 from 26 to 102. Four
-  attempts to clear the window (rerouting from new or from stored guides
-  after spreading the cells there, and keeping tracks or cells out of the
-  window and the strap columns before detailed routing) failed and are
-  recorded in `runs/rsf_station_17_route.rst`.
-- The station's routed ECO stage now works up to the route of its edits
-  (`runs/rsf_station_eco_stage.rst`), but that route does not converge in the
-  same hot spot, so the stage is not in the default flow.
-- The top's routed ECO stage is in the flow. The top passes `lvs`,
-  `routing`, `drc` and the LEF check. Its setup misses by 57.4 ps at SS on
-  the engine response ready inputs into the stations (run 9: -98.3 ps), its
-  output setup by 2.3 ps (run 10: 0.9 ps), and its hold by 2.7 ps at FF on an
-  input into the west end-station column (run 10: met); the ECO's own router
-  left 80 markers in the end-station columns and redrew clock nets there,
-  the likely cause of that hold loss. 11 pins stay over the slew limit and 3
-  over the capacitance limit (run 9: 61 to 85). Its IR drop is 11.9% on VDD
-  against 2.2%. Hanging each middle-tree reset register on its nearest leaf
-  cleared the clock port-skew miss (48.4 ps in run 10) and lowered the clock
-  slew at TT from 105.9 ps at 3 pins to 72.9 ps at 2.
-- Flat skew over both levels is 119.2 ps at SS against 100 ps (run 15 with
-  run 9: 160.7 ps), led by the stations' scoreboard clock nets; at FF it is
-  99.0 ps.
+- Taking the rail vias off the station's wide strap pairs above the macro
+  row took its route from 26 markers to 1 (an M2 short in the scoreboard
+  window, so `routing` and `lvs` stay open on it), in 3,556 s against
+  10,015 s, and `drc` passes. A last hold pass at global route took the
+  station's hold at FF from -7.5 ps to -0.3 ps (1 endpoint). Its setup
+  misses by 72.9 ps at SS on `eng_rsp_ready` into the response head clock
+  gate, output setup by 20.6 ps; 95 pins miss the slew limit and 127 clock
+  pins the clock slew limit at TT.
+- The station's routed ECO stage routed its edits clean on run 18 twice,
+  but left setup at -304.9 and -335.1 ps extracted, so it is not in the
+  flow; the cause was not traced.
+- The top's M8 and M9 now carry a strap pair every 5.6 and 8 um: its IR
+  drop fell from 11.9% to 4.30% on VDD (7.3% to 4.10% on VSS), still over
+  the 2.2% limit. Its ECO now keeps the clock nets and routed its edits
+  clean: hold at FF passes in sign-off (run 11: -2.7 ps), 1 pin stays over
+  the slew limit and 1 over the capacitance limit. Setup misses by 55.2 ps
+  on the engine response ready inputs into the stations, output setup by
+  2.8 ps on a station scan output.
+- Flat over both levels: setup -51.0 ps at SS, hold passes at SS and FF;
+  skew 132.0 ps at SS and 113.0 ps at FF against 100 ps (runs 17 and 11:
+  119.2 and 99.0 ps), led by the stations' scoreboard clock nets.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -72,25 +57,25 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -77.6 ps, 217 endpoints (sign-off) | rsf_station_17_route | c7e0299 |
-| hold, station | WNS >= 0 | met at SS and TT, -7.4 ps at FF (sign-off) | rsf_station_17_route | c7e0299 |
-| setup at SS, top | WNS >= 0 | -57.4 ps inside, -2.3 ps on outputs (sign-off over the station's views) | rsf_fabric_11_middle_tree | c7e0299 |
-| hold, top | WNS >= 0 | met at SS and TT, -2.7 ps at FF (sign-off over the station's views) | rsf_fabric_11_middle_tree | c7e0299 |
-| flat timing, both levels, SS | no violation | setup -57.8 ps (through a station edge, to u_station_n2's response head clock gate), hold +5.5 ps | make checks on runs 17 and 11 | c7e0299 |
-| flat timing, both levels, FF | no violation | setup +85.7 ps, hold -7.4 ps | make checks on runs 17 and 11 | c7e0299 |
-| insertion delay | <= 595 ps | 500.5 ps at SS, 330.3 ps at FF, flat | make checks on runs 17 and 11 | c7e0299 |
-| skew, fabric-wide | <= 100 ps | 119.2 ps at SS: **missed**; 99.0 ps at FF (across the centre, n1 to n2: 117.4 and 98.0 ps) | make checks on runs 17 and 11 | c7e0299 |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 17 and 11 | c7e0299 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_17_route | c7e0299 |
-| hold buffers | < 8% of cell area a level | station 6.48%; top 2.00% | make checks on runs 17 and 11 | c7e0299 |
-| SLVT share | <= 28% of cells | station 2.91%; top 4.27% | make checks on runs 17 and 11 | c7e0299 |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_17_route | c7e0299 |
-| static IR drop, top | <= 2.2% | 11.9% VDD, 7.3% VSS (sign-off `ir`): **missed** | rsf_fabric_11_middle_tree | c7e0299 |
-| routing and LVS, station | no marker, no short | 26 router markers, 4 shorts, 4 shorted pairs, 2 M4 DRC errors: **missed** | rsf_station_17_route | c7e0299 |
+| setup at SS, station | WNS >= 0 | -72.9 ps, 172 endpoints (sign-off) | rsf_station_18_wide_straps | 2985133 |
+| hold, station | WNS >= 0 | met at SS and TT, -0.3 ps at FF, 1 endpoint (sign-off) | rsf_station_18_wide_straps | 2985133 |
+| setup at SS, top | WNS >= 0 | -55.2 ps inside, -2.8 ps on outputs (sign-off over the station's views) | rsf_fabric_12_top_metal | 2985133 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (views of the routed ECO database; sign-off: see the run record) | rsf_fabric_12_top_metal | 2985133 |
+| flat timing, both levels, SS | no violation | setup -51.0 ps (through a station edge, to u_station_n2's response head clock gate), hold +10.2 ps | make checks on runs 18 and 12 | 2985133 |
+| flat timing, both levels, FF | no violation | setup +111.5 ps, hold +3.9 ps | make checks on runs 18 and 12 | 2985133 |
+| insertion delay | <= 595 ps | 513.9 ps at SS, 344.0 ps at FF, flat | make checks on runs 18 and 12 | 2985133 |
+| skew, fabric-wide | <= 100 ps | 132.0 ps at SS and 113.0 ps at FF: **missed** (across the centre, n1 to n2: 130.1 and 111.9 ps) | make checks on runs 18 and 12 | 2985133 |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 18 and 12 | 2985133 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_18_wide_straps | 2985133 |
+| hold buffers | < 8% of cell area a level | station 6.83%; top 2.03% | make checks on runs 18 and 12 | 2985133 |
+| SLVT share | <= 28% of cells | station 2.66%; top 4.12% | make checks on runs 18 and 12 | 2985133 |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_18_wide_straps | 2985133 |
+| static IR drop, top | <= 2.2% | 4.30% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_12_top_metal | 2985133 |
+| routing and LVS, station | no marker, no short | 1 router marker, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_18_wide_straps | 2985133 |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** | rsf_station_12, rsf_fabric_7 | 29602d3 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 17 and 11 | c7e0299 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks on runs 17 and 11 | c7e0299 |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_17_route | c7e0299 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 18 and 12 | 2985133 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks on runs 18 and 12 | 2985133 |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_18_wide_straps | 2985133 |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
 | far latency | <= 11 cycles | 10 | signoff bench | 0867135 |
@@ -123,11 +108,12 @@ commit `c7e0299` (development build folder):
 
 The release bars count every open item as failed; each of them stands in
 `signoff/pending` with its best figure and cause, and the Status section
-above lists them. `make signoff` from a clean checkout has not been run at
-this commit. The hand-off views (`make rsf_station-views`, `make
-rsf_fabric-views`) were built from station run 17's routed database
+above lists them. `signoff run --release` was not run again on station
+run 18 and fabric run 12. `make signoff` from a clean checkout has not been
+run at this commit. The hand-off views (`make rsf_station-views`, `make
+rsf_fabric-views`) were last built from station run 18's routed database
 (`6_route.odb`, since the station's ECO is not in the flow) and fabric run
-11's ECO database (`6_eco.odb`).
+12's ECO database (`6_eco.odb`).
 
 ## RTL freeze
 
