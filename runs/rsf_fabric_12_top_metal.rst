@@ -79,3 +79,38 @@ Views
    views ss: setup WNS -55.2 ps, TNS -859.2 ps, hold WNS 18.2 ps, TNS 0.0 ps, mean clock arrival 384.0 ps
    views tt: setup WNS 82.5 ps, TNS 0.0 ps, hold WNS 15.2 ps, TNS 0.0 ps, mean clock arrival 294.3 ps
    views ff: setup WNS 146.0 ps, TNS 0.0 ps, hold WNS 9.9 ps, TNS 0.0 ps, mean clock arrival 243.5 ps
+
+Sign-off
+--------
+
+``make rsf_fabric-signoff SIGNOFF_ARGS=--record`` over station run 18's
+views (``runs/rsf_fabric_12_signoff.txt``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsf_fabric (not signed off): 23 passed; open: ir, slack, clocks, electrical, levels, goals
+
+``drc``, ``lvs``, ``routing`` and hold at every corner pass (run 11: hold
+-2.7 ps at FF). Open under their rows: setup -55.2 ps at SS (39 endpoints,
+the engine response ready inputs into the stations), output setup -2.8 ps
+(2 endpoints, ``u_station_s3/scan_out[0]`` to ``scan_out[8]``), slew at one
+pin (0.330 ns) and capacitance at one pin (23.33 fF), clock slew 72.9 ps at
+TT at the two middle-tree reset registers, IR drop 4.30% on VDD and 4.10%
+on VSS (run 11: 11.9% and 7.3%), the station's level and the die-area goal.
+The pending rows for IR and electrical were brought to these figures while
+the run went on; the run reported each miss as open under its row.
+
+Flat checks
+-----------
+
+``make checks`` on station run 18 and fabric run 12: setup -51.0 ps at SS
+(to u_station_n2's response head gate enable), hold +10.2 ps at SS and
++3.9 ps at FF (runs 17 and 11: -7.4 ps at FF), setup +111.5 ps at FF;
+insertion 513.9 and 344.0 ps; tap spread 1.5 and 1.1 ps; skew 132.0 ps at
+SS and 113.0 ps at FF against 100 ps (runs 17 and 11: 119.2 and 99.0 ps),
+from u_station_n3's scoreboard to u_station_s1's
+``g_group[9].ctx[6][3]``; hold buffers 6.83% and 2.03%; SLVT 2.66% and
+4.12%; scan shift and four-state reset pass at both levels. The skew grew
+with the station's new route and was not traced. ``make check-model``: the
+station's Liberty views are up to 206.8 ps optimistic for setup at SS
+against flat timing (pending row ``model_check``).

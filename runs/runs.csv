@@ -65,3 +65,4 @@ rsf_station_18_wide_straps,rsf_station,eco,-335.1,,6.7,,0,3999.5,30381,2985133,r
 rsf_station_18_wide_straps,rsf_station,signoff,-72.9,-1762.0,-0.3,,1,3989.6,30298,2985133,whole run with --record: SIGNOFF OPEN; routing lvs slack clocks electrical goals open; drc passes
 rsf_fabric_12_top_metal,rsf_fabric,detailed_route,,,,,0,2863.2,17529,2985133,M8/M9 strap pairs every 5.6/8 um; 2109 s at 6 threads; earlier stages equal to run 11
 rsf_fabric_12_top_metal,rsf_fabric,eco,-55.6,-872.9,9.9,,0,,,2985133,extracted after the routed ECO over station run 18 views; 347 cells added 63 resized; clock nets kept; route of edits clean
+rsf_fabric_12_top_metal,rsf_fabric,signoff,-55.2,,9.9,,0,,,2985133,whole run with --record over station run 18 views: SIGNOFF OPEN; drc lvs routing and hold pass; ir 4.30%/4.10% (run 11: 11.9%/7.3%); slew 1 pin cap 1 pin

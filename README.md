@@ -24,7 +24,9 @@ and fabric run 12 over station run 18's views
 built stage by stage in one build folder, not from a clean checkout. The
 station's run with `--record` ends `SIGNOFF OPEN`: every miss stands under
 its pending row, and routing, lvs, slack, clocks, electrical and goals stay
-open. The top's run is listed in `runs/rsf_fabric_12_signoff.txt`.
+open. The top's run with `--record` ends `SIGNOFF OPEN` too: it passes
+`drc`, `lvs`, `routing` and hold, and ir, slack, clocks, electrical, levels
+and goals stay open under their rows (`runs/rsf_fabric_12_signoff.txt`).
 
 - Taking the rail vias off the station's wide strap pairs above the macro
   row took its route from 26 markers to 1 (an M2 short in the scoreboard
@@ -60,7 +62,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | setup at SS, station | WNS >= 0 | -72.9 ps, 172 endpoints (sign-off) | rsf_station_18_wide_straps | 2985133 |
 | hold, station | WNS >= 0 | met at SS and TT, -0.3 ps at FF, 1 endpoint (sign-off) | rsf_station_18_wide_straps | 2985133 |
 | setup at SS, top | WNS >= 0 | -55.2 ps inside, -2.8 ps on outputs (sign-off over the station's views) | rsf_fabric_12_top_metal | 2985133 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (views of the routed ECO database; sign-off: see the run record) | rsf_fabric_12_top_metal | 2985133 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (sign-off over the station's views) | rsf_fabric_12_top_metal | 2985133 |
 | flat timing, both levels, SS | no violation | setup -51.0 ps (through a station edge, to u_station_n2's response head clock gate), hold +10.2 ps | make checks on runs 18 and 12 | 2985133 |
 | flat timing, both levels, FF | no violation | setup +111.5 ps, hold +3.9 ps | make checks on runs 18 and 12 | 2985133 |
 | insertion delay | <= 595 ps | 513.9 ps at SS, 344.0 ps at FF, flat | make checks on runs 18 and 12 | 2985133 |
@@ -82,7 +84,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage | 3a223c3 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants | dc0f038 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants | dc0f038 |
-| CI time | about 20 minutes | 471 s | clean clone, empty HOME | c7e0299 |
+| CI time | about 20 minutes | 538 s | clean clone, empty HOME | 90bf429 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
