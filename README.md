@@ -11,11 +11,10 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_11_middle_tree`
+The picture is the routed top level of run `rsf_fabric_12_top_metal`
 (`make rsf_fabric-routed-picture` on its final database), with the stations' abstracts in two rows.
 `runs/rsf_station_routed.png` is the routed station of run
-`rsf_station_17_route`. Neither picture has been redrawn for the runs
-below.
+`rsf_station_18_wide_straps` (`make rsf_station-routed-picture`).
 
 **Status: not signed off, and release 1.0 is not declared.** The last
 whole sign-off runs are station run 18 (`runs/rsf_station_18_wide_straps.rst`)
