@@ -34,10 +34,9 @@ GDS and views read the station's.
      - ``build/rsf_station/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
      - ``rsf_station-final``
-     - In the sign-off of station run 17, DRC finds 2 M4 spacing errors,
-       LVS 4 shorted pairs and the routing check 26 router markers, all but
-       one in one scoreboard window above the macro row (x = 80 to 100 um,
-       y = 60 to 72 um).
+     - In the sign-off of station run 18, DRC passes; LVS finds 1 shorted
+       pair and the routing check 1 router marker, an M2 short in the
+       scoreboard window above the macro row (x = 91.06 um, y = 68.16 um).
    * - Fabric layout, with the stations' layout merged in
      - ``build/rsf_fabric/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
@@ -313,33 +312,33 @@ clock domain.
      - Measured
      - Run
    * - Station taps (each station's ``clk`` pin)
-     - 162.8 to 164.3 ps at SS, 115.8 to 116.9 ps at FF, extracted, both
+     - 164.9 to 166.4 ps at SS, 117.2 to 118.3 ps at FF, extracted, both
        levels routed
-     - fabric run 11 with station run 17, flat check
+     - fabric run 12 with station run 18, flat check
    * - Spread over the eight taps
      - 1.5 ps at SS and 1.1 ps at FF, against 20 ps
-     - fabric run 11 with station run 17, flat check
+     - fabric run 12 with station run 18, flat check
    * - Mean at the top's registers, from which the fabric's budgets count
-     - 381.8 ps at SS, 292.7 ps at TT, 242.2 ps at FF
-     - fabric run 11, views
+     - 384.0 ps at SS, 294.3 ps at TT, 243.5 ps at FF
+     - fabric run 12, views
    * - Latest flop of both levels
-     - 500.5 ps at SS and 330.3 ps at FF, against 595 ps
-     - fabric run 11 with station run 17, flat check
+     - 513.9 ps at SS and 344.0 ps at FF, against 595 ps
+     - fabric run 12 with station run 18, flat check
    * - Skew over every flop of both levels
-     - 119.2 ps at SS (missed) and 99.0 ps at FF, against 100 ps
-     - fabric run 11 with station run 17, flat check
+     - 132.0 ps at SS and 113.0 ps at FF, against 100 ps (both missed)
+     - fabric run 12 with station run 18, flat check
    * - Skew between the stations on either side of the centre
-     - n1 to n2 117.4 ps, s1 to s2 117.5 ps at SS; 98.0 and 98.0 ps at FF
-     - fabric run 11 with station run 17, flat check
+     - n1 to n2 130.1 ps, s1 to s2 130.3 ps at SS; 111.9 and 112.0 ps at FF
+     - fabric run 12 with station run 18, flat check
 
 The chip treats ``clk`` as the pin of a block with its own clock tree. Its
 clock must reach the pin early by the mean arrival above, so that the
 fabric's registers see the edge when the chip's own registers do.
 
 Inside a station the clock runs from the tap through the station's own tree.
-The mean arrival from which the station's budgets count is 225.6 ps after
-its ``clk`` pin at SS, 161.2 ps at TT and 125.8 ps at FF in the views of
-station run 16. On placement estimates the taps came at 224.7 to 226.3 ps at
+The mean arrival from which the station's budgets count is 223.3 ps after
+its ``clk`` pin at SS, 160.8 ps at TT and 125.8 ps at FF in the views of
+station run 18 (run 16: 225.6, 161.2 and 125.8 ps). On placement estimates the taps came at 224.7 to 226.3 ps at
 SS (fabric run 10, clock tree), and the top's registers were balanced to
 that. The skew miss comes from inside the stations. The latest flops of both
 levels are in the stations' scoreboards (``g_group[9].ctx[6][3]`` at 500.6 ps
@@ -545,12 +544,11 @@ must supply the macro's layout when it streams out.
 Open items
 ==========
 
-Neither level is signed off. The station of run 17 misses setup by
-77.6 ps at SS on ``eng_rsp_ready`` into the response head clock gate, misses
-hold by 7.4 ps at FF on scan paths in its scoreboard, and keeps 26 router
-markers, 4 of them shorts, with 2 DRC errors among them. The fabric of run
-10 misses setup on the engine response inputs into the stations (58.2 ps)
-and on its outputs (0.9 ps), misses skew at SS and IR drop as above, and cannot pass while the
-station fails. Each miss stands with its cause in the sign-off
+Neither level is signed off. The station of run 18 misses setup by
+72.9 ps at SS on ``eng_rsp_ready`` into the response head clock gate, misses
+hold by 0.3 ps at FF on one lane input, and keeps 1 router marker, an M2
+short. The fabric of run 12 misses setup on the engine response inputs into
+the stations (55.2 ps) and on its outputs (2.8 ps), misses skew and IR drop
+(4.30%) as above, and cannot pass while the station is open. Each miss stands with its cause in the sign-off
 pending list, and the Cistern-RSF README, Targets and results, gives the
 measured figures.
