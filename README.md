@@ -109,8 +109,10 @@ commit `c7e0299` (development build folder):
 
 The release bars count every open item as failed; each of them stands in
 `signoff/pending` with its best figure and cause, and the Status section
-above lists them. `signoff run --release` was not run again on station
-run 18 and fabric run 12. `make signoff` from a clean checkout has not been
+above lists them. On station run 18 (commit `ca76626`, development build
+folder) `signoff run --release` gave `SIGNOFF FAIL rsf_station (not signed
+off): 23 passed; failed: routing, lvs, slack, clocks, electrical, goals`
+(`runs/rsf_station_18_release.txt`); it was not run again on fabric run 12. `make signoff` from a clean checkout has not been
 run at this commit. The hand-off views (`make rsf_station-views`, `make
 rsf_fabric-views`) were last built from station run 18's routed database
 (`6_route.odb`, since the station's ECO is not in the flow) and fabric run
