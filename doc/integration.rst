@@ -34,66 +34,66 @@ GDS and views read the station's.
      - ``build/rsf_station/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
      - ``rsf_station-final``
-     - In the sign-off of station run 18, DRC passes; LVS finds 1 shorted
+     - In the sign-off of station run 19, DRC passes; LVS finds 1 shorted
        pair and the routing check 1 router marker, an M2 short in the
        scoreboard window above the macro row (x = 91.06 um, y = 68.16 um).
    * - Fabric layout, with the stations' layout merged in
      - ``build/rsf_fabric/6_final.gds``, with ``6_final.def`` and
        ``6_final.odb``
      - ``rsf_fabric-final``
-     - LVS (every item) and DRC (on 269 of the die's 1,344 windows, as
-       sign-off samples them) pass in the sign-off of fabric run 10. The
-       stations are traced to their pins and not checked inside there.
+     - LVS (every item), DRC (on the windows that sign-off samples) and the
+       routing check pass in the sign-off of fabric run 13. The stations are
+       traced to their pins and not checked inside there.
    * - Station abstract
      - ``build/rsf_station/views/rsf_station.lef``
      - ``rsf_station-views``
      - Pins and supply straps as drawn, with every obstruction widened to the
        whole outline. It agrees with the routed station's layout in the
-       macros check of fabric run 10.
+       macros check of fabric run 13.
    * - Station Liberty at SS, TT and FF
      - ``build/rsf_station/views/rsf_station_ss.lib``, ``_tt.lib``,
        ``_ff.lib``
      - ``rsf_station-views``
      - Written from the routed database and its SPEF, one corner a session,
        in ``func`` with the clock propagated. Its pins agree with the
-       abstract (fabric run 10, macros check), and the top's sign-off is timed
-       over it. Against flat timing it is up to 194.5 ps optimistic for setup
-       at SS at the station edges (``make check-model`` on station run 16 and
-       fabric run 10), so it is no bound there.
+       abstract (fabric run 13, macros check), and the top's sign-off is timed
+       over it. Against flat timing it is up to 206.8 ps optimistic for setup
+       at SS at the station edges (``make check-model`` on station run 19 and
+       fabric run 13), so it is no bound there.
    * - Station netlist
      - ``build/rsf_station/views/rsf_station.v``
      - ``rsf_station-views``
      - Equivalence (6 of 6 items) and the testbench on the final netlist
-       (22 of 22 runs) pass in the sign-off of station run 16. Fill and tap
+       (22 of 22 runs) pass in the sign-off of station run 19. Fill and tap
        cells are left out.
    * - Fabric netlist
      - ``build/rsf_fabric/views/rsf_fabric.v``
      - ``rsf_fabric-views``
      - Every equivalence and testbench item passes in the sign-off of fabric
-       run 10. The database is the top's routed ECO (``6_eco.odb``). The stations are instances of ``rsf_station``.
+       run 13. The database is the top's routed ECO (``6_eco.odb``). The stations are instances of ``rsf_station``.
    * - Station SPEF at SS, TT and FF
      - ``build/rsf_station/views/rsf_station_ss.spef``, ``_tt.spef``,
        ``_ff.spef``
      - ``rsf_station-views``
-     - Every loaded net has parasitics at each corner (station run 16).
+     - Every loaded net has parasitics at each corner (station run 19).
    * - Fabric SPEF at SS, TT and FF
      - ``build/rsf_fabric/views/rsf_fabric_ss.spef``, ``_tt.spef``,
        ``_ff.spef``
      - ``rsf_fabric-views``
      - The top level only, with the stations as blocks. Every loaded net has
-       parasitics (fabric run 10).
+       parasitics (fabric run 13).
    * - Station SDC, both modes
      - ``build/rsf_station/views/rsf_station.func.sdc``,
        ``rsf_station.shift.sdc``
      - ``rsf_station-views``
      - Copies of the sign-off constraints. The sdc check passes in both
-       modes at three corners (station run 16).
+       modes at three corners (station run 19).
    * - Fabric SDC, both modes
      - ``build/rsf_fabric/views/rsf_fabric.func.sdc``,
        ``rsf_fabric.shift.sdc``
      - ``rsf_fabric-views``
      - Copies of the sign-off constraints, checked as for the station
-       (fabric run 10).
+       (fabric run 13).
    * - Fabric timing reports
      - ``build/rsf_fabric/views/setup_ss.rpt``, ``hold_ss.rpt`` and the same
        for TT and FF
@@ -133,9 +133,11 @@ The RTL is listed in ``design.json`` (top ``rsf_fabric``). Simulation needs
 the behavioural register-file model ``tb/models/fakeregfile_128x64.sv`` and
 the kit's sequential cell models for the clock gates.
 
-The checks above are those of station run 16 and fabric run 10, both at
-commit ``f6f259a``. The station's views come from its detailed route
-(``6_route.odb``), since its routed ECO is not in the flow.
+The checks above are those of station run 19 and fabric run 13, which
+``make signoff`` built from a clean checkout of commit ``e310f77``. The
+station's views come from its detailed route (``6_route.odb``), since its
+routed ECO is not in the flow, and the fabric's from its routed ECO
+(``6_eco.odb``).
 
 
 Pins
@@ -278,10 +280,10 @@ Both modes set ``scan_en`` by case analysis, to 0 in ``func`` and to 1 in
 OCV derate 5% early and late on cells and nets, with 10% on the register
 files.
 
-In the sign-off of fabric run 10, the outputs missed setup at SS by up to
-0.9 ps, on ``desc_n_out[189]`` (from ``u_station_n3/desc_out[189]``), 2 of
-2,208 output endpoints. Setup at FF and hold at SS, TT and FF were met on
-every path.
+In the sign-off of fabric run 13, the outputs missed setup at SS by up to
+2.8 ps, on ``scan_out[8]`` (from ``u_station_s3/scan_out[0]``), 2 of 2,208
+output endpoints. Setup at FF and hold at SS, TT and FF were met on every
+output.
 
 Each station owns the hold on every lane and descriptor hop into it. Its
 ``eb_in_*``, ``wb_in_*`` and ``desc_in`` inputs carry a minimum input delay of
@@ -314,22 +316,22 @@ clock domain.
    * - Station taps (each station's ``clk`` pin)
      - 164.9 to 166.4 ps at SS, 117.2 to 118.3 ps at FF, extracted, both
        levels routed
-     - fabric run 12 with station run 18, flat check
+     - fabric run 13 with station run 19, flat check
    * - Spread over the eight taps
      - 1.5 ps at SS and 1.1 ps at FF, against 20 ps
-     - fabric run 12 with station run 18, flat check
+     - fabric run 13 with station run 19, flat check
    * - Mean at the top's registers, from which the fabric's budgets count
      - 384.0 ps at SS, 294.3 ps at TT, 243.5 ps at FF
-     - fabric run 12, views
+     - fabric run 13, views
    * - Latest flop of both levels
      - 513.9 ps at SS and 344.0 ps at FF, against 595 ps
-     - fabric run 12 with station run 18, flat check
+     - fabric run 13 with station run 19, flat check
    * - Skew over every flop of both levels
      - 132.0 ps at SS and 113.0 ps at FF, against 100 ps (both missed)
-     - fabric run 12 with station run 18, flat check
+     - fabric run 13 with station run 19, flat check
    * - Skew between the stations on either side of the centre
      - n1 to n2 130.1 ps, s1 to s2 130.3 ps at SS; 111.9 and 112.0 ps at FF
-     - fabric run 12 with station run 18, flat check
+     - fabric run 13 with station run 19, flat check
 
 The chip treats ``clk`` as the pin of a block with its own clock tree. Its
 clock must reach the pin early by the mean arrival above, so that the
@@ -338,13 +340,16 @@ fabric's registers see the edge when the chip's own registers do.
 Inside a station the clock runs from the tap through the station's own tree.
 The mean arrival from which the station's budgets count is 223.3 ps after
 its ``clk`` pin at SS, 160.8 ps at TT and 125.8 ps at FF in the views of
-station run 18 (run 16: 225.6, 161.2 and 125.8 ps). On placement estimates the taps came at 224.7 to 226.3 ps at
+station run 19. On placement estimates the taps came at 224.7 to 226.3 ps at
 SS (fabric run 10, clock tree), and the top's registers were balanced to
-that. The skew miss comes from inside the stations. The latest flops of both
-levels are in the stations' scoreboards (``g_group[9].ctx[6][3]`` at 500.6 ps
-at SS, fabric run 10), whose gated clock nets read later on their routes than at the
-station's tree stage, and the earliest are station registers near 380 ps
-(``u_station_n3/u_wb_lane/out_data[2]``).
+that. The skew miss comes from inside the stations. Within each station the
+flat check spreads the flops over about 130 ps at SS (n1: 382.4 to 512.0 ps),
+where the station's tree stage put them within 71.6 ps on placement
+estimates. The latest flops of both levels are in the stations' scoreboards
+(``u_station_s1/u_scoreboard/g_group[9].ctx[6][3]`` at 513.9 ps at SS), whose
+gated clock nets read later on their routes than at the station's tree
+stage, and the earliest are station port registers near 382 ps
+(``u_station_n3/u_scoreboard/tag_valid[73]``).
 
 
 Reset
@@ -458,10 +463,10 @@ via points.
 
 The static IR drop may be at most 3% a rail at 0.7 V, split between the two
 levels as given in the Cistern-RSF specification, Power. The station, fed
-at the via points above, meets its 0.8% in the sign-off of station run 16.
-The top misses its 2.2% in the sign-off of fabric run 10, with 11.9% on VDD
-and 7.3% on VSS, worst inside the outlines of s1 and n1. All these figures
-take 3 mW for each register file and are estimates.
+at the via points above, meets its 0.8% in the sign-off of station run 19.
+The top misses its 2.2% in the sign-off of fabric run 13, with 4.30% on VDD
+and 4.10% on VSS, worst inside the outline of n1. All these figures take
+3 mW for each register file and are estimates.
 
 
 Scan
@@ -490,44 +495,45 @@ using chain k mod 8 of each station. Chains 16 to 19 hold the top's own flops.
    * - Station, even
      - 538
      - as shifted in
-     - station run 16 (4,308 flops)
+     - station run 19 (4,308 flops)
    * - Station, odd
      - 539
      - inverted
-     - station run 16
+     - station run 19
    * - Fabric 0 to 15, even
      - 2,152 (4 x 538)
      - as shifted in
-     - fabric run 10
+     - fabric run 13
    * - Fabric 0 to 15, odd
      - 2,156 (4 x 539)
      - as shifted in
-     - fabric run 10
+     - fabric run 13
    * - Fabric 16 and 18
      - 997
      - inverted
-     - fabric run 10 (3,990 top flops)
+     - fabric run 13 (3,990 top flops)
    * - Fabric 17 and 19
      - 998
      - as shifted in
-     - fabric run 10
+     - fabric run 13
 
 The lengths change whenever a level's flop count does. ``make check-scan_shift``
 traces every chain of the netlist for its length and polarity and shifts a
 pattern through it. It found 0 bits wrong on the station's 8 chains (station
-run 16) and the fabric's 20 chains with the station netlists inside (fabric
-run 10). This is a logic simulation without delays.
+run 19) and the fabric's 20 chains with the station netlists inside (fabric
+run 13). This is a logic simulation without delays.
 
 ``scan_en`` is not timed as a signal, since both modes hold it constant. The
 chip must change it only while ``clk`` is stopped or allow it several cycles
 to settle. At the top it reaches every SE pin through a buffer tree within
-the 0.32 ns slew limit (fabric run 10). Inside the station, no clock gate's
-SE pin is among the 79 slew overs at SS (station run 16, the sign-off's
-slew report). In ``shift`` the station missed hold by 7.5 ps at FF on scan
-paths inside its scoreboard and met it at SS and TT (station run 16), and
-the top met every path at SS, TT and FF (fabric run 10). The scan hops between neighbouring stations
-keep a minimum input delay of 0, and their hold across the boundary is not
-checked yet.
+the 0.32 ns slew limit (fabric run 13). Inside the station, 22 of the 95
+slew overs at SS are clock gates' SE pins, on the gates of
+``u_engine_if/u_errors`` and the response queue, worst 0.351 ns against
+0.32 ns (station run 19, the sign-off's slew report). In ``shift`` the
+station met hold at SS, TT and FF (station run 19), and so did the top
+(fabric run 13). The scan hops between neighbouring stations keep a minimum
+input delay of 0, and their hold across the boundary is checked only in the
+flat check, which times ``func``.
 
 
 Register file
@@ -544,10 +550,10 @@ must supply the macro's layout when it streams out.
 Open items
 ==========
 
-Neither level is signed off. The station of run 18 misses setup by
+Neither level is signed off. The station of run 19 misses setup by
 72.9 ps at SS on ``eng_rsp_ready`` into the response head clock gate, misses
 hold by 0.3 ps at FF on one lane input, and keeps 1 router marker, an M2
-short. The fabric of run 12 misses setup on the engine response inputs into
+short. The fabric of run 13 misses setup on the engine response inputs into
 the stations (55.2 ps) and on its outputs (2.8 ps), misses skew and IR drop
 (4.30%) as above, and cannot pass while the station is open. Each miss stands with its cause in the sign-off
 pending list, and the Cistern-RSF README, Targets and results, gives the

@@ -267,9 +267,10 @@ The tree's seven buffers are BUFx16f in SLVT, with a root buffer in the port
 strip just below the port, so that the port drives no long wire. With RVT
 buffers and the port driving the trunk, the taps came 360 ps after the port at
 the slow corner, which put the stations' latest flops over the insertion
-limit. As built they come at 226 ps on placement estimates and at 162.8 to
-164.3 ps extracted at SS (the flat check of fabric run 10). The top's register trees are balanced to
-the stations' flops with that difference taken into account (fabric run 7).
+limit. As built they come at 226 ps on placement estimates and at 164.9 to
+166.4 ps extracted at SS (the flat check of fabric run 13 over station run
+19). The top's register trees are balanced to the stations' flops with that
+difference taken into account (fabric run 7).
 
 Inside the station the tree builder's tree comes from the ``clk`` pin at the
 centre. Sign-off holds the registers on port paths within 5% of the period
@@ -574,11 +575,11 @@ Station port budgets
 The eight stations are one block, so every station has the same budgets. The
 table gives each port group's budgets, where they come from, and the worst
 slack that sign-off measured on each side of the station pin in ``func``.
-The station side is the station's whole sign-off run on station run 16
-(``rsf_station_16_padded``, with ``--record``), timed against these budgets.
-The top side is the fabric's whole sign-off run on fabric run 10
-(``rsf_fabric_10_eco``) over the views of station run 16, which times the
-real path from the other end to the station pin. Each figure is the worst
+The station side is the station's whole sign-off run on station run 19
+(``make signoff`` from a clean checkout, with ``--record``), timed against
+these budgets. The top side is the fabric's whole sign-off run on fabric run
+13 over the views of station run 19, from the same ``make signoff``, which
+times the real path from the other end to the station pin. Each figure is the worst
 endpoint of the group in sign-off's own slack table
 (``timing/MODE/CORNER/sta.tsv`` of each run, read by
 ``doc/tools/port_group_slack.py``), so a negative figure is a miss.
@@ -594,25 +595,25 @@ optimistic at the station edges (the model check), and are estimates.
      - ``func`` max / min (ps)
      - ``shift`` max / min (ps)
      - Derivation
-     - Station side, setup SS / hold FF (station run 16)
-     - Top side, setup SS / hold FF (fabric run 10)
+     - Station side, setup SS / hold FF (station run 19)
+     - Top side, setup SS / hold FF (fabric run 13)
    * - ``eng_req_valid``, ``eng_req_data``, ``eng_rsp_ready``
      - in
      - 380 / 0
      - 4,000 / 0
      - The fabric's 336 ps at its engine ports and about 40 ps of top wire
        and port buffer, rounded up. The station keeps 840 - 380 - 25 = 435 ps.
-     - -77.6 ps (``eng_rsp_ready`` into the response head clock gate) /
-       +5.7 ps
-     - -58.2 ps (``eng2_rsp_ready`` to ``u_station_n2``) / +32.2 ps
+     - -72.9 ps (``eng_rsp_ready`` into the response head clock gate) /
+       +4.9 ps
+     - -55.2 ps (``eng2_rsp_ready`` to ``u_station_n2``) / +30.4 ps
    * - ``eng_req_ready``, ``eng_rsp_valid``, ``eng_rsp_data``,
        ``eng_wake_*``
      - out
      - 380 / 0
      - 4,000 / 0
      - As for the engine inputs.
-     - +88.7 ps / +63.7 ps
-     - +69.3 ps / +89.6 ps
+     - +96.0 ps / +63.2 ps
+     - +65.2 ps / +87.2 ps
    * - ``eb_in_*``, ``wb_in_*``
      - in
      - 340 / -60
@@ -620,48 +621,48 @@ optimistic at the station edges (the model check), and are estimates.
      - The driver's 300 ps share of the hop and 40 ps of channel. The
        minimum is the most a neighbour's clock can lead, 20 ps of tap spread
        and 40 ps of OCV.
-     - -41.3 ps (``eb_in_data[123]``) / +2.1 ps
-     - +53.6 ps / +166.5 ps
+     - -2.1 ps (``eb_in_data[119]``) / -0.3 ps (``eb_in_data[130]``)
+     - +86.0 ps / +161.2 ps
    * - ``eb_out_*``, ``wb_out_*``
      - out
      - 540 / 0
      - 4,000 / 0
      - 40 ps of channel and the receiver's 500 ps share. The driver keeps
        840 - 540 - 25 = 275 ps.
-     - -21.8 ps (``eb_out_data[85]``) / +59.1 ps
-     - +53.6 ps / +30.8 ps
+     - -20.6 ps (``eb_out_data[59]``) / +56.2 ps
+     - +86.0 ps / +36.5 ps
    * - ``desc_in``
      - in
      - 420 / -60
      - 4,000 / 0
      - The fabric's 378 ps at its descriptor ports and 40 ps of top, rounded
        up. The minimum is that of the lanes.
-     - -17.1 ps (``desc_in[247]``) / +7.4 ps
-     - -2.7 ps (``u_station_n0/desc_in[247]``) / +87.5 ps
+     - -21.9 ps (``desc_in[240]``) / +8.2 ps
+     - -7.3 ps (``u_station_n0/desc_in[247]``) / +87.5 ps
    * - ``desc_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``desc_in``.
-     - +3.5 ps / +50.1 ps
-     - -0.9 ps (``u_station_n3/desc_out[189]`` to ``desc_n_out[189]``) /
-       +75.7 ps
+     - +13.7 ps / +47.1 ps
+     - +4.9 ps (``u_station_n3/desc_out[104]`` to ``desc_n_out[104]``) /
+       +73.0 ps
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - in
      - 420 / 0
      - 4,000 / 0
      - The fabric's 420 ps for its other ports. ``scan_en`` is 0 in
        ``func``.
-     - +179.0 ps / +10.4 ps
-     - +123.4 ps / +35.9 ps
+     - +139.7 ps / +14.2 ps
+     - +86.6 ps / +34.9 ps
    * - ``scan_out``
      - out
      - 420 / 0
      - 4,000 / 0
      - As for ``scan_in``.
-     - +42.8 ps / +40.6 ps
-     - +1.3 ps (``u_station_s3/scan_out[0]`` to ``scan_out[8]``) /
-       +62.5 ps
+     - +36.8 ps / +37.4 ps
+     - -2.8 ps (``u_station_s3/scan_out[0]`` to ``scan_out[8]``) /
+       +60.7 ps
 
 The ``shift`` budgets are 40% of 10 ns with a minimum of 0. In ``shift``
 every port group of both runs has over 5 ns of setup slack at SS, and hold
@@ -720,16 +721,16 @@ of tap spread plus about 40 ps of OCV at the n1 to n2 boundary. The launching
 flop's clock-to-output (about 34 ps at the fast corner) and the channel wire
 are left as margin. The driving station owes only a minimum output delay of 0.
 Where an end station receives, the top owns the hold, and the fabric's
-sign-off met it at SS and FF (fabric run 10). As built, the taps are closer
+sign-off met it at SS and FF (fabric run 13). As built, the taps are closer
 than the budget assumes, 1.5 ps apart at SS and 1.1 ps at FF with extracted
-parasitics (the flat check of fabric run 10 over station run 16).
+parasitics (the flat check of fabric run 13 over station run 19).
 
-The project's flat check over both routed levels (station run 16 with fabric
-run 10) times the hops with the real clocks of both stations. Its worst setup
-through a station edge is -57.9 ps at SS, to ``desc_n_out[36]``, and its
-worst hold through a station edge is +10.2 ps at SS and +7.2 ps at FF. Over
-every path of the design, hold is +10.2 ps at SS and -7.5 ps at FF, the
-latter on scan paths inside the stations' scoreboards.
+The project's flat check over both routed levels (station run 19 with fabric
+run 13) times the hops with the real clocks of both stations. Its worst setup
+through a station edge is -51.0 ps at SS, into ``u_station_n2``'s response
+head clock gate, and its worst hold through a station edge is +10.2 ps at SS
+and +6.9 ps at FF. Over every path of the design, hold is +10.2 ps at SS and
++3.9 ps at FF.
 
 .. list-table:: Hold on the boundary hops, ``func``
    :header-rows: 1
@@ -742,15 +743,15 @@ latter on scan paths inside the stations' scoreboards.
    * - Eastbound lane, ``eb_out`` to ``eb_in``
      - The station or end station to the west
      - The receiving station, -60 ps
-     - +33.7 ps at SS and +2.1 ps at FF on the station side (station run 16)
+     - +25.8 ps at SS and -0.3 ps at FF on the station side (station run 19)
    * - Westbound lane, ``wb_out`` to ``wb_in``
      - The station or end station to the east
      - The receiving station, -60 ps
-     - +49.4 ps at SS and +18.9 ps at FF on the station side (station run 16)
+     - +58.8 ps at SS and +14.9 ps at FF on the station side (station run 19)
    * - Descriptor, ``desc_out`` to ``desc_in``
      - The station to the west, or the chip for n0 and s0
      - The receiving station, -60 ps
-     - +40.2 ps at SS and +7.4 ps at FF on the station side (station run 16)
+     - +48.7 ps at SS and +8.2 ps at FF on the station side (station run 19)
    * - Scan, ``scan_out[k]`` to ``scan_in[k]``, ``shift`` only
      - The station to the west, or the chip for n0 and s0
      - Neither side, the minimum is 0

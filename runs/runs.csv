@@ -66,3 +66,9 @@ rsf_station_18_wide_straps,rsf_station,signoff,-72.9,-1762.0,-0.3,,1,3989.6,3029
 rsf_fabric_12_top_metal,rsf_fabric,detailed_route,,,,,0,2863.2,17529,2985133,M8/M9 strap pairs every 5.6/8 um; 2109 s at 6 threads; earlier stages equal to run 11
 rsf_fabric_12_top_metal,rsf_fabric,eco,-55.6,-872.9,9.9,,0,,,2985133,extracted after the routed ECO over station run 18 views; 347 cells added 63 resized; clock nets kept; route of edits clean
 rsf_fabric_12_top_metal,rsf_fabric,signoff,-55.2,,9.9,,0,,,2985133,whole run with --record over station run 18 views: SIGNOFF OPEN; drc lvs routing and hold pass; ir 4.30%/4.10% (run 11: 11.9%/7.3%); slew 1 pin cap 1 pin
+rsf_station_19_clean_checkout,rsf_station,global_route,-62.7,-367.1,10.0,0,,3989.6,30298,e310f77,make signoff from a clean checkout (release 1.0); every stage equal to run 18
+rsf_station_19_clean_checkout,rsf_station,detailed_route,,,,,1,3989.6,30298,e310f77,3743 s at 14 threads beside the top's route; the same M2 short as run 18
+rsf_station_19_clean_checkout,rsf_station,signoff,-72.9,-1762.0,-0.3,,1,3989.6,30298,e310f77,--record: SIGNOFF OPEN 21 passed (lock N/A: no limits beside the checkout; lock alone passed); --release: SIGNOFF FAIL 23 passed
+rsf_fabric_13_clean_checkout,rsf_fabric,detailed_route,,,,,0,2863.2,17529,e310f77,make signoff from a clean checkout (release 1.0); 2029 s at 6 threads; equal to run 12
+rsf_fabric_13_clean_checkout,rsf_fabric,eco,-55.6,-872.9,9.9,,0,,,e310f77,347 cells added 63 resized; route clean; equal to run 12
+rsf_fabric_13_clean_checkout,rsf_fabric,signoff,-55.2,,9.9,,0,,,e310f77,--record: SIGNOFF OPEN 23 passed; the same fail lines as run 12; make checks equal to runs 18 and 12

@@ -12,42 +12,36 @@ ten cycles.
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
 The picture is the routed top level of run `rsf_fabric_12_top_metal`
-(`make rsf_fabric-routed-picture` on its final database), with the stations' abstracts in two rows.
-`runs/rsf_station_routed.png` is the routed station of run
-`rsf_station_18_wide_straps` (`make rsf_station-routed-picture`).
+(`make rsf_fabric-routed-picture` on its final database), with the stations'
+abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
+run `rsf_station_18_wide_straps` (`make rsf_station-routed-picture`). The
+release run (runs 19 and 13) reproduced both databases.
 
-**Status: not signed off, and release 1.0 is not declared.** The last
-whole sign-off runs are station run 18 (`runs/rsf_station_18_wide_straps.rst`)
-and fabric run 12 over station run 18's views
-(`runs/rsf_fabric_12_top_metal.rst`), from the flow at commit `2985133`,
-built stage by stage in one build folder, not from a clean checkout. The
-station's run with `--record` ends `SIGNOFF OPEN`: every miss stands under
-its pending row, and routing, lvs, slack, clocks, electrical and goals stay
-open. The top's run with `--record` ends `SIGNOFF OPEN` too: it passes
-`drc`, `lvs`, `routing` and hold, and ir, slack, clocks, electrical, levels
-and goals stay open under their rows (`runs/rsf_fabric_12_signoff.txt`).
+**Status: release 1.0, not signed off.** Release 1.0 is the flow at commit
+`e310f77`, which `make signoff SIGNOFF_ARGS=--record` rebuilt from a clean
+checkout on 2026-12-23 (station run 19 and fabric run 13,
+`runs/release_1_0.rst`). That run reproduced the development runs 18 and
+12 figure for figure, and the table below gives its figures. Neither level
+passes: the station's run ends `SIGNOFF OPEN` with routing, lvs, slack,
+clocks, electrical and goals open, and the top's ends `SIGNOFF OPEN` with
+ir, slack, clocks, electrical, levels and goals open; `drc` passes at both
+levels and `lvs` and `routing` at the top. The hand-off views were built by
+that run from the station's detailed route (`6_route.odb`) and the top's
+routed ECO (`6_eco.odb`).
 
-- Taking the rail vias off the station's wide strap pairs above the macro
-  row took its route from 26 markers to 1 (an M2 short in the scoreboard
-  window, so `routing` and `lvs` stay open on it), in 3,556 s against
-  10,015 s, and `drc` passes. A last hold pass at global route took the
-  station's hold at FF from -7.5 ps to -0.3 ps (1 endpoint). Its setup
-  misses by 72.9 ps at SS on `eng_rsp_ready` into the response head clock
-  gate, output setup by 20.6 ps; 95 pins miss the slew limit and 127 clock
-  pins the clock slew limit at TT.
-- The station's routed ECO stage routed its edits clean on run 18 twice,
-  but left setup at -304.9 and -335.1 ps extracted, so it is not in the
-  flow; the cause was not traced.
-- The top's M8 and M9 now carry a strap pair every 5.6 and 8 um: its IR
-  drop fell from 11.9% to 4.30% on VDD (7.3% to 4.10% on VSS), still over
-  the 2.2% limit. Its ECO now keeps the clock nets and routed its edits
-  clean: hold at FF passes in sign-off (run 11: -2.7 ps), 1 pin stays over
-  the slew limit and 1 over the capacitance limit. Setup misses by 55.2 ps
-  on the engine response ready inputs into the stations, output setup by
-  2.8 ps on a station scan output.
+- The station misses setup by 72.9 ps at SS on `eng_rsp_ready` into the
+  response head clock gate and output setup by 20.6 ps, hold by 0.3 ps at
+  FF on one lane input, and keeps one M2 short in the scoreboard window
+  (`routing`, `lvs`); 95 pins miss the slew limit at SS (22 of them clock
+  gates' scan enable pins) and 127 clock pins the clock slew limit at TT.
+- The top misses setup by 55.2 ps on the engine response ready inputs into
+  the stations and output setup by 2.8 ps on a station scan output; its IR
+  drop is 4.30% on VDD and 4.10% on VSS against 2.2%, and 1 pin misses the
+  slew limit and 1 the capacitance limit.
 - Flat over both levels: setup -51.0 ps at SS, hold passes at SS and FF;
-  skew 132.0 ps at SS and 113.0 ps at FF against 100 ps (runs 17 and 11:
-  119.2 and 99.0 ps), led by the stations' scoreboard clock nets.
+  skew 132.0 ps at SS and 113.0 ps at FF against 100 ps, led by the
+  stations' scoreboard clock nets.
+- Both die-area goals are missed (station 12,547 um2 against 9,800 um2).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -58,31 +52,31 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -72.9 ps, 172 endpoints (sign-off) | rsf_station_18_wide_straps | 2985133 |
-| hold, station | WNS >= 0 | met at SS and TT, -0.3 ps at FF, 1 endpoint (sign-off) | rsf_station_18_wide_straps | 2985133 |
-| setup at SS, top | WNS >= 0 | -55.2 ps inside, -2.8 ps on outputs (sign-off over the station's views) | rsf_fabric_12_top_metal | 2985133 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (sign-off over the station's views) | rsf_fabric_12_top_metal | 2985133 |
-| flat timing, both levels, SS | no violation | setup -51.0 ps (through a station edge, to u_station_n2's response head clock gate), hold +10.2 ps | make checks on runs 18 and 12 | 2985133 |
-| flat timing, both levels, FF | no violation | setup +111.5 ps, hold +3.9 ps | make checks on runs 18 and 12 | 2985133 |
-| insertion delay | <= 595 ps | 513.9 ps at SS, 344.0 ps at FF, flat | make checks on runs 18 and 12 | 2985133 |
-| skew, fabric-wide | <= 100 ps | 132.0 ps at SS and 113.0 ps at FF: **missed** (across the centre, n1 to n2: 130.1 and 111.9 ps) | make checks on runs 18 and 12 | 2985133 |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks on runs 18 and 12 | 2985133 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_18_wide_straps | 2985133 |
-| hold buffers | < 8% of cell area a level | station 6.83%; top 2.03% | make checks on runs 18 and 12 | 2985133 |
-| SLVT share | <= 28% of cells | station 2.66%; top 4.12% | make checks on runs 18 and 12 | 2985133 |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_18_wide_straps | 2985133 |
-| static IR drop, top | <= 2.2% | 4.30% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_12_top_metal | 2985133 |
-| routing and LVS, station | no marker, no short | 1 router marker, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_18_wide_straps | 2985133 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** | rsf_station_12, rsf_fabric_7 | 29602d3 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks on runs 18 and 12 | 2985133 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks on runs 18 and 12 | 2985133 |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_18_wide_straps | 2985133 |
-| requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
-| responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench | 0867135 |
-| far latency | <= 11 cycles | 10 | signoff bench | 0867135 |
-| RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage | 3a223c3 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants | dc0f038 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants | dc0f038 |
+| setup at SS, station | WNS >= 0 | -72.9 ps, 172 endpoints (sign-off) | rsf_station_19_clean_checkout | e310f77 |
+| hold, station | WNS >= 0 | met at SS and TT, -0.3 ps at FF, 1 endpoint (sign-off) | rsf_station_19_clean_checkout | e310f77 |
+| setup at SS, top | WNS >= 0 | -55.2 ps inside, -2.8 ps on outputs (sign-off over the station's views) | rsf_fabric_13_clean_checkout | e310f77 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (sign-off over the station's views) | rsf_fabric_13_clean_checkout | e310f77 |
+| flat timing, both levels, SS | no violation | setup -51.0 ps (through a station edge, to u_station_n2's response head clock gate), hold +10.2 ps | make checks in make signoff, runs 19 and 13 | e310f77 |
+| flat timing, both levels, FF | no violation | setup +111.5 ps, hold +3.9 ps | make checks in make signoff, runs 19 and 13 | e310f77 |
+| insertion delay | <= 595 ps | 513.9 ps at SS, 344.0 ps at FF, flat | make checks in make signoff, runs 19 and 13 | e310f77 |
+| skew, fabric-wide | <= 100 ps | 132.0 ps at SS and 113.0 ps at FF: **missed** (across the centre, n1 to n2: 130.1 and 111.9 ps) | make checks in make signoff, runs 19 and 13 | e310f77 |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks in make signoff, runs 19 and 13 | e310f77 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_19_clean_checkout | e310f77 |
+| hold buffers | < 8% of cell area a level | station 6.83%; top 2.03% | make checks in make signoff, runs 19 and 13 | e310f77 |
+| SLVT share | <= 28% of cells | station 2.66%; top 4.12% | make checks in make signoff, runs 19 and 13 | e310f77 |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_19_clean_checkout | e310f77 |
+| static IR drop, top | <= 2.2% | 4.30% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_13_clean_checkout | e310f77 |
+| routing and LVS, station | no marker, no short | 1 router marker, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_19_clean_checkout | e310f77 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 19 and 13 | e310f77 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks in make signoff, runs 19 and 13 | e310f77 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks in make signoff, runs 19 and 13 | e310f77 |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_19_clean_checkout | e310f77 |
+| requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 19 and 13 | e310f77 |
+| responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 19 and 13 | e310f77 |
+| far latency | <= 11 cycles | 10 | signoff bench, runs 19 and 13 | e310f77 |
+| RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 19 and 13 | e310f77 |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, runs 19 and 13 | e310f77 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, runs 19 and 13 | e310f77 |
 | CI time | about 20 minutes | 538 s | clean clone, empty HOME | 90bf429 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
@@ -96,27 +90,28 @@ involves it is an estimate.
 
 ## Release
 
-Release 1.0 is not declared, and neither level passes. `signoff run
---release` was run on 2026-12-23 on both levels' databases from the flow at
-commit `c7e0299` (development build folder):
+Release 1.0 is declared at the flow of commit `e310f77`, and it is **not
+signed off**: neither level passes. On 2026-12-23 `make signoff
+SIGNOFF_ARGS=--record` rebuilt both levels from a clean checkout of that
+commit (station run 19, fabric run 13, `runs/release_1_0.rst`), and `signoff
+run --release` then ran at both levels on the same databases:
 
-- station run 17: `SIGNOFF FAIL rsf_station (not signed off): 22 passed;
-  failed: routing, drc, lvs, slack, clocks, electrical, goals`
-  (`runs/rsf_station_17_release.txt`);
-- fabric run 11: `SIGNOFF FAIL rsf_fabric (not signed off): 24 passed;
+- station run 19: `SIGNOFF FAIL rsf_station (not signed off): 23 passed;
+  failed: routing, lvs, slack, clocks, electrical, goals`
+  (`runs/rsf_station_19_release.txt`);
+- fabric run 13: `SIGNOFF FAIL rsf_fabric (not signed off): 24 passed;
   failed: ir, slack, clocks, electrical, levels, goals`
-  (`runs/rsf_fabric_11_release.txt`).
+  (`runs/rsf_fabric_13_release.txt`).
 
-The release bars count every open item as failed; each of them stands in
+The release bar counts every open item as failed. Each stands in
 `signoff/pending` with its best figure and cause, and the Status section
-above lists them. On station run 18 (commit `ca76626`, development build
-folder) `signoff run --release` gave `SIGNOFF FAIL rsf_station (not signed
-off): 23 passed; failed: routing, lvs, slack, clocks, electrical, goals`
-(`runs/rsf_station_18_release.txt`); it was not run again on fabric run 12. `make signoff` from a clean checkout has not been
-run at this commit. The hand-off views (`make rsf_station-views`, `make
-rsf_fabric-views`) were last built from station run 18's routed database
-(`6_route.odb`, since the station's ECO is not in the flow) and fabric run
-12's ECO database (`6_eco.odb`).
+lists them. The `--record` runs ended `SIGNOFF OPEN`
+(`runs/rsf_station_19_signoff.txt`, `runs/rsf_fabric_13_signoff.txt`).
+The hand-off views come from that run: the station's from its detailed
+route (`build/rsf_station/6_route.odb`, since the station's routed ECO is
+not in the flow) and the top's from its routed ECO
+(`build/rsf_fabric/6_eco.odb`). `doc/integration.rst` lists them with the
+target that builds each.
 
 ## RTL freeze
 
