@@ -347,9 +347,11 @@ flat check spreads the flops over about 130 ps at SS (n1: 382.4 to 512.0 ps),
 where the station's tree stage put them within 71.6 ps on placement
 estimates. The latest flops of both levels are in the stations' scoreboards
 (``u_station_s1/u_scoreboard/g_group[9].ctx[6][3]`` at 513.9 ps at SS), whose
-gated clock nets read later on their routes than at the station's tree
-stage, and the earliest are station port registers near 382 ps
-(``u_station_n3/u_scoreboard/tag_valid[73]``).
+gated clock nets read about 60 ps later on their routes than at the
+station's tree stage, and the earliest are station port registers near
+382 ps (``u_station_n3/u_scoreboard/tag_valid[73]``). The tree stage
+estimates clock wires as M5, which a gated leaf net with its via stacks to
+every flop does not bear out (``runs/rsf_station_clock_estimates.rst``).
 
 
 Reset
