@@ -321,3 +321,38 @@ ECO: at that pace it would not have reached run 16's own 102 markers. The
 worst setup path that the repair leaves, ``eng_rsp_ready`` into the head
 clock gate (-69.9 ps on estimates), is not one that sizing or buffering
 reaches.
+
+Fourth attempt: why the rerouted nets came out slow (station run 19)
+--------------------------------------------------------------------
+
+On run 18 the stage routed its edits clean but setup came out at -304.9 ps
+extracted. We ran the stage as committed once more, at 4 threads, on a copy
+of run 19's ``6_route.odb`` in a scratch folder, and it reproduced run 18's
+first try exactly (98 cells added, 107 resized, 437 nets cleared, -62.3 ps on
+estimates, -304.9 ps extracted after the route, worst path from
+``wb_in_data[1]`` through the hold buffer ``hold11662``). Comparing the net
+capacitance in the SPEF before and after the edits, the largest growths were
+nets that the stage had cleared: new buffer nets of up to 55.6 fF, and
+``u_response_queue/queue_push_data[85]`` from 19.3 to 41.2 fF.
+
+``net11662`` has two pins, ``hold11662/Y`` at (112.3, 55.9) um and
+``hold8602/A`` at (86.5, 52.4) um, 29.3 um apart. Its route runs from the
+driver south on M5 and M3 to y = 0.7 um at the station's south edge, west
+along M2, and north again to the load, about 150 um of wire with 4.6 kohm
+(22.1 fF), so the HB2xp67 takes 251.6 ps. The stage's global route had
+made that detour. It runs on a database where every other net keeps its
+wires, which it counts as blockages, and on top of that it derates the
+layers by the adjustments of the global route stage (24.6% to 29.2% of the
+tracks), so the area between the pins reads as full.
+
+A probe with the adjustments set to zero for the stage's global route only
+(a copy of the script, same database) cut the edits' global wire length from
+25,938 um to 17,852 um with no overflow (30 gcells over before), but the
+detailed route then stayed at 48 violations from its eighth iteration on,
+where the committed stage goes to 0. The probe was killed by the kernel for
+memory at that point, while the station's route and both sign-off runs were
+running beside it, so it has no extracted figures. The stage stays out of
+the flow. The next thing to try is the incremental global route that the
+closing notes describe for ECOs (``global_route -start_incremental`` before
+the edits and ``-end_incremental`` after them), which keeps the full routing
+demand of the untouched nets instead of their wires as blockages.
