@@ -77,7 +77,10 @@ folder) showed the real spread already at the tree stage:
      - 31,102
 
 So the kit's figures alone do not lower the skew. They make the tree stage
-see it, which a fix of the gated leaf nets needs: smaller or tighter clone
-groups, or a buffer level below each gate. The bound on a group's spread
-that run 18 tried was judged on the M5 figures. Neither change was run
-further, and the flow keeps the M5 setting.
+see it, which a fix of the gated leaf nets needs. One probe of that, with
+the kit's figures, cut the clone groups from 24 flops to 12: 214 clones no
+longer fitted on the branch nets at 8 gates each, and at 16 each the skew
+after alignment rose to 170.7 ps at SS, with 144 gates on SLVT and setup
+-38.3 ps after the tree stage. It was stopped before global route. A buffer
+level below each gate, and the bound on a group's spread that run 18 tried
+on the M5 figures, were not run. The flow keeps the M5 setting.
