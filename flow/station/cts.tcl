@@ -201,6 +201,29 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
+# Clock gates short of enable time
+# A gate's clock comes one tree level ahead of its flops, and repair never
+# resizes the gate, whose setup is 79 ps on RVT. A gate with under 25 ps of
+# enable slack goes to SLVT (about 45 ps), with its clones, which share its
+# enable. Its flops then come early, and the alignment below delays the
+# gate's clock pin, which the enable gains too.
+set fast_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set short_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx5_ASAP7_75t_R"} continue
+    if {[get_property [sta::find_pin "[$inst getName]/ENA"] slack_max] >= 25.0} continue
+    lappend short_gates [regsub {_clone[0-9]+$} [$inst getName] ""]
+}
+set fast_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx5_ASAP7_75t_R"} continue
+    if {[regsub {_clone[0-9]+$} [$inst getName] ""] ni $short_gates} continue
+    $inst swapMaster $fast_gate
+    lappend fast_gates [$inst getName]
+}
+puts "clock gates on SLVT: [llength $fast_gates] ([join $fast_gates {, }])"
+estimate_parasitics -placement
+
 write_db $build_dir/5_1_tree.odb
 
 # Insertion and skew at the registers, each corner
