@@ -72,3 +72,6 @@ rsf_station_19_clean_checkout,rsf_station,signoff,-72.9,-1762.0,-0.3,,1,3989.6,3
 rsf_fabric_13_clean_checkout,rsf_fabric,detailed_route,,,,,0,2863.2,17529,e310f77,make signoff from a clean checkout (release 1.0); 2029 s at 6 threads; equal to run 12
 rsf_fabric_13_clean_checkout,rsf_fabric,eco,-55.6,-872.9,9.9,,0,,,e310f77,347 cells added 63 resized; route clean; equal to run 12
 rsf_fabric_13_clean_checkout,rsf_fabric,signoff,-55.2,,9.9,,0,,,e310f77,--record: SIGNOFF OPEN 23 passed; the same fail lines as run 12; make checks equal to runs 18 and 12
+rsf_station_20_slvt_gates,rsf_station,global_route,-25.8,-150.0,10.0,0,,3962.8,29962,fc1d67f,tree stage puts 64 clock gates and clones with under 25 ps of enable slack on SLVT (from run 19's placement); three other attempts in the record
+rsf_station_20_slvt_gates,rsf_station,detailed_route,,,,,5,3962.8,29962,fc1d67f,3986 s at 14 threads beside other runs; 5 M2 markers in the scoreboard window (run 19: 1)
+rsf_station_20_slvt_gates,rsf_station,signoff,-45.3,-2582.0,1.2,,5,3962.8,29962,fc1d67f,setup -72.9 to -45.3 ps (255 endpoints); hold at FF met; slew 72 pins; clock slew 78 pins; top not rebuilt over it

@@ -43,6 +43,16 @@ routed ECO (`6_eco.odb`).
   stations' scoreboard clock nets.
 - Both die-area goals are missed (station 12,547 um2 against 9,800 um2).
 
+Since the release, the station's tree stage puts clock gates with a late
+enable on SLVT (commit `fc1d67f`, station run 20,
+`runs/rsf_station_20_slvt_gates.rst`). On the station alone that took
+sign-off setup from -72.9 ps to -45.3 ps and the head gate path to -26.9 ps,
+and hold at FF now passes, but the route left 5 markers instead of 1 and the
+failing endpoints grew from 172 to 255. The top was not rebuilt over it, so
+`make signoff` at this commit no longer reproduces the table below, whose
+figures are the release's. The station's pending rows describe run 20, the
+top's run 13.
+
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
