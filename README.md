@@ -40,8 +40,10 @@ routed ECO (`6_eco.odb`).
   slew limit and 1 the capacitance limit.
 - Flat over both levels: setup -51.0 ps at SS, hold passes at SS and FF;
   skew 132.0 ps at SS and 113.0 ps at FF against 100 ps, led by the
-  stations' scoreboard clock nets.
-- Both die-area goals are missed (station 12,547 um2 against 9,800 um2).
+  stations' gated scoreboard clock nets, which the station's tree stage
+  estimates 59 ps early (`runs/rsf_station_clock_estimates.rst`).
+- Both die-area goals are missed (station 12,547 um2 against 9,800 um2,
+  top 127,729 um2 against 104,000 um2).
 
 Since the release, the station's tree stage puts clock gates with a late
 enable on SLVT (commit `fc1d67f`, station run 20,
