@@ -356,3 +356,49 @@ the flow. The next thing to try is the incremental global route that the
 closing notes describe for ECOs (``global_route -start_incremental`` before
 the edits and ``-end_incremental`` after them), which keeps the full routing
 demand of the untouched nets instead of their wires as blockages.
+
+Fifth attempt: zero adjustments on station run 21
+-------------------------------------------------
+
+The zero-adjustment probe ran again, alone beside the top's sign-off, on a
+copy of station run 21's ``6_route.odb`` (the flow at this commit; run 21
+reproduced run 20's route and sign-off) in a scratch folder, at the stage's
+pinned 8 threads. Run 21's route had left 5 markers, so the stage padded 15
+scoreboard cells around them.
+
+.. code-block:: text
+
+   timing eco_before: setup ss WNS -45.3 ps, TNS -2649.6 ps, hold ss WNS 21.5 ps, hold ff WNS 1.2 ps
+   timing eco_design_repair: setup ss WNS -45.3 ps, TNS -2492.6 ps, hold ff WNS -25.8 ps
+   timing eco_setup_repair: setup ss WNS -26.6 ps, TNS -76.7 ps, hold ff WNS -25.8 ps
+   timing eco_hold_repair: setup ss WNS -26.6 ps, TNS -76.7 ps, hold ff WNS 8.0 ps
+   eco edits: 126 cells added, 112 resized, 8 moved, 519 routed nets cleared
+   [INFO GRT-0018] Total wirelength: 18809 um
+   eco route: DRT-1231 at u_scoreboard/g_group\[15\].ctx\[3\]\[5\]$_DFFE_PP_/SE, attempt 1; ...
+   eco route: 0 violations after the first route
+
+The global route of the 645 nets had no overflow, and the detailed route
+went from 6,579 violations to 0 in 22 iterations, so the 5 scoreboard
+markers were gone as well. The kernel then killed the session for memory
+while it extracted the result (the top's sign-off and ``make checks`` ran
+beside it), after ``6_eco.odb`` was written. A separate session extracted
+that database and timed it with the station's SDC:
+
+.. code-block:: text
+
+   eco after: setup ss WNS -88.7 ps TNS -1927.8 ps, hold ss 21.7, hold ff 3.1
+
+The worst path is ``desc_in[247]`` into ``u_desc_pipe/desc_out[247]``. On
+it, the stage's electrical repair put a wire buffer (``wire11428``, BUFx3
+SLVT), after which hold at FF read -25.8 ps (whether on this path was not
+read), and its hold repair added ``hold11498`` (HB2xp67) ahead of the
+tree stage's hold buffer ``hold8668``. Extracted, the two delay cells take
+119.2 and 155.1 ps at SS. Both repairs judged the path on placement estimates of the
+changed nets. The next worst paths are the bypass count into the response
+head registers (-68.3 ps) and ``eng_req_data[143]`` (-48.3 ps).
+
+So with zero adjustments the stage routes clean and removes the route's
+markers, but its repair, on estimates, leaves setup worse than the routed
+database it started from. The stage stays out of the flow. Not tried: the
+electrical repair kept off the port paths that hold binds, or a second
+repair round on the extracted result of the first.

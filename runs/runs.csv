@@ -24,7 +24,7 @@ rsf_station_11_aligned_registers,rsf_station,global_route,-101.5,-5751.3,9.7,0,,
 rsf_fabric_6_routed,rsf_fabric,cts,2.3,0.0,-17.4,,,2771.5,17278,72e34d6,stand-in views from station run 11; register trees LVT; hold at ff (ss -21.4)
 rsf_fabric_6_routed,rsf_fabric,global_route,-52.4,-1064.3,5.6,0,,2781.6,17313,72e34d6,cop and reset inputs lead setup; hold at ff
 rsf_fabric_6_routed,rsf_fabric,detailed_route,,,,,0,2781.6,17313,72e34d6,7 passes in 1 h 49 min at 6 threads
-rsf_station_11_aligned_registers,rsf_station,detailed_route,-135.5,,3.0,,0,3996.0,30384,72e34d6,15 passes in 84 min at 8 threads; extracted timing (setup ss, hold ff); ECO setup repair stops with RSZ-0074
+rsf_station_11_aligned_registers,rsf_station,detailed_route,-135.5,,3.0,,0,3996.0,30384,72e34d6,15 passes in 84 min at 8 threads; extracted timing (setup ss; hold ff); ECO setup repair stops with RSZ-0074
 rsf_fabric_6_routed,rsf_fabric,signoff,-96.3,,6.1,,,2781.6,17313,3a5673f,whole sign-off run over the routed station's views; output setup -96.3 ps and internal -57.2 ps at ss; hold at ff from the views stage
 rsf_station_11_aligned_registers,rsf_station,signoff,-135.5,,-16.4,,,3996.0,30384,3a5673f,two whole sign-off runs (second with --record); hold at ff
 rsf_station_12_floorplan_attempts,rsf_station,cts,-1.5,-1.5,6.1,2693,,,,29602d3,north_south: register files lying in a north and a south row; overflow from a three-iteration probe; full global route not converged after 65 extra iterations
@@ -33,7 +33,7 @@ rsf_station_13_routed_outline,rsf_station,cts,-33.0,-137.2,3.1,,,3942.3,29614,c4
 rsf_station_13_routed_outline,rsf_station,global_route,-176.5,-29880.7,-23.7,80,,,,dc44dd3,30 extra iterations at 0.20 with congestion allowed; no repair on route parasitics (GRT-0228)
 rsf_fabric_7_routed,rsf_fabric,global_route,-55.0,-3894.0,4.5,0,,2858.9,17503,27cc028,over stand-in views of a station run 13 tree; engine request inputs into the stations lead setup
 rsf_fabric_7_routed,rsf_fabric,detailed_route,,,,,0,2858.9,17503,27cc028,55 min at 6 threads
-rsf_station_13_routed_outline,rsf_station,detailed_route,,,,,5681,,,2314ec1,stopped unfinished in the fourth pass after 35 min at 12 threads (22457 after the first, 6921 after the third)
+rsf_station_13_routed_outline,rsf_station,detailed_route,,,,,5681,,,2314ec1,stopped unfinished in the fourth pass after 35 min at 12 threads (22457 after the first; 6921 after the third)
 rsf_station_14_release,rsf_station,global_route,-245.1,-1965.6,-40.5,0,,3980.3,30195,77eab67,clean clone; hold repair on placement estimates left a weak hold cell at wb_in_data[81] driving 25.8 fF (607 ps slew); before repair -146.2 ps
 rsf_station_14_release,rsf_station,detailed_route,,,,,33,,,77eab67,not converged: stopped at 33 markers after 42 iterations (four unchanged) and about 5 h 33 min at 8 threads
 rsf_fabric_8_release,rsf_fabric,global_route,-80.2,-5164.7,5.0,0,,2862.9,17523,77eab67,over the station's run 14 tree views; hold +12.6 ps at SS and +5.0 ps at FF
@@ -51,7 +51,7 @@ rsf_station_16_padded,rsf_station,detailed_route,,,,,102,3983.0,30147,f6f259a,26
 rsf_station_16_padded,rsf_station,signoff,-77.6,-3821.0,-7.5,,102,3983.0,30147,f6f259a,whole run with --record: failed drc and slack (a stale hold TT row); open routing lvs clocks electrical goals; setup leads on eng_rsp_ready into the head clock gate; ir power rtl equiv bench gatesim mutants pass
 rsf_fabric_10_eco,rsf_fabric,global_route,-80.6,-5169.4,5.0,0,,2863.4,17523,f6f259a,over the station's run 16 tree views; hold +12.6 ps at SS
 rsf_fabric_10_eco,rsf_fabric,detailed_route,,,,,0,2863.4,17523,f6f259a,1989 s at 6 threads
-rsf_fabric_10_eco,rsf_fabric,eco,-58.4,-605.0,7.4,,0,2874.7,17630,f6f259a,extracted after the routed ECO against station run 16's views (-85.1 ps before); 104 buffers for slew and capacitance, 5 hold buffers; edits routed clean in 1472 s at 8 threads
+rsf_fabric_10_eco,rsf_fabric,eco,-58.4,-605.0,7.4,,0,2874.7,17630,f6f259a,extracted after the routed ECO against station run 16's views (-85.1 ps before); 104 buffers for slew and capacitance; 5 hold buffers; edits routed clean in 1472 s at 8 threads
 rsf_fabric_10_eco,rsf_fabric,signoff,-58.2,-593.9,7.4,,0,2874.7,17630,f6f259a,whole run with --record over station run 16's views: nothing failed; open ir slack clocks electrical levels goals; drc routing lvs pass; slew 4 and capacitance 3 pins over after the ECO
 rsf_station_17_route,rsf_station,detailed_route,,,,,26,3983.0,30147,c7e0299,route stage without the marker reroute; 7202 s at 14 threads from run 16's global route; markers identical to run 16's first route; four attempts to clear the scoreboard window failed (record)
 rsf_station_17_route,rsf_station,signoff,-77.6,-3816.0,-7.4,,26,3983.0,30147,c7e0299,whole run with --record: failed drc on the stale V4 pending row (removed); open routing lvs slack clocks electrical goals; 4 shorts and 2 M4 errors left; --release run FAIL with 22 passed
@@ -75,3 +75,15 @@ rsf_fabric_13_clean_checkout,rsf_fabric,signoff,-55.2,,9.9,,0,,,e310f77,--record
 rsf_station_20_slvt_gates,rsf_station,global_route,-25.8,-150.0,10.0,0,,3962.8,29962,fc1d67f,tree stage puts 64 clock gates and clones with under 25 ps of enable slack on SLVT (from run 19's placement); three other attempts in the record
 rsf_station_20_slvt_gates,rsf_station,detailed_route,,,,,5,3962.8,29962,fc1d67f,3986 s at 14 threads beside other runs; 5 M2 markers in the scoreboard window (run 19: 1)
 rsf_station_20_slvt_gates,rsf_station,signoff,-45.3,-2582.0,1.2,,5,3962.8,29962,fc1d67f,setup -72.9 to -45.3 ps (255 endpoints); hold at FF met; slew 72 pins; clock slew 78 pins; top not rebuilt over it
+rsf_station_21_head,rsf_station,global_route,-25.8,-150.0,10.0,0,,3962.8,29962,6f533b9,the flow at this commit in the development folder; the tree stage's content stamp there did not match the committed script and the stages from the tree on ran again; equal to run 20
+rsf_station_21_head,rsf_station,detailed_route,,,,,5,3962.8,29962,6f533b9,3348 s at 14 threads beside the top's route; the same 5 markers as run 20
+rsf_station_21_head,rsf_station,signoff,-45.3,-2582.0,1.2,,5,3962.8,29962,6f533b9,--record: SIGNOFF OPEN 22 passed; every line equal to run 20
+rsf_station_21_port_buffers_all,rsf_station,cts,-45.7,-820.7,-21.8,,,4050.8,30970,6f533b9,probe from run 21's placement inputs: every port buffer held at its pin through global placement; 3485 hold buffers; global route stopped at repair with GRT-0183 (setup -249.2 ps before repair); not in the flow
+rsf_station_21_port_buffers_out,rsf_station,cts,-26.3,-29.1,-8.4,,,3930.7,29605,6f533b9,probe: output buffers only held at their pins; global route ended in congestion (GRT-0116; 166 overflowing edges; 158 of 160 gcells at x = 65 to 80 um); not in the flow
+rsf_station_21_eco_zero_adjust,rsf_station,eco,-88.7,-1927.8,3.1,0,0,3974.0,30074,6f533b9,probe: routed ECO with zero layer adjustments on run 21; 126 cells added 112 resized; routed clean (the 5 markers gone); extracted setup worse than before (-45.3); not in the flow
+rsf_station_21_port_buffers_late,rsf_station,global_route,-37.3,-428.0,10.0,0,,4061.8,30382,6f533b9,probe: output buffers moved to their pins after global placement; routes like run 21 (15 extra iterations); lane outputs lead (eb_out_data[53] -37.3 ps); not routed in detail; not in the flow
+rsf_fabric_14_head,rsf_fabric,global_route,-65.2,-9857.7,5.0,0,,2876.9,17529,6f533b9,the flow at this commit over station run 21's tree-stage views in the development folder
+rsf_fabric_14_head,rsf_fabric,detailed_route,,,,,0,2876.9,17529,6f533b9,1892 s at 6 threads beside the station's route
+rsf_fabric_14_head,rsf_fabric,eco,-29.2,-1235.4,2.1,,0,2911.1,17875,6f533b9,against station run 21's views; 353 cells added 45 resized; route clean
+rsf_fabric_14_head,rsf_fabric,signoff,-28.0,,3.4,,0,2911.1,17875,6f533b9,--record: SIGNOFF OPEN 24 passed once the electrical slew and capacitance pending rows were removed (the first run failed electrical on them: nothing failed under them); setup -55.2 to -28.0 ps; make checks: flat setup -45.3 ps; flat hold -0.5 and -3.0 ps; skew 109.6 and 84.8 ps
+rsf_station_21_port_chains,rsf_station,cts,1.4,0.0,9.3,,,3919.3,29149,6f533b9,probe: output buffers and their driving chains (742 registers) moved to the pins after global placement; port register 71.9 ps late; global route ended in congestion at the east edge (GRT-0116; 186 overflowing edges); not in the flow

@@ -11,49 +11,47 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_12_top_metal`
+The picture is the routed top level of run `rsf_fabric_14_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_18_wide_straps` (`make rsf_station-routed-picture`). The
-release run (runs 19 and 13) reproduced both databases.
+run `rsf_station_21_head` (`make rsf_station-routed-picture`).
 
-**Status: release 1.0, not signed off.** Release 1.0 is the flow at commit
-`e310f77`, which `make signoff SIGNOFF_ARGS=--record` rebuilt from a clean
-checkout on 2026-12-23 (station run 19 and fabric run 13,
-`runs/release_1_0.rst`). That run reproduced the development runs 18 and
-12 figure for figure, and the table below gives its figures. Neither level
-passes: the station's run ends `SIGNOFF OPEN` with routing, lvs, slack,
-clocks, electrical and goals open, and the top's ends `SIGNOFF OPEN` with
-ir, slack, clocks, electrical, levels and goals open; `drc` passes at both
-levels and `lvs` and `routing` at the top. The hand-off views were built by
-that run from the station's detailed route (`6_route.odb`) and the top's
-routed ECO (`6_eco.odb`).
+**Status: not signed off; release 1.0 stands at commit `e310f77`.** The
+flow at this commit differs from release 1.0 in one step: the station's tree
+stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
+`runs/rsf_station_20_slvt_gates.rst`). Station run 21 and fabric run 14
+built it with the make targets of `make signoff`, in the development
+folder from the release's station placement (the same bytes), and the table
+below gives their figures. Neither level passes: the station's run ends
+`SIGNOFF OPEN` with routing, lvs, slack, clocks, electrical and goals open
+(run 21 equals run 20 line for line, `runs/rsf_station_21_signoff.txt`),
+and the top's with ir, slack, clocks, levels and goals open
+(`runs/rsf_fabric_14_signoff.txt`); `drc` passes at both levels and `lvs`,
+`routing` and `electrical` at the top. The hand-off views come from the
+station's detailed route (`6_route.odb`) and the top's routed ECO
+(`6_eco.odb`).
 
-- The station misses setup by 72.9 ps at SS on `eng_rsp_ready` into the
-  response head clock gate and output setup by 20.6 ps, hold by 0.3 ps at
-  FF on one lane input, and keeps one M2 short in the scoreboard window
-  (`routing`, `lvs`); 95 pins miss the slew limit at SS (22 of them clock
-  gates' scan enable pins) and 127 clock pins the clock slew limit at TT.
-- The top misses setup by 55.2 ps on the engine response ready inputs into
-  the stations and output setup by 2.8 ps on a station scan output; its IR
-  drop is 4.30% on VDD and 4.10% on VSS against 2.2%, and 1 pin misses the
-  slew limit and 1 the capacitance limit.
-- Flat over both levels: setup -51.0 ps at SS, hold passes at SS and FF;
-  skew 132.0 ps at SS and 113.0 ps at FF against 100 ps, led by the
-  stations' gated scoreboard clock nets, which the station's tree stage
-  estimates 59 ps early (`runs/rsf_station_clock_estimates.rst`).
+- The station misses setup by 45.3 ps at SS (255 endpoints, led by its
+  reset register into the scoreboard counts) and output setup by 24.0 ps on
+  the eastbound lane outputs, and keeps one M2 short and 5 router markers in
+  the scoreboard window (`routing`, `lvs`); 72 pins miss the slew limit at
+  SS and 78 clock pins the clock slew limit at TT. Hold passes at every
+  corner.
+- The top misses setup by 28.0 ps on an engine request input into a
+  station (the station's own miss on that input, seen through its view)
+  and output setup by 9.8 ps on a coprocessor request port; its IR drop is
+  4.29% on VDD and 4.10% on VSS against 2.2%, and 2 clock pins miss the
+  clock slew limit.
+- Flat over both levels: setup -45.3 ps at SS; hold -0.5 ps at SS and
+  -3.0 ps at FF on a top input port, counted from a station register that
+  the flat check takes as the budget reference (the top's own sign-off meets
+  hold there); skew 109.6 ps at SS against 100 ps, 84.8 ps at FF.
+- The station's Liberty views are up to 168.1 ps optimistic against flat
+  timing at the station edges. The cause is traced: the station's output
+  buffers stand up to 196 um from their pins, with up to 7.7 kohm of wire
+  behind an output pin (`runs/rsf_station_port_buffers.rst`).
 - Both die-area goals are missed (station 12,547 um2 against 9,800 um2,
   top 127,729 um2 against 104,000 um2).
-
-Since the release, the station's tree stage puts clock gates with a late
-enable on SLVT (commit `fc1d67f`, station run 20,
-`runs/rsf_station_20_slvt_gates.rst`). On the station alone that took
-sign-off setup from -72.9 ps to -45.3 ps and the head gate path to -26.9 ps,
-and hold at FF now passes, but the route left 5 markers instead of 1 and the
-failing endpoints grew from 172 to 255. The top was not rebuilt over it, so
-`make signoff` at this commit no longer reproduces the table below, whose
-figures are the release's. The station's pending rows describe run 20, the
-top's run 13.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -64,31 +62,31 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -72.9 ps, 172 endpoints (sign-off) | rsf_station_19_clean_checkout | e310f77 |
-| hold, station | WNS >= 0 | met at SS and TT, -0.3 ps at FF, 1 endpoint (sign-off) | rsf_station_19_clean_checkout | e310f77 |
-| setup at SS, top | WNS >= 0 | -55.2 ps inside, -2.8 ps on outputs (sign-off over the station's views) | rsf_fabric_13_clean_checkout | e310f77 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (sign-off over the station's views) | rsf_fabric_13_clean_checkout | e310f77 |
-| flat timing, both levels, SS | no violation | setup -51.0 ps (through a station edge, to u_station_n2's response head clock gate), hold +10.2 ps | make checks in make signoff, runs 19 and 13 | e310f77 |
-| flat timing, both levels, FF | no violation | setup +111.5 ps, hold +3.9 ps | make checks in make signoff, runs 19 and 13 | e310f77 |
-| insertion delay | <= 595 ps | 513.9 ps at SS, 344.0 ps at FF, flat | make checks in make signoff, runs 19 and 13 | e310f77 |
-| skew, fabric-wide | <= 100 ps | 132.0 ps at SS and 113.0 ps at FF: **missed** (across the centre, n1 to n2: 130.1 and 111.9 ps) | make checks in make signoff, runs 19 and 13 | e310f77 |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks in make signoff, runs 19 and 13 | e310f77 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_19_clean_checkout | e310f77 |
-| hold buffers | < 8% of cell area a level | station 6.83%; top 2.03% | make checks in make signoff, runs 19 and 13 | e310f77 |
-| SLVT share | <= 28% of cells | station 2.66%; top 4.12% | make checks in make signoff, runs 19 and 13 | e310f77 |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_19_clean_checkout | e310f77 |
-| static IR drop, top | <= 2.2% | 4.30% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_13_clean_checkout | e310f77 |
-| routing and LVS, station | no marker, no short | 1 router marker, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_19_clean_checkout | e310f77 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 19 and 13 | e310f77 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks in make signoff, runs 19 and 13 | e310f77 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks in make signoff, runs 19 and 13 | e310f77 |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_19_clean_checkout | e310f77 |
-| requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 19 and 13 | e310f77 |
-| responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 19 and 13 | e310f77 |
-| far latency | <= 11 cycles | 10 | signoff bench, runs 19 and 13 | e310f77 |
-| RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 19 and 13 | e310f77 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, runs 19 and 13 | e310f77 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, runs 19 and 13 | e310f77 |
+| setup at SS, station | WNS >= 0 | -45.3 ps, 255 endpoints; output setup -24.0 ps, 11 endpoints (sign-off) | rsf_station_21_head | 6f533b9 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+1.2 ps at FF, sign-off) | rsf_station_21_head | 6f533b9 |
+| setup at SS, top | WNS >= 0 | -28.0 ps inside, -9.8 ps on outputs (sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+3.4 ps, sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
+| flat timing, both levels, SS | no violation | setup -45.3 ps (inside u_station_n1, reset register to the scoreboard counts), hold -0.5 ps on a top input port against the flat budget reference | make checks, runs 21 and 14 | 6f533b9 |
+| flat timing, both levels, FF | no violation | setup +118.7 ps, hold -3.0 ps on the same top input port | make checks, runs 21 and 14 | 6f533b9 |
+| insertion delay | <= 595 ps | 482.2 ps at SS, 313.2 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
+| skew, fabric-wide | <= 100 ps | 109.6 ps at SS: **missed**; 84.8 ps at FF (across the centre at SS, n1 to n2: 107.6 ps) | make checks, runs 21 and 14 | 6f533b9 |
+| H-tree tap spread | <= 20 ps | 1.6 ps at SS, 1.1 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_21_head | 6f533b9 |
+| hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 21 and 14 | 6f533b9 |
+| SLVT share | <= 28% of cells | station 2.81%; top 4.67% | make checks, runs 21 and 14 | 6f533b9 |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_21_head | 6f533b9 |
+| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_14_head | 6f533b9 |
+| routing and LVS, station | no marker, no short | 5 router markers, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_21_head | 6f533b9 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 21 and 14 | 6f533b9 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 21 and 14 | 6f533b9 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 21 and 14 | 6f533b9 |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_21_head | 6f533b9 |
+| requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
+| responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
+| far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
+| RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 14 | 6f533b9 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 21 | 6f533b9 |
 | CI time | about 20 minutes | 544 s | clean clone, empty HOME | 3a7f2ab |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
