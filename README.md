@@ -87,7 +87,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 14 | 6f533b9 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 21 | 6f533b9 |
-| CI time | about 20 minutes | 544 s | clean clone, empty HOME | 3a7f2ab |
+| CI time | about 20 minutes | 527 s | clean clone, empty HOME | 4ab5a52 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -149,7 +149,7 @@ make ci
 (7 jobs), and the flow (8 threads) through the station's placement with its
 floorplan and scan check and its `signoff run --early`, then the top's
 synthesis and its `signoff run --early` on the synthesized netlist. The top
-is not placed in CI. On a clean clone of commit `3a7f2ab` with an empty HOME it passed in 544 s
+is not placed in CI. On a clean clone of commit `4ab5a52` with an empty HOME it passed in 527 s
 (9 minutes) with no other run beside it.
 
 ## Building
