@@ -402,3 +402,28 @@ markers, but its repair, on estimates, leaves setup worse than the routed
 database it started from. The stage stays out of the flow. Not tried: the
 electrical repair kept off the port paths that hold binds, or a second
 repair round on the extracted result of the first.
+
+Sixth attempt: zero adjustments, no electrical repair (station run 21)
+---------------------------------------------------------------------
+
+The same probe without the stage's electrical repair, so that no wire
+buffer lands on a port path, on a fresh copy of run 21's database at 8
+threads:
+
+.. code-block:: text
+
+   timing eco_setup_repair: setup ss WNS -26.6 ps, TNS -76.7 ps, hold ss WNS 7.7 ps, hold ff WNS -17.3 ps
+   timing eco_hold_repair: setup ss WNS -26.6 ps, TNS -76.7 ps, hold ss WNS 21.5 ps, hold ff WNS 8.0 ps
+   eco edits: 105 cells added, 103 resized, 8 moved, 495 routed nets cleared
+   eco route: 0 violations after the first route
+   timing eco_after: setup ss WNS -95.1 ps, TNS -4575.2 ps, hold ss WNS 21.8 ps, hold ff WNS 6.7 ps
+
+The route was clean again after 28 iterations, and the extracted setup
+worse again: the worst path now runs from the bypass count
+``u_response_queue/u_eb_bypass/count[1]`` into the response head register
+``head_data[151]``, through four BUFx6f gain buffers whose stages read 91.2,
+73.6, 110.9 and 137.0 ps extracted. Setup repair had sized cells on that
+path, so their nets were cleared and routed again. Here too the repair's
+figures (-26.6 ps) came from placement estimates of the changed nets, and
+the extracted ones are 68.5 ps worse; the nets' new routes were not
+measured against their old ones. The stage stays out of the flow.

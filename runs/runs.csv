@@ -87,3 +87,4 @@ rsf_fabric_14_head,rsf_fabric,detailed_route,,,,,0,2876.9,17529,6f533b9,1892 s a
 rsf_fabric_14_head,rsf_fabric,eco,-29.2,-1235.4,2.1,,0,2911.1,17875,6f533b9,against station run 21's views; 353 cells added 45 resized; route clean
 rsf_fabric_14_head,rsf_fabric,signoff,-28.0,,3.4,,0,2911.1,17875,6f533b9,--record: SIGNOFF OPEN 24 passed once the electrical slew and capacitance pending rows were removed (the first run failed electrical on them: nothing failed under them); setup -55.2 to -28.0 ps; make checks: flat setup -45.3 ps; flat hold -0.5 and -3.0 ps; skew 109.6 and 84.8 ps
 rsf_station_21_port_chains,rsf_station,cts,1.4,0.0,9.3,,,3919.3,29149,6f533b9,probe: output buffers and their driving chains (742 registers) moved to the pins after global placement; port register 71.9 ps late; global route ended in congestion at the east edge (GRT-0116; 186 overflowing edges); not in the flow
+rsf_station_21_eco_no_design_repair,rsf_station,eco,-95.1,-4575.2,6.7,0,0,,,6f533b9,probe: zero adjustments and no electrical repair on run 21; 105 cells added 103 resized; routed clean; extracted setup worse (bypass count into the response head through rerouted gain buffers); not in the flow
