@@ -98,7 +98,212 @@ proc snapshot_block {} {
     return [dict create masters $masters locations $locations connections $connections]
 }
 
-# Cells that kept their master and place are locked, so only new and
+# A master of the same size and the same pin shapes as another, as the
+# kit's Vt flavours of one cell are: a swap between them leaves the cell's
+# place legal and its wires connected
+proc master_pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
+proc same_footprint {a b} {
+    if {$a eq $b} {
+        return 1
+    }
+    if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+        return 0
+    }
+    return [expr {[master_pin_shapes $a] eq [master_pin_shapes $b]}]
+}
+
+# Whether a cell kept its master or took one of the same footprint
+proc footprint_kept {masters inst} {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        return 0
+    }
+    set old [[ord::get_db] findMaster [dict get $masters $name]]
+    return [same_footprint $old [$inst getMaster]]
+}
+
+# Cells on every path with less than guard ps of hold slack at the given
+# scenes, so that a setup repair can be kept off them
+proc hold_critical_cells {scenes guard} {
+    set cells {}
+    foreach scene $scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $guard \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set inst [[get_property $point pin] instance]
+                if {$inst ne "NULL" && $inst ne ""} {
+                    lappend cells [get_full_name $inst]
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Puts each named cell whose master changed since the snapshot back on its
+# old master. Returns how many were put back.
+proc restore_masters {snapshot names} {
+    set block [ord::get_db_block]
+    set masters [dict get $snapshot masters]
+    set restored 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} continue
+        set old [dict get $masters [$inst getName]]
+        if {[[$inst getMaster] getName] ne $old} {
+            replace_cell [get_cells $name] $old
+            incr restored
+        }
+    }
+    return $restored
+}
+
+# Cells whose master changed to one of another footprint since the
+# snapshot are put back on their old master. Returns how many were.
+proc restore_other_footprints {snapshot} {
+    set masters [dict get $snapshot masters]
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && ![footprint_kept $masters $inst]} {
+            lappend names $name
+        }
+    }
+    return [restore_masters $snapshot $names]
+}
+
+# Cells that are new, changed footprint or moved since the snapshot
+proc footprint_changes {snapshot} {
+    set masters [dict get $snapshot masters]
+    set locations [dict get $snapshot locations]
+    set changes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![footprint_kept $masters $inst] || [dict get $locations $name] ne [$inst getLocation]} {
+            lappend changes $name
+        }
+    }
+    return $changes
+}
+
+# How many cells took another master since the snapshot
+proc swapped_cells {snapshot} {
+    set masters [dict get $snapshot masters]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+# Cells that drive a clock net: clock buffers, clock gates and the clock
+# inverters of the tree
+proc clock_driving_cells {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend cells [[$iterm getInst] getName]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Worst slack of the paths through a set of pins at one scene, or a large
+# figure when there is none
+proc pins_worst_slack {direction pins delay scene} {
+    set paths [find_timing_paths -$direction $pins -path_delay $delay -scenes $scene \
+                   -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Setup repair does not swap registers, so a register that still ends a
+# failing path is offered its master's faster Vt flavours of the same
+# footprint, in order. A swap stays only if the register's own endpoint
+# gains setup slack and every path that it launches or ends keeps at least
+# hold_floor ps of hold slack at each hold scene and does not turn a met
+# setup check into a failing one. Returns the names of the swapped registers.
+proc swap_late_registers {setup_scene hold_scenes hold_floor flavours} {
+    set block [ord::get_db_block]
+    set swapped {}
+    # Each timing query frees the paths of the one before, so the failing
+    # endpoints are taken as names first
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -scenes $setup_scene -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set sta_inst [$pin instance]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+        lappend endpoints [list [get_full_name $sta_inst] [get_full_name $pin] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint name pin_name start_slack
+        set pin [get_pins $pin_name]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        set cell [get_cells $name]
+        set master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem vt]} continue
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        set best_slack $start_slack
+        set best_master [$master getName]
+        set from_setup [pins_worst_slack from $cell max $setup_scene]
+        foreach flavour $flavours {
+            if {$flavour eq $vt} continue
+            set candidate [[ord::get_db] findMaster ${stem}$flavour]
+            if {$candidate eq "NULL" || ![same_footprint $master $candidate]} continue
+            replace_cell $cell ${stem}$flavour
+            set slack [pins_worst_slack to $pin max $setup_scene]
+            set hold_ok 1
+            foreach scene $hold_scenes {
+                if {[pins_worst_slack from $cell min $scene] < $hold_floor ||
+                    [pins_worst_slack to $inputs min $scene] < $hold_floor} {
+                    set hold_ok 0
+                }
+            }
+            set new_from_setup [pins_worst_slack from $cell max $setup_scene]
+            if {$slack > $best_slack && $hold_ok && ($new_from_setup >= 0 || $new_from_setup >= $from_setup)} {
+                set best_slack $slack
+                set best_master ${stem}$flavour
+            }
+        }
+        replace_cell $cell $best_master
+        if {$best_master ne [$master getName]} {
+            lappend swapped $name
+            puts [format "eco registers: %s %s -> %s, setup slack %.1f -> %.1f ps" \
+                $name [$master getName] $best_master $start_slack $best_slack]
+        }
+    }
+    return $swapped
+}
+
+# Cells that kept their footprint and place are locked, so only new and
 # resized cells, and those named in free, move
 proc legalize_edits {snapshot {free {}}} {
     set block [ord::get_db_block]
@@ -108,7 +313,7 @@ proc legalize_edits {snapshot {free {}}} {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {$name in $free} continue
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[footprint_kept $masters $inst]} {
             lappend unchanged $inst
             $inst setPlacementStatus LOCKED
         }
@@ -121,7 +326,8 @@ proc legalize_edits {snapshot {free {}}} {
 }
 
 # Every net whose pins changed, or whose cells are new, resized or moved,
-# loses its wires, so that the router draws it again
+# loses its wires, so that the router draws it again. A cell swapped to a
+# master of the same footprint keeps its nets' wires.
 proc clear_edited_nets {snapshot} {
     set block [ord::get_db_block]
     set masters [dict get $snapshot masters]
@@ -129,6 +335,7 @@ proc clear_edited_nets {snapshot} {
     set connections [dict get $snapshot connections]
     set added 0
     set resized 0
+    set swapped 0
     set moved 0
     set touched {}
     foreach inst [$block getInsts] {
@@ -136,12 +343,14 @@ proc clear_edited_nets {snapshot} {
         if {![dict exists $masters $name]} {
             incr added
             lappend touched $inst
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        } elseif {![footprint_kept $masters $inst]} {
             incr resized
             lappend touched $inst
         } elseif {[dict get $locations $name] ne [$inst getLocation]} {
             incr moved
             lappend touched $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr swapped
         }
     }
     set cleared {}
@@ -167,7 +376,7 @@ proc clear_edited_nets {snapshot} {
             incr rerouted
         }
     }
-    puts "eco edits: $added cells added, $resized resized, $moved moved, $rerouted routed nets cleared"
+    puts "eco edits: $added cells added, $resized resized, $swapped swapped in place, $moved moved, $rerouted routed nets cleared"
 }
 
 # The router can stop on a routed database with DRT-1231 (a pin without an

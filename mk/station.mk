@@ -19,9 +19,10 @@ endif
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 
-# The final database comes from detailed routing, or from the ECO once
-# sign-off has asked for one (make STATION_ECO=1)
-STATION_ECO ?=
+# The final database comes from the ECO on the routed database (Vt swaps
+# for setup and a reroute at the route's markers); make STATION_ECO= takes
+# detailed routing's database
+STATION_ECO ?= 1
 STATION_ROUTED := $(if $(STATION_ECO),6_eco.odb,6_route.odb)
 
 # Stage inputs

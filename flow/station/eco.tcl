@@ -1,14 +1,22 @@
-# rsf_station timing ECO on the routed database
+# rsf_station ECO on the routed database: setup repair by Vt swaps
 #
 # Reads the routed database and the SPEF that the extraction stage wrote from
-# it in a session of its own, repairs slew, capacitance, setup and hold on
-# those parasitics, pads the cells at the route's markers, legalizes the new,
-# resized and padded cells, clears the nets that they touch, routes them
-# again and writes 6_eco.odb.
+# it in a session of its own, repairs setup on those parasitics by swapping
+# cells between the kit's Vt flavours of one cell, and writes 6_eco.odb.
+#
+# Such a swap keeps the cell's size and pin shapes, so the cell keeps its
+# place, every net keeps its wires, and the extracted parasitics that the
+# repair reads stay those of the result. The stage changes no wire, and it
+# stops if any net would need routing again. Buffering, sizing and rerouting
+# are left out: on station runs 19 and 21 every repair that changed nets
+# (wire, gain and hold buffers, resized drivers) was judged on placement
+# estimates of those nets, and their new routes came out 50 to 260 ps slower
+# extracted; rerouting only the 39 nets at the route's 5 markers took setup
+# from -45.3 to -164.0 ps (runs/rsf_station_eco_stage.rst). So the markers
+# stay as the route left them.
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
-source flow/station/padding.tcl
 source flow/routed.tcl
 set_thread_count $::env(THREADS)
 
@@ -20,15 +28,8 @@ file mkdir $report_dir
 read_db $build_dir/6_route.odb
 load_libraries
 apply_vt_plan
-pad_pin_dense_cells
 set_kit_parasitics
 refuse_empty_matches
-set_routing_layers -signal M2-M5 -clock M4-M5
-# The same track adjustments as the global route stage
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.25
 
 set block [ord::get_db_block]
 set renamed [rename_nets_apart_from_instances]
@@ -58,58 +59,59 @@ report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> 
 
 set snapshot [snapshot_block]
 
-# Cells at the route's markers
-# Each cell within half a micron of a marker that the route left gets two
-# more free sites at each side and is legalized with the new cells, so that
-# its pins draw apart and its nets are routed again.
-set markers [read_route_markers $report_dir/route_drc_final.rpt]
-set dbu [$block getDbUnitsPerMicron]
-set marker_cells {}
-foreach marker $markers {
-    lassign $marker x1 y1 x2 y2
-    set lx [expr {round(($x1 - 0.5) * $dbu)}]
-    set ly [expr {round(($y1 - 0.5) * $dbu)}]
-    set ux [expr {round(($x2 + 0.5) * $dbu)}]
-    set uy [expr {round(($y2 + 0.5) * $dbu)}]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $lx || [$box xMin] > $ux || [$box yMax] < $ly || [$box yMin] > $uy} continue
-        lappend marker_cells [$inst getName]
-    }
-}
-set marker_cells [lsort -unique $marker_cells]
-# One name at a time: get_cells matches a bracketed name given alone, and
-# none of those in a list
-foreach name $marker_cells {
-    set_placement_padding -instances [get_cells $name] -left 2 -right 2
-}
-puts "eco markers: [llength $markers] markers in the route report, [llength $marker_cells] cells padded: $marker_cells"
+# Guard
+# A faster cell on a hold path takes hold slack: the same swaps without a
+# guard took hold at FF from +1.2 to -17.3 ps on station run 21. Every cell
+# on a path with under hold_guard ps of hold slack at either corner is held
+# out, and so is every cell that drives a clock net (clock buffers and
+# clock gates), since a swap there moves clock arrivals that the tree
+# balanced and that the port budgets are counted from.
+set hold_guard 25.0
+set guarded [hold_critical_cells {ss ff} $hold_guard]
+set clock_drivers [clock_driving_cells]
+puts "eco guard: [llength $guarded] cells on paths with under $hold_guard ps of hold slack and [llength $clock_drivers] clock drivers held out"
+set guarded [lsort -unique [concat $guarded $clock_drivers]]
 
-# Repair
-# Clock gates are not cloned: a clone would clock part of a gate's
-# registers from a branch that the tree did not balance.
+# Setup repair by Vt swaps
+# The repair moves nothing but Vt: no buffering, sizing, pin swap or clock
+# gate clone. The Vt swap move does not heed set_dont_touch, so a guarded
+# cell that the repair swapped, and a cell swapped to a master of another
+# footprint, are put back on their own masters after each round.
+#
+# The repair re-estimates the nets at each swapped cell from placement (it
+# stops with a segmentation fault when run on the routed database as it
+# is), and those estimates read faster than the extracted nets. Since a
+# swap keeps every wire, the SPEF read again after each round gives the
+# extracted timing of the swapped design, and the next round starts from it.
 allow_repair_vt
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
-on_placement_estimates repair_design_with_scan_enable
-report_corner_timing eco_design_repair
-on_placement_estimates repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
-report_corner_timing eco_setup_repair
-on_placement_estimates repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-report_corner_timing eco_hold_repair
+for {set round 1} {$round <= 3} {incr round} {
+    on_placement_estimates repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap" \
+        -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+    report_corner_timing eco_setup_repair_$round
+    set restored [restore_masters $snapshot $guarded]
+    set refitted [restore_other_footprints $snapshot]
+    puts "eco guard: round $round, $restored guarded cells and $refitted cells of another footprint put back on their own masters"
+    read_spef_corners $report_dir/eco_before.spef
+    report_corner_timing eco_setup_repair_${round}_extracted
+}
 
-legalize_edits $snapshot $marker_cells
-clear_edited_nets $snapshot
+# Registers still at the end of a failing path: the setup repair does not
+# swap registers, and the flow keeps them on RVT
+set registers [swap_late_registers ss {ss ff} 5.0 {L SL}]
+puts "eco registers: [llength $registers] registers swapped"
+read_spef_corners $report_dir/eco_before.spef
+report_corner_timing eco_register_swaps
+report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $report_dir/eco_repair_timing.rpt
+report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> $report_dir/eco_repair_timing.rpt
 
-# Supplies of the new cells are joined before routing, as in the global
-# route stage
-global_connect
-stop_unless_supplies_connected VDD VSS
+# Every change must have kept its footprint and place, so that no net
+# needs routing again
+set changes [footprint_changes $snapshot]
+if {[llength $changes] > 0} {
+    error "eco: [llength $changes] cells changed footprint or place: [lrange $changes 0 19]"
+}
+puts "eco edits: [swapped_cells $snapshot] cells swapped in place, no net rerouted"
 stop_unless_vt_plan 28
-
-set violations [route_edits $report_dir 38]
-puts "eco route: $violations violations left"
 report_cell_summary eco
 
 write_db $build_dir/6_eco.odb
@@ -120,7 +122,7 @@ read_spef_corners $report_dir/eco_after.spef
 set after [report_corner_timing eco_after]
 report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $report_dir/eco_timing.rpt
 report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 >> $report_dir/eco_timing.rpt
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps before the edits (extracted)" \
-    [lindex $before 0] [expr {min([lindex $before 2], [lindex $before 4])}]]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after the edits (extracted)" \
-    [lindex $after 0] [expr {min([lindex $after 2], [lindex $after 4])}]]
+puts [format "eco: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps before the edits (extracted)" \
+    [lindex $before 0] [lindex $before 1] [expr {min([lindex $before 2], [lindex $before 4])}]]
+puts [format "eco: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps after the edits (extracted)" \
+    [lindex $after 0] [lindex $after 1] [expr {min([lindex $after 2], [lindex $after 4])}]]
