@@ -427,3 +427,83 @@ path, so their nets were cleared and routed again. Here too the repair's
 figures (-26.6 ps) came from placement estimates of the changed nets, and
 the extracted ones are 68.5 ps worse; the nets' new routes were not
 measured against their old ones. The stage stays out of the flow.
+
+Seventh and eighth attempts: the markers alone (station run 21)
+---------------------------------------------------------------
+
+Two probes on fresh copies of run 21's ``6_route.odb`` at 7 threads each,
+side by side, both with the stage's global route at zero layer adjustments.
+The seventh padded the 15 cells at the route's 5 markers and rerouted their
+nets with no timing repair at all; the eighth did the same after a setup
+repair limited to Vt swaps (``-sequence "vt_swap"``).
+
+.. code-block:: text
+
+   seventh: eco edits: 0 cells added, 0 resized, 0 swapped in place, 8 moved, 39 routed nets cleared
+   seventh: timing eco_after: setup ss WNS -164.0 ps, TNS -4982.8 ps, hold ss WNS 21.5 ps, hold ff WNS 1.6 ps
+   eighth:  timing eco_setup_repair: setup ss WNS -38.4 ps, TNS -85.4 ps, hold ss WNS 7.7 ps, hold ff WNS -17.3 ps
+   eighth:  eco edits: 0 cells added, 21 resized, 92 swapped in place, 8 moved, 84 routed nets cleared
+   eighth:  timing eco_after: setup ss WNS -189.9 ps, TNS -3084.2 ps, hold ss WNS 21.6 ps, hold ff WNS 1.4 ps
+
+Both routes ended clean, so the markers can be routed away, but the nets
+that are drawn again in the scoreboard's hot spot come out far slower. On
+the seventh probe the worst path, ``u_wb_lane/slot_data[141]`` into the
+clock gate ``u_response_queue/u_wb_bypass/g_entry[1].u_gate.u_icg``, runs
+through two of the padded cells, whose stages read 164.0 ps
+(``u_scoreboard/_18258_``, OR3x1) and 153.3 ps (``u_scoreboard/_18323_``,
+OA222x2) extracted. Rerouting in the hot spot is therefore left out of the
+stage, and the markers stay as the route drew them.
+
+Ninth attempt: Vt swaps that keep every wire (in the flow from station run 22)
+------------------------------------------------------------------------------
+
+A swap between the kit's Vt flavours of one cell keeps the cell's size and
+pin shapes, so the cell keeps its place and every net keeps its wires; the
+extracted parasitics that the repair reads then stay those of the result,
+and no net has to be routed again. The stage (``flow/station/eco.tcl``) was
+rewritten around that:
+
+* ``repair_timing -setup -sequence "vt_swap" -skip_pin_swap
+  -skip_gate_cloning -skip_last_gasp`` on the extracted database, still on
+  placement estimates of the nets at each swapped cell, since the repair
+  stopped with a segmentation fault when run on the routed database as it
+  is. The estimates read faster than the extracted nets (round one: TNS
+  -174.8 ps on estimates, -509.5 ps once the SPEF was read again), so the
+  repair runs three rounds and reads the SPEF again after each.
+* A guard. The same swaps without one took hold at FF from +1.2 to
+  -17.3 ps (worst path ``desc_in[247]`` into ``u_desc_pipe/desc_out[247]``).
+  ``set_dont_touch`` on the guarded cells did not stop the Vt swap move, so
+  after each round every guarded cell that was swapped is put back on its
+  own master. The guard holds the cells on every path with under 25 ps of
+  hold slack at SS or FF (6,333 cells) and every cell that drives a clock
+  net (316: clock buffers and gates). Cells swapped to a master of another
+  footprint (9 in each round) are put back too. With both put back, hold
+  stayed at +1.2 ps; which of the two had cost the hold was not isolated.
+* A register pass. The repair does not swap registers, and the flow keeps
+  them on RVT. Each register that still ends a failing path is offered its
+  LVT and SLVT flavours of the same footprint, and a swap stays only if its
+  endpoint gains, every path that it launches or ends keeps 5 ps of hold
+  slack at SS and FF, and no met setup check from it fails.
+* The stage stops if any cell changed footprint or place, and it writes the
+  database with its wires untouched.
+
+The probe on a copy of run 21's routed database at 8 threads:
+
+.. code-block:: text
+
+   timing eco_before: setup ss WNS -45.3 ps, TNS -2649.6 ps, hold ss WNS 21.5 ps, hold ff WNS 1.2 ps
+   timing eco_setup_repair_3_extracted: setup ss WNS -39.0 ps, TNS -351.9 ps, hold ss WNS 21.5 ps, hold ff WNS 1.2 ps
+   eco registers: u_engine_if/port_legal$_SDFF_PN0_ SDFHx1_ASAP7_75t_R -> SDFHx1_ASAP7_75t_SL, setup slack -39.0 -> -23.9 ps
+   eco edits: 124 cells swapped in place, no net rerouted
+   timing eco_after: setup ss WNS -27.3 ps, TNS -336.8 ps, hold ss WNS 21.5 ps, hold ff WNS 1.2 ps
+
+The extraction made after the database was written gives the same figures
+as the session's last reading, so the stage's figures are extracted ones.
+What it leaves, worst first: ``wb_in_data[82]`` into
+``u_wb_lane/slot_data[82]`` (-27.3 ps, a logic-free lane input whose cells
+the guard holds), ``eng_rsp_ready`` into the response head clock gate
+(-27.0 ps; clock gates are guarded), the lane output
+``u_eb_lane/out_data[52]`` to its port (-23.9 ps) and ``eng_req_data[142]``
+into ``port_legal`` (-23.9 ps, after its register went to SLVT). The
+route's 5 markers stay. The stage is in the default flow from station run
+22 (``make STATION_ECO=`` takes the routed database as before).

@@ -325,6 +325,36 @@ foreach move $regrouped {
     puts "register tree middle: [[$iterm getInst] getName] moved to the nearest leaf, [$net getName]"
 }
 puts "register tree middle: [llength $regrouped] sinks moved to a nearer leaf"
+
+# A leaf that gave sinks away keeps its driver where the tree builder put it,
+# at the middle of its old sinks: on fabric run 14 the leaf left with
+# reset_n1_n_reg and reset_s1_n_reg (x = 171 um, 136 um apart) kept its
+# driver at (216, 101) um, 45 um east of both, and their clock slew read
+# 74.1 ps at TT against 60 ps. Each middle leaf's driver therefore goes to
+# the middle of the sinks that it drives, and is legalized from there.
+foreach leaf [tree_leaves [[[dict get $register_roots middle] findITerm Y] getNet]] {
+    set net [lindex $leaf 0]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_point $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr count
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set new_x [expr {$x / $count - [$box getDX] / 2}]
+    set new_y [expr {$y / $count - [$box getDY] / 2}]
+    lassign [$driver getLocation] old_x old_y
+    $driver setPlacementStatus PLACED
+    $driver setLocation $new_x $new_y
+    puts [format "register tree middle: %s moved from (%.1f, %.1f) to the middle of its %d sinks at (%.1f, %.1f) um" \
+        [$driver getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $count \
+        [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+}
 detailed_placement
 
 # Clock arrival at one pin, by corner, in ps
