@@ -137,7 +137,10 @@ The checks above are those of station run 19 and fabric run 13, which
 ``make signoff`` built from a clean checkout of commit ``e310f77``. The
 station's views come from its detailed route (``6_route.odb``), since its
 routed ECO is not in the flow, and the fabric's from its routed ECO
-(``6_eco.odb``).
+(``6_eco.odb``). From station run 22 on, the flow builds the station's views
+from its routed ECO as well (``6_eco.odb``), a setup repair by Vt swaps that
+keeps every cell's place and every wire; the checks in this section were not
+run again on those views.
 
 
 Pins

@@ -23,7 +23,7 @@ STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 # for setup and a reroute at the route's markers); make STATION_ECO= takes
 # detailed routing's database
 STATION_ECO ?= 1
-STATION_ROUTED := $(if $(STATION_ECO),6_eco.odb,6_route.odb)
+STATION_ROUTED := $(if $(STATION_ECO),6_markers.odb,6_route.odb)
 
 # Stage inputs
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
@@ -41,7 +41,10 @@ $(eval $(call content_stamp,$(STATION_STAMPS)/route,$(COMMON_TCL) flow/antenna.t
 # The ECO routes too, so its thread count is pinned as well
 STATION_ECO_THREADS := 8
 $(eval $(call content_stamp,$(STATION_STAMPS)/eco_extract,$(COMMON_TCL) flow/routed.tcl flow/station/eco_extract.tcl))
-$(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/eco.tcl $(STATION_SDC),threads=$(STATION_ECO_THREADS)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/routed.tcl flow/station/eco.tcl $(STATION_SDC),threads=$(STATION_ECO_THREADS)))
+# The markers' reroute, pinned at 6 threads as well
+STATION_MARKERS_THREADS := 6
+$(eval $(call content_stamp,$(STATION_STAMPS)/markers,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/markers.tcl $(STATION_SDC),threads=$(STATION_MARKERS_THREADS)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))
 
@@ -82,6 +85,10 @@ $(STATION_BUILD)/reports/eco_before.spef: $(STATION_BUILD)/6_route.odb $(STATION
 $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_BUILD)/reports/eco_before.spef $(STATION_STAMPS)/eco
 	$(call logged,$(STATION_LOGS)/6_3_eco.log,THREADS=$(STATION_ECO_THREADS) $(OPENROAD) -no_init -exit flow/station/eco.tcl)
 	@grep -h '^eco\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/6_3_eco.log
+
+$(STATION_BUILD)/6_markers.odb: $(STATION_BUILD)/6_eco.odb $(STATION_STAMPS)/markers
+	$(call logged,$(STATION_LOGS)/6_3_markers.log,THREADS=$(STATION_MARKERS_THREADS) $(OPENROAD) -no_init -exit flow/station/markers.tcl)
+	@grep -h '^markers' $(STATION_LOGS)/6_3_markers.log
 
 $(STATION_BUILD)/6_final.odb: $(STATION_BUILD)/$(STATION_ROUTED) $(STATION_STAMPS)/finish
 	$(call logged,$(STATION_LOGS)/6_4_finish.log,ROUTED_DB=$(STATION_ROUTED) $(OPENROAD) -no_init -exit flow/station/finish.tcl)

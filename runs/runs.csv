@@ -88,3 +88,8 @@ rsf_fabric_14_head,rsf_fabric,eco,-29.2,-1235.4,2.1,,0,2911.1,17875,6f533b9,agai
 rsf_fabric_14_head,rsf_fabric,signoff,-28.0,,3.4,,0,2911.1,17875,6f533b9,--record: SIGNOFF OPEN 24 passed once the electrical slew and capacitance pending rows were removed (the first run failed electrical on them: nothing failed under them); setup -55.2 to -28.0 ps; make checks: flat setup -45.3 ps; flat hold -0.5 and -3.0 ps; skew 109.6 and 84.8 ps
 rsf_station_21_port_chains,rsf_station,cts,1.4,0.0,9.3,,,3919.3,29149,6f533b9,probe: output buffers and their driving chains (742 registers) moved to the pins after global placement; port register 71.9 ps late; global route ended in congestion at the east edge (GRT-0116; 186 overflowing edges); not in the flow
 rsf_station_21_eco_no_design_repair,rsf_station,eco,-95.1,-4575.2,6.7,0,0,,,6f533b9,probe: zero adjustments and no electrical repair on run 21; 105 cells added 103 resized; routed clean; extracted setup worse (bypass count into the response head through rerouted gain buffers); not in the flow
+rsf_station_21_eco_markers_only,rsf_station,eco,-164.0,-4982.8,1.6,0,0,,,d085edc,probe: the 15 cells at run 21's 5 markers padded and their 39 nets rerouted (new global route at zero adjustments) with no timing repair; routed clean; the rerouted nets in the scoreboard hot spot came out slow (OR3x1 at 164.0 ps); not in the flow
+rsf_station_21_eco_markers_vt,rsf_station,eco,-189.9,-3084.2,1.4,0,0,,,d085edc,probe: the same after Vt swaps alone (113 resized; 84 nets rerouted); routed clean; setup worse; not in the flow
+rsf_station_21_eco_vt_swaps,rsf_station,eco,-27.3,-336.8,1.2,,5,3962.8,29962,9bceb94,probe on a copy of run 21: Vt swaps with a hold guard and a register pass; 124 cells swapped in place; no net rerouted; extracted after writing
+rsf_station_22_head,rsf_station,eco,-27.3,-336.8,1.2,,5,3962.8,29962,9bceb94,the flow at this commit in the development folder from run 21's routed database (unchanged stages kept); the ECO equal to its probe line for line
+rsf_station_22_head,rsf_station,signoff,-27.2,-274.5,1.2,,5,3962.8,29962,9bceb94,--record: SIGNOFF OPEN 22 passed; setup -45.3 to -27.2 ps (255 to 31 endpoints); output setup -24.0 ps (11 to 8); slew; clock slew and the 5 markers as run 21

@@ -162,10 +162,9 @@ is not placed in CI. On a clean clone of commit `4ab5a52` with an empty HOME it 
 | `make rsf_station-cts` | the station's clock tree (later stages: `-global-route`, `-route`, `-final`, `-views`) |
 | `make rsf_fabric-place` | the top level to placement over views of the station's clock-tree database |
 | `make rsf_fabric-cts` | the top's H-tree and clock trees (later stages as for the station) |
-| `make rsf_station-final` | the station routed, filled and streamed to `build/rsf_station/6_final.gds` |
+| `make rsf_station-final` | the station routed, repaired by its routed ECO (`make rsf_station-eco`: setup repair by Vt swaps that keep every wire; `STATION_ECO=` skips it), filled and streamed to `build/rsf_station/6_final.gds` |
 | `make rsf_station-views` | the station's hand-off views: LEF, netlist, both modes' SDC, and Liberty and SPEF at SS, TT and FF, one session a corner |
 | `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout; the top's final database comes from its routed ECO (`make rsf_fabric-eco`; `FABRIC_ECO=` skips it) |
-| `make rsf_station-eco STATION_ECO=1` | the station's routed ECO, not in the default flow since its route does not converge in the scoreboard's hot spot |
 | `make station-feeds` | the station's IR feed points, taken from the top's power grid into `signoff/rsf_station.feeds.toml` |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level and `make checks`; the top routes beside the station once the station has its clock tree; `SIGNOFF_ARGS=--record` records both runs |
 | `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares |
