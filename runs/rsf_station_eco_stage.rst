@@ -507,3 +507,32 @@ the guard holds), ``eng_rsp_ready`` into the response head clock gate
 into ``port_legal`` (-23.9 ps, after its register went to SLVT). The
 route's 5 markers stay. The stage is in the default flow from station run
 22 (``make STATION_ECO=`` takes the routed database as before).
+
+Tenth attempt: the markers rerouted on their own guides (in the flow from station run 23)
+----------------------------------------------------------------------------------------
+
+The seventh and eighth probes routed the nets at the markers clean, but
+their stage's global route drew new guides for them around the hot spot.
+A routed database keeps each net's guide from the global route stage, so
+this probe gave the detailed router those instead: on a copy of station run
+22's ``6_eco.odb`` at 6 threads it padded the same 15 cells, legalized them
+(8 moved), cleared the 39 nets that touch them and ran ``detailed_route``
+with no global route. All 39 nets still held their guides.
+
+.. code-block:: text
+
+   probe guides: 39 of 39 unrouted nets keep their stored guides
+   violations by iteration: 596, 281, 274, 223, 223, 191, 191, 182, 177, 163, 114, 93, 44, 32, 32, 32, ... 0
+   probe route: 0 violations
+   probe timing: setup ss -27.3 ps TNS -334.0, hold ss 21.5, hold ff 1.2
+
+The route ended clean and the extracted timing equals the ECO's (setup
+-27.3 ps, hold +21.5 ps at SS and +1.2 ps at FF). A first run of the same
+probe was stopped at the 16th iteration with 32 violations (about 33
+minutes); the second ran to the end in about 46 minutes.
+
+This is a stage of its own after the ECO (``flow/station/markers.tcl``,
+``6_markers.odb``, 6 threads pinned), so that its input is the ECO's written
+database. It keeps its result only if the route is clean and the extracted
+setup and hold are no worse than the ECO's, and otherwise writes the ECO's
+database under its name and says so.
