@@ -93,3 +93,6 @@ rsf_station_21_eco_markers_vt,rsf_station,eco,-189.9,-3084.2,1.4,0,0,,,d085edc,p
 rsf_station_21_eco_vt_swaps,rsf_station,eco,-27.3,-336.8,1.2,,5,3962.8,29962,9bceb94,probe on a copy of run 21: Vt swaps with a hold guard and a register pass; 124 cells swapped in place; no net rerouted; extracted after writing
 rsf_station_22_head,rsf_station,eco,-27.3,-336.8,1.2,,5,3962.8,29962,9bceb94,the flow at this commit in the development folder from run 21's routed database (unchanged stages kept); the ECO equal to its probe line for line
 rsf_station_22_head,rsf_station,signoff,-27.2,-274.5,1.2,,5,3962.8,29962,9bceb94,--record: SIGNOFF OPEN 22 passed; setup -45.3 to -27.2 ps (255 to 31 endpoints); output setup -24.0 ps (11 to 8); slew; clock slew and the 5 markers as run 21
+rsf_station_22_markers_guides,rsf_station,markers,-27.3,-334.0,1.2,,0,3962.8,29962,9bceb94,probe: the 15 cells at run 22's 5 markers padded and their 39 nets rerouted on their stored guides with no global route at 6 threads; 0 violations; timing as the ECO's
+rsf_station_23_head,rsf_station,markers,-27.3,-334.0,1.2,,0,3962.8,29962,c06cc46,the flow at this commit in the development folder from run 21's routed database; the ECO as run 22 and the markers stage equal to its probe line for line (about 46 min at 6 threads)
+rsf_station_23_head,rsf_station,signoff,-27.5,-275.6,1.1,,0,3962.8,29962,c06cc46,--record: SIGNOFF OPEN 24 passed; routing and lvs pass (5 markers and the M2 short gone); open slack (-27.5 ps; output -23.7 ps) clocks (77 pins) electrical (72 pins) goals

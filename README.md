@@ -17,32 +17,35 @@ abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_21_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
-flow at this commit differs from release 1.0 in one step: the station's tree
-stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
-`runs/rsf_station_20_slvt_gates.rst`). Station run 21 and fabric run 14
-built it with the make targets of `make signoff`, in the development
-folder from the release's station placement (the same bytes), and the table
-below gives their figures. Neither level passes: the station's run ends
-`SIGNOFF OPEN` with routing, lvs, slack, clocks, electrical and goals open
-(run 21 equals run 20 line for line, `runs/rsf_station_21_signoff.txt`),
-and the top's with ir, slack, clocks, levels and goals open
-(`runs/rsf_fabric_14_signoff.txt`); `drc` passes at both levels and `lvs`,
-`routing` and `electrical` at the top. The hand-off views come from the
-station's detailed route (`6_route.odb`) and the top's routed ECO
+flow at this commit differs from release 1.0 in four steps: the station's
+tree stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
+`runs/rsf_station_20_slvt_gates.rst`); the station's routed ECO, now in the
+flow, repairs setup by Vt swaps that keep every cell's place and every wire
+(`runs/rsf_station_eco_stage.rst`, ninth attempt); a stage after it routes
+the detailed route's last markers again on the nets' own guides (tenth
+attempt); and the top's tree stage puts each middle register leaf's driver
+at the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`). Station
+run 23 built the station with the make targets of `make signoff` in the
+development folder, from the same routed database as runs 21 and 22 (the
+stages before the ECO were unchanged). It ends `SIGNOFF OPEN` with slack,
+clocks, electrical and goals open (`runs/rsf_station_23_signoff.txt`);
+`routing` and `lvs` now pass. The station's hand-off views come from the
+markers stage (`6_markers.odb`), the top's from its routed ECO
 (`6_eco.odb`).
 
-- The station misses setup by 45.3 ps at SS (255 endpoints, led by its
-  reset register into the scoreboard counts) and output setup by 24.0 ps on
-  the eastbound lane outputs, and keeps one M2 short and 5 router markers in
-  the scoreboard window (`routing`, `lvs`); 72 pins miss the slew limit at
-  SS and 78 clock pins the clock slew limit at TT. Hold passes at every
-  corner.
-- The top misses setup by 28.0 ps on an engine request input into a
+- The station misses setup by 27.5 ps at SS (31 endpoints, 275.6 ps in all;
+  run 21: 45.3 ps, 255 endpoints), led by a logic-free lane input whose
+  cells carry under 25 ps of hold slack, and output setup by 23.7 ps on the
+  eastbound lane outputs (7 endpoints); 72 pins miss the slew limit at SS
+  and 77 clock pins the clock slew limit at TT. Hold passes at every corner
+  (+1.1 ps at FF). The route is clean: the 5 router markers and the M2 short
+  of runs 15 to 22 are gone.
+- Fabric run 14, over station run 21's views, misses setup by 28.0 ps on an engine request input into a
   station (the station's own miss on that input, seen through its view)
   and output setup by 9.8 ps on a coprocessor request port; its IR drop is
   4.29% on VDD and 4.10% on VSS against 2.2%, and 2 clock pins miss the
   clock slew limit.
-- Flat over both levels: setup -45.3 ps at SS; hold -0.5 ps at SS and
+- Flat over both levels (make checks on runs 21 and 14): setup -45.3 ps at SS; hold -0.5 ps at SS and
   -3.0 ps at FF on a top input port, counted from a station register that
   the flat check takes as the budget reference (the top's own sign-off meets
   hold there); skew 109.6 ps at SS against 100 ps, 84.8 ps at FF.
@@ -62,8 +65,8 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -45.3 ps, 255 endpoints; output setup -24.0 ps, 11 endpoints (sign-off) | rsf_station_21_head | 6f533b9 |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+1.2 ps at FF, sign-off) | rsf_station_21_head | 6f533b9 |
+| setup at SS, station | WNS >= 0 | -27.5 ps, 31 endpoints; output setup -23.7 ps, 7 endpoints (sign-off) | rsf_station_23_head | c06cc46 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_23_head | c06cc46 |
 | setup at SS, top | WNS >= 0 | -28.0 ps inside, -9.8 ps on outputs (sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+3.4 ps, sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
 | flat timing, both levels, SS | no violation | setup -45.3 ps (inside u_station_n1, reset register to the scoreboard counts), hold -0.5 ps on a top input port against the flat budget reference | make checks, runs 21 and 14 | 6f533b9 |
@@ -71,22 +74,22 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | insertion delay | <= 595 ps | 482.2 ps at SS, 313.2 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
 | skew, fabric-wide | <= 100 ps | 109.6 ps at SS: **missed**; 84.8 ps at FF (across the centre at SS, n1 to n2: 107.6 ps) | make checks, runs 21 and 14 | 6f533b9 |
 | H-tree tap spread | <= 20 ps | 1.6 ps at SS, 1.1 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_21_head | 6f533b9 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_23_head | c06cc46 |
 | hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 21 and 14 | 6f533b9 |
 | SLVT share | <= 28% of cells | station 2.81%; top 4.67% | make checks, runs 21 and 14 | 6f533b9 |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_21_head | 6f533b9 |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_23_head | c06cc46 |
 | static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_14_head | 6f533b9 |
-| routing and LVS, station | no marker, no short | 5 router markers, an M2 short, 1 shorted pair: **missed**; drc passes | rsf_station_21_head | 6f533b9 |
+| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_23_head | c06cc46 |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 21 and 14 | 6f533b9 |
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 21 and 14 | 6f533b9 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 21 and 14 | 6f533b9 |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_21_head | 6f533b9 |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_23_head | c06cc46 |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 14 | 6f533b9 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 21 | 6f533b9 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 23 | c06cc46 |
 | CI time | about 20 minutes | 527 s | clean clone, empty HOME | 4ab5a52 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
