@@ -96,3 +96,7 @@ rsf_station_22_head,rsf_station,signoff,-27.2,-274.5,1.2,,5,3962.8,29962,9bceb94
 rsf_station_22_markers_guides,rsf_station,markers,-27.3,-334.0,1.2,,0,3962.8,29962,9bceb94,probe: the 15 cells at run 22's 5 markers padded and their 39 nets rerouted on their stored guides with no global route at 6 threads; 0 violations; timing as the ECO's
 rsf_station_23_head,rsf_station,markers,-27.3,-334.0,1.2,,0,3962.8,29962,c06cc46,the flow at this commit in the development folder from run 21's routed database; the ECO as run 22 and the markers stage equal to its probe line for line (about 46 min at 6 threads)
 rsf_station_23_head,rsf_station,signoff,-27.5,-275.6,1.1,,0,3962.8,29962,c06cc46,--record: SIGNOFF OPEN 24 passed; routing and lvs pass (5 markers and the M2 short gone); open slack (-27.5 ps; output -23.7 ps) clocks (77 pins) electrical (72 pins) goals
+rsf_fabric_15_head,rsf_fabric,eco,-24.1,-770.4,2.1,,0,,,9bceb94,fabric run 14's routed database against station run 22's views: its ECO read -24.1 ps extracted; stopped before sign-off to rebuild the top from its tree stage (run 16)
+rsf_fabric_16_head,rsf_fabric,global_route,-64.4,-9627.1,-0.7,0,,2875.4,17527,dea0265,the top from its tree stage with the middle leaf drivers at their sinks; hold -0.7 ps at FF at global route
+rsf_fabric_16_head,rsf_fabric,detailed_route,,,,,0,2875.4,17527,dea0265,1979 s at 6 threads
+rsf_fabric_16_head,rsf_fabric,eco,-56.7,-1018.5,0.1,,0,,,c06cc46,against station run 23's views; 343 cells added 19 resized 37 swapped in place; route clean; -22.4 ps on estimates but -56.7 ps extracted on a hold delay cell at the west coprocessor inputs

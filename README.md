@@ -40,11 +40,16 @@ markers stage (`6_markers.odb`), the top's from its routed ECO
   and 77 clock pins the clock slew limit at TT. Hold passes at every corner
   (+1.1 ps at FF). The route is clean: the 5 router markers and the M2 short
   of runs 15 to 22 are gone.
-- Fabric run 14, over station run 21's views, misses setup by 28.0 ps on an engine request input into a
-  station (the station's own miss on that input, seen through its view)
-  and output setup by 9.8 ps on a coprocessor request port; its IR drop is
-  4.29% on VDD and 4.10% on VSS against 2.2%, and 2 clock pins miss the
-  clock slew limit.
+- Fabric run 16 (`runs/rsf_fabric_16_signoff.txt`), rebuilt from its tree
+  stage over station run 23's views, misses setup by 57.0 ps on a west
+  coprocessor response input, where its routed ECO's hold delay cell drives
+  32 um of wire (run 14: 28.0 ps on an engine request input into a station),
+  and output setup by 0.2 ps on one coprocessor request port; its IR drop is
+  4.29% on VDD and 4.10% on VSS against 2.2%, at the station's own supply
+  node in the analysis (the top's own cells read 1.86% and 1.75% on run 14).
+  `clocks` now passes: the middle register leaf's driver stands at its
+  sinks, and the 2 clock pins of runs 11 to 14 are within the limit.
+  `electrical`, `routing`, `lvs` and `drc` pass at the top.
 - Flat over both levels (make checks on runs 21 and 14): setup -45.3 ps at SS; hold -0.5 ps at SS and
   -3.0 ps at FF on a top input port, counted from a station register that
   the flat check takes as the budget reference (the top's own sign-off meets
@@ -67,8 +72,8 @@ project's own check over both levels' routed netlists and extracted SPEF.
 |---|---|---|---|---|
 | setup at SS, station | WNS >= 0 | -27.5 ps, 31 endpoints; output setup -23.7 ps, 7 endpoints (sign-off) | rsf_station_23_head | c06cc46 |
 | hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_23_head | c06cc46 |
-| setup at SS, top | WNS >= 0 | -28.0 ps inside, -9.8 ps on outputs (sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+3.4 ps, sign-off over the station's views) | rsf_fabric_14_head | 6f533b9 |
+| setup at SS, top | WNS >= 0 | -57.0 ps inside, -0.2 ps on outputs (sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+2.1 ps at FF, sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
 | flat timing, both levels, SS | no violation | setup -45.3 ps (inside u_station_n1, reset register to the scoreboard counts), hold -0.5 ps on a top input port against the flat budget reference | make checks, runs 21 and 14 | 6f533b9 |
 | flat timing, both levels, FF | no violation | setup +118.7 ps, hold -3.0 ps on the same top input port | make checks, runs 21 and 14 | 6f533b9 |
 | insertion delay | <= 595 ps | 482.2 ps at SS, 313.2 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
@@ -78,7 +83,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 21 and 14 | 6f533b9 |
 | SLVT share | <= 28% of cells | station 2.81%; top 4.67% | make checks, runs 21 and 14 | 6f533b9 |
 | static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_23_head | c06cc46 |
-| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_14_head | 6f533b9 |
+| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_16_head | c06cc46 |
 | routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_23_head | c06cc46 |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 21 and 14 | 6f533b9 |
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 21 and 14 | 6f533b9 |
@@ -88,7 +93,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 14 | 6f533b9 |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 16 | c06cc46 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 23 | c06cc46 |
 | CI time | about 20 minutes | 527 s | clean clone, empty HOME | 4ab5a52 |
 
