@@ -100,3 +100,4 @@ rsf_fabric_15_head,rsf_fabric,eco,-24.1,-770.4,2.1,,0,,,9bceb94,fabric run 14's 
 rsf_fabric_16_head,rsf_fabric,global_route,-64.4,-9627.1,-0.7,0,,2875.4,17527,dea0265,the top from its tree stage with the middle leaf drivers at their sinks; hold -0.7 ps at FF at global route
 rsf_fabric_16_head,rsf_fabric,detailed_route,,,,,0,2875.4,17527,dea0265,1979 s at 6 threads
 rsf_fabric_16_head,rsf_fabric,eco,-56.7,-1018.5,0.1,,0,,,c06cc46,against station run 23's views; 343 cells added 19 resized 37 swapped in place; route clean; -22.4 ps on estimates but -56.7 ps extracted on a hold delay cell at the west coprocessor inputs
+rsf_fabric_16_head,rsf_fabric,signoff,-57.0,-1034.0,2.1,,0,,,c06cc46,--record: SIGNOFF OPEN 25 passed; clocks and electrical pass; open ir slack levels goals; make checks: flat setup -54.5 ps; flat hold -2.4 and -4.1 ps; skew 109.5 and 84.7 ps

@@ -11,7 +11,7 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_14_head`
+The picture is the routed top level of run `rsf_fabric_14_head` (not redrawn for runs 16 and 23)
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_21_head` (`make rsf_station-routed-picture`).
@@ -40,7 +40,7 @@ markers stage (`6_markers.odb`), the top's from its routed ECO
   and 77 clock pins the clock slew limit at TT. Hold passes at every corner
   (+1.1 ps at FF). The route is clean: the 5 router markers and the M2 short
   of runs 15 to 22 are gone.
-- Fabric run 16 (`runs/rsf_fabric_16_signoff.txt`), rebuilt from its tree
+- Fabric run 16 (`runs/rsf_fabric_16_signoff.txt`: `SIGNOFF OPEN`, 25 passed; ir, slack, levels and goals open), rebuilt from its tree
   stage over station run 23's views, misses setup by 57.0 ps on a west
   coprocessor response input, where its routed ECO's hold delay cell drives
   32 um of wire (run 14: 28.0 ps on an engine request input into a station),
@@ -50,11 +50,12 @@ markers stage (`6_markers.odb`), the top's from its routed ECO
   `clocks` now passes: the middle register leaf's driver stands at its
   sinks, and the 2 clock pins of runs 11 to 14 are within the limit.
   `electrical`, `routing`, `lvs` and `drc` pass at the top.
-- Flat over both levels (make checks on runs 21 and 14): setup -45.3 ps at SS; hold -0.5 ps at SS and
-  -3.0 ps at FF on a top input port, counted from a station register that
-  the flat check takes as the budget reference (the top's own sign-off meets
-  hold there); skew 109.6 ps at SS against 100 ps, 84.8 ps at FF.
-- The station's Liberty views are up to 168.1 ps optimistic against flat
+- Flat over both levels (make checks on runs 23 and 16): setup -54.5 ps at
+  SS (the top's west coprocessor input); hold -2.4 ps at SS and -4.1 ps at
+  FF on top input ports, counted from a station register that the flat
+  check takes as the budget reference (the top's own sign-off meets hold
+  there); skew 109.5 ps at SS against 100 ps, 84.7 ps at FF.
+- The station's Liberty views were up to 168.1 ps optimistic (runs 21 and 14; `make check-model` was not run again) against flat
   timing at the station edges. The cause is traced: the station's output
   buffers stand up to 196 um from their pins, with up to 7.7 kohm of wire
   behind an output pin (`runs/rsf_station_port_buffers.rst`).
@@ -74,14 +75,14 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_23_head | c06cc46 |
 | setup at SS, top | WNS >= 0 | -57.0 ps inside, -0.2 ps on outputs (sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+2.1 ps at FF, sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
-| flat timing, both levels, SS | no violation | setup -45.3 ps (inside u_station_n1, reset register to the scoreboard counts), hold -0.5 ps on a top input port against the flat budget reference | make checks, runs 21 and 14 | 6f533b9 |
-| flat timing, both levels, FF | no violation | setup +118.7 ps, hold -3.0 ps on the same top input port | make checks, runs 21 and 14 | 6f533b9 |
-| insertion delay | <= 595 ps | 482.2 ps at SS, 313.2 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
-| skew, fabric-wide | <= 100 ps | 109.6 ps at SS: **missed**; 84.8 ps at FF (across the centre at SS, n1 to n2: 107.6 ps) | make checks, runs 21 and 14 | 6f533b9 |
-| H-tree tap spread | <= 20 ps | 1.6 ps at SS, 1.1 ps at FF, flat | make checks, runs 21 and 14 | 6f533b9 |
+| flat timing, both levels, SS | no violation | setup -54.5 ps (top input cop_w_rsp_data[155]), hold -2.4 ps on a top input port against the flat budget reference | make checks, runs 23 and 16 | c06cc46 |
+| flat timing, both levels, FF | no violation | setup +119.0 ps, hold -4.1 ps on a top input port | make checks, runs 23 and 16 | c06cc46 |
+| insertion delay | <= 595 ps | 482.1 ps at SS, 313.1 ps at FF, flat | make checks, runs 23 and 16 | c06cc46 |
+| skew, fabric-wide | <= 100 ps | 109.5 ps at SS: **missed**; 84.7 ps at FF (across the centre at SS, n1 to n2: 107.6 ps) | make checks, runs 23 and 16 | c06cc46 |
+| H-tree tap spread | <= 20 ps | 1.6 ps at SS, 1.1 ps at FF, flat | make checks, runs 23 and 16 | c06cc46 |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_23_head | c06cc46 |
-| hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 21 and 14 | 6f533b9 |
-| SLVT share | <= 28% of cells | station 2.81%; top 4.67% | make checks, runs 21 and 14 | 6f533b9 |
+| hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 23 and 16 | c06cc46 |
+| SLVT share | <= 28% of cells | station 3.23%; top 4.74% | make checks, runs 23 and 16 | c06cc46 |
 | static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_23_head | c06cc46 |
 | static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_16_head | c06cc46 |
 | routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_23_head | c06cc46 |
