@@ -11,6 +11,7 @@ source flow/common/checks.tcl
 source flow/fabric/views.tcl
 source flow/fabric/timing.tcl
 source flow/routed.tcl
+source flow/fabric/hold_cells.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_fabric
@@ -72,8 +73,19 @@ report_corner_timing eco_setup_repair
 # and -3.4 ps once extracted after the route
 on_placement_estimates repair_timing -hold -hold_margin 10 -max_buffer_percent 3
 report_corner_timing eco_hold_repair
+# Delay cells part-way along long nets go beside their loads, as in the
+# global route stage, and hold is repaired again for what that takes back
+set moved [hold_cells_to_loads 10 20]
+puts "hold cells: [llength $moved] moved beside their loads"
+if {[llength $moved]} {
+    on_placement_estimates repair_timing -hold -hold_margin 10 -max_buffer_percent 3
+    set more [hold_cells_to_loads 10 20]
+    puts "hold cells: [llength $more] moved beside their loads after the second hold repair"
+    set moved [lsort -unique [concat $moved $more]]
+    report_corner_timing eco_hold_cells
+}
 
-legalize_edits $snapshot
+legalize_edits $snapshot $moved
 clear_edited_nets $snapshot
 
 # Supplies of the new cells are joined before routing, as in the global

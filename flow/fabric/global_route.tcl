@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/fabric/views.tcl
 source flow/fabric/timing.tcl
+source flow/fabric/hold_cells.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_fabric
@@ -50,6 +51,18 @@ global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 8
+# Delay cells that the tree stage and this repair put part-way along long
+# nets go beside their loads, and hold is repaired again for what that
+# takes back. On the placement estimates of this stage's database (fabric
+# run 17 before the move) that took cop_w_rsp_data[155] from -55.3 to
+# +15.0 ps and cop_e_rsp_data[156] from -40.3 to +48.3 ps, with hold at FF
+# from +7.0 to +1.5 ps (runs/rsf_fabric_17_hold_cells.rst).
+set moved [hold_cells_to_loads 10 20]
+puts "hold cells: [llength $moved] moved beside their loads"
+detailed_placement
+repair_timing -hold -hold_margin 5 -max_buffer_percent 8
+set moved [hold_cells_to_loads 10 20]
+puts "hold cells: [llength $moved] moved beside their loads after the second hold repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
