@@ -69,8 +69,56 @@ The global route stage with the move (commit of this record; log
    timing global_route ss: setup WNS -64.4 ps, TNS -8402.2 ps, hold WNS 18.5 ps
    timing global_route ff: setup WNS 14.5 ps, hold WNS -0.7 ps
 
-against run 16's stage on global route parasitics: setup WNS -64.4 ps,
-TNS -9627.1 ps, hold -0.7 ps at FF. The worst setup paths at this stage are
+against the same stage without the move, run earlier on this machine from
+the same database (the flow of run 16): setup WNS -64.4 ps, TNS -9627.1 ps,
+hold -0.7 ps at FF. The worst setup paths at this stage are
 the engine ``rsp_ready`` and ``req_data[141]`` inputs into the stations
 through the stations' tree-stage views, as on run 16; the coprocessor
 response inputs are no longer among the 20 worst setup paths.
+
+Route, ECO and sign-off
+-----------------------
+
+Fabric run 17 is the flow of commit ``a67308a`` from an empty build folder on
+a new machine, over station run 24 (the station's flow is unchanged from run
+23, and run 24's sign-off equals run 23's line for line,
+``runs/rsf_station_24_signoff.txt``). The top's stages up to its global route
+were first built with the flow of run 16; the global route stage was then
+rebuilt with the move, and every later stage ran once.
+
+- Detailed route (6 threads): 2,281 s, 0 violations. Setup on the extraction
+  before the ECO, over the station's tree-stage views: -56.7 ps at SS, now
+  on ``u_end_west.ccw_out_data[28]`` behind an AOI21x1 that drives 31.4 fF
+  at a 397 ps transition; the coprocessor inputs read +45.0 ps
+  (``cop_w_rsp_data[155]``, hold5452 148.2 ps) and +70.4 ps
+  (``cop_e_rsp_data[156]``).
+- Routed ECO (8 threads), over station run 24's views:
+
+  .. code-block:: text
+
+     timing eco_before ss: setup WNS -56.7 ps, TNS -3268.1 ps, hold WNS 30.3 ps
+     timing eco_setup_repair ss: setup WNS -22.7 ps, TNS -494.5 ps
+     hold cells: 1 moved beside their loads
+     eco edits: 328 cells added, 17 resized, 38 swapped in place, 0 moved, 262 routed nets cleared
+     eco route: 172 violations after the first route
+     eco route: 121 nets at the markers rerouted
+     eco route: 172 violations after the reroute
+     timing eco_after ss: setup WNS -23.6 ps, TNS -589.4 ps, hold WNS 30.9 ps
+     timing eco_after ff: setup WNS 147.9 ps, hold WNS 9.5 ps
+
+  The ECO's route stopped converging at 172 markers from its seventh
+  iteration and took 4,410 s (run 16's: 23 minutes, clean). The markers are
+  56 shorts, 45 metal spacing, 39 V6 cut spacing, 26 end-of-line keep-out,
+  5 end-of-line spacing and 1 cut short, on M2 (71), M3 (48), V6 (30) and
+  others, all but three of them in the end stations' columns (x under 40 um
+  and over 600 um), 41 of them naming VDD or VSS. The moved hold cells stand
+  in those columns beside the end stations' queues; whether they crowd the
+  ECO's new cells there was not measured.
+- ``signoff run --only slack,routing,electrical,clocks,lvs,ir`` on the
+  finished database (``build/signoff/fabric17_probe``): routing PASS, lvs
+  PASS, electrical PASS; setup -22.2 ps at SS on ``eng2_rsp_ready`` into
+  ``u_station_n2`` (59 endpoints, 528.4 ps in all; run 16: -57.0 ps, 70,
+  1034 ps); output setup passes (run 16: -0.2 ps), so its pending row was
+  removed; ir open as before. The router's own markers are therefore not
+  seen by sign-off's routing and lvs checks; the kit's DRC deck runs in the
+  whole sign-off run below.
