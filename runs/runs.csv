@@ -101,3 +101,7 @@ rsf_fabric_16_head,rsf_fabric,global_route,-64.4,-9627.1,-0.7,0,,2875.4,17527,de
 rsf_fabric_16_head,rsf_fabric,detailed_route,,,,,0,2875.4,17527,dea0265,1979 s at 6 threads
 rsf_fabric_16_head,rsf_fabric,eco,-56.7,-1018.5,0.1,,0,,,c06cc46,against station run 23's views; 343 cells added 19 resized 37 swapped in place; route clean; -22.4 ps on estimates but -56.7 ps extracted on a hold delay cell at the west coprocessor inputs
 rsf_fabric_16_head,rsf_fabric,signoff,-57.0,-1034.0,2.1,,0,,,c06cc46,--record: SIGNOFF OPEN 25 passed; clocks and electrical pass; open ir slack levels goals; make checks: flat setup -54.5 ps; flat hold -2.4 and -4.1 ps; skew 109.5 and 84.7 ps
+rsf_station_24_head,rsf_station,signoff,-27.5,-275.6,1.1,,0,3962.8,29962,a67308a,--record: the flow of run 23 from an empty build folder on a new machine; SIGNOFF OPEN 24 passed; sign-off lines equal to run 23's; open slack clocks electrical goals
+rsf_fabric_17_head,rsf_fabric,global_route,-64.4,-8402.2,-0.7,,,2875.5,17528,a67308a,hold cells moved beside their loads (33 moved); same stage without the move on this machine: -64.4 ps TNS -9627.1 ps
+rsf_fabric_17_head,rsf_fabric,detailed_route,-56.7,,,,0,,,a67308a,2281 s at 6 threads; extracted over the station's tree-stage views; coprocessor inputs +45.0 and +70.4 ps
+rsf_fabric_17_head,rsf_fabric,eco,-23.6,-589.4,9.5,,172,2908.0,17856,a67308a,against station run 24's views; 328 cells added 17 resized 38 swapped; the route left 172 markers in the end-station columns (4410 s)
