@@ -122,3 +122,18 @@ rebuilt with the move, and every later stage ran once.
   removed; ir open as before. The router's own markers are therefore not
   seen by sign-off's routing and lvs checks; the kit's DRC deck runs in the
   whole sign-off run below.
+
+The whole sign-off run with ``--record`` on the same database
+(``runs/rsf_fabric_17_signoff.txt``): ``SIGNOFF OPEN rsf_fabric (not signed
+off): 25 passed; open: ir, slack, levels, goals``. drc passes with the kit's
+deck (2,592 s into the run), as do routing and lvs, although the ECO's route
+ended with the 172 markers above; why the router's markers and the sign-off
+checks disagree was not traced. Setup -22.2 ps at SS (59 endpoints), hold
++9.5 ps at FF.
+
+make checks on station run 24 and fabric run 17: flat setup -42.1 ps at SS
+through a station edge (runs 23 and 16: -54.5 ps on ``cop_w_rsp_data[155]``),
+flat hold +2.5 ps at SS and +1.9 ps at FF (runs 23 and 16: -2.4 and -4.1 ps on
+``cop_e_rsp_data`` inputs), flat setup at FF +116.4 ps; skew 109.6 ps at SS
+(miss) and 84.7 ps at FF; hold buffers 2.01% of the top's cell area, SLVT
+4.74%; scan shift and reset pass.

@@ -105,3 +105,4 @@ rsf_station_24_head,rsf_station,signoff,-27.5,-275.6,1.1,,0,3962.8,29962,a67308a
 rsf_fabric_17_head,rsf_fabric,global_route,-64.4,-8402.2,-0.7,,,2875.5,17528,a67308a,hold cells moved beside their loads (33 moved); same stage without the move on this machine: -64.4 ps TNS -9627.1 ps
 rsf_fabric_17_head,rsf_fabric,detailed_route,-56.7,,,,0,,,a67308a,2281 s at 6 threads; extracted over the station's tree-stage views; coprocessor inputs +45.0 and +70.4 ps
 rsf_fabric_17_head,rsf_fabric,eco,-23.6,-589.4,9.5,,172,2908.0,17856,a67308a,against station run 24's views; 328 cells added 17 resized 38 swapped; the route left 172 markers in the end-station columns (4410 s)
+rsf_fabric_17_head,rsf_fabric,signoff,-22.2,-528.4,9.5,,0,2908.0,17856,a67308a,--record: SIGNOFF OPEN 25 passed; output setup routing lvs drc pass; open ir slack levels goals; make checks: flat setup -42.1 ps; flat hold +2.5 and +1.9 ps; skew 109.6 and 84.7 ps

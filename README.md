@@ -11,51 +11,55 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_14_head` (not redrawn for runs 16 and 23)
+The picture is the routed top level of run `rsf_fabric_17_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_21_head` (`make rsf_station-routed-picture`).
+run `rsf_station_24_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
-flow at this commit differs from release 1.0 in four steps: the station's
+flow at this commit differs from release 1.0 in five steps: the station's
 tree stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
 `runs/rsf_station_20_slvt_gates.rst`); the station's routed ECO, now in the
 flow, repairs setup by Vt swaps that keep every cell's place and every wire
 (`runs/rsf_station_eco_stage.rst`, ninth attempt); a stage after it routes
 the detailed route's last markers again on the nets' own guides (tenth
-attempt); and the top's tree stage puts each middle register leaf's driver
-at the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`). Station
-run 23 built the station with the make targets of `make signoff` in the
-development folder, from the same routed database as runs 21 and 22 (the
-stages before the ECO were unchanged). It ends `SIGNOFF OPEN` with slack,
-clocks, electrical and goals open (`runs/rsf_station_23_signoff.txt`);
-`routing` and `lvs` now pass. The station's hand-off views come from the
-markers stage (`6_markers.odb`), the top's from its routed ECO
+attempt); the top's tree stage puts each middle register leaf's driver at
+the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`); and the
+top's global route stage and routed ECO move hold delay cells that stand
+far from their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`).
+Station run 24 and fabric run 17 were built from an empty build folder on a
+new machine with the make targets that `make signoff` runs, one after
+another, at the flow of commit `a67308a` (the top's stages before its global
+route were built once with the flow before that commit, which they share).
+Station run 24 ends `SIGNOFF OPEN` with slack, clocks, electrical and goals
+open, line for line as run 23 (`runs/rsf_station_24_signoff.txt`); fabric run
+17 ends `SIGNOFF OPEN`, 25 passed, with ir, slack, levels and goals open
+(`runs/rsf_fabric_17_signoff.txt`). The station's hand-off views come from
+the markers stage (`6_markers.odb`), the top's from its routed ECO
 (`6_eco.odb`).
 
-- The station misses setup by 27.5 ps at SS (31 endpoints, 275.6 ps in all;
-  run 21: 45.3 ps, 255 endpoints), led by a logic-free lane input whose
-  cells carry under 25 ps of hold slack, and output setup by 23.7 ps on the
-  eastbound lane outputs (7 endpoints); 72 pins miss the slew limit at SS
-  and 77 clock pins the clock slew limit at TT. Hold passes at every corner
-  (+1.1 ps at FF). The route is clean: the 5 router markers and the M2 short
-  of runs 15 to 22 are gone.
-- Fabric run 16 (`runs/rsf_fabric_16_signoff.txt`: `SIGNOFF OPEN`, 25 passed; ir, slack, levels and goals open), rebuilt from its tree
-  stage over station run 23's views, misses setup by 57.0 ps on a west
-  coprocessor response input, where its routed ECO's hold delay cell drives
-  32 um of wire (run 14: 28.0 ps on an engine request input into a station),
-  and output setup by 0.2 ps on one coprocessor request port; its IR drop is
-  4.29% on VDD and 4.10% on VSS against 2.2%, at the station's own supply
-  node in the analysis (the top's own cells read 1.86% and 1.75% on run 14).
-  `clocks` now passes: the middle register leaf's driver stands at its
-  sinks, and the 2 clock pins of runs 11 to 14 are within the limit.
-  `electrical`, `routing`, `lvs` and `drc` pass at the top.
-- Flat over both levels (make checks on runs 23 and 16): setup -54.5 ps at
-  SS (the top's west coprocessor input); hold -2.4 ps at SS and -4.1 ps at
-  FF on top input ports, counted from a station register that the flat
-  check takes as the budget reference (the top's own sign-off meets hold
-  there); skew 109.5 ps at SS against 100 ps, 84.7 ps at FF.
-- The station's Liberty views were up to 168.1 ps optimistic (runs 21 and 14; `make check-model` was not run again) against flat
+- The station misses setup by 27.5 ps at SS (31 endpoints, 275.6 ps in all),
+  led by a logic-free lane input whose cells carry under 25 ps of hold
+  slack, and output setup by 23.7 ps on the eastbound lane outputs (7
+  endpoints); 72 pins miss the slew limit at SS and 77 clock pins the clock
+  slew limit at TT. Hold passes at every corner (+1.1 ps at FF). Routing,
+  lvs and drc pass.
+- The top (fabric run 17) misses setup by 22.2 ps at SS (59 endpoints) on
+  `eng2_rsp_ready` into a station, which is the station's own miss on that
+  input seen through its view (run 16: 57.0 ps on a west coprocessor input
+  behind a hold delay cell that drove 32 um of wire). Output setup now
+  passes (run 16: -0.2 ps). Its IR drop is 4.29% on VDD and 4.10% on VSS
+  against 2.2%, at the station's own supply node in the analysis.
+  `clocks`, `electrical`, `routing`, `lvs` and `drc` pass. The routed ECO's
+  own route left 172 router markers in the end stations' columns, which
+  none of sign-off's routing, lvs and drc checks reports
+  (`runs/rsf_fabric_17_hold_cells.rst`); that disagreement was not traced.
+- Flat over both levels (make checks on runs 24 and 17): setup -42.1 ps at
+  SS through a station edge (runs 23 and 16: -54.5 ps); hold passes at SS
+  (+2.5 ps) and FF (+1.9 ps; runs 23 and 16 missed by 2.4 and 4.1 ps);
+  skew 109.6 ps at SS against 100 ps, 84.7 ps at FF.
+- The station's Liberty views were up to 168.1 ps optimistic (runs 21 and
+  14; `make check-model` was not run on runs 23, 24, 16 or 17) against flat
   timing at the station edges. The cause is traced: the station's output
   buffers stand up to 196 um from their pins, with up to 7.7 kohm of wire
   behind an output pin (`runs/rsf_station_port_buffers.rst`).
@@ -71,32 +75,32 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -27.5 ps, 31 endpoints; output setup -23.7 ps, 7 endpoints (sign-off) | rsf_station_23_head | c06cc46 |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_23_head | c06cc46 |
-| setup at SS, top | WNS >= 0 | -57.0 ps inside, -0.2 ps on outputs (sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+2.1 ps at FF, sign-off over the station's views) | rsf_fabric_16_head | c06cc46 |
-| flat timing, both levels, SS | no violation | setup -54.5 ps (top input cop_w_rsp_data[155]), hold -2.4 ps on a top input port against the flat budget reference | make checks, runs 23 and 16 | c06cc46 |
-| flat timing, both levels, FF | no violation | setup +119.0 ps, hold -4.1 ps on a top input port | make checks, runs 23 and 16 | c06cc46 |
-| insertion delay | <= 595 ps | 482.1 ps at SS, 313.1 ps at FF, flat | make checks, runs 23 and 16 | c06cc46 |
-| skew, fabric-wide | <= 100 ps | 109.5 ps at SS: **missed**; 84.7 ps at FF (across the centre at SS, n1 to n2: 107.6 ps) | make checks, runs 23 and 16 | c06cc46 |
-| H-tree tap spread | <= 20 ps | 1.6 ps at SS, 1.1 ps at FF, flat | make checks, runs 23 and 16 | c06cc46 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_23_head | c06cc46 |
-| hold buffers | < 8% of cell area a level | station 6.53%; top 2.00% | make checks, runs 23 and 16 | c06cc46 |
-| SLVT share | <= 28% of cells | station 3.23%; top 4.74% | make checks, runs 23 and 16 | c06cc46 |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_23_head | c06cc46 |
-| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_16_head | c06cc46 |
-| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_23_head | c06cc46 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 21 and 14 | 6f533b9 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 21 and 14 | 6f533b9 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 21 and 14 | 6f533b9 |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_23_head | c06cc46 |
+| setup at SS, station | WNS >= 0 | -27.5 ps, 31 endpoints; output setup -23.7 ps, 7 endpoints (sign-off) | rsf_station_24_head | a67308a |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_24_head | a67308a |
+| setup at SS, top | WNS >= 0 | -22.2 ps inside (a station input); outputs met (sign-off over the station's views) | rsf_fabric_17_head | a67308a |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+9.5 ps at FF, sign-off over the station's views) | rsf_fabric_17_head | a67308a |
+| flat timing, both levels, SS | no violation | setup -42.1 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[194]); hold +2.5 ps | make checks, runs 24 and 17 | a67308a |
+| flat timing, both levels, FF | no violation | setup +116.4 ps, hold +1.9 ps | make checks, runs 24 and 17 | a67308a |
+| insertion delay | <= 595 ps | 482.1 ps at SS, 313.1 ps at FF, flat | make checks, runs 24 and 17 | a67308a |
+| skew, fabric-wide | <= 100 ps | 109.6 ps at SS: **missed**; 84.7 ps at FF (across the centre at SS, n1 to n2: 107.7 ps) | make checks, runs 24 and 17 | a67308a |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks, runs 24 and 17 | a67308a |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_24_head | a67308a |
+| hold buffers | < 8% of cell area a level | station 6.53%; top 2.01% | make checks, runs 24 and 17 | a67308a |
+| SLVT share | <= 28% of cells | station 3.23%; top 4.74% | make checks, runs 24 and 17 | a67308a |
+| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_24_head | a67308a |
+| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`): **missed** | rsf_fabric_17_head | a67308a |
+| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_24_head | a67308a |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 24 and 17 | a67308a |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 24 and 17 | a67308a |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 24 and 17 | a67308a |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_24_head | a67308a |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 16 | c06cc46 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 23 | c06cc46 |
-| CI time | about 20 minutes | 527 s | clean clone, empty HOME | 4ab5a52 |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 17 | a67308a |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 24 | a67308a |
+| CI time | about 20 minutes | 627 s, beside a sign-off run | clean clone, empty HOME | 383d078 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -158,8 +162,8 @@ make ci
 (7 jobs), and the flow (8 threads) through the station's placement with its
 floorplan and scan check and its `signoff run --early`, then the top's
 synthesis and its `signoff run --early` on the synthesized netlist. The top
-is not placed in CI. On a clean clone of commit `4ab5a52` with an empty HOME it passed in 527 s
-(9 minutes) with no other run beside it.
+is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
+(10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s.
 
 ## Building
 
