@@ -58,9 +58,9 @@ the markers stage (`6_markers.odb`), the top's from its routed ECO
   SS through a station edge (runs 23 and 16: -54.5 ps); hold passes at SS
   (+2.5 ps) and FF (+1.9 ps; runs 23 and 16 missed by 2.4 and 4.1 ps);
   skew 109.6 ps at SS against 100 ps, 84.7 ps at FF.
-- The station's Liberty views were up to 168.1 ps optimistic (runs 21 and
-  14; `make check-model` was not run on runs 23, 24, 16 or 17) against flat
-  timing at the station edges. The cause is traced: the station's output
+- The station's Liberty views were up to 175.9 ps optimistic for setup at
+  SS against flat timing at the station edges (`make check-model` on runs 24
+  and 17; runs 21 and 14: 168.1 ps; it was not run on runs 23 and 16). The cause is traced: the station's output
   buffers stand up to 196 um from their pins, with up to 7.7 kohm of wire
   behind an output pin (`runs/rsf_station_port_buffers.rst`).
 - Both die-area goals are missed (station 12,547 um2 against 9,800 um2,
