@@ -21,9 +21,13 @@ STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 
 # The final database comes from the ECO on the routed database (Vt swaps
 # for setup and a reroute at the route's markers); make STATION_ECO= takes
-# detailed routing's database
+# detailed routing's database. make STATION_SLEW=1 adds the slew repair on
+# the extracted wires (flow/station/slew.tcl), which is left out by default:
+# its guard kept none of its five settings on station run 24's database
+# (runs/rsf_station_slew_stage.rst).
 STATION_ECO ?= 1
-STATION_ROUTED := $(if $(STATION_ECO),6_markers.odb,6_route.odb)
+STATION_SLEW ?=
+STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_markers.odb),6_route.odb)
 
 # Stage inputs
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
@@ -45,6 +49,10 @@ $(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/routed.tcl 
 # The markers' reroute, pinned at 6 threads as well
 STATION_MARKERS_THREADS := 6
 $(eval $(call content_stamp,$(STATION_STAMPS)/markers,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/markers.tcl $(STATION_SDC),threads=$(STATION_MARKERS_THREADS)))
+# The slew repair routes too, pinned at 8 threads
+STATION_SLEW_THREADS := 8
+$(eval $(call content_stamp,$(STATION_STAMPS)/slew_extract,$(COMMON_TCL) flow/routed.tcl flow/station/slew_extract.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/slew,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/slew.tcl $(STATION_SDC),threads=$(STATION_SLEW_THREADS)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/finish,$(COMMON_TCL) flow/station/finish.tcl,$(STATION_ROUTED)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/views,$(COMMON_TCL) flow/station/views.tcl $(STATION_SDC)))
 
@@ -89,6 +97,13 @@ $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_BUILD)/report
 $(STATION_BUILD)/6_markers.odb: $(STATION_BUILD)/6_eco.odb $(STATION_STAMPS)/markers
 	$(call logged,$(STATION_LOGS)/6_3_markers.log,THREADS=$(STATION_MARKERS_THREADS) $(OPENROAD) -no_init -exit flow/station/markers.tcl)
 	@grep -h '^markers' $(STATION_LOGS)/6_3_markers.log
+
+$(STATION_BUILD)/reports/slew_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/slew_extract
+	$(call logged,$(STATION_LOGS)/6_3_slew_extract.log,$(OPENROAD) -no_init -exit flow/station/slew_extract.tcl)
+
+$(STATION_BUILD)/6_slew.odb: $(STATION_BUILD)/6_markers.odb $(STATION_BUILD)/reports/slew_before.spef $(STATION_STAMPS)/slew
+	$(call logged,$(STATION_LOGS)/6_3_slew.log,THREADS=$(STATION_SLEW_THREADS) $(OPENROAD) -no_init -exit flow/station/slew.tcl)
+	@grep -h '^slew\|^vt: \|^cells \|^eco ' $(STATION_LOGS)/6_3_slew.log
 
 $(STATION_BUILD)/6_final.odb: $(STATION_BUILD)/$(STATION_ROUTED) $(STATION_STAMPS)/finish
 	$(call logged,$(STATION_LOGS)/6_4_finish.log,ROUTED_DB=$(STATION_ROUTED) $(OPENROAD) -no_init -exit flow/station/finish.tcl)

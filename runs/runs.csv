@@ -106,3 +106,8 @@ rsf_fabric_17_head,rsf_fabric,global_route,-64.4,-8402.2,-0.7,,,2875.5,17528,a67
 rsf_fabric_17_head,rsf_fabric,detailed_route,-56.7,,,,0,,,a67308a,2281 s at 6 threads; extracted over the station's tree-stage views; coprocessor inputs +45.0 and +70.4 ps
 rsf_fabric_17_head,rsf_fabric,eco,-23.6,-589.4,9.5,,172,2908.0,17856,a67308a,against station run 24's views; 328 cells added 17 resized 38 swapped; the route left 172 markers in the end-station columns (4410 s)
 rsf_fabric_17_head,rsf_fabric,signoff,-22.2,-528.4,9.5,,0,2908.0,17856,a67308a,--record: SIGNOFF OPEN 25 passed; output setup routing lvs drc pass; open ir slack levels goals; make checks: flat setup -42.1 ps; flat hold +2.5 and +1.9 ps; skew 109.6 and 84.7 ps
+rsf_station_24_slew1,rsf_station,slew,-25.7,-303.7,-6.5,,0,,,working tree after 62a4142,slew stage on run 24's marker database; 10% margins; 19 buffers 29 resized 77 nets; slew misses 72 to 33; not kept (hold at FF); runs/rsf_station_slew_stage.rst
+rsf_station_24_slew2,rsf_station,slew,,,,,,,,working tree after 62a4142,dont_touch on cells of paths under 25 ps of hold slack; stopped with RSZ-3006 at the scan enable
+rsf_station_24_slew3,rsf_station,slew,-49.4,-513.5,-9.3,,2,,,working tree after 62a4142,25% and 20% margins with hold-path cells restored; 49 buffers 54 resized 157 nets; 43 slew misses; not kept
+rsf_station_24_slew4,rsf_station,slew,-192.5,-1159.3,4.8,,0,,,working tree after 62a4142,10% margins then hold repair (55 delay cells at the lane input ports); 52 slew misses; not kept (setup)
+rsf_station_24_slew5,rsf_station,slew,-28.1,-329.1,-11.4,,0,,,working tree after 62a4142,10% margins with every hold cell and hold-path cell restored; 59 slew misses; not kept; the committed form of the stage (make STATION_SLEW=1)

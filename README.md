@@ -27,6 +27,11 @@ attempt); the top's tree stage puts each middle register leaf's driver at
 the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`); and the
 top's global route stage and routed ECO move hold delay cells that stand
 far from their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`).
+A slew repair stage on the station's routed database, with its own
+extraction and route (`flow/station/slew.tcl`), is in the flow but out of
+the default build (`make STATION_SLEW=1`): on run 24's database its guard
+kept none of five settings, each of which traded the slew misses for hold or
+setup on the lane inputs (`runs/rsf_station_slew_stage.rst`).
 Station run 24 and fabric run 17 were built from an empty build folder on a
 new machine with the make targets that `make signoff` runs, one after
 another, at the flow of commit `a67308a` (the top's stages before its global
@@ -41,8 +46,9 @@ the markers stage (`6_markers.odb`), the top's from its routed ECO
 - The station misses setup by 27.5 ps at SS (31 endpoints, 275.6 ps in all),
   led by a logic-free lane input whose cells carry under 25 ps of hold
   slack, and output setup by 23.7 ps on the eastbound lane outputs (7
-  endpoints); 72 pins miss the slew limit at SS and 77 clock pins the clock
-  slew limit at TT. Hold passes at every corner (+1.1 ps at FF). Routing,
+  endpoints); 72 pins miss the slew limit at SS (the global route stage's
+  estimates put all of them under it) and 77 clock pins the clock slew limit
+  at TT. Hold passes at every corner (+1.1 ps at FF). Routing,
   lvs and drc pass.
 - The top (fabric run 17) misses setup by 22.2 ps at SS (59 endpoints) on
   `eng2_rsp_ready` into a station, which is the station's own miss on that
@@ -55,7 +61,9 @@ the markers stage (`6_markers.odb`), the top's from its routed ECO
   none of sign-off's routing, lvs and drc checks reports
   (`runs/rsf_fabric_17_hold_cells.rst`); that disagreement was not traced.
 - Flat over both levels (make checks on runs 24 and 17): setup -42.1 ps at
-  SS through a station edge (runs 23 and 16: -54.5 ps); hold passes at SS
+  SS through a station edge (runs 23 and 16: -54.5 ps), from one station's
+  descriptor output register at its west edge, whose output buffer drives
+  the wire across that station into the next one's input delay cells; hold passes at SS
   (+2.5 ps) and FF (+1.9 ps; runs 23 and 16 missed by 2.4 and 4.1 ps);
   skew 109.6 ps at SS against 100 ps, 84.7 ps at FF.
 - The station's Liberty views were up to 175.9 ps optimistic for setup at
