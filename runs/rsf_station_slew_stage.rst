@@ -169,5 +169,43 @@ sized up in the timer only (BUFx12 to BUFx16f, ICGx5 to ICGx8DC, no wire
 changed, so an estimate), 2 register clock pins stayed over 60 ps (worst
 64.1 ps), and hold at TT went from +12.1 to -2.9 ps
 (``u_response_queue/u_wb_bypass/g_entry[1].value[3]`` into
-``u_engine_if/eng_rsp_data[2]``). FF was not timed. No routed attempt was
-made.
+``u_engine_if/eng_rsp_data[2]``). FF was not timed.
+
+A routed probe followed (``runs/probes/clock_slew/clock_drivers.tcl``, on
+run 24's marker-stage database and the slew stage's extraction, 8 threads,
+with TT loaded beside SS and FF). It sized up the 9 drivers of the register
+clock pins themselves (5 leaf BUFx12 to BUFx16f, 4 ICGx5 clones to
+ICGx8DC; the level-4 tree buffers, which drive clock gates and leaf
+buffers, were left), repaired hold on the extracted parasitics (65 delay
+cells), and routed the 88 changed nets again (clean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS
+     - Hold SS / TT / FF
+     - Register clock pins over 60 ps at TT
+   * - Before
+     - -27.3 ps
+     - +21.5 / +11.9 / +1.2 ps
+     - 77, worst 74.7 ps
+   * - Sized, same parasitics
+     - -53.6 ps
+     - +9.0 / +4.8 / -2.5 ps
+     -
+   * - Hold repaired, estimates on changed nets
+     - -53.6 ps
+     - +22.4 / +16.4 / +5.0 ps
+     -
+   * - Routed and extracted
+     - -113.5 ps
+     - -65.8 / -108.4 / -131.7 ps
+     - 61, worst 191.2 ps
+
+Extracted, the registers behind the sized ``u_scoreboard/g_group[8]``
+clone took their clock at 305.9 ps at FF against about 114 ps for their
+neighbours, so the rerouted gated clock nets (or the ICGx8DC cell on them;
+which was not separated) broke the tree. Sizing clock drivers on the routed
+database is not taken further; the cause stays the tree stage's clock wire
+estimate (``runs/rsf_station_clock_estimates.rst``).

@@ -111,3 +111,4 @@ rsf_station_24_slew2,rsf_station,slew,,,,,,,,working tree after 62a4142,dont_tou
 rsf_station_24_slew3,rsf_station,slew,-49.4,-513.5,-9.3,,2,,,working tree after 62a4142,25% and 20% margins with hold-path cells restored; 49 buffers 54 resized 157 nets; 43 slew misses; not kept
 rsf_station_24_slew4,rsf_station,slew,-192.5,-1159.3,4.8,,0,,,working tree after 62a4142,10% margins then hold repair (55 delay cells at the lane input ports); 52 slew misses; not kept (setup)
 rsf_station_24_slew5,rsf_station,slew,-28.1,-329.1,-11.4,,0,,,working tree after 62a4142,10% margins with every hold cell and hold-path cell restored; 59 slew misses; not kept; the committed form of the stage (make STATION_SLEW=1)
+rsf_station_24_clock_drivers,rsf_station,probe,-113.5,,-131.7,,0,,,working tree after 16aecdb,runs/probes/clock_slew/clock_drivers.tcl on run 24's marker database: 9 register-clock drivers sized up + 65 hold cells + 88 nets rerouted; TT register clock pins over 60 ps 77 to 61 (worst 191.2 ps); not taken further
