@@ -131,6 +131,17 @@ ended with the 172 markers above; why the router's markers and the sign-off
 checks disagree was not traced. Setup -22.2 ps at SS (59 endpoints), hold
 +9.5 ps at FF.
 
+A later probe (``runs/probes/fabric_markers/check_drc.tcl``, the router's
+own checker, ``drt::check_drc``, on the written ``6_eco.odb`` of this run)
+listed 499 markers: 358 end-of-line keep-out, 98 metal spacing, 24
+end-of-line spacing, 13 corner spacing and 6 minimum width, 246 of them at
+x = 150 to 200 um, 138 under 50 um and 94 over 600 um. None lies at any of
+the 172 places that the ECO's route reported, and none is a short. So the
+written database does not hold the route's 56 shorts; which of the bare
+checker's markers are the tile-edge markers that sign-off's routing check
+leaves out was not read, and why the route's own count and the written
+database differ was not traced further.
+
 make checks on station run 24 and fabric run 17: flat setup -42.1 ps at SS
 through a station edge (runs 23 and 16: -54.5 ps on ``cop_w_rsp_data[155]``),
 flat hold +2.5 ps at SS and +1.9 ps at FF (runs 23 and 16: -2.4 and -4.1 ps on

@@ -58,8 +58,11 @@ the markers stage (`6_markers.odb`), the top's from its routed ECO
   against 2.2%, at the station's own supply node in the analysis.
   `clocks`, `electrical`, `routing`, `lvs` and `drc` pass. The routed ECO's
   own route left 172 router markers in the end stations' columns, which
-  none of sign-off's routing, lvs and drc checks reports
-  (`runs/rsf_fabric_17_hold_cells.rst`); that disagreement was not traced.
+  none of sign-off's routing, lvs and drc checks reports; the router's own
+  checker on the written database finds none of them and no short (499
+  other markers, not sorted against sign-off's tile-edge rule), so the
+  disagreement lies between the route's count and what it wrote, which was
+  not traced further (`runs/rsf_fabric_17_hold_cells.rst`).
 - Flat over both levels (make checks on runs 24 and 17): setup -42.1 ps at
   SS through a station edge (runs 23 and 16: -54.5 ps), from one station's
   descriptor output register at its west edge, whose output buffer drives
@@ -108,7 +111,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 17 | a67308a |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 24 | a67308a |
-| CI time | about 20 minutes | 627 s, beside a sign-off run | clean clone, empty HOME | 383d078 |
+| CI time | about 20 minutes | 603 s, alone on the machine | clean clone, empty HOME | 91d9014 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
