@@ -48,7 +48,8 @@ ci-flow:
 # then takes 14 threads, and its sign-off 8. The top then runs its routed
 # ECO against the station's final views (8 threads), is finished with the
 # station's GDS and views and signed off, beside the project's checks
-# (4 threads). Every step runs even when an earlier one
+# (4 threads). The top's drop check reads both sign-off runs' power, so it
+# comes last. Every step runs even when an earlier one
 # fails, so that each level gets its verdict; the target fails if any did.
 # SIGNOFF_ARGS goes to both sign-off runs (for example --record).
 SIGNOFF_ARGS ?=
@@ -66,4 +67,5 @@ signoff:
 	$(MAKE) checks || status=1; \
 	wait $$fabric || status=1; \
 	cat build/signoff_fabric.log; \
+	$(MAKE) check-top_ir || status=1; \
 	exit $$status

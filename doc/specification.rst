@@ -999,7 +999,9 @@ extracted parasitics and 5% OCV, port budgets, the power grid and the IR drop.
 The project's own scripts cover the rest: a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
 after reset, flat timing across both levels, the hold-buffer and SLVT shares,
-and the H-tree's measured tap spread.
+and the H-tree's measured tap spread. The top's IR drop is also measured
+with each station's current drawn where the top lands on it, since sign-off
+draws it at one node a station.
 
 The RTL reaches 100% of lines and branches at both levels. Sign-off's draw of
 mutants is caught as follows.

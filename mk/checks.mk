@@ -27,7 +27,7 @@ CHECKS_NETLIST_ARGS = -station-odb $(CHECKS_STATION_ODB) -fabric-odb $(CHECKS_FA
 	$(if $(STATION_NETLIST),-station-netlist $(STATION_NETLIST)) \
 	$(if $(FABRIC_NETLIST),-fabric-netlist $(FABRIC_NETLIST))
 
-CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares
+CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares top_ir
 
 # The station's Liberty for check-model. The name is its own, since the
 # station's makefile uses STATION_VIEWS for its placement abstract.
@@ -54,6 +54,15 @@ check-clock_tree:
 
 check-shares:
 	$(TCLSH) checks/shares.tcl -level $(LEVEL) -odb $(CHECKS_ODB) -out $(CHECKS_BUILD)/shares/$(CHECKS_DESIGN)/$(STAGE)
+
+# Stands in for sign-off's drop at the top (signoff/pending). It reads the
+# power of sign-off's runs of both levels, so it is not among the checks
+# below, which run beside the top's sign-off.
+SIGNOFF_BUILD ?= build/signoff
+check-top_ir:
+	$(TCLSH) checks/top_ir.tcl -odb $(CHECKS_FABRIC_ODB) -bumps build/rsf_fabric/reports/bumps.toml \
+	  -power $(SIGNOFF_BUILD)/rsf_fabric/power/instances.tsv -station $(SIGNOFF_BUILD)/rsf_station/report.json \
+	  -out $(CHECKS_BUILD)/top_ir/$(STAGE)
 
 # Not in the checks below, as it takes three sta sessions a corner
 check-model:

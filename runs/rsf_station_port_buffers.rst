@@ -261,8 +261,67 @@ Moving the output buffers after global placement (C) keeps the route, but
 leaves the wire across the station in the lane outputs' 275 ps. Moving the
 lane output registers to their pins as well (D) puts the crossing ahead of
 the register and passes the tree stage, but packs the east edge until it
-does not route. Still untried: the output registers and buffers a few rows
-inside the edge and spread along it, or a station outline with room at the
-lane edges. The
-``model_check`` and station ``output_setup`` rows of ``signoff/pending``
-carry this cause.
+does not route. A fifth probe, E (below), spread the lane registers over a
+band along their edge. A station outline with room at the lane edges was not
+tried. The ``model_check`` and station ``output_setup`` rows of
+``signoff/pending`` carry this cause.
+
+Probe E: lane registers in a band along their edge
+---------------------------------------------------
+
+Probe E ran on station run 24's power grid (``3_pdn.odb``) with a copy of
+``flow/station/place.tcl`` that, right after global placement, moves each
+lane port's chain (its port buffer, the inverters or buffers with a single
+load between them, and the lane register) towards the port's edge, and then
+ran the committed tree and global route stages, all at 4 threads. The
+register of each chain goes 3 to 20.5 um inside the edge, in eight columns
+2.5 um apart taken in turn along the pins, and the chain's other cells stand
+between it and the pin, at the pin's height. E1 moves the lane outputs
+(``eb_out_*``, ``wb_out_*``: 334 chains, 1,336 cells), E2 the lane inputs as
+well (654 chains, 1,976 cells; 14 input ports that reach their register
+through logic stay). ``runs/probes/lane_band/run.sh`` repeats both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24
+     - E1
+     - E2
+   * - Placement: setup WNS / TNS, hold WNS
+     - -1.1 / -1.6, -53.3 ps
+     - -0.8 / -3.6, -53.3 ps
+     - -0.6 / -2.3, -53.7 ps
+   * - Tree stage: setup WNS / TNS, hold WNS
+     - -4.4 / -5.4, -13.3 ps
+     - +4.1 / 0.0, +9.2 ps
+     - -12.7 / -12.7, +10.0 ps
+   * - Port registers at SS, furthest from the mean
+     - +28.9 ps
+     - +37.4 ps
+     - +32.9 ps
+   * - Hold buffers after the tree stage
+     - 2,693
+     - 2,710
+     - 2,959
+   * - Global route: overflow, wire
+     - none, 379,464 um
+     - none, 379,846 um
+     - none, 384,933 um
+   * - Global route: setup before repair, after repair, hold
+     - -104.3, -25.8 ps (TNS -150.0 ps), +10.0 ps
+     - -178.5, -82.5 ps (TNS -4,175.2 ps), +10.0 ps
+     - -173.5, -84.0 ps (TNS -4,560.9 ps), +10.0 ps
+
+Both routed without overflow, unlike D, and no lane output port is among
+E1's 40 worst paths after repair. They now lead with the lane registers
+themselves: ``u_engine_if/accept_data[154]`` to ``u_wb_lane/out_data[115]``
+(-82.5 ps) runs through the request queue's selection logic and the lane's
+insertion select, whose buffer tree fans out to 160 output registers, and
+ends on 26 fF of wire into a register now at the west edge (65.6 ps of wire,
+197 ps transition at its D pin), with the launching register's clock 87 ps
+later than the capturing one's (284.2 against 196.7 ps). The wire across
+the station moved from the lane output's budget into the insertion path,
+which has no room for it. E2 adds the input side and its worst path moves
+to the response queue's head (``stored_none`` to ``head_data[19]``,
+-84.0 ps). Neither was routed in detail; the flow is unchanged.

@@ -112,3 +112,6 @@ rsf_station_24_slew3,rsf_station,slew,-49.4,-513.5,-9.3,,2,,,working tree after 
 rsf_station_24_slew4,rsf_station,slew,-192.5,-1159.3,4.8,,0,,,working tree after 62a4142,10% margins then hold repair (55 delay cells at the lane input ports); 52 slew misses; not kept (setup)
 rsf_station_24_slew5,rsf_station,slew,-28.1,-329.1,-11.4,,0,,,working tree after 62a4142,10% margins with every hold cell and hold-path cell restored; 59 slew misses; not kept; the committed form of the stage (make STATION_SLEW=1)
 rsf_station_24_clock_drivers,rsf_station,probe,-113.5,,-131.7,,0,,,working tree after 16aecdb,runs/probes/clock_slew/clock_drivers.tcl on run 24's marker database: 9 register-clock drivers sized up + 65 hold cells + 88 nets rerouted; TT register clock pins over 60 ps 77 to 61 (worst 191.2 ps); not taken further
+rsf_station_24_lane_band_e1,rsf_station,global_route,-82.5,-4175.2,10.0,0,,4018.7,30341,working tree after 24a352f,probe E1 (runs/probes/lane_band): 334 lane output chains moved into a band 3 to 20.5 um inside their edge after global placement; no overflow; worst path accept_data to u_wb_lane/out_data[115]; not taken
+rsf_station_24_lane_band_e2,rsf_station,global_route,-84.0,-4560.9,10.0,0,,4071.1,30864,working tree after 24a352f,probe E2: as E1 with the lane input chains too (654 chains); no overflow; worst path stored_none to the response head; not taken
+rsf_fabric_17_top_ir,rsf_fabric,check,,,,,,,,working tree after 24a352f,make check-top_ir on run 17's final database: 1.76% VDD and 1.63% VSS with each station's current at the top's 576 landing points; -draw lumped gives sign-off's 4.29% and 4.10%

@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 names=("$@")
-[ ${#names[@]} -gt 0 ] || names=(scan_shift reset_xcheck flat_timing clock_tree shares)
+[ ${#names[@]} -gt 0 ] || names=(scan_shift reset_xcheck flat_timing clock_tree shares top_ir)
 
 # Bad inputs
 # Each case makes its input in its own folder and runs the check on it. Its
@@ -73,6 +73,14 @@ shares_case() {
     tclsh checks/shares.tcl -level station -odb "$1/rsf_station_large_hold.odb" -out "$1/check"
 }
 shares_expect=('^CHECK shares_hold_buffers_rsf_station [0-9.]+ 8 FAIL ')
+
+# The fabric fed from the east half of its bumps alone
+top_ir_case() {
+    python3 $cases_dir/east_bumps.py build/rsf_fabric/reports/bumps.toml "$1/bumps_east.toml" --from-x 320 || return
+    tclsh checks/top_ir.tcl -odb "$fabric_odb" -bumps "$1/bumps_east.toml" -nets VDD \
+        -power build/signoff/rsf_fabric/power/instances.tsv -station build/signoff/rsf_station/report.json -out "$1/check"
+}
+top_ir_expect=('^CHECK top_ir_VDD_landing [0-9.]+ 2.2 FAIL ')
 
 # Runs
 # A check that passes, stops or is timed out without the expected lines
