@@ -115,3 +115,6 @@ rsf_station_24_clock_drivers,rsf_station,probe,-113.5,,-131.7,,0,,,working tree 
 rsf_station_24_lane_band_e1,rsf_station,global_route,-82.5,-4175.2,10.0,0,,4018.7,30341,working tree after 24a352f,probe E1 (runs/probes/lane_band): 334 lane output chains moved into a band 3 to 20.5 um inside their edge after global placement; no overflow; worst path accept_data to u_wb_lane/out_data[115]; not taken
 rsf_station_24_lane_band_e2,rsf_station,global_route,-84.0,-4560.9,10.0,0,,4071.1,30864,working tree after 24a352f,probe E2: as E1 with the lane input chains too (654 chains); no overflow; worst path stored_none to the response head; not taken
 rsf_fabric_17_top_ir,rsf_fabric,check,,,,,,,,working tree after 24a352f,make check-top_ir on run 17's final database: 1.76% VDD and 1.63% VSS with each station's current at the top's 576 landing points; -draw lumped gives sign-off's 4.29% and 4.10%
+rsf_station_24_hold_cells_f1,rsf_station,global_route,-102.8,-330.1,3.9,,,3983.4,30155,working tree after 84b7d0f,probe F1 (runs/probes/hold_cells): the top's hold_cells_to_loads after each hold repair of the global route stage from run 24's tree database; the port drives the lane input wire; not taken
+rsf_station_24_hold_cells_f5,rsf_station,global_route,-212.9,-5514.1,9.6,,,4033.0,30519,working tree after 84b7d0f,probe F5: input port chains with a buffer first at the pin and the rest beside the load after each hold repair; not taken
+rsf_station_24_hold_cells_f6,rsf_station,global_route,-144.8,-1126.1,10.0,,,4032.8,30517,working tree after 84b7d0f,probe F6: as F5 after the first hold repair only and only delay cells moved; response head -144.8 ps and lane inputs -143.4 ps; not taken
