@@ -91,8 +91,9 @@ run_check top_ir {
                 error "$name: no '$key' line in $log"
             }
         }
+        # The solver prints its total to three digits
         set expected [expr {$watts + 8 * $station_mw / 1000.0}]
-        if {abs($total_watts - $expected) > 0.001 * $expected} {
+        if {abs($total_watts - $expected) > 0.005 * $expected} {
             error [format "%s: the solver drew %.4f W, not the %.4f W of the top and eight stations" $name $total_watts $expected]
         }
 

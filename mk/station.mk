@@ -33,7 +33,7 @@ STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_markers.
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/floorplan,$(COMMON_TCL) flow/station/floorplan.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/pdn,$(COMMON_TCL) flow/station/pdn.tcl))
-$(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/padding.tcl flow/station/place.tcl $(STATION_SDC)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/place,$(COMMON_TCL) flow/station/padding.tcl flow/station/lane_inputs.tcl flow/station/place.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/abstract,$(COMMON_TCL) flow/station/abstract.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/cts,$(COMMON_TCL) flow/station/padding.tcl flow/station/cts.tcl $(STATION_SDC)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/global_route,$(COMMON_TCL) flow/station/padding.tcl flow/station/global_route.tcl $(STATION_SDC)))

@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/station/padding.tcl
 source flow/common/scan.tcl
+source flow/station/lane_inputs.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_station
@@ -71,6 +72,17 @@ repair_design_with_scan_enable -pre_placement -buffer_gain 4.0
 # spreads the cells evenly over every row (GPL-0302), as a station bound by
 # its wiring wants.
 global_placement -timing_driven -routability_driven -density 0.60 -skip_io
+
+# Lane input registers beside their pins
+# The placer puts the slot registers among their loads, up to the far side
+# of the station from their pins, and the hold repair then puts its delay
+# cells on the long port net (station run 24: wb_in_data[82], -27.5 ps at
+# sign-off). On run 24's power grid this move took the global route stage
+# from -25.8 to -24.7 ps and its TNS from -150.0 to -79.5 ps, with no lane
+# input left among its worst paths (probe E3 in
+# runs/rsf_station_port_buffers.rst). Moving the lane outputs as well put the
+# crossing into the insertion path (probes E1 and E2).
+lane_inputs_to_edge {eb_in_* wb_in_*}
 
 # Scan chains, west to east
 stitch_scan_chains 8 scan_in scan_out

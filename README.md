@@ -120,7 +120,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 17 | a67308a |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 24 | a67308a |
-| CI time | about 20 minutes | 603 s, alone on the machine | clean clone, empty HOME | 91d9014 |
+| CI time | about 20 minutes | 580 s, beside a probe run of 6 threads | clean clone, empty HOME | b84577c |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
