@@ -279,7 +279,7 @@ register of each chain goes 3 to 20.5 um inside the edge, in eight columns
 between it and the pin, at the pin's height. E1 moves the lane outputs
 (``eb_out_*``, ``wb_out_*``: 334 chains, 1,336 cells), E2 the lane inputs as
 well (654 chains, 1,976 cells; 14 input ports that reach their register
-through logic stay). ``runs/probes/lane_band/run.sh`` repeats both.
+through logic stay), and E3 the lane inputs alone (320 chains, 640 cells). ``runs/probes/lane_band/run.sh`` repeats both.
 
 .. list-table::
    :header-rows: 1
@@ -288,30 +288,37 @@ through logic stay). ``runs/probes/lane_band/run.sh`` repeats both.
      - Run 24
      - E1
      - E2
+     - E3
    * - Placement: setup WNS / TNS, hold WNS
      - -1.1 / -1.6, -53.3 ps
      - -0.8 / -3.6, -53.3 ps
      - -0.6 / -2.3, -53.7 ps
+     - -1.2 / -4.1, -53.9 ps
    * - Tree stage: setup WNS / TNS, hold WNS
      - -4.4 / -5.4, -13.3 ps
      - +4.1 / 0.0, +9.2 ps
      - -12.7 / -12.7, +10.0 ps
+     - +1.1 / 0.0, +9.6 ps
    * - Port registers at SS, furthest from the mean
      - +28.9 ps
      - +37.4 ps
      - +32.9 ps
+     - +31.9 ps
    * - Hold buffers after the tree stage
      - 2,693
      - 2,710
      - 2,959
+     - 3,111
    * - Global route: overflow, wire
      - none, 379,464 um
      - none, 379,846 um
      - none, 384,933 um
+     - none, 382,339 um
    * - Global route: setup before repair, after repair, hold
      - -104.3, -25.8 ps (TNS -150.0 ps), +10.0 ps
      - -178.5, -82.5 ps (TNS -4,175.2 ps), +10.0 ps
      - -173.5, -84.0 ps (TNS -4,560.9 ps), +10.0 ps
+     - -118.3, -24.7 ps (TNS -79.5 ps), +6.1 ps
 
 Both routed without overflow, unlike D, and no lane output port is among
 E1's 40 worst paths after repair. They now lead with the lane registers
@@ -324,4 +331,15 @@ later than the capturing one's (284.2 against 196.7 ps). The wire across
 the station moved from the lane output's budget into the insertion path,
 which has no room for it. E2 adds the input side and its worst path moves
 to the response queue's head (``stored_none`` to ``head_data[19]``,
--84.0 ps). Neither was routed in detail; the flow is unchanged.
+-84.0 ps). Neither was routed in detail.
+
+E3 ends the global route stage 1.1 ps closer to closure than run 24, with
+half its TNS, and its worst paths are the eastbound lane outputs
+(``u_eb_lane/out_data[57]`` to its port, -24.7 ps), which run 24 also
+misses; no lane input and no path from ``eng_rsp_ready`` is among its 20
+worst (``eng_rsp_ready`` +5.4 ps), where run 24 ended sign-off with
+``wb_in_data[82]`` at -27.5 ps and ``eng_rsp_ready`` at -27.2 ps. Its hold
+at the end of the stage is +6.1 ps on estimates, against +10.0 ps. The
+station's placement stage does E3's move from commit ``246ff12``
+(``flow/station/lane_inputs.tcl``), and station run 25 is the first built
+with it.

@@ -118,3 +118,6 @@ rsf_fabric_17_top_ir,rsf_fabric,check,,,,,,,,working tree after 24a352f,make che
 rsf_station_24_hold_cells_f1,rsf_station,global_route,-102.8,-330.1,3.9,,,3983.4,30155,working tree after 84b7d0f,probe F1 (runs/probes/hold_cells): the top's hold_cells_to_loads after each hold repair of the global route stage from run 24's tree database; the port drives the lane input wire; not taken
 rsf_station_24_hold_cells_f5,rsf_station,global_route,-212.9,-5514.1,9.6,,,4033.0,30519,working tree after 84b7d0f,probe F5: input port chains with a buffer first at the pin and the rest beside the load after each hold repair; not taken
 rsf_station_24_hold_cells_f6,rsf_station,global_route,-144.8,-1126.1,10.0,,,4032.8,30517,working tree after 84b7d0f,probe F6: as F5 after the first hold repair only and only delay cells moved; response head -144.8 ps and lane inputs -143.4 ps; not taken
+rsf_station_24_lane_band_e3,rsf_station,global_route,-24.7,-79.5,6.1,0,,4016.8,30648,working tree after b84577c,probe E3: the 320 lane input chains moved beside their pins after global placement from run 24's grid; worst eb lane outputs; no lane input or eng_rsp_ready among the 20 worst; taken into the flow at 246ff12
+rsf_station_25_head,rsf_station,global_route,-24.7,-79.5,6.1,0,,4016.8,30648,246ff12,lane input registers beside their pins after global placement; equal to probe E3 line for line
+rsf_station_25_head,rsf_station,signoff,-26.0,-30.3,0.5,,0,4016.8,30648,246ff12,--record (make signoff from the placement stage): route 0 markers; ECO -42.8 to -25.1 ps extracted; SIGNOFF OPEN 24 passed; setup -26.0 ps at desc_in[247] (2 endpoints); output -17.0 ps (4); slew 71/27/26; clock slew TT 107 pins at 80.7 ps; open slack clocks electrical goals
