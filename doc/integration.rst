@@ -468,14 +468,14 @@ via points.
 
 The static IR drop may be at most 3% a rail at 0.7 V, split between the two
 levels as given in the Cistern-RSF specification, Power. The station, fed
-at the via points above, meets its 0.8% with 0.39% (2.7 mV) in the sign-off
-of station run 24.
-Sign-off reads the top at 4.29% on VDD and 4.10% on VSS (fabric run 17),
+at the via points above, meets its 0.8% with 0.52% (3.6 mV) in the sign-off
+of station run 25.
+Sign-off reads the top at 4.32% on VDD and 4.13% on VSS (fabric run 18),
 worst at n1's own supply node, because its analysis draws each station's
 current at the middle of the station's supply straps. With each station's
 current shared over the points where the top lands on its straps, the same
-analysis reads 1.76% and 1.63% (``make check-top_ir`` on fabric run 17,
-``runs/rsf_fabric_ir_landing.rst``). All these figures take 3 mW for
+analysis reads 1.77% and 1.56% (``make check-top_ir`` on fabric run 18;
+``runs/rsf_fabric_ir_landing.rst`` traces the difference on run 17). All these figures take 3 mW for
 each register file and are estimates.
 
 

@@ -342,4 +342,10 @@ worst (``eng_rsp_ready`` +5.4 ps), where run 24 ended sign-off with
 at the end of the stage is +6.1 ps on estimates, against +10.0 ps. The
 station's placement stage does E3's move from commit ``246ff12``
 (``flow/station/lane_inputs.tcl``), and station run 25 is the first built
-with it.
+with it. Its global route stage gave E3's figures line for line, detailed
+routing left no marker, and sign-off read setup -26.0 ps on 2 endpoints (30.3
+ps in all, both descriptor inputs) against run 24's -27.5 ps on 31 (275.6 ps),
+output setup -17.0 ps on 4 endpoints against -23.7 ps on 7, and hold +0.5 ps
+at FF (``runs/rsf_station_25_signoff.txt``). The clock slew misses at TT rose
+from 77 to 107 pins and the views' optimism from 175.9 to 204.4 ps, which
+were not traced.

@@ -11,75 +11,78 @@ ten cycles.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_17_head`
+The picture is the routed top level of run `rsf_fabric_18_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_24_head` (`make rsf_station-routed-picture`).
+run `rsf_station_25_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
-flow at this commit differs from release 1.0 in five steps: the station's
+flow at this commit differs from release 1.0 in six steps: the station's
 tree stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
 `runs/rsf_station_20_slvt_gates.rst`); the station's routed ECO, now in the
 flow, repairs setup by Vt swaps that keep every cell's place and every wire
 (`runs/rsf_station_eco_stage.rst`, ninth attempt); a stage after it routes
 the detailed route's last markers again on the nets' own guides (tenth
 attempt); the top's tree stage puts each middle register leaf's driver at
-the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`); and the
-top's global route stage and routed ECO move hold delay cells that stand
-far from their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`).
+the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`); the top's
+global route stage and routed ECO move hold delay cells that stand far from
+their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`); and
+the station's placement moves the 320 lane input registers and their
+buffers beside their pins after global placement (commit `246ff12`, probe
+E3 in `runs/rsf_station_port_buffers.rst`).
 A slew repair stage on the station's routed database, with its own
 extraction and route (`flow/station/slew.tcl`), is in the flow but out of
 the default build (`make STATION_SLEW=1`): on run 24's database its guard
 kept none of five settings, each of which traded the slew misses for hold or
 setup on the lane inputs (`runs/rsf_station_slew_stage.rst`).
-Station run 24 and fabric run 17 were built from an empty build folder on a
-new machine with the make targets that `make signoff` runs, one after
-another, at the flow of commit `a67308a` (the top's stages before its global
-route were built once with the flow before that commit, which they share).
-Station run 24 ends `SIGNOFF OPEN` with slack, clocks, electrical and goals
-open, line for line as run 23 (`runs/rsf_station_24_signoff.txt`); fabric run
-17 ends `SIGNOFF OPEN`, 25 passed, with ir, slack, levels and goals open
-(`runs/rsf_fabric_17_signoff.txt`). The station's hand-off views come from
-the markers stage (`6_markers.odb`), the top's from its routed ECO
-(`6_eco.odb`).
+Station run 25 and fabric run 18 were built by `make signoff
+SIGNOFF_ARGS=--record` at commit `246ff12` on the build folder of runs 24
+and 17, which reran the station from its placement and the top from its
+synthesis. Station run 25 ends `SIGNOFF OPEN`, 24 passed, with slack,
+clocks, electrical and goals open (`runs/rsf_station_25_signoff.txt`).
+Fabric run 18 ends `SIGNOFF FAIL`, 25 passed, because a functional-mode
+output path to a scan port missed by 3.0 ps, which had no pending row when
+the run was made; it now has one, and ir, levels and goals are open
+(`runs/rsf_fabric_18_signoff.txt`). The station's hand-off views come from
+the markers stage (`6_markers.odb`, which kept the ECO's database, since the
+route left no marker), the top's from its routed ECO (`6_eco.odb`).
 
-- The station misses setup by 27.5 ps at SS (31 endpoints, 275.6 ps in all),
-  led by a logic-free lane input whose cells carry under 25 ps of hold
-  slack, and output setup by 23.7 ps on the eastbound lane outputs (7
-  endpoints); 72 pins miss the slew limit at SS (the global route stage's
-  estimates put all of them under it) and 77 clock pins the clock slew limit
-  at TT. Hold passes at every corner (+1.1 ps at FF). Routing,
-  lvs and drc pass.
-- The top (fabric run 17) misses setup by 22.2 ps at SS (59 endpoints) on
-  `eng2_rsp_ready` into a station, which is the station's own miss on that
-  input seen through its view (run 16: 57.0 ps on a west coprocessor input
-  behind a hold delay cell that drove 32 um of wire). Output setup now
-  passes (run 16: -0.2 ps). Sign-off reads its IR drop as 4.29% on VDD and
-  4.10% on VSS against 2.2%, at the station's own supply node: it draws each
-  station's current at the middle of the station's supply straps, which the
-  station does not do. This is a tool row in `signoff/pending`, and the
-  project's own `make check-top_ir` stands in for it: the same analysis with
-  each station's current shared over the points where the top lands on its
-  straps reads 1.76% on VDD and 1.63% on VSS, and 4.29% and 4.10% with the
-  current drawn as sign-off draws it (`runs/rsf_fabric_ir_landing.rst`).
-  `clocks`, `electrical`, `routing`, `lvs` and `drc` pass. The routed ECO's
-  own route left 172 router markers in the end stations' columns, which
-  none of sign-off's routing, lvs and drc checks reports; the router's own
-  checker on the written database finds none of them and no short (499
-  other markers, not sorted against sign-off's tile-edge rule), so the
-  disagreement lies between the route's count and what it wrote, which was
-  not traced further (`runs/rsf_fabric_17_hold_cells.rst`).
-- Flat over both levels (make checks on runs 24 and 17): setup -42.1 ps at
-  SS through a station edge (runs 23 and 16: -54.5 ps), from one station's
-  descriptor output register at its west edge, whose output buffer drives
-  the wire across that station into the next one's input delay cells; hold passes at SS
-  (+2.5 ps) and FF (+1.9 ps; runs 23 and 16 missed by 2.4 and 4.1 ps);
-  skew 109.6 ps at SS against 100 ps, 84.7 ps at FF.
-- The station's Liberty views were up to 175.9 ps optimistic for setup at
-  SS against flat timing at the station edges (`make check-model` on runs 24
-  and 17; runs 21 and 14: 168.1 ps; it was not run on runs 23 and 16). The cause is traced: the station's output
-  buffers stand up to 196 um from their pins, with up to 7.7 kohm of wire
-  behind an output pin (`runs/rsf_station_port_buffers.rst`).
+- The station misses setup by 26.0 ps at SS on 2 endpoints (30.3 ps in
+  all; run 24: 27.5 ps on 31 endpoints, 275.6 ps in all), both descriptor
+  inputs whose hold cell at the port drives the long wire to the register;
+  moving the lane input registers beside their pins took every lane input
+  and `eng_rsp_ready` out of the misses. Output setup misses by 17.0 ps on
+  4 eastbound lane outputs (run 24: 23.7 ps on 7). 71 pins miss the slew
+  limit at SS (run 24: 72), and 107 clock pins the clock slew limit at TT
+  (run 24: 77). Hold passes at every corner (+0.5 ps at FF). Routing, lvs
+  and drc pass, and detailed routing left no marker.
+- The top (fabric run 18) misses setup by 23.4 ps at SS on 3 endpoints
+  (run 17: 22.2 ps on 59), on `desc_n_in[247]` into a station, which is the
+  station's own miss on that input seen through its view, and output setup
+  by 3.0 ps on 4 endpoints, from `u_station_s3/scan_out[0]` to the top's
+  `scan_out[8]` in the functional mode: the station's view puts 617.3 ps
+  between its clock and that pin (542.8 ps in run 24's view). Sign-off
+  reads its IR drop as 4.32% on VDD and 4.13% on VSS against 2.2%, at the
+  station's own supply node: it draws each station's current at the middle
+  of the station's supply straps, which the station does not do. This is a
+  tool row in `signoff/pending`, and the project's own `make check-top_ir`
+  stands in for it: the same analysis with each station's current shared
+  over the points where the top lands on its straps reads 1.77% on VDD and
+  1.56% on VSS on run 18 (1.76% and 1.63% on run 17, where it also gave
+  sign-off's 4.29% and 4.10% with the current drawn as sign-off draws it;
+  `runs/rsf_fabric_ir_landing.rst`). `clocks`, `electrical`, `routing`,
+  `lvs` and `drc` pass.
+- Flat over both levels (make checks on runs 25 and 18): setup -22.8 ps at
+  SS (runs 24 and 17: -42.1 ps), from a station's descriptor output
+  register to the top's descriptor port, where the station's BUFx3 output
+  buffer drives the wire across the station and the top's port buffer
+  behind it takes 278.9 ps; hold passes at SS (+15.3 ps) and FF (+0.5 ps);
+  skew 110.4 ps at SS against 100 ps, 86.3 ps at FF.
+- The station's Liberty views were up to 204.4 ps optimistic for setup at
+  SS against flat timing at the station edges (`make check-model` on runs 25
+  and 18; runs 24 and 17: 175.9 ps). The cause is traced: the station's
+  output buffers stand up to 196 um from their pins, with up to 7.7 kohm of
+  wire behind an output pin (`runs/rsf_station_port_buffers.rst`).
 - Both die-area goals are missed (station 12,547 um2 against 9,800 um2,
   top 127,729 um2 against 104,000 um2).
 
@@ -95,31 +98,31 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -27.5 ps, 31 endpoints; output setup -23.7 ps, 7 endpoints (sign-off) | rsf_station_24_head | a67308a |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+1.1 ps at FF, sign-off) | rsf_station_24_head | a67308a |
-| setup at SS, top | WNS >= 0 | -22.2 ps inside (a station input); outputs met (sign-off over the station's views) | rsf_fabric_17_head | a67308a |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+9.5 ps at FF, sign-off over the station's views) | rsf_fabric_17_head | a67308a |
-| flat timing, both levels, SS | no violation | setup -42.1 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[194]); hold +2.5 ps | make checks, runs 24 and 17 | a67308a |
-| flat timing, both levels, FF | no violation | setup +116.4 ps, hold +1.9 ps | make checks, runs 24 and 17 | a67308a |
-| insertion delay | <= 595 ps | 482.1 ps at SS, 313.1 ps at FF, flat | make checks, runs 24 and 17 | a67308a |
-| skew, fabric-wide | <= 100 ps | 109.6 ps at SS: **missed**; 84.7 ps at FF (across the centre at SS, n1 to n2: 107.7 ps) | make checks, runs 24 and 17 | a67308a |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.1 ps at FF, flat | make checks, runs 24 and 17 | a67308a |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_24_head | a67308a |
-| hold buffers | < 8% of cell area a level | station 6.53%; top 2.01% | make checks, runs 24 and 17 | a67308a |
-| SLVT share | <= 28% of cells | station 3.23%; top 4.74% | make checks, runs 24 and 17 | a67308a |
-| static IR drop, station | <= 0.8% | met (sign-off `ir`) | rsf_station_24_head | a67308a |
-| static IR drop, top | <= 2.2% | 4.29% VDD, 4.10% VSS (sign-off `ir`, tool row); 1.76% VDD, 1.63% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_17_head | a67308a |
-| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_24_head | a67308a |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 24 and 17 | a67308a |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 24 and 17 | a67308a |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 24 and 17 | a67308a |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_24_head | a67308a |
+| setup at SS, station | WNS >= 0 | -26.0 ps, 2 endpoints; output setup -17.0 ps, 4 endpoints (sign-off) | rsf_station_25_head | 246ff12 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_25_head | 246ff12 |
+| setup at SS, top | WNS >= 0 | -23.4 ps inside (a station input); outputs -3.0 ps (a station's scan output in the functional mode; sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+9.2 ps at FF, sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
+| flat timing, both levels, SS | no violation | setup -22.8 ps (through a station edge to desc_n_out[187]); hold +15.3 ps | make checks, runs 25 and 18 | 246ff12 |
+| flat timing, both levels, FF | no violation | setup +104.2 ps, hold +0.5 ps | make checks, runs 25 and 18 | 246ff12 |
+| insertion delay | <= 595 ps | 484.8 ps at SS, 314.2 ps at FF, flat | make checks, runs 25 and 18 | 246ff12 |
+| skew, fabric-wide | <= 100 ps | 110.4 ps at SS: **missed**; 86.3 ps at FF (across the centre at SS, n1 to n2: 108.4 ps) | make checks, runs 25 and 18 | 246ff12 |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.0 ps at FF, flat | make checks, runs 25 and 18 | 246ff12 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_25_head | 246ff12 |
+| hold buffers | < 8% of cell area a level | station 7.05%; top 2.01% | make checks, runs 25 and 18 | 246ff12 |
+| SLVT share | <= 28% of cells | station 3.07%; top 3.72% | make checks, runs 25 and 18 | 246ff12 |
+| static IR drop, station | <= 0.8% | 0.52% (sign-off `ir`) | rsf_station_25_head | 246ff12 |
+| static IR drop, top | <= 2.2% | 4.32% VDD, 4.13% VSS (sign-off `ir`, tool row); 1.77% VDD, 1.56% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_18_head | 246ff12 |
+| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_25_head | 246ff12 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 25 and 18 | 246ff12 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 25 and 18 | 246ff12 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 25 and 18 | 246ff12 |
+| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_25_head | 246ff12 |
 | requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
 | far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 17 | a67308a |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 24 | a67308a |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 18 | 246ff12 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 25 | 246ff12 |
 | CI time | about 20 minutes | 580 s, beside a probe run of 6 threads | clean clone, empty HOME | b84577c |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
