@@ -61,7 +61,8 @@ route left no marker), the top's from its routed ECO (`6_eco.odb`).
   station's own miss on that input seen through its view, and output setup
   by 3.0 ps on 4 endpoints, from `u_station_s3/scan_out[0]` to the top's
   `scan_out[8]` in the functional mode: the station's view puts 617.3 ps
-  between its clock and that pin (542.8 ps in run 24's view). Sign-off
+  between its clock and that pin, and its arc at the smallest load grew
+  from 542.8 ps in run 24's view to 575.8 ps. Sign-off
   reads its IR drop as 4.32% on VDD and 4.13% on VSS against 2.2%, at the
   station's own supply node: it draws each station's current at the middle
   of the station's supply straps, which the station does not do. This is a
@@ -71,7 +72,7 @@ route left no marker), the top's from its routed ECO (`6_eco.odb`).
   1.56% on VSS on run 18 (1.76% and 1.63% on run 17, where it also gave
   sign-off's 4.29% and 4.10% with the current drawn as sign-off draws it;
   `runs/rsf_fabric_ir_landing.rst`). `clocks`, `electrical`, `routing`,
-  `lvs` and `drc` pass.
+  `lvs` and `drc` pass, and the routed ECO's route left no marker.
 - Flat over both levels (make checks on runs 25 and 18): setup -22.8 ps at
   SS (runs 24 and 17: -42.1 ps), from a station's descriptor output
   register to the top's descriptor port, where the station's BUFx3 output
@@ -123,7 +124,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 18 | 246ff12 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 25 | 246ff12 |
-| CI time | about 20 minutes | 580 s, beside a probe run of 6 threads | clean clone, empty HOME | b84577c |
+| CI time | about 20 minutes | 535 s, alone on the machine | clean clone, empty HOME | 2c7be9e |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
