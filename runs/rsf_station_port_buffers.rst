@@ -349,3 +349,12 @@ output setup -17.0 ps on 4 endpoints against -23.7 ps on 7, and hold +0.5 ps
 at FF (``runs/rsf_station_25_signoff.txt``). The clock slew misses at TT rose
 from 77 to 107 pins and the views' optimism from 175.9 to 204.4 ps, which
 were not traced.
+
+Probe G: a transition bound on the outputs
+------------------------------------------
+
+A copy of the global route stage with ``set_max_transition 100
+[all_outputs]`` after the SDC, run on run 24's tree database at 6 threads,
+ended the stage with run 24's figures and cell count line for line
+(-25.8 ps, TNS -150.0 ps, 29,962 cells): on the stage's estimates no output
+reached the bound, so the repair changed nothing. It was not taken further.

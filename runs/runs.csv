@@ -123,3 +123,4 @@ rsf_station_25_head,rsf_station,global_route,-24.7,-79.5,6.1,0,,4016.8,30648,246
 rsf_station_25_head,rsf_station,signoff,-26.0,-30.3,0.5,,0,4016.8,30648,246ff12,--record (make signoff from the placement stage): route 0 markers; ECO -42.8 to -25.1 ps extracted; SIGNOFF OPEN 24 passed; setup -26.0 ps at desc_in[247] (2 endpoints); output -17.0 ps (4); slew 71/27/26; clock slew TT 107 pins at 80.7 ps; open slack clocks electrical goals
 rsf_fabric_18_head,rsf_fabric,signoff,-23.4,-58.4,9.2,,0,2895.8,17886,246ff12,--record over the views of station run 25: SIGNOFF FAIL 25 passed; failed slack (output setup -3.0 ps from u_station_s3/scan_out[0] in the functional mode had no pending row; row added after the run); setup -23.4 ps at desc_n_in[247] (the station's own miss); ir 4.32%/4.13% (tool rows; make check-top_ir 1.77%/1.56%)
 rsf_checks_25_18,both,checks,-22.8,,0.5,,,,,246ff12,make checks: flat setup -22.8 ps at SS (desc_n_out[187]); flat hold +15.3 SS +0.5 FF; skew 110.4/86.3 ps; insertion 484.8/314.2 ps; tap spread 1.5/1.0 ps; hold buffers 7.05%/2.01%; SLVT 3.07%/3.72%; check-model optimism 204.4 ps setup SS
+rsf_station_24_output_transition,rsf_station,global_route,-25.8,-150.0,10.0,,,3962.8,29962,working tree after b84577c,probe G: set_max_transition 100 on the outputs in the global route stage; equal to run 24 line for line; not taken
