@@ -20,14 +20,17 @@ COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 
 # The final database comes from the ECO on the routed database (Vt swaps
-# for setup and a reroute at the route's markers); make STATION_ECO= takes
-# detailed routing's database. make STATION_SLEW=1 adds the slew repair on
-# the extracted wires (flow/station/slew.tcl), which is left out by default:
-# its guard kept none of its five settings on station run 24's database
+# for setup, a reroute at the route's markers, the input port chains put
+# back in order, flow/station/port_chains.tcl, and repeaters on the output
+# port nets that miss, flow/station/port_repeaters.tcl); make STATION_ECO= takes
+# detailed routing's database. make STATION_SLEW=1 takes the slew repair on
+# the extracted wires (flow/station/slew.tcl) after the markers stage in
+# place of the port stages; it is left out by default: its guard kept none
+# of its five settings on station run 24's database
 # (runs/rsf_station_slew_stage.rst).
 STATION_ECO ?= 1
 STATION_SLEW ?=
-STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_markers.odb),6_route.odb)
+STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_repeaters.odb),6_route.odb)
 
 # Stage inputs
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
@@ -49,6 +52,11 @@ $(eval $(call content_stamp,$(STATION_STAMPS)/eco,$(COMMON_TCL) flow/routed.tcl 
 # The markers' reroute, pinned at 6 threads as well
 STATION_MARKERS_THREADS := 6
 $(eval $(call content_stamp,$(STATION_STAMPS)/markers,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/markers.tcl $(STATION_SDC),threads=$(STATION_MARKERS_THREADS)))
+# The port chains' reroute, pinned at 6 threads as well
+STATION_PORTS_THREADS := 6
+$(eval $(call content_stamp,$(STATION_STAMPS)/ports_extract,$(COMMON_TCL) flow/routed.tcl flow/station/port_chains_extract.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/ports,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/port_chains.tcl $(STATION_SDC),threads=$(STATION_PORTS_THREADS)))
+$(eval $(call content_stamp,$(STATION_STAMPS)/repeaters,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/port_repeaters.tcl $(STATION_SDC),threads=$(STATION_PORTS_THREADS)))
 # The slew repair routes too, pinned at 8 threads
 STATION_SLEW_THREADS := 8
 $(eval $(call content_stamp,$(STATION_STAMPS)/slew_extract,$(COMMON_TCL) flow/routed.tcl flow/station/slew_extract.tcl))
@@ -97,6 +105,18 @@ $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_BUILD)/report
 $(STATION_BUILD)/6_markers.odb: $(STATION_BUILD)/6_eco.odb $(STATION_STAMPS)/markers
 	$(call logged,$(STATION_LOGS)/6_3_markers.log,THREADS=$(STATION_MARKERS_THREADS) $(OPENROAD) -no_init -exit flow/station/markers.tcl)
 	@grep -h '^markers' $(STATION_LOGS)/6_3_markers.log
+
+$(STATION_BUILD)/reports/ports_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/ports_extract
+	$(call logged,$(STATION_LOGS)/6_3_ports_extract.log,$(OPENROAD) -no_init -exit flow/station/port_chains_extract.tcl)
+
+$(STATION_BUILD)/6_ports.odb: $(STATION_BUILD)/6_markers.odb $(STATION_BUILD)/reports/ports_before.spef $(STATION_STAMPS)/ports
+	$(call logged,$(STATION_LOGS)/6_3_ports.log,THREADS=$(STATION_PORTS_THREADS) $(OPENROAD) -no_init -exit flow/station/port_chains.tcl)
+	@grep -h '^ports' $(STATION_LOGS)/6_3_ports.log
+
+# The port chain stage leaves the extraction of its database for this one
+$(STATION_BUILD)/6_repeaters.odb: $(STATION_BUILD)/6_ports.odb $(STATION_STAMPS)/repeaters
+	$(call logged,$(STATION_LOGS)/6_3_repeaters.log,THREADS=$(STATION_PORTS_THREADS) $(OPENROAD) -no_init -exit flow/station/port_repeaters.tcl)
+	@grep -h '^repeaters' $(STATION_LOGS)/6_3_repeaters.log
 
 $(STATION_BUILD)/reports/slew_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/slew_extract
 	$(call logged,$(STATION_LOGS)/6_3_slew_extract.log,$(OPENROAD) -no_init -exit flow/station/slew_extract.tcl)

@@ -124,3 +124,5 @@ rsf_station_25_head,rsf_station,signoff,-26.0,-30.3,0.5,,0,4016.8,30648,246ff12,
 rsf_fabric_18_head,rsf_fabric,signoff,-23.4,-58.4,9.2,,0,2895.8,17886,246ff12,--record over the views of station run 25: SIGNOFF FAIL 25 passed; failed slack (output setup -3.0 ps from u_station_s3/scan_out[0] in the functional mode had no pending row; row added after the run); setup -23.4 ps at desc_n_in[247] (the station's own miss); ir 4.32%/4.13% (tool rows; make check-top_ir 1.77%/1.56%)
 rsf_checks_25_18,both,checks,-22.8,,0.5,,,,,246ff12,make checks: flat setup -22.8 ps at SS (desc_n_out[187]); flat hold +15.3 SS +0.5 FF; skew 110.4/86.3 ps; insertion 484.8/314.2 ps; tap spread 1.5/1.0 ps; hold buffers 7.05%/2.01%; SLVT 3.07%/3.72%; check-model optimism 204.4 ps setup SS
 rsf_station_24_output_transition,rsf_station,global_route,-25.8,-150.0,10.0,,,3962.8,29962,working tree after b84577c,probe G: set_max_transition 100 on the outputs in the global route stage; equal to run 24 line for line; not taken
+rsf_station_25_port_chains,rsf_station,eco,-17.9,-47.4,0.5,,0,,30648,working tree after b3a067d,port chain stage by hand on run 25's markers database: 9 desc_in chains traded (delay cell and port buffer swap masters); desc_in[247] -25.1 to +96.4 ps extracted; route 0 violations
+rsf_station_25_port_repeaters,rsf_station,eco,1.4,0.0,0.5,,0,,30652,working tree after b3a067d,output repeater stage by hand after the port chains: 4 repeaters on the missing eb_out_data nets (a first try on 34 nets under 10 ps was stopped at 1524 route violations); eb_out_data[57] -17.9 to +50.3 ps; route 0 violations

@@ -47,6 +47,14 @@ proc swap_scan_flops {function_cell scan_cell enable_port} {
 # Flops are cut into horizontal bands of equal count, band k from the south
 # for chain k, and each band is chained west to east. SDFHx1 has only QN, so
 # every stage inverts the shifted data.
+#
+# Each chain ends at the flop nearest its scan output pin, taken out of the
+# bands before they are cut: the scan output is a timed output in the
+# functional mode too. Chain 0's band lies west of the register files, so
+# its east end was a flop 122 um from its pin, and the station's arc to
+# scan_out[0] (617.3 ps at SS) missed the top's output budget by 3.0 ps
+# (fabric run 18). Shift runs at 100 MHz, so the long wire moves into the
+# chain at no cost to it.
 proc stitch_scan_chains {chain_count in_port out_port} {
     global scan_out_buffer_cell
     set block [ord::get_db_block]
@@ -61,11 +69,36 @@ proc stitch_scan_chains {chain_count in_port out_port} {
         error "scan stitch: only $flop_count scan flops"
     }
 
+    set chain_ends {}
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set out_term [$block findBTerm "${out_port}\[$k\]"]
+        lassign [$out_term getFirstPinLocation] ok pin_x pin_y
+        if {!$ok} {
+            error "scan stitch: ${out_port}\[$k\] has no placed pin"
+        }
+        set nearest -1
+        set nearest_distance 0
+        for {set i 0} {$i < [llength $flops]} {incr i} {
+            lassign [lindex $flops $i] inst x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest < 0 || $distance < $nearest_distance} {
+                set nearest $i
+                set nearest_distance $distance
+            }
+        }
+        lappend chain_ends [lindex $flops $nearest]
+        set flops [lreplace $flops $nearest $nearest]
+        puts [format "scan stitch: chain %d ends at %s, %.1f um from its pin" $k \
+            [[lindex $chain_ends end 0] getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+    set band_count [llength $flops]
+
     set by_height [lsort -integer -index 2 $flops]
     for {set k 0} {$k < $chain_count} {incr k} {
-        set first [expr {$k * $flop_count / $chain_count}]
-        set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
+        set first [expr {$k * $band_count / $chain_count}]
+        set last [expr {($k + 1) * $band_count / $chain_count - 1}]
         set chain [lsort -integer -index 1 [lrange $by_height $first $last]]
+        lappend chain [lindex $chain_ends $k]
 
         set in_term [$block findBTerm "${in_port}\[$k\]"]
         set out_term [$block findBTerm "${out_port}\[$k\]"]
