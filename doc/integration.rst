@@ -488,9 +488,14 @@ is clocked in shift. The scan flop is ``SDFHx1_ASAP7_75t_R``, which has only
 an inverting output, so every stage inverts. A chain's output is its input
 delayed by the chain's length and inverted when that length is odd.
 
-Inside a station, the flops are cut into eight horizontal bands of equal
-count, band k from the south for chain k, and each band is chained west to
-east from ``scan_in[k]`` to ``scan_out[k]``, which has a port buffer. In the
+Inside a station, the flop nearest each ``scan_out[k]`` pin is set aside
+as chain k's last flop, since the scan outputs are timed outputs in the
+functional mode too; the other flops are cut into eight horizontal bands of
+equal count, band k from the south for chain k, and each band is chained
+west to east from ``scan_in[k]`` to that last flop and ``scan_out[k]``,
+which has a port buffer at its pin. Before station run 26 chain 0 ended at
+the east end of its band, 122 um from its pin, which missed the top's output
+budget at ``scan_out[8]`` by 3.0 ps in fabric run 18. In the
 fabric, chains 0 to 7 run through n0 to n3 and chains 8 to 15 through s0 to s3,
 using chain k mod 8 of each station. Chains 16 to 19 hold the top's own flops.
 

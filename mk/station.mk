@@ -102,9 +102,13 @@ $(STATION_BUILD)/6_eco.odb: $(STATION_BUILD)/6_route.odb $(STATION_BUILD)/report
 	$(call logged,$(STATION_LOGS)/6_3_eco.log,THREADS=$(STATION_ECO_THREADS) $(OPENROAD) -no_init -exit flow/station/eco.tcl)
 	@grep -h '^eco\|^vt: \|^cells \|^timing ' $(STATION_LOGS)/6_3_eco.log
 
+# A stage that keeps its input writes a copy of it, whose date Tcl's file
+# copy keeps only to the second, so that the copy could read as older than
+# its input and be made again: each such target is touched once written
 $(STATION_BUILD)/6_markers.odb: $(STATION_BUILD)/6_eco.odb $(STATION_STAMPS)/markers
 	$(call logged,$(STATION_LOGS)/6_3_markers.log,THREADS=$(STATION_MARKERS_THREADS) $(OPENROAD) -no_init -exit flow/station/markers.tcl)
 	@grep -h '^markers' $(STATION_LOGS)/6_3_markers.log
+	@touch $@
 
 $(STATION_BUILD)/reports/ports_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/ports_extract
 	$(call logged,$(STATION_LOGS)/6_3_ports_extract.log,$(OPENROAD) -no_init -exit flow/station/port_chains_extract.tcl)
@@ -112,11 +116,13 @@ $(STATION_BUILD)/reports/ports_before.spef: $(STATION_BUILD)/6_markers.odb $(STA
 $(STATION_BUILD)/6_ports.odb: $(STATION_BUILD)/6_markers.odb $(STATION_BUILD)/reports/ports_before.spef $(STATION_STAMPS)/ports
 	$(call logged,$(STATION_LOGS)/6_3_ports.log,THREADS=$(STATION_PORTS_THREADS) $(OPENROAD) -no_init -exit flow/station/port_chains.tcl)
 	@grep -h '^ports' $(STATION_LOGS)/6_3_ports.log
+	@touch $@
 
 # The port chain stage leaves the extraction of its database for this one
 $(STATION_BUILD)/6_repeaters.odb: $(STATION_BUILD)/6_ports.odb $(STATION_STAMPS)/repeaters
 	$(call logged,$(STATION_LOGS)/6_3_repeaters.log,THREADS=$(STATION_PORTS_THREADS) $(OPENROAD) -no_init -exit flow/station/port_repeaters.tcl)
 	@grep -h '^repeaters' $(STATION_LOGS)/6_3_repeaters.log
+	@touch $@
 
 $(STATION_BUILD)/reports/slew_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/slew_extract
 	$(call logged,$(STATION_LOGS)/6_3_slew_extract.log,$(OPENROAD) -no_init -exit flow/station/slew_extract.tcl)

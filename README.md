@@ -30,6 +30,16 @@ their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`); and
 the station's placement moves the 320 lane input registers and their
 buffers beside their pins after global placement (commit `246ff12`, probe
 E3 in `runs/rsf_station_port_buffers.rst`).
+Since runs 25 and 18 the flow also ends each station scan chain at the flop
+nearest its scan output pin, and adds two routed stages after the station's
+markers stage: input port chains whose delay cell drives the long wire
+trade masters with their port buffer, input ports under 10 ps of hold at
+FF get a port buffer made a delay cell, and output port nets that miss
+setup get a repeater half-way (`flow/station/port_chains.tcl`,
+`flow/station/port_repeaters.tcl`, `runs/rsf_station_port_stages.rst`). By
+hand on run 25's database the two stages took extracted setup from -25.1 ps
+to +1.4 ps. Station run 26 is the first build with them; the figures below
+are still those of runs 25 and 18 until its sign-off is recorded.
 A slew repair stage on the station's routed database, with its own
 extraction and route (`flow/station/slew.tcl`), is in the flow but out of
 the default build (`make STATION_SLEW=1`): on run 24's database its guard
