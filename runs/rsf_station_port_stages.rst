@@ -148,3 +148,23 @@ The ECO's first session of run 26 was run twice at once (a hand restart of
 the build stopped make but not its running stage), and the second session
 stopped on the first's half-written SPEF (STA-1670); the stage was run
 again alone, with the figures above.
+
+Third try of the port chain stage (the flow's): the same edits and route
+as the second, one marker left (the ECO database's short), extracted setup
+-28.0 ps, TNS -101.2 ps, hold at SS +17.6 ps, hold at FF -1.2 ps
+(``eng_req_data[134]``, whose port buffer, a BUFx3 driving 9.0 fF, read
++1.0 ps before the reroute and was left, since no delay cell of its width
+or wider met both floors); kept.
+
+Repeater stage: four repeaters, on ``eb_out_data[49]``, ``[51]``, ``[55]``
+and ``[77]`` (-4.6, -6.7, -28.0 and -10.8 ps). The first route of the
+split nets ended with the one marker that the input had; the shared route
+procedure then rerouted the two scoreboard nets named at that marker
+(``route_edits`` in ``flow/routed.tcl``), which ended with two shorts on M2
+at x = 91.40 um instead of one. Extracted, setup was -14.0 ps (TNS
+-52.0 ps) and the four ports +41.0 to +50.9 ps, hold at SS +17.7 ps and at
+FF -1.0 ps, but the guard refused the database for its two markers, so the
+port chain stage's database went on to the finish stage. The reroute at
+the markers, which the shared procedure does after any first route that
+leaves one, is the cause; it should be skipped where the markers are the
+input's own. That was not done in this run.

@@ -23,15 +23,15 @@ rsf_station,bench_requests_per_cycle,2
 rsf_station,bench_responses_per_cycle,2
 rsf_station,bench_window_end_ns,3930.78
 rsf_station,bench_window_start_ns,571.62
-rsf_station,cell_area_um2,4016.83
+rsf_station,cell_area_um2,4033.34
 rsf_station,core_area_um2,11577.3
 rsf_station,die_area_um2,12546.8
 rsf_station,excepted_endpoints,0
 rsf_station,exceptions,2
-rsf_station,hold_slack_ns,0.000489
+rsf_station,hold_slack_ns,-0.001163
 rsf_station,period_ns,0.84
-rsf_station,power_mw,70.5354
-rsf_station,setup_slack_ns,-0.025955
+rsf_station,power_mw,70.5841
+rsf_station,setup_slack_ns,-0.028538
 rsf_station,synth_cells,19676
 rsf_station,timed_endpoints,19822
-rsf_station,wire_length_um,328570
+rsf_station,wire_length_um,330877

@@ -14,7 +14,7 @@ ten cycles.
 The picture is the routed top level of run `rsf_fabric_18_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_25_head` (`make rsf_station-routed-picture`).
+run `rsf_station_26_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
 flow at this commit differs from release 1.0 in six steps: the station's
@@ -38,8 +38,23 @@ FF get a port buffer made a delay cell, and output port nets that miss
 setup get a repeater half-way (`flow/station/port_chains.tcl`,
 `flow/station/port_repeaters.tcl`, `runs/rsf_station_port_stages.rst`). By
 hand on run 25's database the two stages took extracted setup from -25.1 ps
-to +1.4 ps. Station run 26 is the first build with them; the figures below
-are still those of runs 25 and 18 until its sign-off is recorded.
+to +1.4 ps. Station run 26 is the first build with them (`make
+rsf_station-views` and `make rsf_station-signoff SIGNOFF_ARGS=--record` at
+commit `90d7803`, from the placement): it ends `SIGNOFF FAIL`, 22 passed,
+failed on routing, lvs and slack (`runs/rsf_station_26_signoff.txt`). Its
+route left one M2 short in the scoreboard, which the markers stage rerouted
+clean but its guard refused for a few hundredths of a picosecond of setup,
+and the port chain stage left hold at FF at -1.2 ps on 2 endpoints (82 input
+ports had read down to -19.0 ps after the route); rows for both were added
+after the run, and a sign-off run of slack, routing, lvs, electrical and
+clocks alone then read all five OPEN. Setup went from -26.0 to -13.5 ps (8 endpoints, an engine
+input through logic), output setup from -17.0 to -28.5 ps (the repeater
+stage repaired the four outputs to +41 ps and more, but its route ended with
+two markers and its guard refused it), slew from 71/27/26 to 67/21/21 pins.
+The top has not been rebuilt over run 26's views: fabric run 18, over
+station run 25's views, is the top's latest, and the scan output miss that
+the new chain ends address is still its figure. The figures below are those
+of runs 25 and 18 except where a row names run 26.
 A slew repair stage on the station's routed database, with its own
 extraction and route (`flow/station/slew.tcl`), is in the flow but out of
 the default build (`make STATION_SLEW=1`): on run 24's database its guard
@@ -53,11 +68,13 @@ clocks, electrical and goals open (`runs/rsf_station_25_signoff.txt`).
 Fabric run 18 ends `SIGNOFF FAIL`, 25 passed, because a functional-mode
 output path to a scan port missed by 3.0 ps, which had no pending row when
 the run was made; it now has one, and ir, levels and goals are open
-(`runs/rsf_fabric_18_signoff.txt`). The station's hand-off views come from
+(`runs/rsf_fabric_18_signoff.txt`). Run 25's hand-off views came from
 the markers stage (`6_markers.odb`, which kept the ECO's database, since the
-route left no marker), the top's from its routed ECO (`6_eco.odb`).
+route left no marker), run 26's from the port chain stage (`6_ports.odb`,
+kept) through the repeater stage (`6_repeaters.odb`, which kept it), and
+the top's from its routed ECO (`6_eco.odb`).
 
-- The station misses setup by 26.0 ps at SS on 2 endpoints (30.3 ps in
+- Station run 25 missed setup by 26.0 ps at SS on 2 endpoints (30.3 ps in
   all; run 24: 27.5 ps on 31 endpoints, 275.6 ps in all), both descriptor
   inputs whose hold cell at the port drives the long wire to the register;
   moving the lane input registers beside their pins took every lane input
@@ -109,8 +126,8 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -26.0 ps, 2 endpoints; output setup -17.0 ps, 4 endpoints (sign-off) | rsf_station_25_head | 246ff12 |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_25_head | 246ff12 |
+| setup at SS, station | WNS >= 0 | -13.5 ps, 8 endpoints; output setup -28.5 ps, 4 endpoints (sign-off) | rsf_station_26_head | 90d7803 |
+| hold, station | WNS >= 0 | -1.2 ps at FF on 2 endpoints: **missed** (sign-off); run 25 met it at every corner (+0.5 ps at FF) | rsf_station_26_head | 90d7803 |
 | setup at SS, top | WNS >= 0 | -23.4 ps inside (a station input); outputs -3.0 ps (a station's scan output in the functional mode; sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+9.2 ps at FF, sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
 | flat timing, both levels, SS | no violation | setup -22.8 ps (through a station edge to desc_n_out[187]); hold +15.3 ps | make checks, runs 25 and 18 | 246ff12 |
@@ -121,9 +138,9 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_25_head | 246ff12 |
 | hold buffers | < 8% of cell area a level | station 7.05%; top 2.01% | make checks, runs 25 and 18 | 246ff12 |
 | SLVT share | <= 28% of cells | station 3.07%; top 3.72% | make checks, runs 25 and 18 | 246ff12 |
-| static IR drop, station | <= 0.8% | 0.52% (sign-off `ir`) | rsf_station_25_head | 246ff12 |
+| static IR drop, station | <= 0.8% | 0.52% (sign-off `ir`) | rsf_station_26_head | 90d7803 |
 | static IR drop, top | <= 2.2% | 4.32% VDD, 4.13% VSS (sign-off `ir`, tool row); 1.77% VDD, 1.56% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_18_head | 246ff12 |
-| routing and LVS, station | no marker, no short | met: no router marker, no short (sign-off `routing`, `lvs`); drc passes | rsf_station_25_head | 246ff12 |
+| routing and LVS, station | no marker, no short | one M2 short in the scoreboard: **missed** (sign-off `routing`, `lvs`); drc passes; run 25 had none | rsf_station_26_head | 90d7803 |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 25 and 18 | 246ff12 |
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 25 and 18 | 246ff12 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 25 and 18 | 246ff12 |
