@@ -214,7 +214,8 @@ make ci
 floorplan and scan check and its `signoff run --early`, then the top's
 synthesis and its `signoff run --early` on the synthesized netlist. The top
 is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
-(10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s.
+(10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
+priority beside the station's routed stages (6 threads), it passed in 560 s.
 
 ## Building
 
