@@ -586,12 +586,12 @@ slot that reaches it, so configuration reaches a station only on its eb lane.
    * - position and generation
      - Pending from the cycle after the station takes the packet. The write
        applies at the end of the first cycle in which it is pending, no legal
-       request is outstanding, the port register is empty, neither lane holds
-       a reservation and no new position write is taken. The new values are
-       in force from the next cycle. While the write is pending the old
-       position and generation stay in force, ``eng_req_ready`` is low and
-       the station makes no new claim. A newer position write replaces a
-       pending one.
+       request is outstanding, the port register is empty, neither lane held
+       a reservation at the start of the cycle and no new position write is
+       taken. The new values are in force from the next cycle. While the write
+       is pending the old position and generation stay in force,
+       ``eng_req_ready`` is low and the station makes no new claim. A newer
+       position write replaces a pending one.
 
 
 Engine port behaviour
@@ -616,15 +616,19 @@ tag becomes in use with its ``ctx``, and the count of its context rises by
 one. The station writes ``src`` (its position) and ``aux[1:0]`` (its
 generation) and leaves every other bit as the engine sent it. The request then
 waits in the station's request queue, or goes straight into the lane output
-register when the queue is empty.
+register when the queue is empty. After an insert, the next queued request is
+on offer from the next cycle. If it was accepted in the cycle before the
+insert, it is on offer from the second cycle after the insert.
 
 An illegal request is returned at ``eng_rsp`` as an error response. This is
 the 160 bits that the engine transferred with ``opcode`` set to 14 and nothing
 else changed (``src`` and ``aux[1:0]`` are not written). It takes no tag, no
 count and no slot. The error response enters a two-entry error buffer at the
 end of the cycle its request spends in the port register, and waits there
-until the first cycle in which it is offered at ``eng_rsp``. While error
-responses and other responses are both waiting, ``eng_rsp`` takes them in turn.
+until the first cycle in which it is offered at ``eng_rsp``. Error responses
+leave it in the order in which their requests transferred. While error
+responses and other responses are both waiting, ``eng_rsp`` takes them in turn,
+and which kind goes first is free.
 
 A legal request is outstanding from the edge at which it transfers at
 ``eng_req`` until the edge at which its response transfers at ``eng_rsp``. An
@@ -749,11 +753,18 @@ configuration take emptied in the same cycle.
 2. **Take.** In a configured station, a valid response slot (opcode 8 to 13)
    whose ``dest`` equals the station's position is taken if that lane's
    bypass buffer held fewer than two entries at the start of the cycle. An
-   entry leaving the buffer in the same cycle does not make room. The slot
-   leaves empty. A taken response whose ``aux[1:0]`` differs from the
+   entry leaving the buffer in the same cycle does not make room. An entry
+   leaves at the edge at which it is loaded into the ``eng_rsp`` register or
+   written into the response queue. While the queue and its head stage are
+   empty, the two buffers are loaded into ``eng_rsp`` in turn, with error
+   responses in their turns, at each edge at which that register is empty or
+   transfers. In a cycle in which that register holds a response, a full
+   buffer spills its oldest entry into the queue instead. Once the queue holds
+   anything, both buffers spill into it, one entry a cycle in turn. The taken
+   slot leaves empty. A taken response whose ``aux[1:0]`` differs from the
    generation, or whose tag is not in use, is discarded without touching the
-   scoreboard. A response that cannot be taken passes unchanged and comes back
-   20 cycles later.
+   scoreboard, and takes no bypass entry. A response that cannot be taken
+   passes unchanged and comes back 20 cycles later.
 3. **Insert.** The head request goes into an empty general slot (``cls`` = 0)
    on the lane that the direction table gives for its ``dest``, unless another
    station holds the slot's reservation (``rsv`` = 1 and ``rsv_id`` not equal
@@ -838,8 +849,9 @@ in the same cycle.
 Configuration packets at the west end go on the ring in ``aux[0]``. An end
 station puts responses and configuration only into empty slots that are
 response-only or general and unreserved, never into a reserved general slot. A
-slot emptied by a take may be refilled in the same cycle. End stations put no
-request on a ring.
+slot emptied by a take, or by a configuration packet that the end station takes
+or discards, may be refilled in the same cycle. End stations put no request on
+a ring.
 
 **Enable.** ``cop_req_valid`` is high exactly when the end station is out of
 reset, enabled, and its request queue is not empty, so while it is disabled
@@ -850,8 +862,9 @@ transfer edge of the hop-0 packet). A request may still transfer at that edge,
 and from the next cycle ``cop_req_valid`` is low, even for a request that was
 offered and not accepted. Such a request stays queued and is offered again
 once the end station is enabled, so software disables an end station only
-when no request can be waiting for it. Disabling does not flush the response
-queue, and responses already queued still go onto the rings.
+when no request for it is queued, on a ring or awaiting its coprocessor's
+response. Disabling does not flush the response queue, and responses already
+queued still go onto the rings.
 
 
 Descriptor buses and scan
@@ -1043,6 +1056,8 @@ phases.
 The fabric sustains two requests and two responses a cycle. In the workload
 that measures this, every cluster offers one request every four cycles,
 alternating between the two coprocessors, and the coprocessors are always ready
-and answer after a fixed latency. Counted over a whole number of four-cycle
-periods after warm-up, requests per cycle and responses per cycle must each be
-at least 2.0.
+and answer after a fixed latency. Clusters may offer in any cycle of the four
+and may start with either coprocessor. Counted over a window of at least 4,000
+cycles after warm-up, requests and responses each number at least twice the
+window's cycles, less one packet that crosses the window's edge, and no backlog
+grows.

@@ -905,10 +905,17 @@ Some checks apply in every cycle of every run:
      - What it does
    * - |run-workload|
      - Every cluster offers one request every four cycles, alternating between
-       the ends, and the coprocessors are always ready. Over 4,000 cycles,
-       starting on a whole ring lap, requests and responses a cycle must each
-       be at least 2.0. The run prints the window's start and end for the
-       power analysis.
+       the ends, and the coprocessors are always ready. Clusters may offer in
+       any cycle of the four and may start with either end, so the run plays
+       eleven patterns, each from its own reset: the engines' default phases,
+       all clusters in step, the rows offset by 0, 3, 2 and 1 cycles from n0
+       and s0 with every cluster starting west, and eight patterns drawn at
+       random from ``+seed``. Each warms up for 1,200 cycles and is then
+       counted over 4,000. The counts must meet the throughput rule of the
+       interface specification, section "Latency and throughput", which the
+       run checks with bounds on the offers an engine owes, the requests a
+       station has outstanding and the answers a coprocessor holds. The run
+       prints the third pattern's window for the power analysis.
    * - |run-latency|
      - Every station sends alone to its far coprocessor at all 20 ring phases,
        and the worst latency must be at most 11 cycles. Then, for each station
@@ -990,8 +997,9 @@ Some checks apply in every cycle of every run:
 ``TAGS`` at 64 and 160.
 
 The runs print ``FIGURE requests_per_cycle X``, ``FIGURE responses_per_cycle X``
-and ``FIGURE far_latency_cycles N``, which sign-off holds to the goals given in
-the interface specification, section "Latency and throughput".
+(the worst of the workload's patterns) and ``FIGURE far_latency_cycles N``,
+which sign-off holds to the goals given in the interface specification, section
+"Latency and throughput".
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and
 mutants, and checks equivalence, timing in both modes at both corners with
@@ -1297,7 +1305,7 @@ settled here and given in full in the interface specification.
   of the request in the port register.
 * **Disabling an end station** lowers ``cop_req_valid`` in the cycle after the
   edge that writes enable = 0, with no further delay, even for a request
-  already offered. Software does it only when no request can be waiting for
-  that end.
+  already offered, so software disables an end station only at the point
+  that the interface specification, section "End stations", gives.
 * **Scan ports in** ``func``. ``scan_en`` is held at 0 by case analysis, so
   ``scan_in`` and ``scan_out`` carry no timed path in that mode.
