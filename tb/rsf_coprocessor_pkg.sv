@@ -115,6 +115,13 @@ package rsf_coprocessor_pkg;
       return work.size() + (presenting && presenting_work ? 1 : 0);
     endfunction
 
+    // Answers due by the given edge and not yet taken at cop_rsp
+    function int answers_waiting(longint next);
+      int count = presenting && presenting_work ? 1 : 0;
+      foreach (work[i]) if (work[i].due <= next) count++;
+      return count;
+    endfunction
+
     // Called at the sample point of cycle k with the transfers at edge k+1
     function void step(longint k, bit rsp_transferred);
       longint next = k + 1;

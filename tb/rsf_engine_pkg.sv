@@ -50,6 +50,7 @@ package rsf_engine_pkg;
     // Running state
     bit     holding  = 0;
     int     due      = 0;
+    longint missed   = 0;
     int     next_tag = 0;
     int     turn     = 0;
     longint serial   = 0;
@@ -81,6 +82,20 @@ package rsf_engine_pkg;
       this.index = index;
       this.model = model;
       turn       = index + (index >= 4 ? 1 : 0);
+    endfunction
+
+    // Alternating requests go to this end first
+    function void start_toward(logic [3:0] dest);
+      turn = dest == NODE_EAST ? 0 : 1;
+    endfunction
+
+    function logic [3:0] upcoming_dest();
+      return turn[0] ? NODE_WEST : NODE_EAST;
+    endfunction
+
+    // Offers fallen due and not yet taken at eng_req, with those dropped at the backlog limit
+    function longint owed();
+      return missed + due + (holding ? 1 : 0);
     endfunction
 
     function bit busy();
@@ -259,7 +274,10 @@ package rsf_engine_pkg;
       endcase
 
       // Offers fall due at a fixed rate; a short backlog rides out a stall
-      if (period > 0 && (next - phase) % period == 0 && due < backlog_limit) due++;
+      if (period > 0 && (next - phase) % period == 0) begin
+        if (due < backlog_limit) due++;
+        else missed++;
+      end
 
       if (!holding) begin
         if (probe_state == PROBE_FIRE) begin

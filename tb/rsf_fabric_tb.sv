@@ -284,7 +284,7 @@ module rsf_fabric_tb;
         finish_run();
       end
       if (cycle_count > watchdog_cycles) begin
-        report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+        report_error($sformatf("watchdog: test %s still running at cycle %0d", test_name, watchdog_cycles));
         finish_run();
       end
       ->sampled;
@@ -470,49 +470,212 @@ module rsf_fabric_tb;
     responses = port_checker.responses_total - responses_start;
   endtask
 
-  // Workload: every cluster one request in four cycles, alternating ends
-  task automatic test_workload();
-    localparam int WINDOW = 4000;
-    longint requests;
-    longint responses;
-    longint start_cycle;
-    real    requests_per_cycle;
-    real    responses_per_cycle;
-    longint idle_before [2];
-    longint blocked_before [2];
-    int     offer_period = 4;
+  // Workload: every cluster one request in four cycles, alternating ends, in several patterns of
+  // each cluster's cycle of the four and the end its first request goes to
+  typedef struct {
+    string      name;
+    int         offset [ENGINE_COUNT];
+    logic [3:0] first [ENGINE_COUNT];
+    int         latency;
+  } pattern_t;
 
-    void'($value$plusargs("offer_period=%d", offer_period));
+  typedef struct {
+    longint owed [ENGINE_COUNT];
+    int     outstanding [ENGINE_COUNT];
+    int     answers [2];
+  } backlog_t;
+
+  function automatic string pattern_text(pattern_t pattern);
+    string text = "";
+    for (int i = 0; i < ENGINE_COUNT; i++)
+      text = {text, $sformatf(" %s %0d%s", station_name(i), pattern.offset[i],
+                              pattern.first[i] == NODE_EAST ? "E" : "W")};
+    return text;
+  endfunction
+
+  function automatic backlog_t backlog_now();
+    backlog_t now;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      now.owed[i]        = engine[i].owed();
+      now.outstanding[i] = model.outstanding(i);
+    end
+    for (int e = 0; e < 2; e++) now.answers[e] = coprocessor[e].answers_waiting(cycle_count + 1);
+    return now;
+  endfunction
+
+  function automatic string backlog_text(backlog_t now);
+    longint owed = 0;
+    int     outstanding = 0;
+    foreach (now.owed[i]) if (now.owed[i] > owed) owed = now.owed[i];
+    foreach (now.outstanding[i]) if (now.outstanding[i] > outstanding) outstanding = now.outstanding[i];
+    return $sformatf("engine owed %0d, station outstanding %0d, answers waiting %0d/%0d", owed, outstanding,
+                     now.answers[WEST], now.answers[EAST]);
+  endfunction
+
+  // A backlog fails the pattern when it ends the window above its bound or more than its slack
+  // above its start: one packet for offers and answers, four requests for a station's outstanding
+  // count, whose responses may come back unevenly.
+  function automatic string backlog_growth(backlog_t at_start, backlog_t at_end);
+    localparam int OWED_BOUND        = 2;
+    localparam int OUTSTANDING_BOUND = 24;
+    localparam int OUTSTANDING_SLACK = 4;
+    localparam int ANSWERS_BOUND     = 2;
+    string grown = "";
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      if (at_end.owed[i] > OWED_BOUND || at_end.owed[i] > at_start.owed[i] + 1)
+        grown = {grown, $sformatf(", %s owes %0d offers (%0d at the start)", station_name(i), at_end.owed[i],
+                                  at_start.owed[i])};
+      if (at_end.outstanding[i] > OUTSTANDING_BOUND ||
+          at_end.outstanding[i] > at_start.outstanding[i] + OUTSTANDING_SLACK)
+        grown = {grown, $sformatf(", %s has %0d outstanding (%0d at the start)", station_name(i),
+                                  at_end.outstanding[i], at_start.outstanding[i])};
+    end
+    for (int e = 0; e < 2; e++)
+      if (at_end.answers[e] > ANSWERS_BOUND || at_end.answers[e] > at_start.answers[e] + 1)
+        grown = {grown, $sformatf(", %s coprocessor holds %0d answers (%0d at the start)", end_name(e),
+                                  at_end.answers[e], at_start.answers[e])};
+    return grown;
+  endfunction
+
+  task automatic workload_pattern(int number, pattern_t pattern, int offer_period, int warm_up, int window,
+                                  output longint start_cycle, output real requests_per_cycle,
+                                  output real responses_per_cycle);
+    longint   requests;
+    longint   responses;
+    longint   first_offer;
+    longint   idle_before [2];
+    longint   blocked_before [2];
+    backlog_t at_start;
+    backlog_t at_end;
+    string    grown;
+
+    // The watchdog moves with each pattern, so a pattern that hangs still ends the run
+    watchdog_cycles = cycle_count + warm_up + window + 8000;
     default_agents();
-    configure(1);
-    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = offer_period;
-    wait_cycles(600);
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = pattern.latency;
+      coprocessor[e].latency_max = pattern.latency;
+    end
 
-    // Whole ring laps and offer periods
-    wait_cycle_modulo(40, 0);
+    // Own reset and configuration
+    if (number == 1) configure(1);
+    else begin
+      // A failed drain leaves answers that would come back under the same generation
+      for (int e = 0; e < 2; e++) coprocessor[e].work.delete();
+      // The reset ends at the same point of a 40-cycle period as the one at power-up
+      wait_cycle_modulo(40, 39);
+      reset_and_configure(12, 1);
+    end
+    $display("workload pattern %0d, %s, cycle of four and first end:%s", number, pattern.name,
+             pattern_text(pattern));
+
+    // First offers from a whole lap on, each cluster in its cycle of the four
+    wait_cycle_modulo(40, 38);
+    first_offer = cycle_count + 2;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].phase  = int'((first_offer + pattern.offset[i]) % offer_period);
+      engine[i].missed = 0;
+      engine[i].start_toward(pattern.first[i]);
+      engine[i].period = offer_period;
+    end
+    wait_cycles(int'(first_offer + warm_up - cycle_count));
+
+    // Window of whole laps
     start_cycle = cycle_count;
+    at_start    = backlog_now();
     for (int e = 0; e < 2; e++) begin
       idle_before[e]    = port_checker.request_port_idle[e];
       blocked_before[e] = port_checker.response_port_blocked[e];
     end
-    traffic_window(WINDOW, requests, responses);
-    for (int e = 0; e < 2; e++)
-      $display("workload %s coprocessor: request port idle %0d cycles, response port held off %0d cycles",
-               end_name(e), port_checker.request_port_idle[e] - idle_before[e],
-               port_checker.response_port_blocked[e] - blocked_before[e]);
-    requests_per_cycle  = real'(requests) / WINDOW;
-    responses_per_cycle = real'(responses) / WINDOW;
-    $display("workload window: edges %0d to %0d, %0d requests, %0d responses",
-             start_cycle + 1, start_cycle + WINDOW, requests, responses);
-    $display("FIGURE requests_per_cycle %0.4f", requests_per_cycle);
-    $display("FIGURE responses_per_cycle %0.4f", responses_per_cycle);
-    // Edge n is at (n - 0.5) periods
-    $display("FIGURE window_start_ns %0.3f", (start_cycle + 0.5) * period_ns);
-    $display("FIGURE window_end_ns %0.3f", (start_cycle + WINDOW - 0.5) * period_ns);
-    if (requests_per_cycle < 2.0 || responses_per_cycle < 2.0)
-      report_error($sformatf("workload below two requests and two responses a cycle (%0.4f, %0.4f)",
-                             requests_per_cycle, responses_per_cycle));
+    traffic_window(window, requests, responses);
+    at_end = backlog_now();
+
+    requests_per_cycle  = real'(requests) / window;
+    responses_per_cycle = real'(responses) / window;
+    $display("workload pattern %0d: edges %0d to %0d, %0d requests (%0.4f a cycle), %0d responses (%0.4f a cycle); cop_req idle %0d/%0d, cop_rsp held off %0d/%0d cycles; %s at the start, %s at the end",
+             number, start_cycle + 1, start_cycle + window, requests, requests_per_cycle, responses,
+             responses_per_cycle, port_checker.request_port_idle[WEST] - idle_before[WEST],
+             port_checker.request_port_idle[EAST] - idle_before[EAST],
+             port_checker.response_port_blocked[WEST] - blocked_before[WEST],
+             port_checker.response_port_blocked[EAST] - blocked_before[EAST], backlog_text(at_start),
+             backlog_text(at_end));
+    grown = backlog_growth(at_start, at_end);
+    if (requests < 2 * window - 1 || responses < 2 * window - 1 || grown != "")
+      report_error($sformatf("workload pattern %0d (%s) misses the throughput rule: %0d requests and %0d responses in %0d cycles, at least %0d each%s",
+                             number, pattern.name, requests, responses, window, 2 * window - 1, grown));
     drain();
+  endtask
+
+  task automatic test_workload();
+    localparam int RANDOM_PATTERNS = 8;
+    localparam int POWER_PATTERN   = 3;
+    localparam int WARM_UP         = 1200;
+    localparam int WINDOW          = 4000;
+    int       offer_period = 4;
+    int       single_pattern = 0;
+    pattern_t patterns [$];
+    pattern_t pattern;
+    int       patterns_run = 0;
+    real      worst_requests  = 1.0e9;
+    real      worst_responses = 1.0e9;
+
+    void'($value$plusargs("offer_period=%d", offer_period));
+    void'($value$plusargs("pattern=%d", single_pattern));
+
+    // The engines' own phases and ends, with the coprocessors' default latency
+    pattern.name    = "default";
+    pattern.latency = 8;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      pattern.offset[i] = i % 4;
+      pattern.first[i]  = engine[i].upcoming_dest();
+    end
+    patterns.push_back(pattern);
+
+    pattern.name    = "in step, west first";
+    pattern.latency = 4;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      pattern.offset[i] = 0;
+      pattern.first[i]  = NODE_WEST;
+    end
+    patterns.push_back(pattern);
+
+    pattern.name = "rows offset 0, 3, 2, 1, west first";
+    for (int i = 0; i < ENGINE_COUNT; i++) pattern.offset[i] = (4 - i % 4) % 4;
+    patterns.push_back(pattern);
+
+    // Drawn before any traffic, so that the patterns do not depend on the fabric's timing
+    for (int n = 1; n <= RANDOM_PATTERNS; n++) begin
+      pattern.name = $sformatf("random %0d of seed %0d", n, seed);
+      for (int i = 0; i < ENGINE_COUNT; i++) begin
+        pattern.offset[i] = $urandom_range(3);
+        pattern.first[i]  = $urandom_range(1) ? NODE_EAST : NODE_WEST;
+      end
+      patterns.push_back(pattern);
+    end
+
+    // Patterns in turn; the figures are the worst of them
+    foreach (patterns[n]) begin
+      longint start_cycle;
+      real    requests_per_cycle;
+      real    responses_per_cycle;
+      if (single_pattern > 0 && n + 1 != single_pattern) continue;
+      workload_pattern(n + 1, patterns[n], offer_period, WARM_UP, WINDOW, start_cycle, requests_per_cycle,
+                       responses_per_cycle);
+      patterns_run++;
+      if (requests_per_cycle < worst_requests) worst_requests = requests_per_cycle;
+      if (responses_per_cycle < worst_responses) worst_responses = responses_per_cycle;
+      // Edge n is at (n - 0.5) periods
+      if (n + 1 == POWER_PATTERN) begin
+        $display("FIGURE window_start_ns %0.3f", (start_cycle + 0.5) * period_ns);
+        $display("FIGURE window_end_ns %0.3f", (start_cycle + WINDOW - 0.5) * period_ns);
+      end
+    end
+    if (patterns_run == 0) begin
+      report_error($sformatf("no workload pattern %0d", single_pattern));
+      return;
+    end
+    $display("FIGURE requests_per_cycle %0.4f", worst_requests);
+    $display("FIGURE responses_per_cycle %0.4f", worst_responses);
   endtask
 
   // Far latency: each station to its far end, at every ring phase, with no other traffic
