@@ -134,9 +134,13 @@ clock_tree_synthesis \
 
 # Gates and register files on the register tree
 # Leaves are tree buffers that drive flops, found from the clk port down. A
-# register file joins the nearest leaf net. A gate joins the nearest leaf
-# buffer's input instead, one buffer ahead, which makes up for its own delay
-# to its flops. Each net takes a few hung pins at most, so none is slowed.
+# gate joins the nearest leaf buffer's input instead, one buffer ahead, which
+# makes up for its own delay to its flops. A register file's two clock pins
+# load 25 fF each, so on a leaf net they slowed that leaf's flops past the
+# 60 ps clock slew limit (station run 26: the lane output registers above
+# the register files). Each register file therefore gets a leaf buffer of
+# its own on the nearest leaf's branch net, which clocks it at the level of
+# the flops.
 set leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -167,32 +171,58 @@ foreach leaf $leaves {
     }
 }
 puts "hung clock pins: [llength $leaves] leaf nets below [llength $parents] branch nets"
+
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set regfile_nets {}
 array set taken {}
+array set regfile_taken {}
 foreach iterm $hung_pins {
+    set inst [$iterm getInst]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set on_branch [expr {[[$iterm getMTerm] getName] eq "CLK"}]
-    set limit [expr {$on_branch ? 8 : 2}]
+    set is_gate [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+    if {!$is_gate && [dict exists $regfile_nets [$inst getName]]} {
+        $iterm connect [dict get $regfile_nets [$inst getName]]
+        continue
+    }
     set best ""
     set best_distance inf
     foreach leaf $leaves {
         lassign $leaf net parent x y
-        set target [expr {$on_branch ? $parent : $net}]
-        if {[info exists taken($target)] && $taken($target) >= $limit} continue
+        if {$is_gate && [info exists taken($parent)] && $taken($parent) >= 8} continue
+        if {!$is_gate && [info exists regfile_taken($parent)] && $regfile_taken($parent) >= 2} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $target
+            set best $leaf
         }
     }
     if {$best eq ""} {
-        error "hung clock pins: no room left for [[$iterm getInst] getName]"
+        error "hung clock pins: no room left for [$inst getName]"
     }
-    $iterm connect $best
-    incr taken($best)
+    lassign $best net parent x y
+    if {$is_gate} {
+        $iterm connect $parent
+        incr taken($parent)
+        continue
+    }
+
+    # Register file leaf beside the nearest leaf buffer, so that the branch
+    # net keeps its wire and the new buffer drives the way to the macro
+    incr regfile_taken($parent)
+    set name "clkbuf_regfile_[dict size $regfile_nets]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $leaf_net
+    dict set regfile_nets [$inst getName] $leaf_net
 }
-puts "hung clock pins: [llength $hung_pins] gate and register file clock pins on the register tree"
+puts "hung clock pins: [llength $hung_pins] gate and register file clock pins on the register tree, [dict size $regfile_nets] register files on leaf buffers of their own"
 
 detailed_placement
 estimate_parasitics -placement
