@@ -431,7 +431,7 @@ proc detailed_route_clearing_pins {args} {
 # named at them lose their wires and are drawn again (on the station's run 16 route
 # that made 26 markers 102, so the station's route stage no longer does it).
 # Returns the number of violations left.
-proc route_edits {report_dir end_iter} {
+proc route_edits {report_dir end_iter {reroute_markers 1}} {
     set block [ord::get_db_block]
     global_route -congestion_iterations 50 -allow_congestion -verbose \
         -congestion_report_file $report_dir/eco_congestion.rpt
@@ -441,8 +441,8 @@ proc route_edits {report_dir end_iter} {
         -verbose 1
     set violations [drt::detailed_route_num_drvs]
     puts "eco route: $violations violations after the first route"
-    if {$violations == 0} {
-        return 0
+    if {$violations == 0 || !$reroute_markers} {
+        return $violations
     }
     set marker_nets {}
     foreach marker [read_route_markers $report_dir/eco_drc.rpt] {

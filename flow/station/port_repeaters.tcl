@@ -137,8 +137,11 @@ clear_edited_nets $snapshot
 global_connect
 stop_unless_supplies_connected VDD VSS
 stop_unless_vt_plan 28
-# Ten iterations, as in the port chain stage
-set violations [route_edits $report_dir 10]
+# Ten iterations, as in the port chain stage. The nets at the markers are
+# not rerouted, since those may be the input's own: on station run 26 that
+# second pass redrew the two scoreboard nets of the input's short and ended
+# with two markers where the input had one.
+set violations [route_edits $report_dir 10 0]
 puts "repeaters route: $violations violations"
 write_db $build_dir/6_repeaters_try.odb
 
