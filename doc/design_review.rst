@@ -11,9 +11,10 @@ faults it could show. Its eleven findings are rows P1 to P11. The second review
 added five cases, rows S1 to S5, and the scoreboard model found one more, row
 M1. The station's first global route gave row F1, which changes the outline
 of the plan. Row F2 reviews the station floorplan that the flow now builds, as
-a whole, and one of its fixes is still open. Every other fix is part of the current
-specification, and each row names the testbench run, model or sign-off check
-that covers it.
+a whole, and one of its fixes is still open. Row W1 reviews the throughput
+with the clusters out of phase, and its fix is open in part. Every other fix
+is part of the current specification, and each row names the testbench run,
+model or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,25 @@ that covers it.
      - station floorplan check (``flow/check_floorplan.tcl``), station
        global route overflow (station run 13), fabric floorplan check,
        sign-off ``ir`` on the station
+   * - W1
+     - The clusters of a row offer one cycle apart (n0 and s0 in cycles 0, 4,
+       8, and so on, n3 and s3 one cycle later, then n2 and s2, then n1 and
+       s1), every cluster starting west. Each end then gets eight requests in
+       four cycles from both rings, which a four-entry queue with one
+       departure a cycle cannot hold, and each request turned away keeps its
+       slot for a lap, closed to responses. A slot taken only through the
+       entry that ``cop_req`` frees in that cycle was not refilled, and the
+       pointer kept one ring for a whole lap, so the turned-away requests
+       came in runs on the other ring, longer than the response queue could
+       wait. The coprocessors' responses were held off, the stations reached
+       their cap, and the fabric fell to 1.9768 requests and 1.7840
+       responses a cycle in 3 of 11 patterns.
+     - serious
+     - A slot emptied through the freed entry is refilled in the same cycle,
+       and the pointer changes ring at every step but the wrap, which still
+       meets every slot once in 40 steps. Requests then reach 2.0000 a cycle
+       in every pattern, but responses still fall to 1.9960 a cycle in 4 of
+       11 patterns: the queue still turns requests away, and their slots still
+       close short runs to responses. This part is open, since the four
+       entries are fixed.
+     - |run-workload|, slot protocol model

@@ -812,7 +812,10 @@ slot to an input. When the slot under the pointer arrives with a request for
 this end and finds the queue full, the next queue entry that frees is held for
 it and no other slot may use it. The pointer moves to the next slot when the
 pointed slot's request is written into the queue, or when the pointed slot
-arrives without a request for this end. While the end station is enabled and
+arrives without a request for this end. The next slot is the one of the next
+phase on the other ring, except after phase 19, where it is phase 0 on the same
+ring, so the pointer starts at clockwise phase 0 and meets all 40 slots in 40
+steps. While the end station is enabled and
 its coprocessor accepts at least one request in every 20 cycles, a pointer step
 lasts at most 60 cycles (the pointed slot comes round within 20 cycles, and at
 worst twice more before a freed entry meets it). A request that has reached its

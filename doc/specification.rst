@@ -182,10 +182,14 @@ register one cycle after its ``cop_rsp`` transfer at the earliest.
 
 **Fairness pointer.** The phase counter is 0 in the first cycle after reset and
 counts cycles modulo 20. A slot is numbered by its ring and by the phase at
-which it reaches the end station's input register. The pointer walks these
-numbers from clockwise phase 0 to 19 and then counter-clockwise phase 0 to 19,
-and wraps. The pointed slot is the one in that ring's input register while the
-phase equals the pointer's phase. A hold is set only when the pointed slot
+which it reaches the end station's input register. The pointer starts at
+clockwise phase 0 and steps to the next phase on the other ring, except from
+phase 19, where it steps to phase 0 on the same ring, so it meets each of the
+40 numbers once in 40 steps. The pointed slot is the one in that ring's input
+register while the phase equals the pointer's phase. While the queue stays
+full the pointed slot is served first, so the requests that go round again
+fall on both rings in turn, and the runs of slots that they close to one
+ring's responses stay short. A hold is set only when the pointed slot
 brings a request for this end and all four entries stay occupied, and while it
 is set every other slot sees one free entry less. The pointer moves on as the
 interface specification gives, whether the pointed request is written into the
@@ -198,10 +202,9 @@ queue writes and the pointer's next state are worked out for both of its values
 and it only selects.
 
 **Slots.** A slot emptied by a take is refilled in the same cycle when a
-response or configuration packet waits for that ring, with one exception. A
-request that is taken only because ``cop_req`` frees an entry in that cycle
-leaves an empty slot, which keeps ``cop_req_ready`` off the data select and the
-response-queue pop. Every slot that is neither taken nor refilled passes with
+response or configuration packet waits for that ring, also when the take uses
+the entry that ``cop_req`` frees in that cycle, so ``cop_req_ready`` reaches
+the output data select and the response-queue pop through the take. Every slot that is neither taken nor refilled passes with
 ``cls``, ``rsv`` and ``rsv_id`` unchanged, including requests for the other end,
 responses and slots with opcode 0 or 14. No configuration slot passes an end
 station.

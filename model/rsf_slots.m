@@ -299,6 +299,18 @@ begin
   end;
 end;
 
+-- Fairness pointer walk
+-- The pointer changes ring at every step but the one from the last phase to phase 0, so it
+-- visits every slot of both rings once in 2 * RING_LENGTH steps.
+function next_pointer(p: pointer_t): pointer_t;
+begin
+  if p % RING_LENGTH = RING_LENGTH - 1 then
+    return p - (RING_LENGTH - 1);
+  else
+    return (RING_LENGTH - p / RING_LENGTH * RING_LENGTH) + p % RING_LENGTH + 1;
+  end;
+end;
+
 -- End-station lane logic
 
 procedure end_lanes(e: end_t; es: end_state_t; var y: array[ring_t] of slot_t);
@@ -347,13 +359,13 @@ begin
               counter_clockwise_taken := counter_clockwise_taken | r = COUNTER_CLOCKWISE;
               free := free - 1;
               held := false;
-              end_station[e].pointer := (es.pointer + 1) % (2 * RING_LENGTH);
+              end_station[e].pointer := next_pointer(es.pointer);
             elsif wants then
               cover "queue entry held for the pointed slot" !held;
               held := true;
             else
               assert !held "held entry lost its request";
-              end_station[e].pointer := (es.pointer + 1) % (2 * RING_LENGTH);
+              end_station[e].pointer := next_pointer(es.pointer);
             end;
           elsif wants & free > (held ? 1 : 0) then
             end_station[e].requests[end_station[e].request_count] := y[r].message;

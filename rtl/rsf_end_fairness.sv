@@ -1,11 +1,11 @@
 // End-station request admission with a fairness pointer over both rings
 //
 // A phase counter names the slot at each ring's input register, and a pointer walks the 40
-// slots in ring order (clockwise phases 0 to 19, then counter-clockwise). When the pointed
-// slot brings a request and finds the queue full, the next entry to free is held for it and
-// other slots see one entry less. The pointer moves on once the pointed slot is taken or
-// arrives with no request for this end. An entry that the coprocessor empties in this cycle
-// counts as room.
+// slots, changing ring at every step but the one from phase 19 to phase 0, so that it visits
+// every slot once in 40 steps. When the pointed slot brings a request and finds the queue
+// full, the next entry to free is held for it and other slots see one entry less. The pointer
+// moves on once the pointed slot is taken or arrives with no request for this end. An entry
+// that the coprocessor empties in this cycle counts as room.
 module rsf_end_fairness (
   input  logic       clk,
   input  logic       rst_n,
@@ -96,7 +96,9 @@ module rsf_end_fairness (
 
   // at_pointer is a register instead of a compare of phase with pointer_phase, to keep the
   // compare off the take path. An advancing pointer moves to the next phase and therefore
-  // stays level with the counter.
+  // stays level with the counter. Its ring alternates so that, under a queue that stays full,
+  // the turned-away requests fall on both rings in turn, which keeps short the runs of slots
+  // that a turned-away request closes to one ring's responses.
   for (genvar p = 0; p < 2; p++) begin : g_pointer
     logic [7:0] next;
 
@@ -104,7 +106,7 @@ module rsf_end_fairness (
       if (!at_pointer) begin
         next = {hold, phase_next == pointer_phase, pointer_phase, pointer_ring};
       end else if (advance_case[p]) begin
-        next = {1'b0, 1'b1, phase_next, pointer_ring ^ wrap};
+        next = {1'b0, 1'b1, phase_next, pointer_ring ^ !wrap};
       end else begin
         next = {1'b1, 1'b0, pointer_phase, pointer_ring};
       end

@@ -21,7 +21,6 @@ module rsf_end_lane #(
   output logic         config_here,
   output logic [159:0] slot_data,
   input  logic         take,
-  input  logic         take_early,
 
   input  logic         offer_valid,
   input  logic [159:0] offer_data,
@@ -38,7 +37,6 @@ module rsf_end_lane #(
   logic [3:0] dest;
   logic       slot_config;
   logic       pass;
-  logic       pass_early;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -68,12 +66,11 @@ module rsf_end_lane #(
   assign config_here  = slot_config && dest == 4'd1;
 
   // Every configuration slot is emptied here, because configuration never travels past an end
-  // station. A request taken only into the entry that cop_req frees in this cycle leaves an
-  // empty slot that is not refilled, which keeps cop_req_ready off the data select and the
-  // response pop.
-  assign pass       = slot_valid && !take && !slot_config;
-  assign pass_early = slot_valid && !take_early && !slot_config;
-  assign inserted   = offer_valid && !pass_early && (slot_cls || !slot_rsv);
+  // station. A slot emptied by a take is refilled in the same cycle, also when the take uses
+  // the entry that cop_req frees in this cycle, so cop_req_ready reaches the insert and the
+  // output data select through the final take.
+  assign pass     = slot_valid && !take && !slot_config;
+  assign inserted = offer_valid && !pass && (slot_cls || !slot_rsv);
 
   // Output register
   always_ff @(posedge clk) begin
@@ -90,10 +87,9 @@ module rsf_end_lane #(
     end
   end
 
-  // Select the offer whenever the slot does not pass, which keeps the insert decision off the
-  // data select. Data of an empty slot is never read.
+  // Data of an empty slot is never read
   always_ff @(posedge clk) begin
-    out_data <= pass_early ? slot_data : offer_data;
+    out_data <= pass ? slot_data : offer_data;
   end
 
 endmodule

@@ -112,7 +112,6 @@ module rsf_end_station #(
     .config_here  (cw_config),
     .slot_data    (cw_slot_data),
     .take         (cw_take),
-    .take_early   (cw_take_early),
     .offer_valid  (cw_offer),
     .offer_data   (cw_offer_data),
     .inserted     (cw_inserted)
@@ -137,7 +136,6 @@ module rsf_end_station #(
     .config_here  (ccw_config),
     .slot_data    (ccw_slot_data),
     .take         (ccw_take),
-    .take_early   (ccw_take_early),
     .offer_valid  (ccw_offer),
     .offer_data   (ccw_offer_data),
     .inserted     (ccw_inserted)
