@@ -247,7 +247,99 @@ foreach bterm [$block getBTerms] {
         [lindex $start 0] [lindex $end 0] [lindex $start 1] [lindex $end 1] [lindex $start 2] [lindex $end 2]]
 }
 puts "ports: $hold_read input ports under $hold_floor ps of hold slack at FF read, [llength $delayed] port buffers made delay cells: $delayed"
-if {[llength $traded] + [llength $delayed] == 0} {
+
+# Hold at internal endpoints
+# Station run 26 ended this stage at -1.2 ps of hold at FF from a bypass
+# register into the response queue's register file (u_wb_bypass value[64]
+# to u_ram.u_bank1/wdata_in[0]), which no stage after the route repairs.
+# Each register or register-file endpoint under 0 ps at FF gets the same
+# move on the cell of its path that drives the least wire and has a single
+# load: a buffer takes a delay cell of its width or wider, and a delay cell
+# the next wider one. A swap stays only if that endpoint's hold at FF
+# reaches 0 ps, its hold at SS keeps the floor (or loses nothing where it had
+# less), and every setup check through the cell keeps hold_setup_floor ps.
+proc endpoint_slacks {pin cell} {
+    return [list [pins_worst_slack through [get_pins $cell/Y] max ss] \
+                 [pins_worst_slack to [get_pins $pin] min ss] [pins_worst_slack to [get_pins $pin] min ff]]
+}
+set internal_endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint instance] eq "NULL" || [$endpoint instance] eq ""} continue
+    set cells {}
+    foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+            lappend cells [get_full_name $inst]
+        }
+    }
+    lappend internal_endpoints [list [get_full_name $endpoint] [lsort -unique $cells]]
+}
+set internal_delayed {}
+foreach entry $internal_endpoints {
+    lassign $entry pin cells
+    set cell ""
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(HB[0-9]xp67|BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master]} continue
+        set out [[$inst findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1 || [llength [$out getBTerms]] > 0} continue
+        set load [driven_capacitance $inst]
+        if {$cell eq "" || $load < $cell_load} {
+            set cell $inst
+            set cell_load $load
+        }
+    }
+    if {$cell eq ""} {
+        puts [format "ports: %s, hold ff %.1f ps, no single-load buffer or delay cell on its path, left" \
+            $pin [pins_worst_slack to [get_pins $pin] min ff]]
+        continue
+    }
+    set name [$cell getName]
+    set cell_master [[$cell getMaster] getName]
+    set width [[$cell getMaster] getWidth]
+    set start [endpoint_slacks $pin $name]
+    set tries {}
+    foreach master $delay_masters {
+        set master_width [[[ord::get_db] findMaster $master] getWidth]
+        if {$master ne $cell_master && ($master_width > $width ||
+            ($master_width == $width && ![string match HB* $cell_master]))} {
+            lappend tries $master
+        }
+    }
+    set kept ""
+    foreach master $tries {
+        replace_cell [get_cells $name] $master
+        set end [endpoint_slacks $pin $name]
+        if {[lindex $end 2] >= 0.0 && [lindex $end 1] >= min($hold_floor, [lindex $start 1]) &&
+            [lindex $end 0] >= $hold_setup_floor} {
+            set kept $master
+            break
+        }
+    }
+    if {$kept eq ""} {
+        replace_cell [get_cells $name] $cell_master
+        set end [endpoint_slacks $pin $name]
+    } else {
+        lappend internal_delayed $pin
+    }
+    puts [format "ports: %s, %s (%s, %.1f fF) to %s: setup %.1f to %.1f ps, hold ss %.1f to %.1f ps, ff %.1f to %.1f ps" \
+        $pin $name $cell_master $cell_load [expr {$kept eq "" ? "none, left" : $kept}] \
+        [lindex $start 0] [lindex $end 0] [lindex $start 1] [lindex $end 1] [lindex $start 2] [lindex $end 2]]
+}
+puts "ports: [llength $internal_endpoints] internal endpoints under 0 ps of hold at FF read, [llength $internal_delayed] repaired: $internal_delayed"
+if {[llength $traded] + [llength $delayed] + [llength $internal_delayed] == 0} {
     keep_markers_database "no chain changed"
 }
 
