@@ -16,8 +16,6 @@ module rsf_end_fairness (
   input  logic       pop_valid,
   input  logic       pop_ready,
 
-  output logic       take_cw,
-  output logic       take_ccw,
   output logic       take_cw_early,
   output logic       take_ccw_early,
   output logic       take_cw_ready,
@@ -84,8 +82,6 @@ module rsf_end_fairness (
   assign take_ccw_early = take_ccw_case[0];
   assign take_cw_ready  = take_cw_case[1];
   assign take_ccw_ready = take_ccw_case[1];
-  assign take_cw        = pop_ready ? take_cw_case[1] : take_cw_case[0];
-  assign take_ccw       = pop_ready ? take_ccw_case[1] : take_ccw_case[0];
 
   // Pointer
   // The pointer follows the final take, so a pointed request that gets the entry freed in

@@ -20,7 +20,9 @@ module rsf_end_lane #(
   output logic         request_here,
   output logic         config_here,
   output logic [159:0] slot_data,
-  input  logic         take,
+  input  logic         take_early,
+  input  logic         take_ready,
+  input  logic         pop_ready,
 
   input  logic         offer_valid,
   input  logic [159:0] offer_data,
@@ -36,7 +38,12 @@ module rsf_end_lane #(
   logic [3:0] opcode;
   logic [3:0] dest;
   logic       slot_config;
-  logic       pass;
+  logic       inserted_early;
+  logic       inserted_ready;
+
+  // Kept as nets so that synthesis leaves cop_req_ready as the last select
+  (* keep *) logic [1:0] pass_case;
+  (* keep *) logic [1:0] valid_case;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -65,12 +72,19 @@ module rsf_end_lane #(
   assign slot_config  = slot_valid && opcode == OP_CONFIG;
   assign config_here  = slot_config && dest == 4'd1;
 
+  // Take, insert and output, with cop_req_ready low (0) or high (1)
   // Every configuration slot is emptied here, because configuration never travels past an end
   // station. A slot emptied by a take is refilled in the same cycle, also when the take uses
-  // the entry that cop_req frees in this cycle, so cop_req_ready reaches the insert and the
-  // output data select through the final take.
-  assign pass     = slot_valid && !take && !slot_config;
-  assign inserted = offer_valid && !pass && (slot_cls || !slot_rsv);
+  // the entry that cop_req frees in this cycle. cop_req_ready arrives late, so the pass, the
+  // insert and the output register's inputs are worked out for both of its values and it only
+  // selects.
+  assign pass_case      = {slot_valid && !take_ready && !slot_config,
+                           slot_valid && !take_early && !slot_config};
+  assign inserted_early = offer_valid && !pass_case[0] && (slot_cls || !slot_rsv);
+  assign inserted_ready = offer_valid && !pass_case[1] && (slot_cls || !slot_rsv);
+  assign valid_case     = {pass_case[1] || inserted_ready, pass_case[0] || inserted_early};
+
+  assign inserted = pop_ready ? inserted_ready : inserted_early;
 
   // Output register
   always_ff @(posedge clk) begin
@@ -80,7 +94,7 @@ module rsf_end_lane #(
       out_rsv    <= 1'b0;
       out_rsv_id <= 4'd0;
     end else begin
-      out_valid  <= pass || inserted;
+      out_valid  <= pop_ready ? valid_case[1] : valid_case[0];
       out_cls    <= slot_cls;
       out_rsv    <= slot_rsv;
       out_rsv_id <= slot_rsv_id;
@@ -89,7 +103,11 @@ module rsf_end_lane #(
 
   // Data of an empty slot is never read
   always_ff @(posedge clk) begin
-    out_data <= pass ? slot_data : offer_data;
+    if (pop_ready) begin
+      out_data <= pass_case[1] ? slot_data : offer_data;
+    end else begin
+      out_data <= pass_case[0] ? slot_data : offer_data;
+    end
   end
 
 endmodule

@@ -57,7 +57,6 @@ module rsf_end_station #(
   logic         cw_request;
   logic         cw_config;
   logic [159:0] cw_slot_data;
-  logic         cw_take;
   logic         cw_take_early;
   logic         cw_take_ready;
   logic         cw_offer;
@@ -67,7 +66,6 @@ module rsf_end_station #(
   logic         ccw_request;
   logic         ccw_config;
   logic [159:0] ccw_slot_data;
-  logic         ccw_take;
   logic         ccw_take_early;
   logic         ccw_take_ready;
   logic         ccw_offer;
@@ -111,7 +109,9 @@ module rsf_end_station #(
     .request_here (cw_request),
     .config_here  (cw_config),
     .slot_data    (cw_slot_data),
-    .take         (cw_take),
+    .take_early   (cw_take_early),
+    .take_ready   (cw_take_ready),
+    .pop_ready    (cop_req_ready),
     .offer_valid  (cw_offer),
     .offer_data   (cw_offer_data),
     .inserted     (cw_inserted)
@@ -135,7 +135,9 @@ module rsf_end_station #(
     .request_here (ccw_request),
     .config_here  (ccw_config),
     .slot_data    (ccw_slot_data),
-    .take         (ccw_take),
+    .take_early   (ccw_take_early),
+    .take_ready   (ccw_take_ready),
+    .pop_ready    (cop_req_ready),
     .offer_valid  (ccw_offer),
     .offer_data   (ccw_offer_data),
     .inserted     (ccw_inserted)
@@ -150,8 +152,6 @@ module rsf_end_station #(
     .room           (request_room),
     .pop_valid      (request_offered),
     .pop_ready      (cop_req_ready),
-    .take_cw        (cw_take),
-    .take_ccw       (ccw_take),
     .take_cw_early  (cw_take_early),
     .take_ccw_early (ccw_take_early),
     .take_cw_ready  (cw_take_ready),
