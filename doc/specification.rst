@@ -203,8 +203,9 @@ and it only selects.
 
 **Slots.** A slot emptied by a take is refilled in the same cycle when a
 response or configuration packet waits for that ring, also when the take uses
-the entry that ``cop_req`` frees in that cycle, so ``cop_req_ready`` reaches
-the output data select and the response-queue pop through the take. Every slot that is neither taken nor refilled passes with
+the entry that ``cop_req`` frees in that cycle. The lane works out its pass,
+its insert and its output register's inputs for both values of
+``cop_req_ready``, which only selects, as for the take. Every slot that is neither taken nor refilled passes with
 ``cls``, ``rsv`` and ``rsv_id`` unchanged, including requests for the other end,
 responses and slots with opcode 0 or 14. No configuration slot passes an end
 station.
