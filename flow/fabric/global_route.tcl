@@ -64,7 +64,12 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 8
 set moved [hold_cells_to_loads 10 20]
 puts "hold cells: [llength $moved] moved beside their loads after the second hold repair"
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# The incremental route of the repaired nets can end with a little overflow
+# that it cannot clear (2 on M2 after the end stations' cop_req_ready
+# selects were added), so the design is then routed again in full, which
+# must end without overflow
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -congestion_iterations 50 -verbose -congestion_report_file $report_dir/congestion_final.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 stop_unless_vt_plan 28
