@@ -42,8 +42,9 @@ module rsf_end_lane #(
   logic       inserted_ready;
 
   // Kept as nets so that synthesis leaves cop_req_ready as the last select
-  (* keep *) logic [1:0] pass_case;
-  (* keep *) logic [1:0] valid_case;
+  (* keep *) logic [1:0]   pass_case;
+  (* keep *) logic [1:0]   valid_case;
+  (* keep *) logic [159:0] data_case [2];
 
   // Input register
   always_ff @(posedge clk) begin
@@ -86,6 +87,10 @@ module rsf_end_lane #(
 
   assign inserted = pop_ready ? inserted_ready : inserted_early;
 
+  // Data of an empty slot is never read
+  assign data_case[0] = pass_case[0] ? slot_data : offer_data;
+  assign data_case[1] = pass_case[1] ? slot_data : offer_data;
+
   // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,13 +106,8 @@ module rsf_end_lane #(
     end
   end
 
-  // Data of an empty slot is never read
   always_ff @(posedge clk) begin
-    if (pop_ready) begin
-      out_data <= pass_case[1] ? slot_data : offer_data;
-    end else begin
-      out_data <= pass_case[0] ? slot_data : offer_data;
-    end
+    out_data <= pop_ready ? data_case[1] : data_case[0];
   end
 
 endmodule
