@@ -74,6 +74,16 @@ if {[llength $markers] == 0} {
     file copy -force $build_dir/6_eco.odb $build_dir/6_markers.odb
     exit
 }
+# The reroute is for a few markers. Station run 27's route left 120 in the
+# scoreboard, whose 147 cells' nets took 3 minutes an iteration here (2,641
+# violations, then 921 after 3 iterations and 335 after 8), so the stage
+# was stopped and beyond 20 markers it keeps the ECO's database.
+set marker_limit 20
+if {[llength $markers] > $marker_limit} {
+    puts "markers: [llength $markers] markers, over the stage's $marker_limit, the ECO's database is kept"
+    file copy -force $build_dir/6_eco.odb $build_dir/6_markers.odb
+    exit
+}
 
 # One name at a time: get_cells matches a bracketed name given alone, and
 # none of those in a list
