@@ -77,6 +77,13 @@ if {![file exists $count_file]} {
 }
 set input_violations [string trim [read [open $count_file]]]
 puts "repeaters: the port chain stage's database has $input_violations route markers"
+# The detailed router works on every marker of the database in each of its
+# iterations. On station run 27, whose route left 120 markers in the
+# scoreboard, the port chain stage's ten iterations took 4 to 7 minutes
+# each, so beyond 20 markers this stage keeps its input.
+if {$input_violations > 20} {
+    keep_ports_database "$input_violations route markers, over the stage's 20"
+}
 
 set snapshot [snapshot_block]
 set planned {}
