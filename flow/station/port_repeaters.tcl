@@ -78,11 +78,13 @@ if {![file exists $count_file]} {
 set input_violations [string trim [read [open $count_file]]]
 puts "repeaters: the port chain stage's database has $input_violations route markers"
 # The detailed router works on every marker of the database in each of its
-# iterations. On station run 27, whose route left 120 markers in the
-# scoreboard, the port chain stage's ten iterations took 4 to 7 minutes
-# each, so beyond 20 markers this stage keeps its input.
-if {$input_violations > 20} {
-    keep_ports_database "$input_violations route markers, over the stage's 20"
+# iterations, and this stage's guard cannot tell them from its own. On
+# station run 26 its route ended with two markers where its input had one,
+# and on station run 27 (120 markers after the route, 18 after the port
+# chain stage) the port chain stage's ten iterations took 4 to 7 minutes
+# each, so the stage keeps an input that holds any marker.
+if {$input_violations > 0} {
+    keep_ports_database "$input_violations route markers in its input"
 }
 
 set snapshot [snapshot_block]
