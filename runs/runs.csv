@@ -127,3 +127,4 @@ rsf_station_24_output_transition,rsf_station,global_route,-25.8,-150.0,10.0,,,39
 rsf_station_25_port_chains,rsf_station,eco,-17.9,-47.4,0.5,,0,,30648,working tree after b3a067d,port chain stage by hand on run 25's markers database: 9 desc_in chains traded (delay cell and port buffer swap masters); desc_in[247] -25.1 to +96.4 ps extracted; route 0 violations
 rsf_station_25_port_repeaters,rsf_station,eco,1.4,0.0,0.5,,0,,30652,working tree after b3a067d,output repeater stage by hand after the port chains: 4 repeaters on the missing eb_out_data nets (a first try on 34 nets under 10 ps was stopped at 1524 route violations); eb_out_data[57] -17.9 to +50.3 ps; route 0 violations
 rsf_station_26_head,rsf_station,signoff,-13.5,-47.4,-1.2,,1,4033.3,30792,90d7803,--record (make from the placement; scan chains end at the flop nearest their pins; port chain stage kept; repeater stage refused for two route markers): SIGNOFF FAIL 22 passed; failed routing and lvs (one M2 short in the scoreboard that the markers stage's reroute cleared but its guard refused) and slack (hold -1.2 ps at FF on 2 endpoints; rows added after the run); setup -13.5 ps (8); output -28.5 ps (4); slew 67/21/21; clock slew TT 86 pins at 122.2 ps
+rsf_station_27_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,bf5acdc,--record (every stage from synthesis; register files on leaf buffers of their own; markers stage kept the ECO's database at 120 markers; port chain stage kept with 18; repeater stage kept its input): SIGNOFF FAIL 16 passed; failed gatesim, power and ir (the workload run fails on its throughput rule) and slack (hold row to remove); setup -15.1 ps (8); output -21.5 ps (5); slew 74/29/27; clock slew TT 31 pins at 70.3 ps

@@ -17,21 +17,16 @@ rsf_fabric,setup_slack_ns,-0.02341
 rsf_fabric,synth_cells,11762
 rsf_fabric,timed_endpoints,33064
 rsf_fabric,wire_length_um,340495
-rsf_station,bench_cycles,4975
+rsf_station,bench_cycles,14636
 rsf_station,bench_far_latency_cycles,10
-rsf_station,bench_requests_per_cycle,2
-rsf_station,bench_responses_per_cycle,2
-rsf_station,bench_window_end_ns,3930.78
-rsf_station,bench_window_start_ns,571.62
-rsf_station,cell_area_um2,4033.34
+rsf_station,cell_area_um2,4016.45
 rsf_station,core_area_um2,11577.3
 rsf_station,die_area_um2,12546.8
 rsf_station,excepted_endpoints,0
 rsf_station,exceptions,2
-rsf_station,hold_slack_ns,-0.001163
+rsf_station,hold_slack_ns,0.000492
 rsf_station,period_ns,0.84
-rsf_station,power_mw,70.5841
-rsf_station,setup_slack_ns,-0.028538
+rsf_station,setup_slack_ns,-0.021541
 rsf_station,synth_cells,19676
 rsf_station,timed_endpoints,19822
-rsf_station,wire_length_um,330877
+rsf_station,wire_length_um,329332
