@@ -5,119 +5,79 @@ coprocessors of a network processor, implemented in ASAP7 at 840 ps. Two
 counter-rotating rings of 160-bit slots pass through eight hardened station
 partitions (`rsf_station`, each with six 128x64 register-file macros) and the
 top level (`rsf_fabric`), which holds the two end stations, the reset
-registers and the clock H-tree. The fabric carries two requests and two
-responses a cycle, and a request reaches the farthest coprocessor in at most
-ten cycles.
+registers and the clock H-tree. A request reaches the farthest coprocessor
+in at most ten cycles. The fabric is specified for two requests and two
+responses a cycle at every phase of the clusters. It carries two requests a
+cycle in every pattern of the testbench's workload run, but in 4 of its 11
+patterns it falls short by up to 16 responses in 4,000 cycles (1.9960 a
+cycle), which is open.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
 The picture is the routed top level of run `rsf_fabric_18_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_26_head` (`make rsf_station-routed-picture`).
+run `rsf_station_27_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
-flow at this commit differs from release 1.0 in six steps: the station's
-tree stage puts clock gates with a late enable on SLVT (commit `fc1d67f`,
-`runs/rsf_station_20_slvt_gates.rst`); the station's routed ECO, now in the
-flow, repairs setup by Vt swaps that keep every cell's place and every wire
-(`runs/rsf_station_eco_stage.rst`, ninth attempt); a stage after it routes
-the detailed route's last markers again on the nets' own guides (tenth
-attempt); the top's tree stage puts each middle register leaf's driver at
-the middle of its sinks (`runs/rsf_fabric_16_middle_leaf.rst`); the top's
-global route stage and routed ECO move hold delay cells that stand far from
-their loads beside those loads (`runs/rsf_fabric_17_hold_cells.rst`); and
-the station's placement moves the 320 lane input registers and their
-buffers beside their pins after global placement (commit `246ff12`, probe
-E3 in `runs/rsf_station_port_buffers.rst`).
-Since runs 25 and 18 the flow also ends each station scan chain at the flop
-nearest its scan output pin, and adds two routed stages after the station's
-markers stage: input port chains whose delay cell drives the long wire
-trade masters with their port buffer, input ports under 10 ps of hold at
-FF get a port buffer made a delay cell, and output port nets that miss
-setup get a repeater half-way (`flow/station/port_chains.tcl`,
-`flow/station/port_repeaters.tcl`, `runs/rsf_station_port_stages.rst`). By
-hand on run 25's database the two stages took extracted setup from -25.1 ps
-to +1.4 ps. Station run 26 is the first build with them (`make
-rsf_station-views` and `make rsf_station-signoff SIGNOFF_ARGS=--record` at
-commit `90d7803`, from the placement): it ends `SIGNOFF FAIL`, 22 passed,
-failed on routing, lvs and slack (`runs/rsf_station_26_signoff.txt`). Its
-route left one M2 short in the scoreboard, which the markers stage rerouted
-clean but its guard refused for a few hundredths of a picosecond of setup,
-and the port chain stage left hold at FF at -1.2 ps on 2 endpoints (82 input
-ports had read down to -19.0 ps after the route); rows for both were added
-after the run, and a sign-off run of slack, routing, lvs, electrical and
-clocks alone then read all five OPEN. Setup went from -26.0 to -13.5 ps (8 endpoints, an engine
-input through logic), output setup from -17.0 to -28.5 ps (the repeater
-stage repaired the four outputs to +41 ps and more, but its route ended with
-two markers and its guard refused it), slew from 71/27/26 to 67/21/21 pins.
-The top has not been rebuilt over run 26's views: fabric run 18, over
-station run 25's views, is the top's latest, and the scan output miss that
-the new chain ends address is still its figure. The figures below are those
-of runs 25 and 18 except where a row names run 26.
-A slew repair stage on the station's routed database, with its own
-extraction and route (`flow/station/slew.tcl`), is in the flow but out of
-the default build (`make STATION_SLEW=1`): on run 24's database its guard
-kept none of five settings, each of which traded the slew misses for hold or
-setup on the lane inputs (`runs/rsf_station_slew_stage.rst`).
-Station run 25 and fabric run 18 were built by `make signoff
-SIGNOFF_ARGS=--record` at commit `246ff12` on the build folder of runs 24
-and 17, which reran the station from its placement and the top from its
-synthesis. Station run 25 ends `SIGNOFF OPEN`, 24 passed, with slack,
-clocks, electrical and goals open (`runs/rsf_station_25_signoff.txt`).
-Fabric run 18 ends `SIGNOFF FAIL`, 25 passed, because a functional-mode
-output path to a scan port missed by 3.0 ps, which had no pending row when
-the run was made; it now has one, and ir, levels and goals are open
-(`runs/rsf_fabric_18_signoff.txt`). Run 25's hand-off views came from
-the markers stage (`6_markers.odb`, which kept the ECO's database, since the
-route left no marker), run 26's from the port chain stage (`6_ports.odb`,
-kept) through the repeater stage (`6_repeaters.odb`, which kept it), and
-the top's from its routed ECO (`6_eco.odb`).
+flow at this commit differs from release 1.0 in these steps: the station's
+tree stage puts clock gates with a late enable on SLVT
+(`runs/rsf_station_20_slvt_gates.rst`) and gives each register file a leaf
+buffer of its own (`runs/rsf_station_27_regfile_leaves.rst`); the station's
+placement moves the 320 lane input registers and their buffers beside their
+pins (probe E3 in `runs/rsf_station_port_buffers.rst`); each station scan
+chain ends at the flop nearest its scan output pin; the station's routed ECO
+repairs setup by Vt swaps that keep every wire
+(`runs/rsf_station_eco_stage.rst`); three routed stages follow it: a reroute
+of the route's last markers on the nets' own guides (up to 20 markers), the
+input port chain stage (delay cells traded with port buffers, port buffers
+made delay cells for hold at FF, and delay cells on internal paths that miss
+hold at FF) and output port repeaters (on an input without route markers;
+`runs/rsf_station_port_stages.rst`); the top's tree stage puts each middle
+register leaf's driver at the middle of its sinks
+(`runs/rsf_fabric_16_middle_leaf.rst`); the top's global route stage and
+routed ECO move hold delay cells beside their loads
+(`runs/rsf_fabric_17_hold_cells.rst`), and the global route stage routes the
+repaired design again in full. The end stations' RTL changed for the
+throughput at every cluster phase (see RTL freeze below).
 
-- Station run 25 missed setup by 26.0 ps at SS on 2 endpoints (30.3 ps in
-  all; run 24: 27.5 ps on 31 endpoints, 275.6 ps in all), both descriptor
-  inputs whose hold cell at the port drives the long wire to the register;
-  moving the lane input registers beside their pins took every lane input
-  and `eng_rsp_ready` out of the misses. Output setup misses by 17.0 ps on
-  4 eastbound lane outputs (run 24: 23.7 ps on 7). 71 pins miss the slew
-  limit at SS (run 24: 72), and 107 clock pins the clock slew limit at TT
-  (run 24: 77). Hold passes at every corner (+0.5 ps at FF). Routing, lvs
-  and drc pass, and detailed routing left no marker.
-- The top (fabric run 18) misses setup by 23.4 ps at SS on 3 endpoints
-  (run 17: 22.2 ps on 59), on `desc_n_in[247]` into a station, which is the
-  station's own miss on that input seen through its view, and output setup
-  by 3.0 ps on 4 endpoints, from `u_station_s3/scan_out[0]` to the top's
-  `scan_out[8]` in the functional mode: the station's view puts 617.3 ps
-  between its clock and that pin, and its arc at the smallest load grew
-  from 542.8 ps in run 24's view to 575.8 ps. Sign-off
-  reads its IR drop as 4.32% on VDD and 4.13% on VSS against 2.2%, at the
-  station's own supply node: it draws each station's current at the middle
-  of the station's supply straps, which the station does not do. This is a
-  tool row in `signoff/pending`, and the project's own `make check-top_ir`
-  stands in for it: the same analysis with each station's current shared
-  over the points where the top lands on its straps reads 1.77% on VDD and
-  1.56% on VSS on run 18 (1.76% and 1.63% on run 17, where it also gave
-  sign-off's 4.29% and 4.10% with the current drawn as sign-off draws it;
-  `runs/rsf_fabric_ir_landing.rst`). `clocks`, `electrical`, `routing`,
-  `lvs` and `drc` pass, and the routed ECO's route left no marker.
-- Flat over both levels (make checks on runs 25 and 18): setup -22.8 ps at
-  SS (runs 24 and 17: -42.1 ps), from a station's descriptor output
-  register to the top's descriptor port, where the station's BUFx3 output
-  buffer drives the wire across the station and the top's port buffer
-  behind it takes 278.9 ps; hold passes at SS (+15.3 ps) and FF (+0.5 ps);
-  skew 110.4 ps at SS against 100 ps, 86.3 ps at FF.
-- The station's Liberty views were up to 204.4 ps optimistic for setup at
-  SS against flat timing at the station edges (`make check-model` on runs 25
-  and 18; runs 24 and 17: 175.9 ps). The cause is traced: the station's
-  output buffers stand up to 196 um from their pins, with up to 7.7 kohm of
-  wire behind an output pin (`runs/rsf_station_port_buffers.rst`).
-- Both die-area goals are missed (station 12,547 um2 against 9,800 um2,
-  top 127,729 um2 against 104,000 um2).
+Station run 27 and fabric run 19 are the latest, built stage by stage from
+synthesis on an empty build folder with the make targets that `make signoff`
+chains (the station's flow of commit `bf5acdc`, the top's flow and RTL of commit
+`0e40c7e`):
+
+- Station run 27 ends `SIGNOFF FAIL`, 16 passed
+  (`runs/rsf_station_27_signoff.txt`). Gatesim, power and ir fail because
+  the workload run fails on its throughput rule, so the station's power and
+  static drop were not measured; slack fails because the hold row had nothing
+  left under it (hold at FF +0.5 ps; the row was then removed). Its detailed
+  route left 120 markers in the scoreboard window, where earlier runs left
+  one, and 18 remain with 7 shorts after the port chain stage's reroute
+  (routing and lvs open). Setup misses by 15.1 ps at SS on 8 endpoints
+  (eng_rsp_ready into the response head clock gate), output setup by 21.5 ps
+  on 5 eastbound lane outputs, since the repeater stage kept its input; 74
+  pins miss the slew limit at SS; clock slew at TT is 70.3 ps on 31 pins
+  against 60 ps (run 26: 122.2 ps on 86 pins, traced to the register files'
+  clock pins on the lane output registers' leaves).
+- Fabric run 19, over the new end-station RTL, was synthesized, placed,
+  given its tree and routed on views of station run 27's tree database
+  (global route: setup -48.8 ps at SS, worst on rst_n into the reset
+  registers and on engine inputs into stations, which are the stations'
+  own misses seen through their views). Its routed ECO on station run 27's
+  final views had reached setup -3.3 ps and hold +13.0 ps at SS on estimates
+  before its route, and its route, views and sign-off had not finished at
+  this commit. The top's rows in the table below are therefore still those
+  of fabric run 18 (over station run 25's views and the RTL before the
+  end-station change), and the flat checks, skew and model check were not
+  run on runs 27 and 19, except the station's scan shift, reset X check
+  and shares and the top's reset X check, which pass.
 
 Every miss stands in `signoff/pending` with its figure and cause. Two rows
-there start with `tool:`, the top's IR drop on VDD and on VSS, where
-sign-off's analysis cannot measure the top's share apart from the
-station's; `make check-top_ir` stands in for them.
+there start with `tool:`, the top's IR drop on VDD and on VSS from fabric run
+18, where sign-off's analysis cannot measure the top's share apart from the
+station's; `make check-top_ir` stood in for them (1.77% on VDD and 1.56% on
+VSS on run 18). While the workload run fails, sign-off measures no power or
+drop at either level, and neither was measured on station run 27.
 
 ## Targets and results
 
@@ -126,8 +86,10 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -13.5 ps, 8 endpoints; output setup -28.5 ps, 4 endpoints (sign-off) | rsf_station_26_head | 90d7803 |
-| hold, station | WNS >= 0 | -1.2 ps at FF on 2 endpoints: **missed** (sign-off); run 25 met it at every corner (+0.5 ps at FF) | rsf_station_26_head | 90d7803 |
+| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_27_head | bf5acdc |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_27_head | bf5acdc |
+| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_27_head | bf5acdc |
+| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_27_head | bf5acdc |
 | setup at SS, top | WNS >= 0 | -23.4 ps inside (a station input); outputs -3.0 ps (a station's scan output in the functional mode; sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+9.2 ps at FF, sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
 | flat timing, both levels, SS | no violation | setup -22.8 ps (through a station edge to desc_n_out[187]); hold +15.3 ps | make checks, runs 25 and 18 | 246ff12 |
@@ -136,21 +98,21 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | skew, fabric-wide | <= 100 ps | 110.4 ps at SS: **missed**; 86.3 ps at FF (across the centre at SS, n1 to n2: 108.4 ps) | make checks, runs 25 and 18 | 246ff12 |
 | H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.0 ps at FF, flat | make checks, runs 25 and 18 | 246ff12 |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_25_head | 246ff12 |
-| hold buffers | < 8% of cell area a level | station 7.05%; top 2.01% | make checks, runs 25 and 18 | 246ff12 |
-| SLVT share | <= 28% of cells | station 3.07%; top 3.72% | make checks, runs 25 and 18 | 246ff12 |
-| static IR drop, station | <= 0.8% | 0.52% (sign-off `ir`) | rsf_station_26_head | 90d7803 |
+| hold buffers | < 8% of cell area a level | station 6.92% (run 27); top 2.01% (run 18) | make check-shares, runs 27 and 18 | bf5acdc, 246ff12 |
+| SLVT share | <= 28% of cells | station 3.30% (run 27); top 3.72% (run 18) | make check-shares, runs 27 and 18 | bf5acdc, 246ff12 |
+| static IR drop, station | <= 0.8% | not measured: sign-off's power takes the workload run, which fails (run 26: 0.52%) | rsf_station_27_head | bf5acdc |
 | static IR drop, top | <= 2.2% | 4.32% VDD, 4.13% VSS (sign-off `ir`, tool row); 1.77% VDD, 1.56% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_18_head | 246ff12 |
-| routing and LVS, station | no marker, no short | one M2 short in the scoreboard: **missed** (sign-off `routing`, `lvs`); drc passes; run 25 had none | rsf_station_26_head | 90d7803 |
+| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_27_head | bf5acdc |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 25 and 18 | 246ff12 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 25 and 18 | 246ff12 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 25 and 18 | 246ff12 |
+| scan shift, every chain | 0 bits wrong | station 8 chains, 0 bits wrong (run 27); top 20 chains, 0 bits wrong (run 18) | make check-scan_shift, runs 27 and 18 | bf5acdc, 246ff12 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 (RTL of the end-station change) | make check-reset_xcheck | 0e40c7e |
 | rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_25_head | 246ff12 |
-| requests a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
-| responses a cycle (workload) | >= 2.0 | 2.000 | signoff bench, runs 21 and 14 | 6f533b9 |
-| far latency | <= 11 cycles | 10 | signoff bench, runs 21 and 14 | 6f533b9 |
-| RTL line and branch coverage | >= 90% | 100% and 100% | signoff coverage, runs 21 and 14 | 6f533b9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants, run 18 | 246ff12 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, run 25 | 246ff12 |
+| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0000 in each of the 11 patterns (`make sim`, TAGS 128 and 64); sign-off reads no figure, since the run fails | make sim | 0e40c7e |
+| responses a cycle (workload) | >= 2.0 at every cluster phase | 1.9960 at worst, 4 of 11 patterns short by 6 to 16 responses in 4,000 cycles: **missed** | make sim | 0e40c7e |
+| far latency | <= 11 cycles | 10 | signoff bench, station run 27 | bf5acdc |
+| RTL line and branch coverage | >= 90% | not measured: coverage needs every run to pass (runs 21 and 14: 100% and 100%) | signoff coverage, station run 27 | bf5acdc |
+| mutants caught, top | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 18: 27 of 30, 20 of 20) | signoff mutants | 0e40c7e |
+| mutants caught, station | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 25: 29 of 30, 17 of 20) | signoff mutants, station run 27 | bf5acdc |
 | CI time | about 20 minutes | 535 s, alone on the machine | clean clone, empty HOME | 2c7be9e |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
@@ -189,7 +151,13 @@ target that builds each.
 
 ## RTL freeze
 
-The RTL is frozen at commit `0867135`. No RTL change was made since. The
+The RTL was frozen at commit `0867135`. Since then the end stations alone
+changed, for a failing testbench run: the workload run, which now plays
+eleven patterns of cluster phase and first end (commit `89f5952`), failed on
+three of them, and commits `2e5f5f0`, `a088911` and `0e40c7e` refill a slot taken
+through the entry that `cop_req` frees in the same cycle and make the
+fairness pointer change ring at every step (design review row W1,
+`runs/rsf_fabric_throughput_phases.rst`). The station's RTL is unchanged. The
 station's synthesis renames the flops of the register arrays that it widens
 after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
 names in the netlist, not the RTL. A later RTL change needs a reason from a report, a review or a failing
@@ -216,6 +184,9 @@ synthesis and its `signoff run --early` on the synthesized netlist. The top
 is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
 (10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
 priority beside the station's routed stages (6 threads), it passed in 560 s.
+Since the workload run fails on its throughput rule, CI's sign-off runs read
+`SIGNOFF OPEN` on bench, coverage and mutants at both levels, each under its
+row in `signoff/pending`.
 
 ## Building
 
