@@ -113,7 +113,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | not measured: coverage needs every run to pass (runs 21 and 14: 100% and 100%) | signoff coverage, station run 27 | bf5acdc |
 | mutants caught, top | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 18: 27 of 30, 20 of 20) | signoff mutants | 0e40c7e |
 | mutants caught, station | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 25: 29 of 30, 17 of 20) | signoff mutants, station run 27 | bf5acdc |
-| CI time | about 20 minutes | 535 s, alone on the machine | clean clone, empty HOME | 2c7be9e |
+| CI time | about 20 minutes | 301 s beside the top's routed ECO, with coverage and mutants stopped by the failing workload run (535 s alone at `2c7be9e`) | clean clone, empty HOME | a93e4a2 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -184,7 +184,9 @@ synthesis and its `signoff run --early` on the synthesized netlist. The top
 is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
 (10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
 priority beside the station's routed stages (6 threads), it passed in 560 s.
-Since the workload run fails on its throughput rule, CI's sign-off runs read
+On a clean clone of commit `a93e4a2` with an empty HOME, at the lowest priority
+beside the top's routed ECO (8 threads), it passed in 301 s. Since the
+workload run fails on its throughput rule, CI's sign-off runs read
 `SIGNOFF OPEN` on bench, coverage and mutants at both levels, each under its
 row in `signoff/pending`.
 
