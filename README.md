@@ -14,7 +14,7 @@ cycle), which is open.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_18_head`
+The picture is the routed top level of run `rsf_fabric_19_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_27_head` (`make rsf_station-routed-picture`).
@@ -59,18 +59,21 @@ chains (the station's flow of commit `bf5acdc`, the top's flow and RTL of commit
   pins miss the slew limit at SS; clock slew at TT is 70.3 ps on 31 pins
   against 60 ps (run 26: 122.2 ps on 86 pins, traced to the register files'
   clock pins on the lane output registers' leaves).
-- Fabric run 19, over the new end-station RTL, was synthesized, placed,
-  given its tree and routed on views of station run 27's tree database
-  (global route: setup -48.8 ps at SS, worst on rst_n into the reset
-  registers and on engine inputs into stations, which are the stations'
-  own misses seen through their views). Its routed ECO on station run 27's
-  final views had reached setup -3.3 ps and hold +13.0 ps at SS on estimates
-  before its route, and its route, views and sign-off had not finished at
-  this commit. The top's rows in the table below are therefore still those
-  of fabric run 18 (over station run 25's views and the RTL before the
-  end-station change), and the flat checks, skew and model check were not
-  run on runs 27 and 19, except the station's scan shift, reset X check
-  and shares and the top's reset X check, which pass.
+- Fabric run 19, over the new end-station RTL and station run 27's views,
+  was built through its routed ECO (setup -14.0 ps and hold +13.3 ps at SS
+  extracted) and signed off with `--record`
+  (`runs/rsf_fabric_19_signoff.txt`; the run's verdict line is there if it
+  ended before this commit). Routing, lvs, clocks and electrical pass, and
+  the functional-mode scan output miss of run 18 is gone, so its row was
+  removed. Setup misses by 14.0 ps at SS on 47 endpoints, from the east end
+  station's take decision through its new cop_req_ready select into the
+  lane output registers. Bench, coverage, mutants, gatesim, power and ir
+  are open while the workload run fails.
+- Flat over both levels (`make checks` on runs 27 and 19): setup -64.0 ps at
+  SS through a station edge to `u_station_s2/u_desc_pipe/desc_out[202]`
+  (runs 25 and 18: -22.8 ps); hold passes at SS (+10.9 ps) and FF (+0.5 ps).
+  The top's rows of the table below are still those of runs 25 and 18 where
+  they name them.
 
 Every miss stands in `signoff/pending` with its figure and cause. Two rows
 there start with `tool:`, the top's IR drop on VDD and on VSS from fabric run
@@ -90,21 +93,21 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_27_head | bf5acdc |
 | clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_27_head | bf5acdc |
 | slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_27_head | bf5acdc |
-| setup at SS, top | WNS >= 0 | -23.4 ps inside (a station input); outputs -3.0 ps (a station's scan output in the functional mode; sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
+| setup at SS, top | WNS >= 0 | -14.0 ps, 47 endpoints (the east end station's take into its lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_19_head | 0e40c7e |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+9.2 ps at FF, sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
-| flat timing, both levels, SS | no violation | setup -22.8 ps (through a station edge to desc_n_out[187]); hold +15.3 ps | make checks, runs 25 and 18 | 246ff12 |
-| flat timing, both levels, FF | no violation | setup +104.2 ps, hold +0.5 ps | make checks, runs 25 and 18 | 246ff12 |
-| insertion delay | <= 595 ps | 484.8 ps at SS, 314.2 ps at FF, flat | make checks, runs 25 and 18 | 246ff12 |
-| skew, fabric-wide | <= 100 ps | 110.4 ps at SS: **missed**; 86.3 ps at FF (across the centre at SS, n1 to n2: 108.4 ps) | make checks, runs 25 and 18 | 246ff12 |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, 1.0 ps at FF, flat | make checks, runs 25 and 18 | 246ff12 |
+| flat timing, both levels, SS | no violation | setup -64.0 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +10.9 ps | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
+| flat timing, both levels, FF | no violation | setup +66.3 ps, hold +0.5 ps | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
+| insertion delay | <= 595 ps | 489.3 ps at SS, flat | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
+| skew, fabric-wide | <= 100 ps | 115.4 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.3 ps) | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
+| H-tree tap spread | <= 20 ps | 1.5 ps at SS, flat | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_25_head | 246ff12 |
-| hold buffers | < 8% of cell area a level | station 6.92% (run 27); top 2.01% (run 18) | make check-shares, runs 27 and 18 | bf5acdc, 246ff12 |
-| SLVT share | <= 28% of cells | station 3.30% (run 27); top 3.72% (run 18) | make check-shares, runs 27 and 18 | bf5acdc, 246ff12 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 1.71% | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
+| SLVT share | <= 28% of cells | station 3.30%; top 4.96% | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
 | static IR drop, station | <= 0.8% | not measured: sign-off's power takes the workload run, which fails (run 26: 0.52%) | rsf_station_27_head | bf5acdc |
 | static IR drop, top | <= 2.2% | 4.32% VDD, 4.13% VSS (sign-off `ir`, tool row); 1.77% VDD, 1.56% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_18_head | 246ff12 |
 | routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_27_head | bf5acdc |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 25 and 18 | 246ff12 |
-| scan shift, every chain | 0 bits wrong | station 8 chains, 0 bits wrong (run 27); top 20 chains, 0 bits wrong (run 18) | make check-scan_shift, runs 27 and 18 | bf5acdc, 246ff12 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 (RTL of the end-station change) | make check-reset_xcheck | 0e40c7e |
 | rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_25_head | 246ff12 |
 | requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0000 in each of the 11 patterns (`make sim`, TAGS 128 and 64); sign-off reads no figure, since the run fails | make sim | 0e40c7e |
