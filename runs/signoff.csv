@@ -1,22 +1,17 @@
 name,figure,value
-rsf_fabric,bench_cycles,4975
+rsf_fabric,bench_cycles,14636
 rsf_fabric,bench_far_latency_cycles,10
-rsf_fabric,bench_requests_per_cycle,2
-rsf_fabric,bench_responses_per_cycle,2
-rsf_fabric,bench_window_end_ns,3930.78
-rsf_fabric,bench_window_start_ns,571.62
-rsf_fabric,cell_area_um2,2895.82
+rsf_fabric,cell_area_um2,3198.02
 rsf_fabric,core_area_um2,127046
 rsf_fabric,die_area_um2,127729
 rsf_fabric,excepted_endpoints,0
 rsf_fabric,exceptions,2
-rsf_fabric,hold_slack_ns,0.009183
+rsf_fabric,hold_slack_ns,0.005767
 rsf_fabric,period_ns,0.84
-rsf_fabric,power_mw,582.676
-rsf_fabric,setup_slack_ns,-0.02341
-rsf_fabric,synth_cells,11762
+rsf_fabric,setup_slack_ns,-0.014035
+rsf_fabric,synth_cells,15197
 rsf_fabric,timed_endpoints,33064
-rsf_fabric,wire_length_um,340495
+rsf_fabric,wire_length_um,354930
 rsf_station,bench_cycles,14636
 rsf_station,bench_far_latency_cycles,10
 rsf_station,cell_area_um2,4016.45

@@ -61,11 +61,12 @@ chains (the station's flow of commit `bf5acdc`, the top's flow and RTL of commit
   clock pins on the lane output registers' leaves).
 - Fabric run 19, over the new end-station RTL and station run 27's views,
   was built through its routed ECO (setup -14.0 ps and hold +13.3 ps at SS
-  extracted) and signed off with `--record`
-  (`runs/rsf_fabric_19_signoff.txt`; the run's verdict line is there if it
-  ended before this commit). Routing, lvs, clocks and electrical pass, and
-  the functional-mode scan output miss of run 18 is gone, so its row was
-  removed. Setup misses by 14.0 ps at SS on 47 endpoints, from the east end
+  extracted) and signed off with `--record`: `SIGNOFF FAIL`, 20 passed,
+  failed on slack, because the functional-mode scan output miss of run 18
+  is gone and its row had nothing left under it (removed), and on goals,
+  which read no throughput figure from the failing workload run (rows
+  added) (`runs/rsf_fabric_19_signoff.txt`). Routing, lvs, drc, clocks and
+  electrical pass. Setup misses by 14.0 ps at SS on 47 endpoints, from the east end
   station's take decision through its new cop_req_ready select into the
   lane output registers. Bench, coverage, mutants, gatesim, power and ir
   are open while the workload run fails.
