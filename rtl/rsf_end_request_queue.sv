@@ -1,9 +1,9 @@
-// End-station request queue, four entries written from both rings
+// End-station request queue, four entries behind a head register, written from both rings
 //
-// The head entry is the register that drives cop_req, and three entries wait behind it in a
-// small ring buffer. A request that finds the queue empty, or only the head leaving, goes
-// straight into the head, so it is presented in the cycle after it leaves the lane input
-// register. With two pushes the lead ring's request is placed ahead of the other one.
+// The head register drives cop_req, and four entries wait behind it in a small ring buffer.
+// A request that finds the queue empty, or only the head leaving, goes straight into the
+// head, so it is presented in the cycle after it leaves the lane input register. With two
+// pushes the lead ring's request is placed ahead of the other one.
 module rsf_end_request_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,18 +38,14 @@ module rsf_end_request_queue (
   logic         head_enable;
   logic         head_clk;
   logic [159:0] lead_data;
-  logic [159:0] behind [3];
+  logic [159:0] behind [4];
 
   // Kept as nets so that synthesis leaves cop_req_ready as the last select
   (* keep *) logic [1:0] head_case;
-  (* keep *) logic [2:0] load_case [2];
+  (* keep *) logic [3:0] load_case [2];
   (* keep *) logic [2:0] count_case [2];
   (* keep *) logic [4:0] flags_case [2];
   (* keep *) logic [1:0] write_case [2];
-
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return index == 2'd2 ? 2'd0 : index + 2'd1;
-  endfunction
 
   // Pushes and pop, with cop_req_ready low (0) or high (1)
   // cop_req_ready arrives late, so every gate enable and register below is worked out for
@@ -59,18 +55,18 @@ module rsf_end_request_queue (
   assign push_two = {push_cw_ready && push_ccw_ready, push_cw_early && push_ccw_early};
   assign pop_case = {pop_valid, 1'b0};
 
-  assign write_second = next_index(write_pointer);
-  assign write_third  = next_index(write_second);
-  assign read_next    = next_index(read_pointer);
+  assign write_second = write_pointer + 2'd1;
+  assign write_third  = write_pointer + 2'd2;
+  assign read_next    = read_pointer + 2'd1;
 
   for (genvar p = 0; p < 2; p++) begin : g_case
     assign head_case[p] = (!head_valid || pop_case[p]) && (behind_valid || push_one[p]);
     assign count_case[p] = count + 3'(push_one[p]) + 3'(push_two[p]) - 3'(pop_case[p]);
-    assign flags_case[p] = {count_case[p] <= 3'd1, count_case[p] <= 3'd2, count_case[p] <= 3'd3,
+    assign flags_case[p] = {count_case[p] <= 3'd2, count_case[p] <= 3'd3, count_case[p] <= 3'd4,
                             count_case[p] >= 3'd2, count_case[p] != 3'd0};
     assign write_case[p] = push_two[p] ? write_third : push_one[p] ? write_second : write_pointer;
 
-    for (genvar i = 0; i < 3; i++) begin : g_load
+    for (genvar i = 0; i < 4; i++) begin : g_load
       assign load_case[p][i] = (write_pointer == 2'(i) && push_one[p])
                             || (write_second == 2'(i) && push_two[p]);
     end
@@ -95,7 +91,7 @@ module rsf_end_request_queue (
   // Every push is written here, including one that also goes straight into the head, and
   // the read pointer then steps over that entry. An entry read into the head may be written
   // on the same edge, which is how a pop makes room for a push in one cycle.
-  for (genvar i = 0; i < 3; i++) begin : g_entry
+  for (genvar i = 0; i < 4; i++) begin : g_entry
     logic         load;
     logic         select_ccw;
     logic         entry_clk;
@@ -119,8 +115,8 @@ module rsf_end_request_queue (
   end
 
   // Pointers, count and room
-  // room[k] is set while at least k entries are free at the start of the cycle. The entry
-  // freed by a pop in the same cycle is added by the fairness logic.
+  // room[k] is set while the head and the entries have at least k free places at the start
+  // of the cycle. The place freed by a pop in the same cycle is added by the fairness logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;

@@ -1,7 +1,7 @@
 // Coprocessor end station at the west or east turn of both rings
 //
-// Requests addressed to this end are taken from either ring into a four-entry queue that
-// drives cop_req, and a fairness pointer makes sure a request that finds the queue full is
+// Requests addressed to this end are taken from either ring into a queue of four entries behind
+// the head register that drives cop_req, and a fairness pointer makes sure a request that finds the queue full is
 // accepted on a later lap. Coprocessor responses wait in a four-entry queue, and each ring
 // puts the oldest entry bound for it into an empty response-only or unreserved slot, so both
 // rings can be served in one cycle. The west end also takes configuration from its

@@ -1418,15 +1418,17 @@ module rsf_fabric_tb;
     held_entry_phase(EAST);
   endtask
 
-  // A request that finds its end's queue full gets an entry held once the pointer reaches its
-  // slot. After three pops, two requests that meet at the end in one cycle with cop_req_ready
-  // low still fit beside the held entry, so both reach the coprocessor ahead of the held one.
+  // A request that finds its end's queue full (head register and four entries) gets an entry
+  // held once the pointer reaches its slot. After three pops, two requests that meet at the end
+  // in one cycle with cop_req_ready low still fit beside the held entry, so both reach the
+  // coprocessor ahead of the held one.
   task automatic held_entry_phase(int side);
+    localparam int END_PLACES = 5;
     int         feeder   = side == WEST ? 1 : 2;
     int         first    = side == WEST ? 4 : 3;
     int         second   = side == WEST ? 0 : 7;
     logic [3:0] end_node = side == WEST ? NODE_WEST : NODE_EAST;
-    slot_t      queued [5];
+    slot_t      queued [END_PLACES + 1];
     slot_t      pair [2];
     int         place [4];
     longint     sent;
@@ -1436,11 +1438,11 @@ module rsf_fabric_tb;
     coprocessor[side].taken_log.delete();
     coprocessor[side].log_taken = 1;
     foreach (queued[n]) queued[n] = engine[feeder].legal_request(n, n, end_node);
-    for (int n = 0; n < 4; n++) engine[feeder].directed.push_back(queued[n]);
+    for (int n = 0; n < END_PLACES; n++) engine[feeder].directed.push_back(queued[n]);
     wait_cycles(20);
 
-    // The fifth goes round; its slot reaches the end 4 or 5 cycles after the request transfers
-    engine[feeder].directed.push_back(queued[4]);
+    // The next one goes round; its slot reaches the end 4 or 5 cycles after the request transfers
+    engine[feeder].directed.push_back(queued[END_PLACES]);
     sent = cycle_count + 3;
     coprocessor[side].open_from  = sent + 48;
     coprocessor[side].open_until = sent + 51;
@@ -1458,12 +1460,12 @@ module rsf_fabric_tb;
     place = '{-1, -1, -1, -1};
     foreach (coprocessor[side].taken_log[i]) begin
       logic [127:0] payload = coprocessor[side].taken_log[i][PAYLOAD_W-1:0];
-      if (payload == queued[3][PAYLOAD_W-1:0]) place[0] = i;
+      if (payload == queued[END_PLACES - 1][PAYLOAD_W-1:0]) place[0] = i;
       if (payload == pair[0][PAYLOAD_W-1:0]) place[1] = i;
       if (payload == pair[1][PAYLOAD_W-1:0]) place[2] = i;
-      if (payload == queued[4][PAYLOAD_W-1:0]) place[3] = i;
+      if (payload == queued[END_PLACES][PAYLOAD_W-1:0]) place[3] = i;
     end
-    $display("held entry at the %s end: fourth queued, pair and held request taken as %0d, %0d, %0d, %0d",
+    $display("held entry at the %s end: last queued, pair and held request taken as %0d, %0d, %0d, %0d",
              end_name(side), place[0], place[1], place[2], place[3]);
     if (place[0] < 0 || place[1] != place[0] + 1 || place[2] != place[0] + 2 || place[3] != place[0] + 3)
       report_error($sformatf("%s end: requests meeting a held entry delivered out of turn (%0d, %0d, %0d, %0d)",
