@@ -12,7 +12,7 @@ added five cases, rows S1 to S5, and the scoreboard model found one more, row
 M1. The station's first global route gave row F1, which changes the outline
 of the plan. Row F2 reviews the station floorplan that the flow now builds, as
 a whole, and one of its fixes is still open. Row W1 reviews the throughput
-with the clusters out of phase, and its fix is open in part. Every other fix
+with the clusters out of phase. Every other fix
 is part of the current specification, and each row names the testbench run,
 model or sign-off check that covers it.
 
@@ -244,9 +244,13 @@ model or sign-off check that covers it.
      - serious
      - A slot emptied through the freed entry is refilled in the same cycle,
        and the pointer changes ring at every step but the wrap, which still
-       meets every slot once in 40 steps. Requests then reach 2.0000 a cycle
-       in every pattern, but responses still fall to 1.9960 a cycle in 4 of
-       11 patterns: the queue still turns requests away, and their slots still
-       close short runs to responses. This part is open, since the four
-       entries are fixed.
+       meets every slot once in 40 steps. Requests then reached 2.0000 a
+       cycle in every pattern, but responses still fell to 1.9960 a cycle in
+       4 of 11 patterns: a turned-away request comes back at the same phase,
+       so the bursts never spread out, and each lost ``cop_req`` or
+       ``cop_rsp`` cycle is lost for good at one request a cycle. The request
+       queue now has its four entries behind the head register that drives
+       ``cop_req``, as a station's queues have a head stage, so it holds five
+       requests. All 11 patterns then give 2.0000 requests and responses a
+       cycle at ``TAGS`` 128 and 64.
      - |run-workload|, slot protocol model

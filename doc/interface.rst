@@ -799,7 +799,8 @@ Each end station has an input and an output register on each ring. Slots that
 it does not change pass from input to output.
 
 **Requests.** A request slot (opcode 1 to 7) whose ``dest`` is the end
-station's own id (0 west, 5 east) is taken into its four-entry request queue.
+station's own id (0 west, 5 east) is taken into its request queue, which holds
+five requests (a head register and four entries behind it).
 Both rings may write the queue in the same cycle. Requests for the other end
 pass. The queue drives ``cop_req_*``. Request order at a coprocessor port is
 free, even for requests of one context from one station, because a request

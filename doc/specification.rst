@@ -165,18 +165,23 @@ End stations and top level
 (``rsf_reset_pipe``) and the clock H-tree.
 
 An end station has an input and an output register on each ring, a four-entry
-request queue toward its coprocessor that both rings can write in one cycle, a
-four-entry response queue from the coprocessor, a phase counter and fairness
-pointer, and its enable bit. The lane turnarounds are the end station's ring
+request queue with a head register toward its coprocessor that both rings can
+write in one cycle, a four-entry response queue from the coprocessor, a phase
+counter and fairness pointer, and its enable bit. The lane turnarounds are the end station's ring
 connections. At the west end n0's westbound lane turns into s0's eastbound lane
 and s0's westbound lane into n0's eastbound lane. The east end turns n3's
 eastbound lane into s3's westbound lane and s3's eastbound lane into n3's
 westbound lane.
 
-The request queue is a head register, which drives ``cop_req_data``, and three
-entries behind it. A request that finds the queue empty, or only the head
-leaving, goes straight into the head and is offered in the cycle after it
-leaves the lane input register. The response queue gives each ring its own
+The request queue is a head register, which drives ``cop_req_data``, and four
+entries behind it, so it holds five requests, as a station's queues have a head
+stage beside their entries. A request that finds the queue empty, or only the
+head leaving, goes straight into the head and is offered in the cycle after it
+leaves the lane input register. The fifth place is needed to sustain one
+request a cycle at each coprocessor whatever the clusters' phases, because the
+rings bring an end up to two requests a cycle in bursts, and a request that
+finds the queue full keeps its slot for a lap and comes back at the same phase,
+so the bursts do not spread out. The response queue gives each ring its own
 oldest entry through a small age matrix, and a response reaches the output
 register one cycle after its ``cop_rsp`` transfer at the earliest.
 
@@ -190,13 +195,13 @@ register while the phase equals the pointer's phase. While the queue stays
 full the pointed slot is served first, so the requests that go round again
 fall on both rings in turn, and the runs of slots that they close to one
 ring's responses stay short. A hold is set only when the pointed slot
-brings a request for this end and all four entries stay occupied, and while it
-is set every other slot sees one free entry less. The pointer moves on as the
+brings a request for this end and every place stays occupied, and while it
+is set every other slot sees one free place less. The pointer moves on as the
 interface specification gives, whether the pointed request is written into the
 held entry or into a free one. The cycle in which the phase meets the pointer
 is marked by a register of its own, which keeps the compare off the take path.
 
-A take counts the entries free at the start of the cycle and the one that
+A take counts the places free at the start of the cycle and the one that
 ``cop_req`` frees at its end. ``cop_req_ready`` arrives late, so the take, the
 queue writes and the pointer's next state are worked out for both of its values
 and it only selects.
@@ -371,7 +376,7 @@ logic on a clock. A station at ``TAGS`` = 128 has 26 of them:
 * the head stages of the request and response queues,
 * sixteen tag-table groups, each holding the contexts of eight tags.
 
-Each end station gates its request-queue head, the three entries behind it and
+Each end station gates its request-queue head, the four entries behind it and
 its four response entries. The RTL declares the scan ports only (outputs tied
 low) and the flow inserts the scan flops.
 

@@ -73,12 +73,10 @@ pattern, but four patterns still miss by a few responses::
      - 4
      - 4
 
-The queue still turns requests away, since the arrival bursts are larger than
-four entries, and at exactly one request a cycle for each end a request that
-goes round is never made up. Each one still closes its slot to responses for
-a lap, and the coprocessors are held off for a few cycles in 4,000. This is
-open: the four entries are fixed by the requirements, and the testbench run
-fails on these four patterns.
+The queue still turned requests away, since the arrival bursts were larger
+than its four places (the head register and three entries), and at exactly one
+request a cycle for each end a lost cycle is never made up. The first fix left
+the testbench run failing on these four patterns.
 
 Probes that were tried on the way and not kept, each on the same eleven
 patterns or the twelve of an earlier, longer form of the run: a non-pointed
@@ -88,3 +86,97 @@ waiting response, with the pointer's slot kept first (no change) and with the
 pointer yielding once (3 patterns missing, 1.9948 worst) and ahead of the
 pointer, which then held an entry for its slot (1.93 to 1.96, worse), and ``cop_rsp_ready`` counting an
 entry that an insert frees in the same cycle (no change).
+
+The head register
+-----------------
+
+A trace of pattern 7 on the RTL of commit ``0e40c7e`` (lane, queue and
+pointer state at both ends every cycle, a probe of the bench, not kept) showed
+how the losses build up. At the west end the queue stood at four most of the
+time, and the requests it turned away rose from 5 in the first 250 cycles to
+about 70 in every 250 cycles from cycle 2,000 on, a fifth of all arrivals. A
+request turned away comes back after 20 cycles at the same phase, which is
+again a phase of the burst, so it is turned away again while other phases
+bring nothing, and the queue runs dry in those gaps (cycles 1,834 to 1,844:
+from four requests to none in nine cycles with two arrivals). Each idle
+``cop_req`` cycle adds a request to those going round, since the coprocessor
+cannot take more than one a cycle to make up for it, and each request going
+round closes its slot to responses for a lap. The turned-away count therefore
+kept growing over the window instead of settling.
+
+Probes on the same eleven patterns, each on a copy of the RTL of ``0e40c7e``
+built into the same testbench (``TAGS`` = 128; 64 gave the same patterns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Patterns missing
+     - Worst responses a cycle
+   * - As built (four places)
+     - 4
+     - 1.9960
+   * - No entry held for the pointed slot
+     - 4
+     - 1.9960 (every count the same, so the hold never acted)
+   * - Fixed order, clockwise first, no pointer
+     - 2
+     - 1.9395
+   * - Fixed order, counter-clockwise first, no pointer
+     - 3
+     - 1.9607
+   * - No response-only slots
+     - 1
+     - 1.9915
+   * - Four response-only slots a ring (end input registers too)
+     - 11
+     - 1.9910
+   * - Counter-clockwise response-only slots at the end input registers, one phase from the clockwise ones
+     - 2
+     - 1.9960
+   * - A ring with no response of its own takes the other ring's youngest when two or more wait
+     - 4
+     - 1.9948 (``cop_rsp`` never held off, ``cop_req`` idle up to 10 cycles)
+   * - The same, only while the response queue is full
+     - 4
+     - 1.9945
+   * - Staggered response-only slots and the response spill together
+     - 3
+     - 1.9952
+   * - Five, six, seven or eight places (head register and four to seven entries)
+     - 0
+     - 2.0000
+
+The runs without response-only slots are no candidate, since those slots keep
+the rings free of deadlock when a coprocessor waits for its response output,
+and responses on the other ring would break the routing rule of the interface
+specification. One more place is what every pattern needs. The queue now has
+four entries behind the head register that drives ``cop_req``, the same
+arrangement as a station's queues, whose entries have a head stage beside them
+(commit ``73ab1d5``). With it the whole testbench set passes at ``TAGS`` 128
+and 64, and the workload run gives 2.0000 requests and 2.0000 responses a
+cycle in all eleven patterns, with no idle ``cop_req`` cycle and no held
+``cop_rsp`` cycle in any window. The fairness run's held-entry phase now fills
+the queue with five requests before the one that goes round; with four it
+failed on the new queue (the pair and the held request came out of turn), as
+it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (worst of eleven patterns)
+     - Four places
+     - Five places
+   * - Requests a cycle
+     - 2.0000
+     - 2.0000
+   * - Responses a cycle
+     - 1.9960
+     - 2.0000
+   * - Patterns missing
+     - 4
+     - 0
+
+The slot protocol model keeps a request queue of one place, the smallest at
+which requests collide, so the depth does not change it.
+
