@@ -129,3 +129,4 @@ rsf_station_25_port_repeaters,rsf_station,eco,1.4,0.0,0.5,,0,,30652,working tree
 rsf_station_26_head,rsf_station,signoff,-13.5,-47.4,-1.2,,1,4033.3,30792,90d7803,--record (make from the placement; scan chains end at the flop nearest their pins; port chain stage kept; repeater stage refused for two route markers): SIGNOFF FAIL 22 passed; failed routing and lvs (one M2 short in the scoreboard that the markers stage's reroute cleared but its guard refused) and slack (hold -1.2 ps at FF on 2 endpoints; rows added after the run); setup -13.5 ps (8); output -28.5 ps (4); slew 67/21/21; clock slew TT 86 pins at 122.2 ps
 rsf_station_27_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,bf5acdc,--record (every stage from synthesis; register files on leaf buffers of their own; markers stage kept the ECO's database at 120 markers; port chain stage kept with 18; repeater stage kept its input): SIGNOFF FAIL 16 passed; failed gatesim, power and ir (the workload run fails on its throughput rule) and slack (hold row to remove); setup -15.1 ps (8); output -21.5 ps (5); slew 74/29/27; clock slew TT 31 pins at 70.3 ps
 rsf_fabric_19_head,rsf_fabric,signoff,-14.0,-208.9,5.8,,0,3198,21123,0e40c7e,--record over station run 27's views (every stage from synthesis; end-station refill and alternating pointer): SIGNOFF FAIL 20 passed; failed slack (scan output row with nothing under it; removed) and goals (no throughput figure while the workload run fails; rows added); setup -14.0 ps (47) from the east end station's take into its lane output registers; routing, lvs, drc, clocks, electrical pass; bench, coverage, mutants, gatesim, power, ir open
+rsf_station_28_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,73ab1d5,--record on station run 27's databases (flow of bf5acdc) with the end-station head register RTL and testbench of 73ab1d5: SIGNOFF OPEN 22 passed; bench, coverage (100%/100%), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir (0.52% VDD, 0.51% VSS) pass now that the workload run passes; routing, lvs, slack, clocks, electrical and goals open under their rows
