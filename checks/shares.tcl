@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set options {
     {level.arg  ""       "station or fabric"}
     {odb.arg    ""       "database of the level"}
-    {hold.arg   {^hold[0-9]+$}  "expression for the names that hold repair gives its buffers"}
+    {hold.arg   {^hold([0-9]+|_miss_round[0-9]+_[0-9]+)$}  "expression for the names of hold buffers and delay cells"}
     {out.arg    ""       "scratch folder"}
 }
 array set arg [read_options shares $options]

@@ -1031,14 +1031,16 @@ mutants is caught as follows.
      - All
      - Control
    * - ``rsf_fabric``
-     - 27 of 30
+     - 25 of 30 (the bar is 85%)
      - 20 of 20
    * - ``rsf_station``
      - 29 of 30
      - 17 of 20
 
 We count the survivors as weaknesses of the testbench. None of them shows at
-a port in any run, for the reasons below.
+a port in any run, for the reasons below, which come from reading the RTL
+and are not proved. With five survivors the top misses the bar for all
+mutants.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1047,6 +1049,12 @@ a port in any run, for the reasons below.
    * - Mutant
      - Change
      - Why no port shows it
+   * - Top 14
+     - ``rst_n`` stuck at 1 for ``out_rsv`` of the east end's
+       counter-clockwise lane output register.
+     - That register resets to a response-only slot, and nothing reads
+       ``rsv`` of a response-only slot. A station whose position is still 0
+       after reset clears the stale bit as its own returned reservation.
    * - Top 21
      - ``rsf_scoreboard.sv:220``, the late-lower bit of a count-is-one flag
        stuck at 0.
@@ -1062,6 +1070,11 @@ a port in any run, for the reasons below.
        decode.
      - Visible only for a valid slot with opcode 0, and nothing puts one on
        a ring.
+   * - Top 30
+     - The full flag of s3's response memory never set.
+     - The memory takes a push only while the head stage holds a response,
+       which stays outstanding until it transfers at ``eng_rsp``, and a
+       station has at most 128 outstanding, so the memory holds 127 at most.
    * - Station 29
      - Bit 4 of the direction table inverted on write.
      - The table is read only at ``dest`` 0 and 5.

@@ -6,15 +6,13 @@ counter-rotating rings of 160-bit slots pass through eight hardened station
 partitions (`rsf_station`, each with six 128x64 register-file macros) and the
 top level (`rsf_fabric`), which holds the two end stations, the reset
 registers and the clock H-tree. A request reaches the farthest coprocessor
-in at most ten cycles. The fabric is specified for two requests and two
-responses a cycle at every phase of the clusters. It carries two requests a
-cycle in every pattern of the testbench's workload run, but in 4 of its 11
-patterns it falls short by up to 16 responses in 4,000 cycles (1.9960 a
-cycle), which is open.
+in at most ten cycles. The fabric carries two requests and two responses a
+cycle at every phase of the clusters: 2.0000 of each in all 11 patterns of
+cluster phase and first end that the testbench's workload run plays.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_19_head`
+The picture is the routed top level of run `rsf_fabric_20_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_27_head` (`make rsf_station-routed-picture`).
@@ -38,50 +36,48 @@ register leaf's driver at the middle of its sinks
 (`runs/rsf_fabric_16_middle_leaf.rst`); the top's global route stage and
 routed ECO move hold delay cells beside their loads
 (`runs/rsf_fabric_17_hold_cells.rst`), and the global route stage routes the
-repaired design again in full. The end stations' RTL changed for the
+repaired design again in full; the top's routed ECO runs two rounds, the
+second on the extraction of the first's route, and gives each register input
+that its hold repair leaves a delay cell of its own
+(`runs/rsf_fabric_20_eco_rounds.rst`). The end stations' RTL changed for the
 throughput at every cluster phase (see RTL freeze below).
 
-Station run 27 and fabric run 19 are the latest, built stage by stage from
-synthesis on an empty build folder with the make targets that `make signoff`
-chains (the station's flow of commit `bf5acdc`, the top's flow and RTL of commit
-`0e40c7e`):
+Station run 27 and fabric run 20 are the latest layouts. Station run 27 was
+built from synthesis on an empty build folder with the flow of commit
+`bf5acdc`; its RTL has not changed since. Fabric run 20 was built from
+synthesis over station run 27's views with the RTL of commit `73ab1d5` (the
+end stations' request queue of four entries behind a head register) and the
+flow of commit `d5a6a85`:
 
-- Station run 27 ends `SIGNOFF FAIL`, 16 passed
-  (`runs/rsf_station_27_signoff.txt`). Gatesim, power and ir fail because
-  the workload run fails on its throughput rule, so the station's power and
-  static drop were not measured; slack fails because the hold row had nothing
-  left under it (hold at FF +0.5 ps; the row was then removed). Its detailed
-  route left 120 markers in the scoreboard window, where earlier runs left
-  one, and 18 remain with 7 shorts after the port chain stage's reroute
-  (routing and lvs open). Setup misses by 15.1 ps at SS on 8 endpoints
-  (eng_rsp_ready into the response head clock gate), output setup by 21.5 ps
-  on 5 eastbound lane outputs, since the repeater stage kept its input; 74
-  pins miss the slew limit at SS; clock slew at TT is 70.3 ps on 31 pins
-  against 60 ps (run 26: 122.2 ps on 86 pins, traced to the register files'
-  clock pins on the lane output registers' leaves).
-- Fabric run 19, over the new end-station RTL and station run 27's views,
-  was built through its routed ECO (setup -14.0 ps and hold +13.3 ps at SS
-  extracted) and signed off with `--record`: `SIGNOFF FAIL`, 20 passed,
-  failed on slack, because the functional-mode scan output miss of run 18
-  is gone and its row had nothing left under it (removed), and on goals,
-  which read no throughput figure from the failing workload run (rows
-  added) (`runs/rsf_fabric_19_signoff.txt`). Routing, lvs, drc, clocks and
-  electrical pass. Setup misses by 14.0 ps at SS on 47 endpoints, from the east end
-  station's take decision through its new cop_req_ready select into the
-  lane output registers. Bench, coverage, mutants, gatesim, power and ir
-  are open while the workload run fails.
-- Flat over both levels (`make checks` on runs 27 and 19): setup -64.0 ps at
-  SS through a station edge to `u_station_s2/u_desc_pipe/desc_out[202]`
-  (runs 25 and 18: -22.8 ps); hold passes at SS (+10.9 ps) and FF (+0.5 ps).
-  The top's rows of the table below are still those of runs 25 and 18 where
-  they name them.
+- Station run 28, sign-off with `--record` on station run 27's databases
+  and the new end-station RTL, ends `SIGNOFF OPEN`, 22 passed
+  (`runs/rsf_station_28_signoff.txt`). Bench, coverage (100% lines and
+  branches), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir
+  (0.52% VDD, 0.51% VSS) pass now that the workload run passes. Open under
+  their rows: the 18 route markers and 7 shorts in the scoreboard window that
+  station run 27's route left (routing, lvs), setup -15.1 ps at SS on 8
+  endpoints and output setup -21.5 ps on 5, clock slew 70.3 ps at TT on 31
+  pins, 74 pins over the slew limit at SS, and the die-area goal.
+- Fabric run 20 ends `SIGNOFF FAIL`, 24 passed (`runs/rsf_fabric_20_signoff.txt`),
+  failed on mutants: 25 of 30 against 85%, because the RTL change drew a
+  different set with two new survivors that no port shows (row added after
+  the run, specification section on mutants). Bench, coverage, gatesim,
+  power (587.2 mW), routing, lvs, drc, clocks and electrical pass, and the
+  throughput goals read 2.0 and 2.0. Open: setup -30.0 ps at SS on 89
+  endpoints, from `cop_w_req_ready` through its select tree into the west
+  end station's lane output registers (run 19: -14.0 ps), the ir tool rows,
+  levels and the die-area goal.
+- Flat over both levels (`make checks` on runs 27 and 20,
+  `runs/rsf_checks_27_20.txt`): setup -66.3 ps at SS through a station edge to
+  `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+13.4 ps) and
+  FF (+0.5 ps).
 
 Every miss stands in `signoff/pending` with its figure and cause. Two rows
-there start with `tool:`, the top's IR drop on VDD and on VSS from fabric run
-18, where sign-off's analysis cannot measure the top's share apart from the
-station's; `make check-top_ir` stood in for them (1.77% on VDD and 1.56% on
-VSS on run 18). While the workload run fails, sign-off measures no power or
-drop at either level, and neither was measured on station run 27.
+there start with `tool:`, the top's IR drop on VDD and on VSS, where sign-off's
+analysis draws each station's current at one node and cannot measure the
+top's share apart from the station's. They were tried again on fabric run 20
+with the same outcome (4.34% and 4.15%); `make check-top_ir` stands in for
+them: 1.75% on VDD and 1.61% on VSS on run 20.
 
 ## Targets and results
 
@@ -90,33 +86,33 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_27_head | bf5acdc |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_27_head | bf5acdc |
-| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_27_head | bf5acdc |
-| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_27_head | bf5acdc |
-| setup at SS, top | WNS >= 0 | -14.0 ps, 47 endpoints (the east end station's take into its lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_19_head | 0e40c7e |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+9.2 ps at FF, sign-off over the station's views) | rsf_fabric_18_head | 246ff12 |
-| flat timing, both levels, SS | no violation | setup -64.0 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +10.9 ps | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| flat timing, both levels, FF | no violation | setup +66.3 ps, hold +0.5 ps | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| insertion delay | <= 595 ps | 489.3 ps at SS, flat | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| skew, fabric-wide | <= 100 ps | 115.4 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.3 ps) | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| H-tree tap spread | <= 20 ps | 1.5 ps at SS, flat | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_25_head | 246ff12 |
-| hold buffers | < 8% of cell area a level | station 6.92%; top 1.71% | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| SLVT share | <= 28% of cells | station 3.30%; top 4.96% | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| static IR drop, station | <= 0.8% | not measured: sign-off's power takes the workload run, which fails (run 26: 0.52%) | rsf_station_27_head | bf5acdc |
-| static IR drop, top | <= 2.2% | 4.32% VDD, 4.13% VSS (sign-off `ir`, tool row); 1.77% VDD, 1.56% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_18_head | 246ff12 |
-| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_27_head | bf5acdc |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 25 and 18 | 246ff12 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 19 | 0e40c7e, bf5acdc |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 (RTL of the end-station change) | make check-reset_xcheck | 0e40c7e |
-| rtl registers paired | every register | pass (sign-off `rtl`) | rsf_station_25_head | 246ff12 |
-| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0000 in each of the 11 patterns (`make sim`, TAGS 128 and 64); sign-off reads no figure, since the run fails | make sim | 0e40c7e |
-| responses a cycle (workload) | >= 2.0 at every cluster phase | 1.9960 at worst, 4 of 11 patterns short by 6 to 16 responses in 4,000 cycles: **missed** | make sim | 0e40c7e |
-| far latency | <= 11 cycles | 10 | signoff bench, station run 27 | bf5acdc |
-| RTL line and branch coverage | >= 90% | not measured: coverage needs every run to pass (runs 21 and 14: 100% and 100%) | signoff coverage, station run 27 | bf5acdc |
-| mutants caught, top | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 18: 27 of 30, 20 of 20) | signoff mutants | 0e40c7e |
-| mutants caught, station | 26 of 30, 14 of 20 | not judged: mutants need every run to pass (run 25: 29 of 30, 17 of 20) | signoff mutants, station run 27 | bf5acdc |
+| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_28_head (databases of run 27) | bf5acdc, 73ab1d5 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
+| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_28_head | bf5acdc, 73ab1d5 |
+| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_28_head | bf5acdc, 73ab1d5 |
+| setup at SS, top | WNS >= 0 | -30.0 ps, 89 endpoints (cop_w_req_ready through its select tree into the west end station's lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_20_head | d5a6a85 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+10.0 ps at FF, sign-off over the station's views) | rsf_fabric_20_head | d5a6a85 |
+| flat timing, both levels, SS | no violation | setup -66.3 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +13.4 ps | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| flat timing, both levels, FF | no violation | setup +62.9 ps, hold +0.5 ps | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| insertion delay | <= 595 ps | 489.4 ps at SS, flat | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| skew, fabric-wide | <= 100 ps | 115.2 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.0 ps); 88.1 ps at FF | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| H-tree tap spread | <= 20 ps | 1.2 ps at SS, flat | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 1.70% | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| SLVT share | <= 28% of cells | station 3.30%; top 4.08% | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_28_head | bf5acdc, 73ab1d5 |
+| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row); 1.75% VDD, 1.61% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_20_head | d5a6a85 |
+| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_28_head (databases of run 27) | bf5acdc |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 28 and 20 | bf5acdc, d5a6a85 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 20 | 73ab1d5 |
+| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 28 and 20 | 73ab1d5 |
+| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_20_head | 73ab1d5 |
+| responses a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_20_head | 73ab1d5 |
+| far latency | <= 11 cycles | 10 | signoff bench, fabric run 20 | 73ab1d5 |
+| RTL line and branch coverage | >= 90% | top 100% and 100%, station 100% and 100% | signoff coverage, runs 20 and 28 | 73ab1d5 |
+| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 14 and 30 new with the changed RTL; none shows at a port), 20 of 20 | signoff mutants, fabric run 20 | 73ab1d5 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
 | CI time | about 20 minutes | 301 s beside the top's routed ECO, with coverage and mutants stopped by the failing workload run (535 s alone at `2c7be9e`) | clean clone, empty HOME | a93e4a2 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
@@ -158,10 +154,11 @@ target that builds each.
 The RTL was frozen at commit `0867135`. Since then the end stations alone
 changed, for a failing testbench run: the workload run, which now plays
 eleven patterns of cluster phase and first end (commit `89f5952`), failed on
-three of them, and commits `2e5f5f0`, `a088911` and `0e40c7e` refill a slot taken
+three of them. Commits `2e5f5f0`, `a088911` and `0e40c7e` refill a slot taken
 through the entry that `cop_req` frees in the same cycle and make the
-fairness pointer change ring at every step (design review row W1,
-`runs/rsf_fabric_throughput_phases.rst`). The station's RTL is unchanged. The
+fairness pointer change ring at every step, and commit `73ab1d5` puts the
+request queue's four entries behind the head register that drives `cop_req`
+(design review row W1, `runs/rsf_fabric_throughput_phases.rst`). The station's RTL is unchanged. The
 station's synthesis renames the flops of the register arrays that it widens
 after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
 names in the netlist, not the RTL. A later RTL change needs a reason from a report, a review or a failing
