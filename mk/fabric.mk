@@ -28,10 +28,11 @@ FABRIC_STATION_GDS := build/rsf_station/6_final.gds
 export FABRIC_STATION_DIR
 
 # The final database comes from the ECO, which repairs slew, capacitance, setup and hold
-# on the extracted routes against the routed station's views; on fabric run 9 it routed
-# its edits clean in 22 minutes. make FABRIC_ECO= takes detailed routing's database.
+# on the extracted routes against the routed station's views, and its fanout round; on
+# fabric run 9 the ECO routed its edits clean in 22 minutes. make FABRIC_ECO= takes
+# detailed routing's database.
 FABRIC_ECO ?= 1
-FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco.odb,6_route.odb)
+FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco_fanout.odb,6_route.odb)
 
 # Stand-in station views, one session a corner
 # The station's database is hashed rather than named as a prerequisite, so that the top
@@ -59,6 +60,7 @@ $(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/antenna.tc
 FABRIC_ECO_THREADS := 8
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_extract,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco_extract.tcl))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_fanout,$(FABRIC_TCL) flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco_fanout.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl,$(FABRIC_ROUTED)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 
@@ -104,6 +106,11 @@ $(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_BUILD)/reports/e
 	$(call logged,$(FABRIC_LOGS)/6_3_eco.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco.tcl)
 	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco.log
 
+# A round with every net's fanout limited to 20 loads, on the ECO's extraction
+$(FABRIC_BUILD)/6_eco_fanout.odb: $(FABRIC_BUILD)/6_eco.odb $(FABRIC_STAMPS)/eco_fanout build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
+	$(call logged,$(FABRIC_LOGS)/6_3_eco_fanout.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco_fanout.tcl)
+	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco_fanout.log
+
 # The stations' GDS is merged into the top's
 $(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/$(FABRIC_ROUTED) $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
 	$(call logged,$(FABRIC_LOGS)/6_4_finish.log,ROUTED_DB=$(FABRIC_ROUTED) $(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
@@ -132,6 +139,7 @@ $(FABRIC)-cts: $(FABRIC_BUILD)/5_cts.odb
 $(FABRIC)-global-route: $(FABRIC_BUILD)/6_1_global_route.odb
 $(FABRIC)-route: $(FABRIC_BUILD)/6_route.odb
 $(FABRIC)-eco: $(FABRIC_BUILD)/6_eco.odb
+$(FABRIC)-eco-fanout: $(FABRIC_BUILD)/6_eco_fanout.odb
 $(FABRIC)-final: $(FABRIC_BUILD)/6_final.odb
 $(FABRIC)-views: $(FABRIC_FINAL_VIEWS)
 
