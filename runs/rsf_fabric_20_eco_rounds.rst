@@ -99,10 +99,38 @@ A probe of a third round on the final database, with ``set_max_fanout 20``
 ahead of the electrical repair (219 buffers in 170 nets, setup -297.0 ps on
 estimates before the setup repair and -10.0 ps after it), was killed by the
 kernel for memory at 60% of its detailed route, beside the sign-off run and
-the flat checks, and was not repeated. Whether a bounded fanout would take
-the select paths to zero is therefore not known.
+the flat checks, and was run again alone (below).
 
-The fabric's mutants run read 25 of 30 against its bar of 85%, with five
+Sign-off of run 20 read the fabric's mutants at 25 of 30 against its bar of 85%, with five
 survivors; the RTL change drew a different set, and the two new survivors
 (14 and 30) are listed in the specification with the reason no port shows
 them.
+
+The fanout round
+----------------
+
+The probe was then run again alone, on the same database, and routed clean:
+setup -13.2 ps at SS extracted (176.1 ps in all), hold +20.0 ps at SS and
++10.1 ps at FF. With a fanout limit the electrical repair splits the 62-load
+net and 169 others (219 buffers), which first costs setup on the estimates
+(-297.0 ps), and the setup repair then works on trees whose nets are short
+enough for the estimates to hold. The flow now has it as a stage of its own
+after the ECO (``flow/fabric/eco_fanout.tcl``, commit ``42fe6e3``), and make
+reproduced the probe's figures exactly. The database with that round is
+fabric run 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, extracted
+     - Two ECO rounds (run 20)
+     - Fanout round (run 21)
+   * - Setup WNS
+     - -29.4 ps
+     - -13.2 ps
+   * - Setup TNS
+     - -984.5 ps
+     - -176.1 ps
+   * - Hold WNS at SS and FF
+     - +19.9 and +10.0 ps
+     - +20.0 and +10.1 ps

@@ -12,7 +12,7 @@ cluster phase and first end that the testbench's workload run plays.
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_20_head`
+The picture is the routed top level of run `rsf_fabric_21_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_27_head` (`make rsf_station-routed-picture`).
@@ -38,16 +38,17 @@ routed ECO move hold delay cells beside their loads
 (`runs/rsf_fabric_17_hold_cells.rst`), and the global route stage routes the
 repaired design again in full; the top's routed ECO runs two rounds, the
 second on the extraction of the first's route, and gives each register input
-that its hold repair leaves a delay cell of its own
-(`runs/rsf_fabric_20_eco_rounds.rst`). The end stations' RTL changed for the
+that its hold repair leaves a delay cell of its own, and a fanout round after
+it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The end stations' RTL changed for the
 throughput at every cluster phase (see RTL freeze below).
 
-Station run 27 and fabric run 20 are the latest layouts. Station run 27 was
+Station run 27 and fabric run 21 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
 `bf5acdc`; its RTL has not changed since. Fabric run 20 was built from
 synthesis over station run 27's views with the RTL of commit `73ab1d5` (the
 end stations' request queue of four entries behind a head register) and the
-flow of commit `d5a6a85`:
+flow of commit `d5a6a85`, and fabric run 21 adds the fanout round of commit
+`42fe6e3` to run 20's database:
 
 - Station run 28, sign-off with `--record` on station run 27's databases
   and the new end-station RTL, ends `SIGNOFF OPEN`, 22 passed
@@ -58,26 +59,28 @@ flow of commit `d5a6a85`:
   station run 27's route left (routing, lvs), setup -15.1 ps at SS on 8
   endpoints and output setup -21.5 ps on 5, clock slew 70.3 ps at TT on 31
   pins, 74 pins over the slew limit at SS, and the die-area goal.
-- Fabric run 20 ends `SIGNOFF FAIL`, 24 passed (`runs/rsf_fabric_20_signoff.txt`),
-  failed on mutants: 25 of 30 against 85%, because the RTL change drew a
-  different set with two new survivors that no port shows (row added after
-  the run, specification section on mutants). Bench, coverage, gatesim,
-  power (587.2 mW), routing, lvs, drc, clocks and electrical pass, and the
-  throughput goals read 2.0 and 2.0. Open: setup -30.0 ps at SS on 89
-  endpoints, from `cop_w_req_ready` through its select tree into the west
-  end station's lane output registers (run 19: -14.0 ps), the ir tool rows,
-  levels and the die-area goal.
-- Flat over both levels (`make checks` on runs 27 and 20,
-  `runs/rsf_checks_27_20.txt`): setup -66.3 ps at SS through a station edge to
-  `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+13.4 ps) and
+- Fabric run 21 ends `SIGNOFF OPEN`, 24 passed (`runs/rsf_fabric_21_signoff.txt`).
+  Bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks and
+  electrical pass, and the throughput goals read 2.0 and 2.0. Open under their
+  rows: setup -10.5 ps at SS on 22 endpoints, from `cop_e_req_ready` through
+  its select tree into the east end station's lane output registers (run 19:
+  -14.0 ps); mutants, 25 of 30 against 85%, because the RTL change drew a
+  different set with two new survivors that no port shows (specification,
+  section on mutants); the ir tool rows, levels and the die-area goal. Fabric
+  run 20, the same layout before the fanout round, ended `SIGNOFF FAIL` with
+  setup -30.0 ps on 89 endpoints and the mutants row not yet written
+  (`runs/rsf_fabric_20_signoff.txt`).
+- Flat over both levels (`make checks` on runs 27 and 21,
+  `runs/rsf_checks_27_21.txt`): setup -66.3 ps at SS through a station edge to
+  `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+11.8 ps) and
   FF (+0.5 ps).
 
 Every miss stands in `signoff/pending` with its figure and cause. Two rows
 there start with `tool:`, the top's IR drop on VDD and on VSS, where sign-off's
 analysis draws each station's current at one node and cannot measure the
-top's share apart from the station's. They were tried again on fabric run 20
-with the same outcome (4.34% and 4.15%); `make check-top_ir` stands in for
-them: 1.75% on VDD and 1.61% on VSS on run 20.
+top's share apart from the station's. They were tried again on fabric runs 20
+and 21 with the same outcome (4.34% and 4.15%); `make check-top_ir` stands in
+for them: 1.75% on VDD and 1.61% on VSS on run 20.
 
 ## Targets and results
 
@@ -90,28 +93,28 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
 | clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_28_head | bf5acdc, 73ab1d5 |
 | slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| setup at SS, top | WNS >= 0 | -30.0 ps, 89 endpoints (cop_w_req_ready through its select tree into the west end station's lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_20_head | d5a6a85 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+10.0 ps at FF, sign-off over the station's views) | rsf_fabric_20_head | d5a6a85 |
-| flat timing, both levels, SS | no violation | setup -66.3 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +13.4 ps | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| flat timing, both levels, FF | no violation | setup +62.9 ps, hold +0.5 ps | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| insertion delay | <= 595 ps | 489.4 ps at SS, flat | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| skew, fabric-wide | <= 100 ps | 115.2 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.0 ps); 88.1 ps at FF | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| H-tree tap spread | <= 20 ps | 1.2 ps at SS, flat | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| setup at SS, top | WNS >= 0 | -10.5 ps, 22 endpoints (cop_e_req_ready through its select tree into the east end station's lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_21_head | 42fe6e3 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+10.1 ps at FF, sign-off over the station's views) | rsf_fabric_21_head | 42fe6e3 |
+| flat timing, both levels, SS | no violation | setup -66.3 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +11.8 ps | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| flat timing, both levels, FF | no violation | setup +63.0 ps, hold +0.5 ps | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| insertion delay | <= 595 ps | 489.4 ps at SS, flat | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| skew, fabric-wide | <= 100 ps | 115.2 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.0 ps); 88.1 ps at FF | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| H-tree tap spread | <= 20 ps | 1.2 ps at SS, flat | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| hold buffers | < 8% of cell area a level | station 6.92%; top 1.70% | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| SLVT share | <= 28% of cells | station 3.30%; top 4.08% | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 1.69% | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| SLVT share | <= 28% of cells | station 3.30%; top 4.29% | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
 | static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row); 1.75% VDD, 1.61% VSS with the stations' current at the top's landing points (`make check-top_ir`, standing in) | rsf_fabric_20_head | d5a6a85 |
+| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20 and 21); 1.75% VDD, 1.61% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 20, standing in) | rsf_fabric_21_head | 42fe6e3 |
 | routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_28_head (databases of run 27) | bf5acdc |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 28 and 20 | bf5acdc, d5a6a85 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 20 | bf5acdc, d5a6a85 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 20 | 73ab1d5 |
-| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 28 and 20 | 73ab1d5 |
-| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_20_head | 73ab1d5 |
-| responses a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_20_head | 73ab1d5 |
-| far latency | <= 11 cycles | 10 | signoff bench, fabric run 20 | 73ab1d5 |
-| RTL line and branch coverage | >= 90% | top 100% and 100%, station 100% and 100% | signoff coverage, runs 20 and 28 | 73ab1d5 |
-| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 14 and 30 new with the changed RTL; none shows at a port), 20 of 20 | signoff mutants, fabric run 20 | 73ab1d5 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 28 and 21 | bf5acdc, 42fe6e3 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 21 | 73ab1d5 |
+| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 28 and 21 | 73ab1d5 |
+| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_21_head | 73ab1d5 |
+| responses a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_21_head | 73ab1d5 |
+| far latency | <= 11 cycles | 10 | signoff bench, fabric run 21 | 73ab1d5 |
+| RTL line and branch coverage | >= 90% | top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
+| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 14 and 30 new with the changed RTL; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
 | CI time | about 20 minutes | 651 s with no other run beside it | clean clone, empty HOME | 6e4104e |
 
