@@ -39,8 +39,9 @@ routed ECO move hold delay cells beside their loads
 repaired design again in full; the top's routed ECO runs two rounds, the
 second on the extraction of the first's route, and gives each register input
 that its hold repair leaves a delay cell of its own, and a fanout round after
-it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The end stations' RTL changed for the
-throughput at every cluster phase (see RTL freeze below).
+it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The
+end stations' RTL changed for the throughput at every cluster phase (see RTL
+freeze below).
 
 Station run 27 and fabric run 21 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -59,8 +60,8 @@ flow of commit `d5a6a85`, and fabric run 21 adds the fanout round of commit
   station run 27's route left (routing, lvs), setup -15.1 ps at SS on 8
   endpoints and output setup -21.5 ps on 5, clock slew 70.3 ps at TT on 31
   pins, 74 pins over the slew limit at SS, and the die-area goal.
-- Fabric run 21 ends `SIGNOFF OPEN`, 24 passed (`runs/rsf_fabric_21_signoff.txt`).
-  Bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks and
+- Fabric run 21 ends `SIGNOFF OPEN`, 24 passed
+  (`runs/rsf_fabric_21_signoff.txt`). Bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks and
   electrical pass, and the throughput goals read 2.0 and 2.0. Open under their
   rows: setup -10.5 ps at SS on 22 endpoints, from `cop_e_req_ready` through
   its select tree into the east end station's lane output registers (run 19:
