@@ -139,8 +139,10 @@ station's views come from its detailed route (``6_route.odb``), since its
 routed ECO is not in the flow, and the fabric's from its routed ECO
 (``6_eco.odb``). From station run 22 on, the flow builds the station's views
 from its routed ECO as well (``6_eco.odb``), a setup repair by Vt swaps that
-keeps every cell's place and every wire; the checks in this section were not
-run again on those views.
+keeps every cell's place and every wire, and from fabric run 21 on the
+fabric's views come from the fanout round after its routed ECO
+(``6_eco_fanout.odb``); the checks in this section were not run again on
+those views.
 
 
 Pins
