@@ -117,7 +117,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
 | mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 14 and 30 new with the changed RTL; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
-| CI time | about 20 minutes | 651 s with no other run beside it | clean clone, empty HOME | 6e4104e |
+| CI time | about 20 minutes | 646 s with no other run beside it | clean clone, empty HOME | bbc4c62 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -189,8 +189,8 @@ synthesis and its `signoff run --early` on the synthesized netlist. The top
 is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
 (10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
 priority beside the station's routed stages (6 threads), it passed in 560 s.
-On a clean clone of commit `6e4104e` with an empty HOME, with no other run
-beside it, it passed in 651 s. Its sign-off runs read bench, coverage and
+On a clean clone of commit `bbc4c62` with an empty HOME, with no other run
+beside it, it passed in 646 s (651 s at `6e4104e`). Its sign-off runs read bench, coverage and
 mutants passing at the station, and bench and coverage passing at the top,
 where mutants stay open under their row in `signoff/pending` (25 of 30).
 
