@@ -1060,8 +1060,7 @@ phases.
 The fabric sustains two requests and two responses a cycle. In the workload
 that measures this, every cluster offers one request every four cycles,
 alternating between the two coprocessors, and the coprocessors are always ready
-and answer after a fixed latency. Clusters may offer in any cycle of the four
-and may start with either coprocessor. Counted over a window of at least 4,000
-cycles after warm-up, requests and responses each number at least twice the
-window's cycles, less one packet that crosses the window's edge, and no backlog
-grows.
+and answer after any fixed latency. Clusters may offer in any cycle of the four
+and may start with either coprocessor. After warm-up no backlog grows, and over
+any window of at least 16,000 cycles requests and responses each number at least
+twice the window's cycles, less 8 for the packets in flight at its edges.
