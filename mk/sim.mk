@@ -1,4 +1,4 @@
-# Fabric testbench in Verilator, outside sign-off (make sim, sim-tags64, sim-tags160, sim-one)
+# Fabric testbench in Verilator, outside sign-off (make sim, sim-tags64, sim-tags160, sim-one, sim-sweep)
 
 include mk/common.mk
 
@@ -29,7 +29,7 @@ SIM_RUNS    := +test=workload \
                +test=out_of_order+seed=2 \
                +test=fairness
 
-.PHONY: sim sim-build sim-one sim-tags64 sim-tags160 sim-clean
+.PHONY: sim sim-build sim-one sim-sweep sim-tags64 sim-tags160 sim-clean
 
 $(eval $(call content_stamp,$(SIM_DIR)/inputs.sha256,$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk,TAGS=$(SIM_TAGS)))
 
@@ -65,6 +65,17 @@ sim: $(SIM_BINARY)
 
 sim-one: $(SIM_BINARY)
 	./$(SIM_BINARY) +test=$(SIM_TEST) $(SIM_ARGS) +period_ns=$(SIM_PERIOD)
+
+# Random workload patterns over many seeds; fails on any failing pattern and on any run that
+# crashes, times out or prints fewer results than it was asked for
+SWEEP_JOBS     ?= 8
+SWEEP_PATTERNS ?= 512
+SWEEP_PER_RUN  ?= 8
+SWEEP_SEED     ?= 1001
+
+sim-sweep: $(SIM_BINARY)
+	$(PYTHON) tb/workload_sweep.py $(SIM_BINARY) --patterns $(SWEEP_PATTERNS) --per-run $(SWEEP_PER_RUN) \
+	  --jobs $(SWEEP_JOBS) --first-seed $(SWEEP_SEED) --period $(SIM_PERIOD) --logs $(SIM_DIR)/sweep
 
 sim-tags64:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sim SIM_TAGS=64

@@ -71,8 +71,10 @@ package rsf_checker_pkg;
     longint   trace_from  = -1;
     longint   trace_to    = -1;
 
-    // Counts for the figures
+    // Counts for the figures: requests as accepted at eng_req and as taken at cop_req,
+    // responses as taken at eng_rsp
     longint requests_total  = 0;
+    longint delivered_total = 0;
     longint responses_total = 0;
     longint request_port_idle [2];
     longint response_port_blocked [2];
@@ -258,6 +260,7 @@ package rsf_checker_pkg;
           if (model.request_delivered(e, now.cop_req_data[e], transfer_edge, station, accepted) && log_latency)
             latencies.push_back('{station: station, coprocessor: e, accepted: accepted,
                                   latency: presented_since[e] - accepted});
+          delivered_total++;
         end
 
       for (int i = 0; i < ENGINES; i++)

@@ -470,13 +470,18 @@ module rsf_fabric_tb;
     responses = port_checker.responses_total - responses_start;
   endtask
 
-  // Workload: every cluster one request in four cycles, alternating ends, in several patterns of
-  // each cluster's cycle of the four and the end its first request goes to
+  // Workload: every cluster one request in four cycles, alternating ends. A pattern gives each
+  // cluster's cycle of the four and the end of its first request, the coprocessors' latency, the
+  // generation, and where the first offers fall in the fairness pointer's period after reset.
+  localparam int POINTER_PERIOD = 40;
+
   typedef struct {
     string      name;
     int         offset [ENGINE_COUNT];
     logic [3:0] first [ENGINE_COUNT];
     int         latency;
+    int         start;
+    int         generation;
   } pattern_t;
 
   typedef struct {
@@ -485,12 +490,51 @@ module rsf_fabric_tb;
     int     answers [2];
   } backlog_t;
 
-  function automatic string pattern_text(pattern_t pattern);
-    string text = "";
-    for (int i = 0; i < ENGINE_COUNT; i++)
-      text = {text, $sformatf(" %s %0d%s", station_name(i), pattern.offset[i],
-                              pattern.first[i] == NODE_EAST ? "E" : "W")};
+  function automatic string replay_text(pattern_t pattern, int offer_period, int warm_up, int window);
+    string offsets = "";
+    string firsts  = "";
+    string text;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      offsets = {offsets, $sformatf("%0d", pattern.offset[i])};
+      firsts  = {firsts, pattern.first[i] == NODE_EAST ? "E" : "W"};
+    end
+    text = $sformatf("+offsets=%s +firsts=%s +latency=%0d +start=%0d +generation=%0d +warm_up=%0d +window=%0d",
+                     offsets, firsts, pattern.latency, pattern.start, pattern.generation, warm_up, window);
+    if (offer_period != 4) text = {text, $sformatf(" +offer_period=%0d", offer_period)};
     return text;
+  endfunction
+
+  // A pattern from the command line; all of it but the generation must be given
+  function automatic bit replay_pattern(output pattern_t pattern, output bit given);
+    string offsets = "";
+    string firsts  = "";
+    int    found;
+    bit    good;
+
+    pattern.name       = "replay";
+    pattern.latency    = -1;
+    pattern.start      = -1;
+    pattern.generation = 1;
+    found = $value$plusargs("offsets=%s", offsets) + $value$plusargs("firsts=%s", firsts) +
+            $value$plusargs("latency=%d", pattern.latency) + $value$plusargs("start=%d", pattern.start);
+    void'($value$plusargs("generation=%d", pattern.generation));
+    given = found != 0;
+    if (!given) return 1;
+
+    good = found == 4 && offsets.len() == ENGINE_COUNT && firsts.len() == ENGINE_COUNT &&
+           pattern.latency >= 0 && pattern.start >= 0 && pattern.start < POINTER_PERIOD &&
+           pattern.generation >= 0 && pattern.generation <= 3;
+    for (int i = 0; good && i < ENGINE_COUNT; i++) begin
+      byte digit  = offsets[i];
+      byte letter = firsts[i];
+      good &= digit >= "0" && digit <= "3" && (letter == "E" || letter == "W");
+      pattern.offset[i] = digit - "0";
+      pattern.first[i]  = letter == "E" ? NODE_EAST : NODE_WEST;
+    end
+    if (!good)
+      report_error($sformatf("workload replay needs +offsets (8 digits 0 to 3), +firsts (8 letters E or W), +latency and +start (0 to %0d), and +generation (0 to 3) if given, got \"%s\", \"%s\", %0d, %0d and %0d",
+                             POINTER_PERIOD - 1, offsets, firsts, pattern.latency, pattern.start, pattern.generation));
+    return good;
   endfunction
 
   function automatic backlog_t backlog_now();
@@ -538,140 +582,203 @@ module rsf_fabric_tb;
   endfunction
 
   task automatic workload_pattern(int number, pattern_t pattern, int offer_period, int warm_up, int window,
-                                  output longint start_cycle, output real requests_per_cycle,
+                                  output longint window_first, output real requests_per_cycle,
                                   output real responses_per_cycle);
+    // Packets in flight at the window's edges, which either count may miss
+    localparam int IN_FLIGHT = 8;
+    // The enable packet for the east end crosses ten lane registers after its transfer, and the
+    // rings must be idle before the first offers
+    localparam int ENABLE_TRAVEL = 16;
+    string    replay = replay_text(pattern, offer_period, warm_up, window);
+    longint   cycle_zero;
+    longint   first_offer;
     longint   requests;
     longint   responses;
-    longint   first_offer;
+    longint   accepted;
     longint   idle_before [2];
     longint   blocked_before [2];
     backlog_t at_start;
     backlog_t at_end;
     string    grown;
+    bit       met;
+
+    requests_per_cycle  = 0.0;
+    responses_per_cycle = 0.0;
+    window_first        = 0;
 
     // The watchdog moves with each pattern, so a pattern that hangs still ends the run
-    watchdog_cycles = cycle_count + warm_up + window + 8000;
+    watchdog_cycles = cycle_count + 3 * POINTER_PERIOD + warm_up + window + 8000;
     default_agents();
     for (int e = 0; e < 2; e++) begin
       coprocessor[e].latency_min = pattern.latency;
       coprocessor[e].latency_max = pattern.latency;
-    end
-
-    // Own reset and configuration
-    if (number == 1) configure(1);
-    else begin
       // A failed drain leaves answers that would come back under the same generation
-      for (int e = 0; e < 2; e++) coprocessor[e].work.delete();
-      // The reset ends at the same point of a 40-cycle period as the one at power-up
-      wait_cycle_modulo(40, 39);
-      reset_and_configure(12, 1);
+      coprocessor[e].work.delete();
     end
-    $display("workload pattern %0d, %s, cycle of four and first end:%s", number, pattern.name,
-             pattern_text(pattern));
+    $display("workload pattern %0d, %s: %s", number, pattern.name, replay);
 
-    // First offers from a whole lap on, each cluster in its cycle of the four
-    wait_cycle_modulo(40, 38);
-    first_offer = cycle_count + 2;
+    // Own reset and configuration; cycle 0 is the first after reset, with the end stations at phase 0
+    reset_and_configure(12, pattern.generation);
+    cycle_zero  = port_checker.reset_end;
+    first_offer = cycle_zero + POINTER_PERIOD + pattern.start;
+    if (cycle_count + ENABLE_TRAVEL > first_offer - 2) begin
+      report_error($sformatf("workload pattern %0d: configuration ended in cycle %0d after reset, too late for first offers in cycle %0d",
+                             number, cycle_count - cycle_zero, first_offer - cycle_zero));
+      return;
+    end
+
+    // An offer set up after the sample of cycle c is on the port in cycle c + 2
+    wait_cycles(int'(first_offer - 2 - cycle_count));
     for (int i = 0; i < ENGINE_COUNT; i++) begin
       engine[i].phase  = int'((first_offer + pattern.offset[i]) % offer_period);
       engine[i].missed = 0;
       engine[i].start_toward(pattern.first[i]);
       engine[i].period = offer_period;
     end
-    wait_cycles(int'(first_offer + warm_up - cycle_count));
 
-    // Window of whole laps
-    start_cycle = cycle_count;
-    at_start    = backlog_now();
+    // Window after warm-up; the counts are the transfers in its cycles
+    window_first = first_offer + warm_up;
+    wait_cycles(int'(window_first - 1 - cycle_count));
+    at_start  = backlog_now();
+    requests  = port_checker.delivered_total;
+    responses = port_checker.responses_total;
+    accepted  = port_checker.requests_total;
     for (int e = 0; e < 2; e++) begin
       idle_before[e]    = port_checker.request_port_idle[e];
       blocked_before[e] = port_checker.response_port_blocked[e];
     end
-    traffic_window(window, requests, responses);
-    at_end = backlog_now();
+    wait_cycles(window);
+    at_end    = backlog_now();
+    requests  = port_checker.delivered_total - requests;
+    responses = port_checker.responses_total - responses;
+    accepted  = port_checker.requests_total - accepted;
 
     requests_per_cycle  = real'(requests) / window;
     responses_per_cycle = real'(responses) / window;
-    $display("workload pattern %0d: edges %0d to %0d, %0d requests (%0.4f a cycle), %0d responses (%0.4f a cycle); cop_req idle %0d/%0d, cop_rsp held off %0d/%0d cycles; %s at the start, %s at the end",
-             number, start_cycle + 1, start_cycle + window, requests, requests_per_cycle, responses,
-             responses_per_cycle, port_checker.request_port_idle[WEST] - idle_before[WEST],
+    grown = backlog_growth(at_start, at_end);
+    met   = requests >= 2 * window - IN_FLIGHT && responses >= 2 * window - IN_FLIGHT && grown == "";
+    $display("workload pattern %0d %s: %0d requests (%0.4f a cycle), %0d responses (%0.4f a cycle) in cycles %0d to %0d after reset; %0d accepted at eng_req; cop_req idle %0d/%0d, cop_rsp held off %0d/%0d cycles; %s at the start, %s at the end; replay %s",
+             number, met ? "PASS" : "FAIL", requests, requests_per_cycle, responses, responses_per_cycle,
+             window_first - cycle_zero, window_first + window - 1 - cycle_zero, accepted,
+             port_checker.request_port_idle[WEST] - idle_before[WEST],
              port_checker.request_port_idle[EAST] - idle_before[EAST],
              port_checker.response_port_blocked[WEST] - blocked_before[WEST],
              port_checker.response_port_blocked[EAST] - blocked_before[EAST], backlog_text(at_start),
-             backlog_text(at_end));
-    grown = backlog_growth(at_start, at_end);
-    if (requests < 2 * window - 1 || responses < 2 * window - 1 || grown != "")
+             backlog_text(at_end), replay);
+    if (!met)
       report_error($sformatf("workload pattern %0d (%s) misses the throughput rule: %0d requests and %0d responses in %0d cycles, at least %0d each%s",
-                             number, pattern.name, requests, responses, window, 2 * window - 1, grown));
+                             number, pattern.name, requests, responses, window, 2 * window - IN_FLIGHT, grown));
     drain();
   endtask
 
   task automatic test_workload();
-    localparam int RANDOM_PATTERNS = 8;
-    localparam int POWER_PATTERN   = 3;
-    localparam int WARM_UP         = 1200;
-    localparam int WINDOW          = 4000;
-    int       offer_period = 4;
-    int       single_pattern = 0;
+    localparam int POWER_PATTERN = 3;
+    localparam int POWER_WINDOW  = 4000;
+    int       random_patterns = 6;
+    int       fixed_patterns  = 1;
+    int       warm_up         = 2000;
+    int       window          = 16000;
+    int       offer_period    = 4;
+    int       single_pattern  = 0;
+    bit       replay;
     pattern_t patterns [$];
     pattern_t pattern;
     int       patterns_run = 0;
     real      worst_requests  = 1.0e9;
     real      worst_responses = 1.0e9;
 
+    void'($value$plusargs("random_patterns=%d", random_patterns));
+    void'($value$plusargs("fixed_patterns=%d", fixed_patterns));
+    void'($value$plusargs("warm_up=%d", warm_up));
+    void'($value$plusargs("window=%d", window));
     void'($value$plusargs("offer_period=%d", offer_period));
     void'($value$plusargs("pattern=%d", single_pattern));
+    if (!replay_pattern(pattern, replay)) return;
 
-    // The engines' own phases and ends, with the coprocessors' default latency
-    pattern.name    = "default";
-    pattern.latency = 8;
-    for (int i = 0; i < ENGINE_COUNT; i++) begin
-      pattern.offset[i] = i % 4;
-      pattern.first[i]  = engine[i].upcoming_dest();
-    end
-    patterns.push_back(pattern);
+    if (replay) patterns.push_back(pattern);
+    else begin
+      // Fixed patterns; the first three keep the point of the pointer period they always started at
+      pattern.generation = 1;
+      pattern.start      = 26;
 
-    pattern.name    = "in step, west first";
-    pattern.latency = 4;
-    for (int i = 0; i < ENGINE_COUNT; i++) begin
-      pattern.offset[i] = 0;
-      pattern.first[i]  = NODE_WEST;
-    end
-    patterns.push_back(pattern);
-
-    pattern.name = "rows offset 0, 3, 2, 1, west first";
-    for (int i = 0; i < ENGINE_COUNT; i++) pattern.offset[i] = (4 - i % 4) % 4;
-    patterns.push_back(pattern);
-
-    // Drawn before any traffic, so that the patterns do not depend on the fabric's timing
-    for (int n = 1; n <= RANDOM_PATTERNS; n++) begin
-      pattern.name = $sformatf("random %0d of seed %0d", n, seed);
+      // The engines' own phases and ends, with the coprocessors' default latency
+      pattern.name    = "default";
+      pattern.latency = 8;
       for (int i = 0; i < ENGINE_COUNT; i++) begin
-        pattern.offset[i] = $urandom_range(3);
-        pattern.first[i]  = $urandom_range(1) ? NODE_EAST : NODE_WEST;
+        pattern.offset[i] = i % 4;
+        pattern.first[i]  = engine[i].upcoming_dest();
       end
       patterns.push_back(pattern);
+
+      pattern.name    = "in step, west first";
+      pattern.latency = 4;
+      for (int i = 0; i < ENGINE_COUNT; i++) begin
+        pattern.offset[i] = 0;
+        pattern.first[i]  = NODE_WEST;
+      end
+      patterns.push_back(pattern);
+
+      pattern.name = "rows offset 0, 3, 2, 1, west first";
+      for (int i = 0; i < ENGINE_COUNT; i++) pattern.offset[i] = (4 - i % 4) % 4;
+      patterns.push_back(pattern);
+
+      // Patterns A, B and C, each with its own latency and generation
+      pattern.start      = 21;
+      pattern.name       = "A";
+      pattern.latency    = 7;
+      pattern.generation = 2;
+      pattern.offset     = '{0, 0, 1, 0, 1, 0, 3, 1};
+      pattern.first      = '{NODE_EAST, NODE_WEST, NODE_WEST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_EAST, NODE_EAST};
+      patterns.push_back(pattern);
+
+      pattern.name       = "B";
+      pattern.latency    = 13;
+      pattern.generation = 3;
+      pattern.offset     = '{2, 3, 3, 2, 1, 1, 0, 3};
+      pattern.first      = '{NODE_WEST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST};
+      patterns.push_back(pattern);
+
+      pattern.name       = "C";
+      pattern.latency    = 30;
+      pattern.generation = 0;
+      pattern.offset     = '{3, 1, 0, 0, 2, 0, 3, 2};
+      pattern.first      = '{NODE_WEST, NODE_WEST, NODE_EAST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_EAST, NODE_EAST};
+      patterns.push_back(pattern);
+      if (fixed_patterns == 0) patterns.delete();
+
+      // Drawn before any traffic, so that the patterns do not depend on the fabric's timing
+      pattern.generation = 1;
+      for (int n = 1; n <= random_patterns; n++) begin
+        pattern.name = $sformatf("random %0d of seed %0d", n, seed);
+        for (int i = 0; i < ENGINE_COUNT; i++) begin
+          pattern.offset[i] = $urandom_range(3);
+          pattern.first[i]  = $urandom_range(1) ? NODE_EAST : NODE_WEST;
+        end
+        pattern.latency = $urandom_range(47);
+        pattern.start   = $urandom_range(POINTER_PERIOD - 1);
+        patterns.push_back(pattern);
+      end
     end
 
     // Patterns in turn; the figures are the worst of them
     foreach (patterns[n]) begin
-      longint start_cycle;
+      longint window_first;
       real    requests_per_cycle;
       real    responses_per_cycle;
       if (single_pattern > 0 && n + 1 != single_pattern) continue;
-      workload_pattern(n + 1, patterns[n], offer_period, WARM_UP, WINDOW, start_cycle, requests_per_cycle,
+      workload_pattern(n + 1, patterns[n], offer_period, warm_up, window, window_first, requests_per_cycle,
                        responses_per_cycle);
       patterns_run++;
       if (requests_per_cycle < worst_requests) worst_requests = requests_per_cycle;
       if (responses_per_cycle < worst_responses) worst_responses = responses_per_cycle;
-      // Edge n is at (n - 0.5) periods
-      if (n + 1 == POWER_PATTERN) begin
-        $display("FIGURE window_start_ns %0.3f", (start_cycle + 0.5) * period_ns);
-        $display("FIGURE window_end_ns %0.3f", (start_cycle + WINDOW - 0.5) * period_ns);
+      // Power over the start of one fixed pattern's window; edge n is at (n - 0.5) periods
+      if (n + 1 == POWER_PATTERN && !replay && fixed_patterns != 0) begin
+        $display("FIGURE window_start_ns %0.3f", (window_first - 0.5) * period_ns);
+        $display("FIGURE window_end_ns %0.3f", (window_first + POWER_WINDOW - 0.5) * period_ns);
       end
     end
     if (patterns_run == 0) begin
-      report_error($sformatf("no workload pattern %0d", single_pattern));
+      report_error($sformatf("no workload pattern %0d among %0d", single_pattern, patterns.size()));
       return;
     end
     $display("FIGURE requests_per_cycle %0.4f", worst_requests);
