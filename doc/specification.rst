@@ -177,11 +177,12 @@ The request queue is a head register, which drives ``cop_req_data``, and four
 entries behind it, so it holds five requests, as a station's queues have a head
 stage beside their entries. A request that finds the queue empty, or only the
 head leaving, goes straight into the head and is offered in the cycle after it
-leaves the lane input register. The fifth place is needed to sustain one
-request a cycle at each coprocessor whatever the clusters' phases, because the
-rings bring an end up to two requests a cycle in bursts, and a request that
-finds the queue full keeps its slot for a lap and comes back at the same phase,
-so the bursts do not spread out. The response queue gives each ring its own
+leaves the lane input register. The rings bring an end up to two requests a
+cycle in bursts, and a request that finds the queue full keeps its slot for a
+lap and comes back at the same phase. At some cluster phases and coprocessor
+latencies the five places are one short for single cycles, and the fabric then
+falls short of two requests and two responses a cycle (patterns A, B and C of
+the workload run, a listed miss). The response queue gives each ring its own
 oldest entry through a small age matrix, and a response reaches the output
 register one cycle after its ``cop_rsp`` transfer at the earliest.
 
@@ -914,17 +915,22 @@ Some checks apply in every cycle of every run:
      - What it does
    * - |run-workload|
      - Every cluster offers one request every four cycles, alternating between
-       the ends, and the coprocessors are always ready. Clusters may offer in
-       any cycle of the four and may start with either end, so the run plays
-       eleven patterns, each from its own reset: the engines' default phases,
+       the ends, and the coprocessors are always ready and answer each request
+       after a fixed latency, oldest first. A pattern sets each cluster's cycle
+       of the four and first end, the latency, the generation, and the cycle of
+       the first offers, which falls 40 to 79 cycles after reset so that it
+       can meet any point of the fairness pointer's period. Each pattern starts
+       from its own reset and configuration, warms up for 2,000 cycles and is
+       then counted over 16,000. The run plays the engines' default phases,
        all clusters in step, the rows offset by 0, 3, 2 and 1 cycles from n0
-       and s0 with every cluster starting west, and eight patterns drawn at
-       random from ``+seed``. Each warms up for 1,200 cycles and is then
-       counted over 4,000. The counts must meet the throughput rule of the
-       interface specification, section "Latency and throughput", which the
-       run checks with bounds on the offers an engine owes, the requests a
-       station has outstanding and the answers a coprocessor holds. The run
-       prints the third pattern's window for the power analysis.
+       and s0 with every cluster starting west, patterns A, B and C below, and
+       six patterns drawn from ``+seed``. The counts must meet the
+       throughput rule of the interface specification, section "Latency and
+       throughput", which the run checks with bounds on the offers an engine
+       owes, the requests a station has outstanding and the answers a
+       coprocessor holds. Each pattern's result line ends with the plusargs
+       that replay it alone. The run prints the first 4,000 cycles of the
+       third pattern's window for the power analysis.
    * - |run-latency|
      - Every station sends alone to its far coprocessor at all 20 ring phases,
        and the worst latency must be at most 11 cycles. Then, for each station
@@ -1004,6 +1010,67 @@ Some checks apply in every cycle of every run:
 
 ``make sim-tags64`` and ``make sim-tags160`` build and run the whole set with
 ``TAGS`` at 64 and 160.
+
+In patterns A, B and C the first offers fall 61 to 64 cycles after reset,
+counted from the first cycle after reset (cycle 0, in which the end stations'
+phase counts read 0 and the first configuration packet transfers). Every other
+setting is as in the rest of the workload run.
+
+.. list-table:: Workload patterns A, B and C (cycle of the first offer and its end)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cluster
+     - A
+     - B
+     - C
+   * - n0
+     - 61, east
+     - 63, west
+     - 64, west
+   * - n1
+     - 61, west
+     - 64, east
+     - 62, west
+   * - n2
+     - 62, west
+     - 64, east
+     - 61, east
+   * - n3
+     - 61, east
+     - 63, west
+     - 61, east
+   * - s0
+     - 62, east
+     - 62, west
+     - 63, east
+   * - s1
+     - 61, west
+     - 62, west
+     - 61, west
+   * - s2
+     - 64, east
+     - 61, west
+     - 64, east
+   * - s3
+     - 62, east
+     - 64, west
+     - 63, east
+   * - Latency
+     - 7
+     - 13
+     - 30
+   * - Generation
+     - 2
+     - 3
+     - 0
+
+A latency of L cycles means that a request that transfers in cycle c is
+answered from cycle c + L + 1. ``make sim-sweep`` plays 512 patterns drawn from
+other seeds in parallel runs of the workload (``SWEEP_PATTERNS`` and
+``SWEEP_JOBS``, eight runs at a time by default). It prints the worst counts
+and the plusargs of every failing pattern, and it fails if any pattern fails or
+any run ends without all its results.
 
 The runs print ``FIGURE requests_per_cycle X``, ``FIGURE responses_per_cycle X``
 (the worst of the workload's patterns) and ``FIGURE far_latency_cycles N``,
