@@ -6,9 +6,12 @@ counter-rotating rings of 160-bit slots pass through eight hardened station
 partitions (`rsf_station`, each with six 128x64 register-file macros) and the
 top level (`rsf_fabric`), which holds the two end stations, the reset
 registers and the clock H-tree. A request reaches the farthest coprocessor
-in at most ten cycles. The fabric carries two requests and two responses a
-cycle at every phase of the clusters: 2.0000 of each in all 11 patterns of
-cluster phase and first end that the testbench's workload run plays.
+in at most ten cycles. The fabric does not yet carry two requests and two
+responses a cycle at every cluster phase and coprocessor latency: in patterns
+A, B and C of the testbench's workload run it gives 1.9990 to 1.9994 requests
+and 1.9962 to 1.9989 responses a cycle, and the other nine patterns give
+2.0000 of each (`make sim` at commit `4facad4`, TAGS 128 and 64). The item is
+open (design review row W2, `runs/rsf_fabric_throughput_grace.rst`).
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
@@ -41,7 +44,12 @@ second on the extraction of the first's route, and gives each register input
 that its hold repair leaves a delay cell of its own, and a fanout round after
 it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The
 end stations' RTL changed for the throughput at every cluster phase (see RTL
-freeze below).
+freeze below). The workload run then gained patterns A, B and C and random
+coprocessor latencies (commit `4facad4`), which the end stations miss, so at
+this commit bench, coverage and mutants are open at both levels under their
+rows in `signoff/pending`. Station run 28 and fabric run 21 below ran the
+earlier workload run (eleven patterns counted over 4,000 cycles), which the
+same RTL passes.
 
 Station run 27 and fabric run 21 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -111,12 +119,12 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 21 | 73ab1d5 |
 | rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 28 and 21 | 73ab1d5 |
-| requests a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_21_head | 73ab1d5 |
-| responses a cycle (workload) | >= 2.0 at every cluster phase | 2.0 (sign-off `goals`; 2.0000 in each of the 11 patterns, TAGS 128 and 64 in `make sim`) | rsf_fabric_21_head | 73ab1d5 |
+| requests a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 1.9990 (pattern A; B 1.9993, C 1.9994; the other nine patterns 2.0000): **missed** | make sim, TAGS 128 and 64 | 4facad4 |
+| responses a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 1.9962 (pattern B; A 1.9972, C 1.9989; the other nine patterns 2.0000): **missed** | make sim, TAGS 128 and 64 | 4facad4 |
 | far latency | <= 11 cycles | 10 | signoff bench, fabric run 21 | 73ab1d5 |
-| RTL line and branch coverage | >= 90% | top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
-| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 14 and 30 new with the changed RTL; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
+| RTL line and branch coverage | >= 90% | not measured while the workload run misses; with the earlier workload run top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
+| mutants caught, top | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 25 of 30: **missed** (survivors 14 and 30; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
+| mutants caught, station | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
 | CI time | about 20 minutes | 646 s with no other run beside it | clean clone, empty HOME | bbc4c62 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
@@ -162,7 +170,14 @@ three of them. Commits `2e5f5f0`, `a088911` and `0e40c7e` refill a slot taken
 through the entry that `cop_req` frees in the same cycle and make the
 fairness pointer change ring at every step, and commit `73ab1d5` puts the
 request queue's four entries behind the head register that drives `cop_req`
-(design review row W1, `runs/rsf_fabric_throughput_phases.rst`). The station's RTL is unchanged. The
+(design review row W1, `runs/rsf_fabric_throughput_phases.rst`). The workload
+run's patterns A, B and C (commit `4facad4`) still miss: an end station's
+queue is one place short for single cycles at those phases and latencies. A
+fifth entry behind the head register passes every pattern tried, but the
+requirements fix four entries, and none of twelve changes within five places
+passed every pattern (design review row W2,
+`runs/rsf_fabric_throughput_grace.rst`), so the RTL has not changed for it. The
+station's RTL is unchanged. The
 station's synthesis renames the flops of the register arrays that it widens
 after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
 names in the netlist, not the RTL. A later RTL change needs a reason from a report, a review or a failing
