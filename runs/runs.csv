@@ -132,3 +132,5 @@ rsf_fabric_19_head,rsf_fabric,signoff,-14.0,-208.9,5.8,,0,3198,21123,0e40c7e,--r
 rsf_station_28_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,73ab1d5,--record on station run 27's databases (flow of bf5acdc) with the end-station head register RTL and testbench of 73ab1d5: SIGNOFF OPEN 22 passed; bench, coverage (100%/100%), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir (0.52% VDD, 0.51% VSS) pass now that the workload run passes; routing, lvs, slack, clocks, electrical and goals open under their rows
 rsf_fabric_20_head,rsf_fabric,signoff,-30.0,-1034.0,10.0,,0,3508.5,23597,d5a6a85,--record over station run 27's views (every stage from synthesis; end-station head register RTL of 73ab1d5; ECO in two rounds with delay cells at the hold misses it leaves): SIGNOFF FAIL 24 passed; failed mutants (25 of 30 against 85%: survivors 14 and 30 new with the changed draw; row added after the run); open ir (tool rows: 4.34% VDD, 4.15% VSS), slack (setup -30.0 ps, 89, cop_w_req_ready select into the west end lane output registers), levels and goals; bench, coverage, gatesim, power (587.2 mW) pass; throughput 2.0 and 2.0
 rsf_fabric_21_head,rsf_fabric,signoff,-10.5,-110.1,10.1,,0,3526.8,23819,42fe6e3,--record: fabric run 20's ECO database with the fanout round (every net at most 20 loads; setup -29.4 to -13.2 ps extracted): SIGNOFF OPEN 24 passed; open mutants (25 of 30 under its row), ir (tool rows: 4.34% VDD, 4.15% VSS), slack (setup -10.5 ps, 22, cop_e_req_ready select into the east end lane output registers), levels and goals; bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks, electrical pass; throughput 2.0 and 2.0
+rsf_station_29_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,5e8ed8c,--record on station run 27's databases with the workload run of 4facad4 (patterns A, B and C; RTL of 73ab1d5): SIGNOFF FAIL 16 passed; failed gatesim, power and ir (the workload run fails on both netlists; rows added after the run); open bench, coverage, mutants (under their rows) and routing, lvs, slack, clocks, electrical, goals as in run 28
+rsf_fabric_22_head,rsf_fabric,signoff,-10.5,-110.1,10.1,,0,3526.8,23819,5e8ed8c,--record on fabric run 21's databases with the workload run of 4facad4: SIGNOFF FAIL 20 passed; failed gatesim, power and ir (the workload run fails on both netlists; rows added after the run; ir's tool rows could not be tried again); open bench, coverage, mutants, slack, levels and goals (the throughput goals get no figure from the failing run)

@@ -46,10 +46,10 @@ it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The
 end stations' RTL changed for the throughput at every cluster phase (see RTL
 freeze below). The workload run then gained patterns A, B and C and random
 coprocessor latencies (commit `4facad4`), which the end stations miss, so at
-this commit bench, coverage and mutants are open at both levels under their
-rows in `signoff/pending`. Station run 28 and fabric run 21 below ran the
-earlier workload run (eleven patterns counted over 4,000 cycles), which the
-same RTL passes.
+this commit bench, coverage, mutants, gatesim, power and ir are open at both
+levels under their rows in `signoff/pending`, and so are the top's throughput
+goals. Station run 28 and fabric run 21 below ran the earlier workload run
+(eleven patterns counted over 4,000 cycles), which the same RTL passes.
 
 Station run 27 and fabric run 21 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -59,6 +59,16 @@ end stations' request queue of four entries behind a head register) and the
 flow of commit `d5a6a85`, and fabric run 21 adds the fanout round of commit
 `42fe6e3` to run 20's database:
 
+- Station run 29 and fabric run 22, sign-off with `--record` on the same
+  databases with the extended workload run, end `SIGNOFF FAIL`
+  (`runs/rsf_station_29_signoff.txt`, `runs/rsf_fabric_22_signoff.txt`).
+  Bench, coverage and mutants read open under their rows, and gatesim,
+  power and ir failed because the workload run fails on both netlists and
+  power and drop take their activity from it. Those rows went into
+  `signoff/pending` after the runs, and `signoff run --only
+  gatesim,power,ir` then read all three open at both levels. Every other
+  check gave the same result as runs 28 and 21. The top's ir tool rows
+  could not be tried again, since ir did not run.
 - Station run 28, sign-off with `--record` on station run 27's databases
   and the new end-station RTL, ends `SIGNOFF OPEN`, 22 passed
   (`runs/rsf_station_28_signoff.txt`). Bench, coverage (100% lines and
@@ -125,7 +135,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | not measured while the workload run misses; with the earlier workload run top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
 | mutants caught, top | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 25 of 30: **missed** (survivors 14 and 30; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
 | mutants caught, station | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
-| CI time | about 20 minutes | 646 s with no other run beside it | clean clone, empty HOME | bbc4c62 |
+| CI time | about 20 minutes | 259 s with no other run beside it (no mutant judged while the workload run misses) | clean clone, empty HOME | 5e8ed8c |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -205,9 +215,11 @@ is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it 
 (10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
 priority beside the station's routed stages (6 threads), it passed in 560 s.
 On a clean clone of commit `bbc4c62` with an empty HOME, with no other run
-beside it, it passed in 646 s (651 s at `6e4104e`). Its sign-off runs read bench, coverage and
-mutants passing at the station, and bench and coverage passing at the top,
-where mutants stay open under their row in `signoff/pending` (25 of 30).
+beside it, it passed in 646 s (651 s at `6e4104e`). On a clean clone of
+commit `5e8ed8c` with an empty HOME, with no other run beside it, it passed in
+259 s: its sign-off runs read bench, coverage and mutants open under their rows
+in `signoff/pending` at both levels, because the workload run misses on
+patterns A, B and C and no mutant is judged while a run fails.
 
 ## Building
 
