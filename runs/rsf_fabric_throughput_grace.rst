@@ -75,7 +75,8 @@ grace cycle and ghost, hold gating                 pass         0 of 512 (1001) 
 either ghost design with one ghost a ring          B misses     5 and 8 of the 9
                                                                 patterns below
 six places, behavioural (``deep_base``)            pass         0 of 1,024 (5001),
-                                                                0 of 2,048 (20001)
+                                                                0 of 2,048 (20001),
+                                                                0 of 4,096 (30001)
 six places with ``c3`` (``deep``)                  pass         0 of 1,024 (5001)
 =================================================  ===========  ==================  ===========================
 
