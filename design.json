@@ -19,6 +19,7 @@
   "rtl/rsf_end_lane.sv",
   "rtl/rsf_end_request_queue.sv",
   "rtl/rsf_end_response_queue.sv",
+  "rtl/rsf_end_shaping.sv",
   "rtl/rsf_end_station.sv",
   "rtl/rsf_reset_pipe.sv",
   "rtl/rsf_fabric.sv"
@@ -56,6 +57,7 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
+   "+test=shaped_latency",
    "+test=reset",
    "+test=position_write",
    "+test=illegal",

@@ -19,6 +19,7 @@ SIM_BENCH   := model/rsf_reference_pkg.sv tb/rsf_engine_pkg.sv tb/rsf_coprocesso
 # One run a word, as sign-off lists them; + separates plusargs
 SIM_RUNS    := +test=workload \
                +test=latency \
+               +test=shaped_latency \
                +test=reset \
                +test=position_write \
                +test=illegal \

@@ -20,12 +20,12 @@ module rsf_end_fairness (
   output logic       take_ccw_early,
   output logic       take_cw_ready,
   output logic       take_ccw_ready,
-  output logic       lead_ccw
+  output logic       lead_ccw,
+  output logic [4:0] phase
 );
 
   localparam logic [4:0] LAST_PHASE = 5'd19;
 
-  logic [4:0] phase;
   logic [4:0] phase_next;
   logic [4:0] pointer_phase;
   logic       pointer_ring;

@@ -18,11 +18,15 @@ module rsf_end_lane #(
   output logic [159:0] out_data,
 
   output logic         request_here,
+  output logic         request_far,
   output logic         config_here,
   output logic [159:0] slot_data,
   input  logic         take_early,
   input  logic         take_ready,
   input  logic         pop_ready,
+
+  input  logic         fixed,
+  input  logic         close,
 
   input  logic         offer_valid,
   input  logic [159:0] offer_data,
@@ -30,6 +34,8 @@ module rsf_end_lane #(
 );
 
   import rsf_pkg::*;
+
+  localparam logic [3:0] FAR_NODE = NODE == NODE_WEST ? NODE_EAST : NODE_WEST;
 
   logic       slot_valid;
   logic       slot_cls;
@@ -44,6 +50,7 @@ module rsf_end_lane #(
   // Kept as nets so that synthesis leaves cop_req_ready as the last select
   (* keep *) logic [1:0]   pass_case;
   (* keep *) logic [1:0]   valid_case;
+  (* keep *) logic [1:0]   cls_case;
   (* keep *) logic [159:0] data_case [2];
 
   // Input register
@@ -70,6 +77,7 @@ module rsf_end_lane #(
   assign dest   = slot_data[DEST_LSB +: 4];
 
   assign request_here = slot_valid && is_request(opcode) && dest == NODE;
+  assign request_far  = slot_valid && is_request(opcode) && dest == FAR_NODE;
   assign slot_config  = slot_valid && opcode == OP_CONFIG;
   assign config_here  = slot_config && dest == 4'd1;
 
@@ -87,6 +95,12 @@ module rsf_end_lane #(
 
   assign inserted = pop_ready ? inserted_ready : inserted_early;
 
+  // Slot class
+  // The fixed response-only slots stay so. Any other slot leaves general, or response-only when
+  // the shaping closes it and it carries no request and no reservation.
+  assign cls_case[0] = fixed || (close && !slot_rsv && !(pass_case[0] && is_request(opcode)));
+  assign cls_case[1] = fixed || (close && !slot_rsv && !(pass_case[1] && is_request(opcode)));
+
   // Data of an empty slot is never read
   assign data_case[0] = pass_case[0] ? slot_data : offer_data;
   assign data_case[1] = pass_case[1] ? slot_data : offer_data;
@@ -100,7 +114,7 @@ module rsf_end_lane #(
       out_rsv_id <= 4'd0;
     end else begin
       out_valid  <= pop_ready ? valid_case[1] : valid_case[0];
-      out_cls    <= slot_cls;
+      out_cls    <= pop_ready ? cls_case[1] : cls_case[0];
       out_rsv    <= slot_rsv;
       out_rsv_id <= slot_rsv_id;
     end

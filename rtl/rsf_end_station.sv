@@ -55,6 +55,8 @@ module rsf_end_station #(
   logic         enabled;
 
   logic         cw_request;
+  logic         cw_far;
+  logic         cw_close;
   logic         cw_config;
   logic [159:0] cw_slot_data;
   logic         cw_take_early;
@@ -64,6 +66,10 @@ module rsf_end_station #(
   logic         cw_inserted;
 
   logic         ccw_request;
+  logic         ccw_far;
+  logic         ccw_close;
+  logic         fixed_slot;
+  logic [4:0]   phase;
   logic         ccw_config;
   logic [159:0] ccw_slot_data;
   logic         ccw_take_early;
@@ -107,11 +113,14 @@ module rsf_end_station #(
     .out_rsv_id   (cw_out_rsv_id),
     .out_data     (cw_out_data),
     .request_here (cw_request),
+    .request_far  (cw_far),
     .config_here  (cw_config),
     .slot_data    (cw_slot_data),
     .take_early   (cw_take_early),
     .take_ready   (cw_take_ready),
     .pop_ready    (cop_req_ready),
+    .fixed        (fixed_slot),
+    .close        (cw_close),
     .offer_valid  (cw_offer),
     .offer_data   (cw_offer_data),
     .inserted     (cw_inserted)
@@ -133,11 +142,14 @@ module rsf_end_station #(
     .out_rsv_id   (ccw_out_rsv_id),
     .out_data     (ccw_out_data),
     .request_here (ccw_request),
+    .request_far  (ccw_far),
     .config_here  (ccw_config),
     .slot_data    (ccw_slot_data),
     .take_early   (ccw_take_early),
     .take_ready   (ccw_take_ready),
     .pop_ready    (cop_req_ready),
+    .fixed        (fixed_slot),
+    .close        (ccw_close),
     .offer_valid  (ccw_offer),
     .offer_data   (ccw_offer_data),
     .inserted     (ccw_inserted)
@@ -156,7 +168,20 @@ module rsf_end_station #(
     .take_ccw_early (ccw_take_early),
     .take_cw_ready  (cw_take_ready),
     .take_ccw_ready (ccw_take_ready),
-    .lead_ccw       (request_lead_ccw)
+    .lead_ccw       (request_lead_ccw),
+    .phase          (phase)
+  );
+
+  // Arrival shaping toward the other end
+  rsf_end_shaping u_shaping (
+    .clk       (clk),
+    .rst_n     (node_rst_n),
+    .phase     (phase),
+    .far_cw    (cw_far),
+    .far_ccw   (ccw_far),
+    .fixed     (fixed_slot),
+    .close_cw  (cw_close),
+    .close_ccw (ccw_close)
   );
 
   // Request queue
