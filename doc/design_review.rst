@@ -13,8 +13,7 @@ M1. The station's first global route gave row F1, which changes the outline
 of the plan. Row F2 reviews the station floorplan that the flow now builds, as
 a whole, and one of its fixes is still open. Row W1 reviews the throughput
 with the clusters out of phase, and row W2 the throughput at other coprocessor
-latencies, which is still open. Every other fix is part of the current
-specification, and each row names the testbench run, model or sign-off check
+latencies. Every other fix is part of the current specification, and each row names the testbench run, model or sign-off check
 that covers it.
 
 .. list-table::
@@ -257,23 +256,32 @@ that covers it.
      - |run-workload|, slot protocol model
    * - W2
      - The coprocessors answer after 7, 13 or 30 cycles and the clusters
-       offer at the phases of patterns A, B and C of the workload run. An end
-       station's queue then needs a sixth place for single cycles, in which
-       both rings bring a request while it holds five. The request refused
-       then goes round the 20-cycle ring, the queue can run empty before it
-       comes back, and each lost ``cop_req`` cycle is lost for good. The
-       fabric gives 1.9990, 1.9993 and 1.9994 requests and 1.9972, 1.9962
-       and 1.9989 responses a cycle, with the coprocessors' held answers
-       growing, and ``make sim-sweep`` finds about one pattern in 500 of its
-       random draws missing as well.
+       offer at the phases of patterns A, B and C of the workload run. An
+       end's arrivals then repeat every eight cycles with both rings bringing
+       a request in four cycles running, which fills the five places exactly.
+       Once the responses make some stations insert a cycle later, the queue
+       runs empty once and holds one request more from then on, so a request
+       is turned away. It goes round the 20-cycle ring holding a slot that
+       responses need, the queue can run empty before it comes back, and each
+       lost ``cop_req`` cycle is lost for good. The fabric gave 1.9990,
+       1.9993 and 1.9994 requests and 1.9972, 1.9962 and 1.9989 responses a
+       cycle, with the coprocessors' held answers growing, and
+       ``make sim-sweep`` found about one pattern in 500 of its random draws
+       missing as well.
      - serious
-     - Open. A sixth place (a fifth entry behind the head register) passes
-       every pattern tried, but the requirements fix four entries. Twelve
-       changes within five places were tried, among them moving a refused
-       request to the other ring, admitting at the lane input port, more
-       response-only slots, and a grace cycle that writes a refused request
-       from the lane output register and empties the copy that goes round.
-       Each left patterns missing, and the grace cycle made some patterns
-       collapse to 1.89 responses a cycle, so none was adopted
-       (``runs/rsf_fabric_throughput_grace.rst``).
-     - |run-workload| (fails), ``make sim-sweep``
+     - The five places stay. Each end station records the beats (cycle
+       count modulo 8) at which the other end turned a request away, which
+       it sees as requests for the other end in its own input registers, at
+       most two beats a ring and never two adjacent ones, and sends the
+       slots that would reach the other end at those beats on as
+       response-only, so the stations hold those requests for the next
+       general slot and the double arrivals move into the empty cycles. It
+       never closes a slot beside a fixed response-only slot, so a request
+       still waits at most one cycle for a general slot. A, B and C and
+       every random pattern run then give 2.0000 requests and responses a
+       cycle or within the counting rule (``runs/rsf_fabric_arrival_shaping.rst``).
+       A fifth entry behind the head register was no repair, since the
+       requirements fix four entries, and the twelve changes within five
+       places probed before are in ``runs/rsf_fabric_throughput_grace.rst``.
+     - |run-workload|, ``make sim-sweep``, |run-shaped-latency|, slot
+       protocol model

@@ -796,7 +796,8 @@ End stations
 ============
 
 Each end station has an input and an output register on each ring. Slots that
-it does not change pass from input to output.
+it does not change pass from input to output, with the class that **Shaping**
+below gives them.
 
 **Requests.** A request slot (opcode 1 to 7) whose ``dest`` is the end
 station's own id (0 west, 5 east) is taken into its request queue, which holds
@@ -822,6 +823,23 @@ lasts at most 60 cycles (the pointed slot comes round within 20 cycles, and at
 worst twice more before a freed entry meets it). A request that has reached its
 end station is therefore written into the queue within 40 steps, 2,400
 cycles.
+
+**Shaping.** The beat is the cycle count modulo 8, 0 in the first cycle
+after reset at every node; a slot that is in one end station's input register
+at beat b is in the other's ten cycles later, at beat b + 2. When a request
+whose ``dest`` is the other end is in an end station's input register at beat
+b, the end station records beat b - 2 for that ring, unless it already holds
+two beats for that ring or one adjacent to it (b - 3 or b - 1, modulo 8). The
+records are cleared only by reset. A slot that leaves an end station's output
+register carries ``cls`` = 1 if it is one of the two fixed response-only
+slots, which are in the input registers at phases 9 and 19, or if it reaches
+the other end's input register at a recorded beat of its ring, carries no
+request and is not reserved, and was not at phase 8, 10, 18 or 0 in the input
+register. Every other slot leaves with ``cls`` = 0. So a slot closed this way
+is response-only for one stretch, from one end to the other, and requests for
+the other end go into the next general slot. With the direction table
+``0x0001`` a request for the other end reaches an end station only after the
+other end has turned it away.
 
 **Responses.** The four-entry response queue takes packets from ``cop_rsp``.
 ``cop_rsp_ready`` is high when at least one entry is free and the end station
@@ -927,10 +945,11 @@ edge R+2 the node's state is cleared:
 
 * every lane register holds an empty general slot, except the two output
   registers of each end station, which hold empty response-only slots, so
-  each ring has exactly two response-only slots, ten apart,
+  each ring has exactly two response-only slots, ten apart (the fixed ones),
 * every queue and bypass buffer is empty and the scoreboard is clear,
 * positions are unset, generations 0, thresholds 40, direction tables 0,
-* both end stations are disabled and their phase counts and pointers are 0.
+* both end stations are disabled, their phase counts and pointers are 0 and
+  they hold no recorded beat.
 
 Lane outputs are not gated by the reset register. They are cleared at edge
 R+2 with the rest, and since the neighbour's input register is reset at the
@@ -987,6 +1006,9 @@ Where requests meet
        counts as free. If only one entry is free, the second request goes
        round again. Two requests written in one cycle are queued in the order
        they were served, and the queue is first in first out.
+   * - A station's head request meets a slot that an end station closed.
+     - The slot is response-only until the next end station. The request
+       waits for the next general slot and its wait count rises.
    * - A take, an insert and a claim on one slot.
      - Configuration first, then take, then insert, then claim. A head request
        for that lane fills a slot that a take or a configuration take emptied
@@ -1055,7 +1077,8 @@ other traffic. The worst case is four hops, for example n0 to the east end.
      - 10
 
 The limit is 11 cycles, for every station to its far coprocessor at all 20 ring
-phases.
+phases. Recorded beats leave the worst case at 10, since the shaping never
+closes two slots in a row or a slot beside a fixed response-only slot.
 
 The fabric sustains two requests and two responses a cycle. In the workload
 that measures this, every cluster offers one request every four cycles,

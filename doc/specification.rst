@@ -40,9 +40,11 @@ auxiliary field) and a 128-bit payload. Beside it a lane carries ``valid``,
 ``cls``, ``rsv`` and ``rsv_id``, 167 bits in all. ``cls`` marks a response-only
 slot and ``rsv`` with ``rsv_id`` marks a slot reserved by one station. Each end
 station resets its output register on each ring to a response-only slot, so
-each ring has two of them, ten apart. Requests never use them, which leaves
+each ring has two fixed ones, ten apart. Requests never use them, which leaves
 responses and configuration packets a way onto the ring whatever the request
-load.
+load. An end station may also send a slot on as response-only for the stretch
+to the other end, as the arrival shaping under "End stations and top level"
+gives.
 
 Each station has three rules, applied between its lane input and output
 registers:
@@ -167,7 +169,8 @@ End stations and top level
 An end station has an input and an output register on each ring, a four-entry
 request queue with a head register toward its coprocessor that both rings can
 write in one cycle, a four-entry response queue from the coprocessor, a phase
-counter and fairness pointer, and its enable bit. The lane turnarounds are the end station's ring
+counter and fairness pointer, the arrival shaping for the other end, and its
+enable bit. The lane turnarounds are the end station's ring
 connections. At the west end n0's westbound lane turns into s0's eastbound lane
 and s0's westbound lane into n0's eastbound lane. The east end turns n3's
 eastbound lane into s3's westbound lane and s3's eastbound lane into n3's
@@ -179,10 +182,10 @@ stage beside their entries. A request that finds the queue empty, or only the
 head leaving, goes straight into the head and is offered in the cycle after it
 leaves the lane input register. The rings bring an end up to two requests a
 cycle in bursts, and a request that finds the queue full keeps its slot for a
-lap and comes back at the same phase. At some cluster phases and coprocessor
-latencies the five places are one short for single cycles, and the fabric then
-falls short of two requests and two responses a cycle (patterns A, B and C of
-the workload run, a listed miss). The response queue gives each ring its own
+lap and comes back at the same phase. The clusters offer exactly what the
+coprocessors take, so while that request is away the queue can run empty, and
+a cycle lost at ``cop_req`` is not made up later. The arrival shaping below
+keeps the bursts short enough for the five places. The response queue gives each ring its own
 oldest entry through a small age matrix, and a response reaches the output
 register one cycle after its ``cop_rsp`` transfer at the earliest.
 
@@ -207,13 +210,35 @@ A take counts the places free at the start of the cycle and the one that
 queue writes and the pointer's next state are worked out for both of its values
 and it only selects.
 
+**Arrival shaping.** Each cluster sends an end one request every eight
+cycles, so an end's arrivals repeat with the beat, the cycle count modulo 8,
+which is 0 in the first cycle after reset at every node. With the direction
+table ``0x0001`` a request for the other end reaches an end station's input
+register only after the other end turned it away, ten cycles earlier, at the
+beat two less than the present one; with another table a request that goes
+the long way is recorded as well. The end station records that beat for that
+ring, at most two beats a ring and
+never two adjacent ones, and keeps them until reset. From then on every slot
+that it forwards on that ring and that will reach the other end at a recorded
+beat leaves as a response-only slot, unless it carries a request or a
+reservation. The stations between the ends put their requests for the other
+end into the next general slot instead, so the runs of cycles in which both
+rings bring that end a request get shorter and the requests move into cycles
+in which neither ring brought one. The other end sets such a slot back to
+general as it passes it on, and responses may use it meanwhile. An end station
+recognises the two fixed response-only slots by phase (they are in its input
+registers at phases 9 and 19) and keeps them response-only, and it never
+closes a slot beside one of them, so a request still waits at most one cycle
+for a general slot on an empty ring. ``rsf_end_shaping`` holds the beat
+counter and the recorded beats.
+
 **Slots.** A slot emptied by a take is refilled in the same cycle when a
 response or configuration packet waits for that ring, also when the take uses
 the entry that ``cop_req`` frees in that cycle. The lane works out its pass,
 its insert and its output register's inputs for both values of
 ``cop_req_ready``, which only selects, as for the take. Every slot that is neither taken nor refilled passes with
-``cls``, ``rsv`` and ``rsv_id`` unchanged, including requests for the other end,
-responses and slots with opcode 0 or 14. No configuration slot passes an end
+``rsv`` and ``rsv_id`` unchanged and with the class that the shaping gives it,
+including requests for the other end, responses and slots with opcode 0 or 14. No configuration slot passes an end
 station.
 
 The descriptor buses ``desc_n`` and ``desc_s`` run west to east through the
@@ -234,8 +259,9 @@ Latency
 
 Without contention, a request from n0 reaches the east coprocessor port in 10
 cycles against a limit of 11. Cut-through saves the head stage, and because
-only one register of each end station is response-only, a request waits at
-most one cycle for a general slot on an empty ring. The step-by-step count is
+the fixed response-only slots are ten apart and the shaping never closes a slot
+beside one of them or two slots in a row, a request waits at most one cycle for
+a general slot on an empty ring. The step-by-step count is
 in the interface specification.
 
 
@@ -904,6 +930,7 @@ Some checks apply in every cycle of every run:
 .. |run-flood| replace:: ``+test=flood``
 .. |run-out-of-order| replace:: ``+test=out_of_order``
 .. |run-fairness| replace:: ``+test=fairness``
+.. |run-shaped-latency| replace:: ``+test=shaped_latency``
 
 .. bench runs: end
 
@@ -938,7 +965,19 @@ Some checks apply in every cycle of every run:
        input at five offsets, and the request must keep the latency it has
        alone. Last, with threshold 1, a train of requests on one lane must not
        change the timing of the next station's requests on the other lane, so
-       claims stay on the head's lane.
+       claims stay on the head's lane. The pass with the train and the pass
+       without it each start from a reset, at the same cycle modulo 40, since
+       only a reset clears the end stations' recorded beats.
+   * - |run-shaped-latency|
+     - Pattern B of the workload run, 2,000 cycles of warm-up and 2,000
+       counted under its throughput check, so that the end stations record
+       beats and close slots, then every offer stops and the traffic drains.
+       Without a reset, every station then sends alone to its far coprocessor
+       at 40 successive start cycles (every ring phase at both of its beats),
+       and the worst latency must be at most 10 cycles, the worst case of the
+       interface specification, with at most one cycle of wait for a general
+       slot. The bench reads ports only, so no run sees slot classes; the
+       slot protocol model checks them.
    * - |run-reset|
      - Resets in mid-traffic, with coprocessors that keep answering old work:
        five cycles low with the engines sending for 150 cycles before the end
@@ -1381,6 +1420,12 @@ settled here and given in full in the interface specification.
 * **Fairness pointer.** Each end station keeps a phase count and a pointer
   over the 40 slots of both rings, and holds the next free queue entry for the
   pointed slot, so a request cannot be passed over forever at a full queue.
+* **Arrival shaping.** Each end station records the beats (cycle count modulo
+  8) at which the other end turned requests away, at most two a ring, and
+  closes to requests the slots that would reach the other end at those beats,
+  so the stations hold those requests for the next general slot instead of the
+  rings carrying them round. Without it, patterns A, B and C of the workload
+  run fall short of two requests and two responses a cycle.
 * **Enable gates** ``cop_req_valid``. An end station offers no request to its
   coprocessor until it is enabled, so no request is handed over whose response
   would then be discarded.

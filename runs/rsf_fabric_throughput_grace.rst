@@ -1,5 +1,5 @@
-Throughput at other coprocessor latencies (open)
-================================================
+Throughput at other coprocessor latencies: probes within five places
+====================================================================
 
 The workload run now plays patterns A, B and C beside the three fixed ones and
 six random ones drawn over cycle of four, first end, latency 0 to 47 and the
@@ -122,13 +122,13 @@ offsets     firsts    latency  start
 03130321    WEEEWEEW  12       14
 ==========  ========  =======  =====
 
-Open
-----
+Outcome
+-------
 
-The fabric misses two requests and two responses a cycle at the phases and
-latencies above. A fifth entry behind the head register mends it in every
-pattern tried, and the requirements fix four entries, so this needs a decision
-outside the design. The item stands in ``signoff/pending`` at both levels.
+A fifth entry behind the head register mended it in every pattern tried, but
+the requirements fix four entries, so it was no repair. The end stations now
+keep five places and shape each other's arrivals instead
+(``runs/rsf_fabric_arrival_shaping.rst``).
 
 Not checked
 -----------

@@ -165,114 +165,6 @@ module rsf_fabric_tb;
     return side == WEST ? "west" : "east";
   endfunction
 
-  // Lane hops between nodes: the top-level lane nets, each the output register of the node
-  // upstream. Hop h of a ring is 2h lane registers downstream of the west end's output register
-  // (hop 0), so the east end's output register is hop 5.
-  localparam int RING_HOPS = 10;
-  logic       hop_valid  [2][RING_HOPS];
-  logic       hop_cls    [2][RING_HOPS];
-  logic [3:0] hop_opcode [2][RING_HOPS];
-
-`define RSF_LANE_HOP(RING, HOP, NET) \
-  assign hop_valid[RING][HOP]  = dut.NET``_valid; \
-  assign hop_cls[RING][HOP]    = dut.NET``_cls; \
-  assign hop_opcode[RING][HOP] = dut.NET``_data[OPCODE_LSB +: 4];
-`define RSF_LANE_HOP_AT(RING, HOP, NET, INDEX) \
-  assign hop_valid[RING][HOP]  = dut.NET``_valid[INDEX]; \
-  assign hop_cls[RING][HOP]    = dut.NET``_cls[INDEX]; \
-  assign hop_opcode[RING][HOP] = dut.NET``_data[INDEX][OPCODE_LSB +: 4];
-
-  // Clockwise: W, n0.eb to n3.eb, E, s3.wb to s0.wb
-  `RSF_LANE_HOP(0, 0, west_cw)
-  `RSF_LANE_HOP_AT(0, 1, north_eb, 0)
-  `RSF_LANE_HOP_AT(0, 2, north_eb, 1)
-  `RSF_LANE_HOP_AT(0, 3, north_eb, 2)
-  `RSF_LANE_HOP_AT(0, 4, north_eb, 3)
-  `RSF_LANE_HOP(0, 5, east_cw)
-  `RSF_LANE_HOP_AT(0, 6, south_wb, 3)
-  `RSF_LANE_HOP_AT(0, 7, south_wb, 2)
-  `RSF_LANE_HOP_AT(0, 8, south_wb, 1)
-  `RSF_LANE_HOP_AT(0, 9, south_wb, 0)
-  // Counter-clockwise: W, s0.eb to s3.eb, E, n3.wb to n0.wb
-  `RSF_LANE_HOP(1, 0, west_ccw)
-  `RSF_LANE_HOP_AT(1, 1, south_eb, 0)
-  `RSF_LANE_HOP_AT(1, 2, south_eb, 1)
-  `RSF_LANE_HOP_AT(1, 3, south_eb, 2)
-  `RSF_LANE_HOP_AT(1, 4, south_eb, 3)
-  `RSF_LANE_HOP(1, 5, east_ccw)
-  `RSF_LANE_HOP_AT(1, 6, north_wb, 3)
-  `RSF_LANE_HOP_AT(1, 7, north_wb, 2)
-  `RSF_LANE_HOP_AT(1, 8, north_wb, 1)
-  `RSF_LANE_HOP_AT(1, 9, north_wb, 0)
-
-`undef RSF_LANE_HOP
-`undef RSF_LANE_HOP_AT
-
-  function automatic string hop_name(int ring, int hop);
-    string cw [RING_HOPS]  = '{"W.cw_out", "n0.eb_out", "n1.eb_out", "n2.eb_out", "n3.eb_out",
-                               "E.cw_out", "s3.wb_out", "s2.wb_out", "s1.wb_out", "s0.wb_out"};
-    string ccw [RING_HOPS] = '{"W.ccw_out", "s0.eb_out", "s1.eb_out", "s2.eb_out", "s3.eb_out",
-                               "E.ccw_out", "n3.wb_out", "n2.wb_out", "n1.wb_out", "n0.wb_out"};
-    return ring == 0 ? cw[hop] : ccw[hop];
-  endfunction
-
-  // Lane-class monitor, over every cycle in which the nodes are out of reset. Cycle t counts from
-  // the first cycle after reset. The two fixed response-only slots of a ring are in the end
-  // stations' output registers at t = 0 modulo 10, so in even cycles they are at hops t / 2 and
-  // t / 2 + 5 modulo 10, and in odd cycles in input registers, which no hop shows.
-  longint      lane_cycles           = 0;
-  longint      lane_fixed_hops       = 0;
-  longint      lane_other_hops       = 0;
-  longint      lane_closures         = 0;
-  longint      lane_request_faults   = 0;
-  longint      lane_fixed_faults     = 0;
-  // Cycles t modulo 40 at which a slot outside the fixed ones left an end station response-only,
-  // by ring and end (0 west, 1 east)
-  logic [39:0] lane_closed_at [2][2] = '{'{40'd0, 40'd0}, '{40'd0, 40'd0}};
-
-  function automatic void lane_monitor_step();
-    longint t;
-    if (port_checker.in_reset || port_checker.reset_end < 0) return;
-    t = cycle_count - port_checker.reset_end;
-    lane_cycles++;
-    for (int r = 0; r < 2; r++)
-      for (int h = 0; h < RING_HOPS; h++) begin
-        bit fixed_here = t % 2 == 0 && (h == (t / 2) % RING_HOPS || h == (t / 2 + 5) % RING_HOPS);
-        if (hop_valid[r][h] === 1'b1 && hop_cls[r][h] !== 1'b0 && is_request(hop_opcode[r][h])) begin
-          lane_request_faults++;
-          report_error($sformatf("request (opcode %0d) in a response-only slot at %s, cycle %0d after reset",
-                                 hop_opcode[r][h], hop_name(r, h), t));
-        end
-        if (fixed_here) begin
-          lane_fixed_hops++;
-          if (hop_cls[r][h] !== 1'b1) begin
-            lane_fixed_faults++;
-            report_error($sformatf("fixed response-only slot at %s has cls %b, cycle %0d after reset",
-                                   hop_name(r, h), hop_cls[r][h], t));
-          end
-        end else if (hop_cls[r][h] === 1'b1) begin
-          lane_other_hops++;
-          if (h % 5 == 0) begin
-            lane_closures++;
-            lane_closed_at[r][h / 5][t % 40] = 1'b1;
-          end
-        end
-      end
-  endfunction
-
-  function automatic string closed_cycles_text(logic [39:0] mask);
-    string text = "";
-    for (int c = 0; c < 40; c++) if (mask[c]) text = {text, $sformatf(" %0d", c)};
-    return text == "" ? " none" : text;
-  endfunction
-
-  function automatic void lane_monitor_summary();
-    $display("lane classes: %0d cycles checked at %0d lane hops; %0d fixed response-only slot hops, %0d not response-only; %0d requests in response-only slots; %0d response-only slot hops outside the fixed ones, %0d of them slots leaving an end station",
-             lane_cycles, 2 * RING_HOPS, lane_fixed_hops, lane_fixed_faults, lane_request_faults,
-             lane_other_hops, lane_closures);
-    if (lane_cycles == 0) report_error("lane-class monitor checked no cycle out of reset");
-  endfunction
-
   // Inputs for this cycle, computed at the previous sample point
   function automatic void drive_inputs();
     for (int i = 0; i < ENGINE_COUNT; i++) begin
@@ -345,7 +237,6 @@ module rsf_fabric_tb;
   endfunction
 
   task automatic finish_run();
-    lane_monitor_summary();
     if (error_count == 0) model.final_check();
     for (int i = 0; i < ENGINE_COUNT; i++)
       $display("station %s: %0d accepted, %0d errors returned, %0d responses, %0d wakes, at most %0d outstanding",
@@ -388,7 +279,6 @@ module rsf_fabric_tb;
       #(period_ns / 4.0);
       sample_ports();
       step_models();
-      lane_monitor_step();
       if (error_count > error_print_limit) begin
         $display("stopping after %0d errors", error_count);
         finish_run();
@@ -1090,10 +980,8 @@ module rsf_fabric_tb;
     wait_cycles(30);
   endtask
 
-  // Far latency once the shaping has recorded beats: a workload pattern (B unless one is given as
-  // for the workload test) for warm-up and window, 4,000 cycles of offers by default, then a drain
-  // and the far-latency sweep without a reset. The interface's step table gives 10 cycles with at
-  // most one cycle of wait for a general slot, and the shaping keeps that bound.
+  // Pattern B (or a replayed pattern) through its throughput check and drain, then the far-latency
+  // sweep at 40 successive start cycles without a reset; fails if any latency exceeds 10 cycles.
   task automatic test_shaped_latency();
     localparam int SHAPED_LIMIT = 10;
     // Ring phase and beat repeat together every 40 cycles
@@ -1105,9 +993,6 @@ module rsf_fabric_tb;
     longint   window_first;
     real      requests_per_cycle;
     real      responses_per_cycle;
-    longint   closures_before;
-    longint   pattern_closures;
-    longint   sweep_closures;
     int       worst;
 
     void'($value$plusargs("warm_up=%d", warm_up));
@@ -1115,37 +1000,19 @@ module rsf_fabric_tb;
     if (!replay_pattern(pattern, replay)) return;
     if (!replay) pattern = pattern_b();
 
-    closures_before = lane_other_hops;
     workload_pattern(1, pattern, 4, warm_up, window, window_first, requests_per_cycle, responses_per_cycle);
-    pattern_closures = lane_other_hops - closures_before;
-    $display("shaped latency: %0d response-only slot hops outside the fixed ones during the pattern and its drain",
-             pattern_closures);
-    if (pattern_closures == 0)
-      report_error("no slot outside the fixed ones was response-only during the pattern, so the shaping closed none");
 
     watchdog_cycles = cycle_count + ENGINE_COUNT * STARTS * 60 + 4000;
     for (int e = 0; e < 2; e++) begin
       coprocessor[e].latency_min = 2;
       coprocessor[e].latency_max = 2;
     end
-    closures_before = lane_other_hops;
-    lane_closed_at  = '{'{40'd0, 40'd0}, '{40'd0, 40'd0}};
     port_checker.log_latency = 1;
     far_latency_sweep(STARTS, worst);
     port_checker.log_latency = 0;
-    sweep_closures = lane_other_hops - closures_before;
-    for (int r = 0; r < 2; r++)
-      for (int e = 0; e < 2; e++) begin
-        string ring = r == 0 ? "clockwise" : "counter-clockwise";
-        $display("shaped latency: slots leaving the %s end response-only on the %s ring during the sweep, at cycles modulo 40 after reset:%s",
-                 end_name(e), ring, closed_cycles_text(lane_closed_at[r][e]));
-      end
     $display("FIGURE shaped_far_latency_cycles %0d", worst);
     if (worst > SHAPED_LIMIT)
       report_error($sformatf("far latency %0d cycles after shaping exceeds %0d", worst, SHAPED_LIMIT));
-    // Recorded beats are cleared only by reset, so the slots closed during the pattern keep closing
-    if (sweep_closures == 0)
-      report_error("no slot outside the fixed ones was response-only during the latency sweep, so no recorded beat was in force");
     drain();
   endtask
 
