@@ -1201,7 +1201,7 @@ Two small Murphi models check the slot protocol and the scoreboard pipeline.
 ``make model`` turns each into a verifier with rumur, compiles it into
 ``build/model/`` and runs it with four threads. The target fails on a failed
 invariant or assertion, a liveness violation, a deadlock, a cover that is never
-reached, or a run longer than 300 s. CI does not run it.
+reached, or a run longer than 2,700 s. CI does not run it.
 
 Both models are clocked. One rule computes every register of the next cycle
 from the current ones, and small environment rules stand for what the engines
@@ -1220,7 +1220,11 @@ positions of n0 and n1 with a new generation, the east enable by hop count and
 the west enable at hop 0. Once configured, each engine sends requests to the
 east end on either lane, so a request goes either the short way or round
 through the west end. The coprocessors take and answer requests whenever they
-choose, and a bypass buffer may be full in any cycle.
+choose, and a bypass buffer may be full in any cycle. Each end station shapes
+the other end's arrivals as the design does, except that it records the
+position of a slot of the 8-register ring (its phase at the end station's
+input register) instead of a beat modulo 8, so a record closes the same slot
+on each later lap.
 
 .. list-table:: Slot model size
    :header-rows: 1
@@ -1247,6 +1251,9 @@ choose, and a bypass buffer may be full in any cycle.
    * - Fairness pointer
      - 16 slots
      - 40 slots
+   * - Shaping records a ring
+     - 2 positions of 8
+     - 2 beats of 8
 
 Every request and response is tracked from the engine that issued it. The
 model checks that:
@@ -1254,6 +1261,12 @@ model checks that:
 * each request and response exists exactly once and keeps its ``dest``,
   ``src``, generation and payload,
 * no request is ever in a response-only slot,
+* the fixed response-only slots are response-only in every state, and the
+  phases at which the end stations take them for fixed agree with the reset
+  state,
+* an end station holds at most two records a ring, none beside another, at a
+  fixed response-only slot or beside one, and no slot is both response-only
+  and reserved,
 * a station holds at most one reservation a lane, carried by exactly one slot,
 * no station fills a slot reserved by another, and no end station puts a
   response or configuration packet into a reserved general slot,
@@ -1267,10 +1280,16 @@ model checks that:
 Covers show that the runs reach claims, releases, fills of a station's own
 reserved slot, held queue entries, responses sent round again, stale responses
 dropped by a station and by a disabled end station, and two requests meeting
-one free entry.
+one free entry, and for the shaping a record on each ring, a closed slot, a
+closed slot set back to general at the other end, a response in a closed slot
+and a head request kept out of a closed empty slot.
 
 The model sends every request to the east end, so the west end's request
-queue and pointer are not modelled, and with one tag a station the two rings
+queue and pointer are not modelled, the east end never records a position
+(only the west end sees requests for the other end, those on the long way),
+and the limit of two records never stops one, since no more than two
+positions a ring can be recorded apart from the fixed slots and their
+neighbours, and with one tag a station the two rings
 never write the queue in one cycle. Threshold and direction-table writes are
 not modelled (the lane is chosen freely for each request), and no station is
 reconfigured under traffic, so the wait of a position write is not exercised.
@@ -1361,12 +1380,12 @@ Results
      - Time
      - Result
    * - Slot protocol
-     - 1,820,502
-     - 105 s
+     - 30,566,379
+     - 1,713 s
      - No error. About half the time proves liveness.
    * - Scoreboard pipeline
      - 1,163,166
-     - 18 s
+     - 14 s
      - No error.
 
 The first version of the scoreboard model found a case that the wake rule had
@@ -1386,7 +1405,7 @@ and a limit of one fails with a trace in which n1's requests twice take the
 only free entry one slot ahead of n0's.
 
 Each check was shown to fail once on a copy of the model with one fault
-injected, twenty faults in all, from an end station filling a reserved slot to
+injected, twenty-six faults in all, from an end station filling a reserved slot to
 a wake bit that is never set. Rumur's deadlock check is on in both models. In
 the slot model it cannot fire, because the phase counter changes every cycle,
 so progress there rests on the liveness properties.

@@ -2,6 +2,8 @@
 
 -- The south row is left out, so each ring has eight registers. Clockwise the nodes are W, n0, n1, E
 -- and counter-clockwise W, E, n1, n0, each with an input register (even index) and an output register.
+-- Every slot moves one register a cycle, so a slot is named by the phase at which it is in a given
+-- register.
 
 const
   -- sizes
@@ -12,6 +14,7 @@ const
   GENERATION_OLD: 2;
   GENERATION_NEW: 1;
   OVERTAKE_LIMIT: 2;
+  RECORD_LIMIT: 2;
 
   -- node ids and names
   WEST: 0;
@@ -79,6 +82,8 @@ type
     pointer: pointer_t;
     response_count: 0..END_RESPONSE_DEPTH;
     responses: array[0..END_RESPONSE_DEPTH-1] of message_t;
+    -- arrival shaping: the positions, as phases at this end's input register, closed toward the other end
+    recorded: array[ring_t] of array[register_t] of boolean;
   end;
 
   coprocessor_t: record
@@ -146,6 +151,11 @@ begin
   return 2;
 end;
 
+function other_end(e: end_t): end_t;
+begin
+  return 1 - e;
+end;
+
 function is_station_node(n: node_t): boolean;
 begin
   return n = 1 | n = 2;
@@ -157,6 +167,71 @@ begin
     return CLOCKWISE;
   end;
   return COUNTER_CLOCKWISE;
+end;
+
+-- Fixed response-only slots
+-- The slots in the end stations' output registers at reset stay response-only. fixed_origin names
+-- them by register at reset and fixed_slot finds them from the phase; the end stations know them,
+-- as in the design, by the phase at their input register.
+
+function fixed_origin(r: ring_t; p: register_t): boolean;
+begin
+  return p = input_register(WEST_END, r) + 1 | p = input_register(EAST_END, r) + 1;
+end;
+
+function fixed_slot(r: ring_t; p: register_t): boolean;
+begin
+  return fixed_origin(r, (p + RING_LENGTH - phase) % RING_LENGTH);
+end;
+
+-- The slot in this end's input register at phase f, named by its register at reset
+function fixed_at_input(e: end_t; r: ring_t; f: register_t): boolean;
+begin
+  return fixed_origin(r, (input_register(e, r) + RING_LENGTH - f) % RING_LENGTH);
+end;
+
+-- The west end's output register (1) reaches the west end's input register (0) at phase 7 and the
+-- east end's input register (6 clockwise, 2 counter-clockwise) at phases 5 and 1. The east end's
+-- output register (7 clockwise, 3 counter-clockwise) reaches the west end's input at phases 1 and 5
+-- and its own at phase 7.
+function fixed_phase(e: end_t; r: ring_t; f: register_t): boolean;
+begin
+  if e = WEST_END then
+    if r = CLOCKWISE then
+      return f = 1 | f = 7;
+    end;
+    return f = 5 | f = 7;
+  end;
+  if r = CLOCKWISE then
+    return f = 5 | f = 7;
+  end;
+  return f = 1 | f = 7;
+end;
+
+function beside_fixed_phase(e: end_t; r: ring_t; f: register_t): boolean;
+begin
+  return fixed_phase(e, r, (f + 1) % RING_LENGTH) | fixed_phase(e, r, (f + RING_LENGTH - 1) % RING_LENGTH);
+end;
+
+-- Arrival shaping records
+
+function recorded_count(rec: array[register_t] of boolean): 0..RING_LENGTH;
+var n: 0..RING_LENGTH;
+begin
+  n := 0;
+  for f: register_t do
+    if rec[f] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function may_record(e: end_t; r: ring_t; rec: array[register_t] of boolean; f: register_t): boolean;
+begin
+  return !rec[f] & recorded_count(rec) < RECORD_LIMIT
+       & !rec[(f + 1) % RING_LENGTH] & !rec[(f + RING_LENGTH - 1) % RING_LENGTH]
+       & !fixed_phase(e, r, f) & !beside_fixed_phase(e, r, f);
 end;
 
 -- Messages
@@ -231,7 +306,7 @@ end;
 
 -- Station lane logic
 
-procedure station_lane(s: station_t; r: ring_t; st: station_state_t; refuse: boolean; var y: slot_t);
+procedure station_lane(s: station_t; r: ring_t; st: station_state_t; refuse: boolean; closed: boolean; var y: slot_t);
 var taken: boolean;
 begin
   taken := false;
@@ -272,6 +347,7 @@ begin
 
   -- insert, release, claim
   if st.head_valid & st.head_lane = r then
+    cover "head request kept out of a closed empty slot" !y.valid & closed;
     if !y.valid & !y.cls & !(y.rsv & y.rsv_id != st.position) then
       cover "slot emptied by a take refilled at once" taken;
       cover "reserved slot filled by its owner" y.rsv;
@@ -325,6 +401,16 @@ var
 begin
   counter_clockwise_taken := false;
   before := y;
+
+  -- arrival shaping: a request for the other end records the position of its slot
+  for r: ring_t do
+    if y[r].valid & y[r].message.opcode = REQUEST & y[r].message.dest = end_node(other_end(e))
+       & may_record(e, r, es.recorded[r], phase) then
+      end_station[e].recorded[r][phase] := true;
+      cover "position recorded on the clockwise ring" r = CLOCKWISE;
+      cover "position recorded on the counter-clockwise ring" r = COUNTER_CLOCKWISE;
+    end;
+  end;
 
   -- configuration and passing traffic
   for r: ring_t do
@@ -388,6 +474,8 @@ begin
   if es.response_count > 0 then
     l := response_lane(e, es.responses[0]);
     if !y[l].valid & (y[l].cls | !y[l].rsv) then
+      cover "response put into a closed slot"
+        es.responses[0].opcode = RESPONSE & y[l].cls & !fixed_phase(e, l, phase);
       fill(y[l], es.responses[0], end_node(e));
       for i := 0 to END_RESPONSE_DEPTH - 1 do
         if i + 1 < END_RESPONSE_DEPTH then
@@ -396,6 +484,18 @@ begin
       end;
       undefine end_station[e].responses[END_RESPONSE_DEPTH - 1];
       end_station[e].response_count := end_station[e].response_count - 1;
+    end;
+  end;
+
+  -- slot class: a slot at a recorded position leaves response-only unless it carries a request or a
+  -- reservation; every other slot but the fixed ones leaves general
+  for r: ring_t do
+    if fixed_phase(e, r, phase) then
+      y[r].cls := true;
+    else
+      y[r].cls := es.recorded[r][phase] & !y[r].rsv & !(y[r].valid & y[r].message.opcode = REQUEST);
+      cover "slot closed by the shaping" y[r].cls;
+      cover "closed slot set back to general" before[r].cls & !y[r].cls;
     end;
   end;
 end;
@@ -514,7 +614,7 @@ ruleset stale_dest: station_t do
         undefine lane[r][p].message;
         lane[r][p].rsv := false;
         undefine lane[r][p].rsv_id;
-        lane[r][p].cls := p = 1 | p = input_register(EAST_END, r) + 1;
+        lane[r][p].cls := fixed_origin(r, p);
       end;
     end;
 
@@ -546,6 +646,11 @@ ruleset stale_dest: station_t do
         undefine end_station[e].pointer;
       end;
       end_station[e].response_count := 0;
+      for r: ring_t do
+        for f: register_t do
+          end_station[e].recorded[r][f] := false;
+        end;
+      end;
 
       undefine coprocessor[e];
       coprocessor[e].owed[0] := false;
@@ -727,7 +832,7 @@ begin
       if is_station_node(node_at(r, k)) then
         s := node_at(r, k) - 1;
         y := before_lane[r][2 * k];
-        station_lane(s, r, before_station[s], before_station[s].refusing, y);
+        station_lane(s, r, before_station[s], before_station[s].refusing, y.cls & !fixed_slot(r, 2 * k), y);
         lane[r][2 * k + 1] := y;
       end;
     end;
@@ -737,6 +842,7 @@ begin
   for e: end_t do
     for r: ring_t do
       pair[r] := before_lane[r][input_register(e, r)];
+      assert fixed_phase(e, r, phase) = fixed_slot(r, input_register(e, r)) "fixed-slot phase disagrees with the reset state";
     end;
     end_lanes(e, before_end[e], pair);
     for r: ring_t do
@@ -807,6 +913,28 @@ end;
 invariant "no request in a response-only slot"
   forall r: ring_t do forall p: register_t do
     lane[r][p].valid & lane[r][p].message.opcode = REQUEST -> !lane[r][p].cls
+  end end;
+
+invariant "fixed response-only slots stay response-only"
+  forall r: ring_t do forall p: register_t do
+    fixed_slot(r, p) -> lane[r][p].cls
+  end end;
+
+invariant "at most two recorded positions a ring, kept apart"
+  forall e: end_t do forall r: ring_t do
+    recorded_count(end_station[e].recorded[r]) <= RECORD_LIMIT
+    & forall f: register_t do
+        end_station[e].recorded[r][f] ->
+          !end_station[e].recorded[r][(f + 1) % RING_LENGTH]
+          & !fixed_at_input(e, r, f)
+          & !fixed_at_input(e, r, (f + 1) % RING_LENGTH)
+          & !fixed_at_input(e, r, (f + RING_LENGTH - 1) % RING_LENGTH)
+      end
+  end end;
+
+invariant "no slot both response-only and reserved"
+  forall r: ring_t do forall p: register_t do
+    !(lane[r][p].cls & lane[r][p].rsv)
   end end;
 
 invariant "one reservation a lane, held by its owner"

@@ -12,8 +12,13 @@ rsf_fabric,setup_slack_ns,-0.010512
 rsf_fabric,synth_cells,17404
 rsf_fabric,timed_endpoints,34408
 rsf_fabric,wire_length_um,370115
-rsf_station,bench_cycles,14636
+rsf_station,bench_cycles,220516
 rsf_station,bench_far_latency_cycles,10
+rsf_station,bench_requests_per_cycle,2
+rsf_station,bench_responses_per_cycle,2
+rsf_station,bench_shaped_far_latency_cycles,10
+rsf_station,bench_window_end_ns,35992.7
+rsf_station,bench_window_start_ns,32632.7
 rsf_station,cell_area_um2,4016.45
 rsf_station,core_area_um2,11577.3
 rsf_station,die_area_um2,12546.8
@@ -21,6 +26,7 @@ rsf_station,excepted_endpoints,0
 rsf_station,exceptions,2
 rsf_station,hold_slack_ns,0.000492
 rsf_station,period_ns,0.84
+rsf_station,power_mw,70.7878
 rsf_station,setup_slack_ns,-0.021541
 rsf_station,synth_cells,19676
 rsf_station,timed_endpoints,19822
