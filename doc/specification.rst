@@ -1138,15 +1138,16 @@ mutants is caught as follows.
      - Control
    * - ``rsf_fabric``
      - 25 of 30 (the bar is 85%)
-     - 20 of 20
+     - 16 of 20
    * - ``rsf_station``
      - 29 of 30
      - 17 of 20
 
-We count the survivors as weaknesses of the testbench. None of them shows at
-a port in any run, for the reasons below, which come from reading the RTL
-and are not proved. With five survivors the top misses the bar for all
-mutants.
+The survivors are weaknesses of the testbench. None of them shows at a port
+in any run, for the reasons below, which come from reading the RTL and are
+not proved. With five survivors the top misses the bar for all mutants. The
+top's figures are from fabric run 23, whose draw holds the end stations'
+arrival shaping.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1155,32 +1156,56 @@ mutants.
    * - Mutant
      - Change
      - Why no port shows it
-   * - Top 14
+   * - Top 6
+     - The limit of two recorded beats removed on the east end's
+       counter-clockwise ring.
+     - No run was read for a third record on that ring. The bench has no run
+       that fills the records and then needs the full rate; with four closed
+       beats of eight a ring has fewer general slots toward an end than its
+       stations need, which that run would show.
+   * - Top 15
      - ``rst_n`` stuck at 1 for ``out_rsv`` of the east end's
        counter-clockwise lane output register.
      - That register resets to a response-only slot, and nothing reads
        ``rsv`` of a response-only slot. A station whose position is still 0
        after reset clears the stale bit as its own returned reservation.
-   * - Top 21
+   * - Top 22
      - ``rsf_scoreboard.sv:220``, the late-lower bit of a count-is-one flag
        stuck at 0.
      - The flag differs only when a context's count is 0 while an accept and
        a release of it are both pending, which needs a tag released at the
        edge after its accept. A tag is released at least two cycles after its
        accept, so the state never occurs.
-   * - Top 23
+   * - Top 24
      - An opcode bit inverted in the west end's response filter.
      - Equivalent for all 16 opcodes, but not proved within the time limit.
-   * - Top 24
+   * - Top 25
      - ``opcode >= 1`` stuck at 1 in the west end's counter-clockwise request
        decode.
      - Visible only for a valid slot with opcode 0, and nothing puts one on
        a ring.
-   * - Top 30
-     - The full flag of s3's response memory never set.
-     - The memory takes a push only while the head stage holds a response,
-       which stays outstanding until it transfers at ``eng_rsp``, and a
-       station has at most 128 outstanding, so the memory holds 127 at most.
+   * - Top 100 (control)
+     - The class bit of the west end's clockwise input register stuck at 1.
+     - The end station may then put a response into a reserved general slot,
+       which only delays the reserving station by a lap; no run bounds that
+       delay tightly enough to fail.
+   * - Top 103 (control)
+     - The request term of the west end's counter-clockwise slot class stuck
+       at 0, so a slot that carries a passing request may leave
+       response-only.
+     - Nothing at a port shows a slot's class: stations never insert into a
+       full slot, and the far end takes a request whatever the class. The
+       slot protocol model checks that no request is in a response-only
+       slot.
+   * - Top 106 (control)
+     - The room for a second request while an entry is held, with the pop
+       counted, stuck at 0 in the west end's fairness logic.
+     - Needs a hold, two requests and three free places in one cycle with
+       the coprocessor taking one; no run was read for that cycle.
+   * - Top 109 (control)
+     - ``opcode >= 1`` stuck at 1 in the east end's clockwise slot class.
+     - Visible only for a valid slot with opcode 0, and nothing puts one on
+       a ring.
    * - Station 29
      - Bit 4 of the direction table inverted on write.
      - The table is read only at ``dest`` 0 and 5.

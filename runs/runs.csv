@@ -134,3 +134,5 @@ rsf_fabric_20_head,rsf_fabric,signoff,-30.0,-1034.0,10.0,,0,3508.5,23597,d5a6a85
 rsf_fabric_21_head,rsf_fabric,signoff,-10.5,-110.1,10.1,,0,3526.8,23819,42fe6e3,--record: fabric run 20's ECO database with the fanout round (every net at most 20 loads; setup -29.4 to -13.2 ps extracted): SIGNOFF OPEN 24 passed; open mutants (25 of 30 under its row), ir (tool rows: 4.34% VDD, 4.15% VSS), slack (setup -10.5 ps, 22, cop_e_req_ready select into the east end lane output registers), levels and goals; bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks, electrical pass; throughput 2.0 and 2.0
 rsf_station_29_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,5e8ed8c,--record on station run 27's databases with the workload run of 4facad4 (patterns A, B and C; RTL of 73ab1d5): SIGNOFF FAIL 16 passed; failed gatesim, power and ir (the workload run fails on both netlists; rows added after the run); open bench, coverage, mutants (under their rows) and routing, lvs, slack, clocks, electrical, goals as in run 28
 rsf_fabric_22_head,rsf_fabric,signoff,-10.5,-110.1,10.1,,0,3526.8,23819,5e8ed8c,--record on fabric run 21's databases with the workload run of 4facad4: SIGNOFF FAIL 20 passed; failed gatesim, power and ir (the workload run fails on both netlists; rows added after the run; ir's tool rows could not be tried again); open bench, coverage, mutants, slack, levels and goals (the throughput goals get no figure from the failing run)
+rsf_station_30_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,fe9dce4,--record on station run 27's databases with the RTL of 4d8e995 (end stations with arrival shaping) and the bench of fe9dce4: SIGNOFF OPEN 22 passed; bench, coverage (100% lines and branches), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir (0.52%) pass; open routing (18 markers, 7 shorts), lvs, slack (-15.1 ps setup, -21.5 ps output setup), clocks, electrical and goals as in run 28
+rsf_fabric_23_head,rsf_fabric,signoff,-27.4,-923.5,9.9,,0,3569.0,24296,fe9dce4,--record: built from synthesis over station run 27's views with the RTL of 4d8e995 (end stations with arrival shaping) and the flow of 42fe6e3 (every stage; the fanout round's route cleared the 123 markers that both ECO rounds left): SIGNOFF OPEN 24 passed; bench, coverage (100%), gatesim, power (587.8 mW), routing, lvs, drc, clocks and electrical pass, throughput goals 2.0 and 2.0; open slack (-27.4 ps, 100 endpoints, cop_e_req_ready into the east end's lane output registers), mutants (25 of 30; control 16 of 20), ir (tool rows 4.34% and 4.15%), levels and the die-area goal

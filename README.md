@@ -6,16 +6,19 @@ counter-rotating rings of 160-bit slots pass through eight hardened station
 partitions (`rsf_station`, each with six 128x64 register-file macros) and the
 top level (`rsf_fabric`), which holds the two end stations, the reset
 registers and the clock H-tree. A request reaches the farthest coprocessor
-in at most ten cycles. The fabric does not yet carry two requests and two
-responses a cycle at every cluster phase and coprocessor latency: in patterns
-A, B and C of the testbench's workload run it gives 1.9990 to 1.9994 requests
-and 1.9962 to 1.9989 responses a cycle, and the other nine patterns give
-2.0000 of each (`make sim` at commit `4facad4`, TAGS 128 and 64). The item is
-open (design review row W2, `runs/rsf_fabric_throughput_grace.rst`).
+in at most ten cycles, and the fabric carries two requests and two responses
+a cycle at every cluster phase, first end, coprocessor latency and start cycle
+that the testbench's workload run plays: its twelve patterns, A, B and C among
+them, give 2.0000 of each at TAGS 128 and 64, and `make sim-sweep` found no
+failing pattern in 7,680 random ones (`runs/rsf_fabric_arrival_shaping.rst`).
+Each end station keeps a head register and four entries, and closes to
+requests the slots that would bring the other end a request at the beats
+where it had to turn one away (specification, section "End stations and top
+level").
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_21_head`
+The picture is the routed top level of run `rsf_fabric_23_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_27_head` (`make rsf_station-routed-picture`).
@@ -43,63 +46,50 @@ repaired design again in full; the top's routed ECO runs two rounds, the
 second on the extraction of the first's route, and gives each register input
 that its hold repair leaves a delay cell of its own, and a fanout round after
 it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The
-end stations' RTL changed for the throughput at every cluster phase (see RTL
-freeze below). The workload run then gained patterns A, B and C and random
-coprocessor latencies (commit `4facad4`), which the end stations miss, so at
-this commit bench, coverage, mutants, gatesim, power and ir are open at both
-levels under their rows in `signoff/pending`, and so are the top's throughput
-goals. Station run 28 and fabric run 21 below ran the earlier workload run
-(eleven patterns counted over 4,000 cycles), which the same RTL passes.
+end stations' RTL changed twice for the throughput at every cluster phase
+and coprocessor latency (see RTL freeze below); the second change, the
+arrival shaping of commit `4d8e995`, reached the top only, so the top was
+laid out again from synthesis (fabric run 23) and the station's layout stands.
 
-Station run 27 and fabric run 21 are the latest layouts. Station run 27 was
+Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
-`bf5acdc`; its RTL has not changed since. Fabric run 20 was built from
-synthesis over station run 27's views with the RTL of commit `73ab1d5` (the
-end stations' request queue of four entries behind a head register) and the
-flow of commit `d5a6a85`, and fabric run 21 adds the fanout round of commit
-`42fe6e3` to run 20's database:
+`bf5acdc`; its RTL has not changed since. Fabric run 23 was built from
+synthesis over station run 27's views with the RTL of commit `4d8e995` (the
+end stations' arrival shaping) and the flow of commit `42fe6e3`
+(`runs/rsf_fabric_arrival_shaping.rst`):
 
-- Station run 29 and fabric run 22, sign-off with `--record` on the same
-  databases with the extended workload run, end `SIGNOFF FAIL`
-  (`runs/rsf_station_29_signoff.txt`, `runs/rsf_fabric_22_signoff.txt`).
-  Bench, coverage and mutants read open under their rows, and gatesim,
-  power and ir failed because the workload run fails on both netlists and
-  power and drop take their activity from it. Those rows went into
-  `signoff/pending` after the runs, and `signoff run --only
-  gatesim,power,ir` then read all three open at both levels. Every other
-  check gave the same result as runs 28 and 21. The top's ir tool rows
-  could not be tried again, since ir did not run.
-- Station run 28, sign-off with `--record` on station run 27's databases
-  and the new end-station RTL, ends `SIGNOFF OPEN`, 22 passed
-  (`runs/rsf_station_28_signoff.txt`). Bench, coverage (100% lines and
+- Station run 30, sign-off with `--record` on station run 27's databases
+  and the bench of commit `fe9dce4`, ends `SIGNOFF OPEN`, 22 passed
+  (`runs/rsf_station_30_signoff.txt`). Bench, coverage (100% lines and
   branches), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir
-  (0.52% VDD, 0.51% VSS) pass now that the workload run passes. Open under
-  their rows: the 18 route markers and 7 shorts in the scoreboard window that
-  station run 27's route left (routing, lvs), setup -15.1 ps at SS on 8
-  endpoints and output setup -21.5 ps on 5, clock slew 70.3 ps at TT on 31
-  pins, 74 pins over the slew limit at SS, and the die-area goal.
-- Fabric run 21 ends `SIGNOFF OPEN`, 24 passed
-  (`runs/rsf_fabric_21_signoff.txt`). Bench, coverage, gatesim, power (587.3 mW), routing, lvs, drc, clocks and
+  (0.52% VDD, 0.51% VSS) pass. Open under their rows: the 18 route markers and 7 shorts
+  in the scoreboard window that station run 27's route left (routing, lvs),
+  setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5, clock
+  slew 70.3 ps at TT on 31 pins, 74 pins over the slew limit at SS, and the
+  die-area goal.
+- Fabric run 23 ends `SIGNOFF OPEN`, 24 passed
+  (`runs/rsf_fabric_23_signoff.txt`). Bench, coverage (100% lines and
+  branches), gatesim, power (587.8 mW), routing, lvs, drc, clocks and
   electrical pass, and the throughput goals read 2.0 and 2.0. Open under their
-  rows: setup -10.5 ps at SS on 22 endpoints, from `cop_e_req_ready` through
-  its select tree into the east end station's lane output registers (run 19:
-  -14.0 ps); mutants, 25 of 30 against 85%, because the RTL change drew a
-  different set with two new survivors that no port shows (specification,
-  section on mutants); the ir tool rows, levels and the die-area goal. Fabric
-  run 20, the same layout before the fanout round, ended `SIGNOFF FAIL` with
-  setup -30.0 ps on 89 endpoints and the mutants row not yet written
-  (`runs/rsf_fabric_20_signoff.txt`).
-- Flat over both levels (`make checks` on runs 27 and 21,
-  `runs/rsf_checks_27_21.txt`): setup -66.3 ps at SS through a station edge to
-  `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+11.8 ps) and
-  FF (+0.5 ps).
+  rows: setup -27.4 ps at SS on 100 endpoints, from `cop_e_req_ready` through
+  its select tree into the east end station's lane output registers (run 21:
+  -10.5 ps on 22); mutants, 25 of 30 against 85% (control 16 of 20), with
+  one new survivor in the shaping's record limit that no run shows
+  (specification, section on mutants); the ir tool rows, levels and the
+  die-area goal. Both ECO rounds left 123 route markers in the end stations'
+  columns, which the fanout round's route cleared.
+- Flat over both levels (`make checks` on runs 27 and 23,
+  `runs/rsf_checks_27_23.txt`): setup -67.1 ps at SS through a station edge
+  to `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+3.1 ps)
+  and FF (+0.5 ps).
 
 Every miss stands in `signoff/pending` with its figure and cause. Two rows
 there start with `tool:`, the top's IR drop on VDD and on VSS, where sign-off's
 analysis draws each station's current at one node and cannot measure the
-top's share apart from the station's. They were tried again on fabric runs 20
-and 21 with the same outcome (4.34% and 4.15%); `make check-top_ir` stands in
-for them: 1.75% on VDD and 1.61% on VSS on run 20.
+top's share apart from the station's. They were tried again on fabric runs 20,
+21 and 23 with the same outcome (4.34% and 4.15%); `make check-top_ir` stands
+in for them: 1.85% on VDD and 1.66% on VSS on run 23 (run 20: 1.75% and
+1.61%).
 
 ## Targets and results
 
@@ -108,33 +98,33 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_28_head (databases of run 27) | bf5acdc, 73ab1d5 |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| setup at SS, top | WNS >= 0 | -10.5 ps, 22 endpoints (cop_e_req_ready through its select tree into the east end station's lane output registers); outputs met (sign-off over the station's views): **missed** | rsf_fabric_21_head | 42fe6e3 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+10.1 ps at FF, sign-off over the station's views) | rsf_fabric_21_head | 42fe6e3 |
-| flat timing, both levels, SS | no violation | setup -66.3 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +11.8 ps | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| flat timing, both levels, FF | no violation | setup +63.0 ps, hold +0.5 ps | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| insertion delay | <= 595 ps | 489.4 ps at SS, flat | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| skew, fabric-wide | <= 100 ps | 115.2 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.0 ps); 88.1 ps at FF | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| H-tree tap spread | <= 20 ps | 1.2 ps at SS, flat | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| hold buffers | < 8% of cell area a level | station 6.92%; top 1.69% | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| SLVT share | <= 28% of cells | station 3.30%; top 4.29% | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_28_head | bf5acdc, 73ab1d5 |
-| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20 and 21); 1.75% VDD, 1.61% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 20, standing in) | rsf_fabric_21_head | 42fe6e3 |
-| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_28_head (databases of run 27) | bf5acdc |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 28 and 21 | bf5acdc, 42fe6e3 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 21 | bf5acdc, 42fe6e3 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 21 | 73ab1d5 |
-| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 28 and 21 | 73ab1d5 |
-| requests a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 1.9990 (pattern A; B 1.9993, C 1.9994; the other nine patterns 2.0000): **missed** | make sim, TAGS 128 and 64 | 4facad4 |
-| responses a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 1.9962 (pattern B; A 1.9972, C 1.9989; the other nine patterns 2.0000): **missed** | make sim, TAGS 128 and 64 | 4facad4 |
-| far latency | <= 11 cycles | 10 | signoff bench, fabric run 21 | 73ab1d5 |
-| RTL line and branch coverage | >= 90% | not measured while the workload run misses; with the earlier workload run top 100% and 100%, station 100% and 100% | signoff coverage, runs 21 and 28 | 73ab1d5 |
-| mutants caught, top | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 25 of 30: **missed** (survivors 14 and 30; none shows at a port), 20 of 20 | signoff mutants, fabric runs 20 and 21 | 73ab1d5 |
-| mutants caught, station | 26 of 30, 14 of 20 | not judged while the workload run misses; with the earlier workload run 29 of 30, 17 of 20 | signoff mutants, station run 28 | 73ab1d5 |
+| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_30_head (databases of run 27) | bf5acdc, fe9dce4 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_30_head | bf5acdc, fe9dce4 |
+| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| setup at SS, top | WNS >= 0 | -27.4 ps, 100 endpoints (cop_e_req_ready through its select tree into the east end station's lane output registers); outputs met (sign-off over the station's views): **missed**; run 21: -10.5 ps | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+9.9 ps at FF, sign-off over the station's views) | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
+| flat timing, both levels, SS | no violation | setup -67.1 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +3.1 ps | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| flat timing, both levels, FF | no violation | setup +63.5 ps, hold +0.5 ps | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| insertion delay | <= 595 ps | 489.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| skew, fabric-wide | <= 100 ps | 115.1 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.1 ps); 88.2 ps at FF | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| H-tree tap spread | <= 20 ps | 1.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 1.51% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| SLVT share | <= 28% of cells | station 3.30%; top 8.50% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20, 21 and 23); 1.85% VDD, 1.66% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 23, standing in) | rsf_fabric_23_head | 4d8e995 |
+| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_30_head (databases of run 27) | bf5acdc |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 30 and 23 | bf5acdc, 4d8e995 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
+| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 30 and 23 | 4d8e995 |
+| requests a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 2.0000 in all twelve patterns (A, B and C among them); 7,680 random patterns of make sim-sweep all within the rule; sign-off's figure 2.0 at both levels | make sim, TAGS 128 and 64; signoff bench, runs 30 and 23 | 4d8e995 |
+| responses a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 2.0000 in all twelve patterns; the worst random pattern 1.9998, within the rule; sign-off's figure 2.0 at both levels | make sim, TAGS 128 and 64; signoff bench, runs 30 and 23 | 4d8e995 |
+| far latency | <= 11 cycles | 10, and 10 with beats recorded (shaped_latency) | signoff bench, runs 30 and 23 | 4d8e995 |
+| RTL line and branch coverage | >= 90% | top 100% and 100%; station 100% and 100% | signoff coverage, runs 23 and 30 | 4d8e995 |
+| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 16 of 20 | signoff mutants, fabric run 23 | 4d8e995 |
+| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
 | CI time | about 20 minutes | 259 s with no other run beside it (no mutant judged while the workload run misses) | clean clone, empty HOME | 5e8ed8c |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
@@ -181,12 +171,11 @@ through the entry that `cop_req` frees in the same cycle and make the
 fairness pointer change ring at every step, and commit `73ab1d5` puts the
 request queue's four entries behind the head register that drives `cop_req`
 (design review row W1, `runs/rsf_fabric_throughput_phases.rst`). The workload
-run's patterns A, B and C (commit `4facad4`) still miss: an end station's
-queue is one place short for single cycles at those phases and latencies. A
-fifth entry behind the head register passes every pattern tried, but the
-requirements fix four entries, and none of twelve changes within five places
-passed every pattern (design review row W2,
-`runs/rsf_fabric_throughput_grace.rst`), so the RTL has not changed for it. The
+run's patterns A, B and C (commit `4facad4`) then missed, since an end
+station's queue of five places was one short for single cycles at those
+phases and latencies; the end stations now shape each other's arrivals
+(`rtl/rsf_end_shaping.sv`, design review row W2,
+`runs/rsf_fabric_arrival_shaping.rst`), with the five places kept. The
 station's RTL is unchanged. The
 station's synthesis renames the flops of the register arrays that it widens
 after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
