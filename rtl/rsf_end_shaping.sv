@@ -1,7 +1,8 @@
-// End-station arrival shaping: closes slots toward the other end at the beats where it turned requests away
+// End-station arrival shaping: closes slots toward the other end at the beats where that end turned requests away
 //
-// A request for the other end that reaches this end's input register went round because the
-// other end's queue was full when the slot passed it, ten cycles earlier. The beat (cycle count
+// With the direction table 0x0001 a request for the other end reaches this end's input register
+// only after the other end's queue was full when the slot passed it, ten cycles earlier; with
+// another table a request that takes the long way is recorded as well. The beat (cycle count
 // modulo 8, two offer periods of a cluster) at which the other end turned it away is recorded
 // per ring, at most two beats a ring and never two adjacent ones. From then on, every slot that
 // leaves this end on that ring and reaches the other end at a recorded beat leaves as a

@@ -102,7 +102,7 @@ also runs ``+test=shaped_latency``):
 * the workload run's twelve patterns, A, B and C among them, each give 32,000
   requests and 32,000 responses in the window (2.0000 a cycle), with no idle
   ``cop_req`` cycle and no cycle in which a coprocessor's answer was held off,
-  at ``TAGS`` 128 and 64;
+  at ``TAGS`` 128 and 64, and all twelve runs pass at ``TAGS`` 160 too;
 * ``make sim-sweep``: 512 patterns (seeds 1001 to 1064), 1,024 (seeds 5001 to
   5128), 2,048 (seeds 20001 to 20256) and 4,096 (seeds 30001 to 30512), 7,680
   in all, none failing. The worst pattern gives 1.9998 responses a cycle,

@@ -9,7 +9,7 @@ registers and the clock H-tree. A request reaches the farthest coprocessor
 in at most ten cycles, and the fabric carries two requests and two responses
 a cycle at every cluster phase, first end, coprocessor latency and start cycle
 that the testbench's workload run plays: its twelve patterns, A, B and C among
-them, give 2.0000 of each at TAGS 128 and 64, and `make sim-sweep` found no
+them, give 2.0000 of each at TAGS 64, 128 and 160, and `make sim-sweep` found no
 failing pattern in 7,680 random ones (`runs/rsf_fabric_arrival_shaping.rst`).
 Each end station keeps a head register and four entries, and closes to
 requests the slots that would bring the other end a request at the beats
@@ -50,6 +50,8 @@ end stations' RTL changed twice for the throughput at every cluster phase
 and coprocessor latency (see RTL freeze below); the second change, the
 arrival shaping of commit `4d8e995`, reached the top only, so the top was
 laid out again from synthesis (fabric run 23) and the station's layout stands.
+Every stage of the top's flow ran in fabric run 23, so no ECO script or patch
+is kept for run 21's database alone.
 
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -125,7 +127,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | top 100% and 100%; station 100% and 100% | signoff coverage, runs 23 and 30 | 4d8e995 |
 | mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 16 of 20 | signoff mutants, fabric run 23 | 4d8e995 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
-| CI time | about 20 minutes | 259 s with no other run beside it (no mutant judged while the workload run misses) | clean clone, empty HOME | 5e8ed8c |
+| CI time | about 20 minutes | 866 s with no other run beside it | clean clone, empty HOME | c6bfc64 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -205,16 +207,15 @@ is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it 
 priority beside the station's routed stages (6 threads), it passed in 560 s.
 On a clean clone of commit `bbc4c62` with an empty HOME, with no other run
 beside it, it passed in 646 s (651 s at `6e4104e`). On a clean clone of
-commit `5e8ed8c` with an empty HOME, with no other run beside it, it passed in
-259 s: its sign-off runs read bench, coverage and mutants open under their rows
-in `signoff/pending` at both levels, because the workload run misses on
-patterns A, B and C and no mutant is judged while a run fails.
+commit `c6bfc64` with an empty HOME, with no other run beside it, it passed in
+866 s (14.4 minutes), with the top's mutants open under their row in
+`signoff/pending` (25 of 30).
 
 ## Building
 
 | command | result |
 |---|---|
-| `make sim` | the eleven testbench runs in Verilator (`make sim-tags64`, `make sim-tags160` for the other sizes) |
+| `make sim` | the twelve testbench runs in Verilator (`make sim-tags64`, `make sim-tags160` for the other sizes) |
 | `make model` | both Murphi models |
 | `make rsf_station-place` | the station from synthesis to placement under `build/rsf_station/` |
 | `make rsf_station-cts` | the station's clock tree (later stages: `-global-route`, `-route`, `-final`, `-views`) |
