@@ -76,8 +76,8 @@ end stations' arrival shaping) and the flow of commit `42fe6e3`
   rows: setup -27.4 ps at SS on 100 endpoints, from `cop_e_req_ready` through
   its select tree into the east end station's lane output registers (run 21:
   -10.5 ps on 22); mutants, 25 of 30 against 85% (control 16 of 20), with
-  one new survivor in the shaping's record limit that no run shows
-  (specification, section on mutants); the ir tool rows, levels and the
+  a new survivor in the shaping's record limit and four new control
+  survivors, none of which a run shows (specification, section on mutants); the ir tool rows, levels and the
   die-area goal. Both ECO rounds left 123 route markers in the end stations'
   columns, which the fanout round's route cleared.
 - Flat over both levels (`make checks` on runs 27 and 23,
