@@ -412,6 +412,13 @@ module rsf_fabric_tb;
     enable_ends(east_ring);
   endtask
 
+  function automatic bit fabric_idle();
+    bit busy = !model.idle();
+    for (int i = 0; i < ENGINE_COUNT; i++) busy |= engine[i].busy() || engine[i].due != 0;
+    for (int e = 0; e < 2; e++) busy |= coprocessor[e].pending() != 0;
+    return !busy;
+  endfunction
+
   task automatic drain(int limit_cycles = 3000, int settle_cycles = WAKE_BOUND + 8);
     int waited = 0;
     quiet_engines();
@@ -426,10 +433,7 @@ module rsf_fabric_tb;
       coprocessor[e].hold_until    = 0;
     end
     forever begin
-      bit busy = !model.idle();
-      for (int i = 0; i < ENGINE_COUNT; i++) busy |= engine[i].busy();
-      for (int e = 0; e < 2; e++) busy |= coprocessor[e].pending() != 0;
-      if (!busy) break;
+      if (fabric_idle()) break;
       wait_cycles(1);
       if (++waited > limit_cycles) begin
         report_error($sformatf("fabric not drained %0d cycles after the engines stopped", limit_cycles));
@@ -473,8 +477,26 @@ module rsf_fabric_tb;
   // Workload: every cluster one request in four cycles, alternating ends. A pattern gives each
   // cluster's cycle of the four and the end of its first request, the coprocessors' latency, the
   // generation, and where the first offers fall in the fairness pointer's period after reset.
+  // After earlier traffic from the same reset a pattern starts later by a multiple of the
+  // pointer period, which keeps every phase count and beat where the pattern has them from reset.
   localparam int POINTER_PERIOD = 40;
 
+  // Earlier traffic, in cycles after reset: offers every four cycles from `offers_from` to `offers_to`,
+  // with one coprocessor's cop_req_ready low for `stall_cycles` from `stall_from`
+  typedef struct {
+    bit         active;
+    int         offset [ENGINE_COUNT];
+    logic [3:0] first [ENGINE_COUNT];
+    int         latency;
+    int         offers_from;
+    int         offers_to;
+    int         stall_side;
+    int         stall_from;
+    int         stall_cycles;
+    bit         drain;
+  } earlier_t;
+
+  // A pattern is counted over `parts` windows in a row, each judged alone and all together
   typedef struct {
     string      name;
     int         offset [ENGINE_COUNT];
@@ -482,6 +504,9 @@ module rsf_fabric_tb;
     int         latency;
     int         start;
     int         generation;
+    int         parts;
+    int         shift;
+    earlier_t   earlier;
   } pattern_t;
 
   typedef struct {
@@ -490,50 +515,128 @@ module rsf_fabric_tb;
     int     answers [2];
   } backlog_t;
 
-  function automatic string replay_text(pattern_t pattern, int offer_period, int warm_up, int window);
+  // Transfers so far and the backlogs, at a window's edge
+  typedef struct {
+    longint   delivered;
+    longint   responses;
+    longint   accepted;
+    longint   idle [2];
+    longint   blocked [2];
+    backlog_t backlog;
+  } tally_t;
+
+  function automatic string clusters_text(string prefix, int offset [ENGINE_COUNT],
+                                          logic [3:0] first [ENGINE_COUNT]);
     string offsets = "";
     string firsts  = "";
-    string text;
     for (int i = 0; i < ENGINE_COUNT; i++) begin
-      offsets = {offsets, $sformatf("%0d", pattern.offset[i])};
-      firsts  = {firsts, pattern.first[i] == NODE_EAST ? "E" : "W"};
+      offsets = {offsets, $sformatf("%0d", offset[i])};
+      firsts  = {firsts, first[i] == NODE_EAST ? "E" : "W"};
     end
-    text = $sformatf("+offsets=%s +firsts=%s +latency=%0d +start=%0d +generation=%0d +warm_up=%0d +window=%0d",
-                     offsets, firsts, pattern.latency, pattern.start, pattern.generation, warm_up, window);
+    return $sformatf("+%soffsets=%s +%sfirsts=%s", prefix, offsets, prefix, firsts);
+  endfunction
+
+  function automatic string replay_text(pattern_t pattern, int offer_period, int warm_up, int window);
+    earlier_t earlier = pattern.earlier;
+    string    text;
+    text = $sformatf("%s +latency=%0d +start=%0d +generation=%0d +warm_up=%0d +window=%0d",
+                     clusters_text("", pattern.offset, pattern.first), pattern.latency, pattern.start,
+                     pattern.generation, warm_up, window);
     if (offer_period != 4) text = {text, $sformatf(" +offer_period=%0d", offer_period)};
+    if (pattern.parts != 1) text = {text, $sformatf(" +parts=%0d", pattern.parts)};
+    if (pattern.shift != 0) text = {text, $sformatf(" +shift=%0d", pattern.shift)};
+    if (earlier.active)
+      text = {text, $sformatf(" %s +early_latency=%0d +early_from=%0d +early_to=%0d +stall_end=%s +stall_from=%0d +stall_cycles=%0d +early_drain=%0d",
+                              clusters_text("early_", earlier.offset, earlier.first), earlier.latency,
+                              earlier.offers_from, earlier.offers_to, earlier.stall_side == EAST ? "E" : "W",
+                              earlier.stall_from, earlier.stall_cycles, earlier.drain)};
     return text;
   endfunction
 
-  // A pattern from the command line; all of it but the generation must be given
+  function automatic bit parse_clusters(string offsets, string firsts, output int offset [ENGINE_COUNT],
+                                        output logic [3:0] first [ENGINE_COUNT]);
+    bit good = offsets.len() == ENGINE_COUNT && firsts.len() == ENGINE_COUNT;
+    for (int i = 0; good && i < ENGINE_COUNT; i++) begin
+      byte digit  = offsets[i];
+      byte letter = firsts[i];
+      good &= digit >= "0" && digit <= "3" && (letter == "E" || letter == "W");
+      offset[i] = digit - "0";
+      first[i]  = letter == "E" ? NODE_EAST : NODE_WEST;
+    end
+    return good;
+  endfunction
+
+  // A pattern from the command line; all of it but the generation, parts and shift must be given,
+  // and earlier traffic, if any, in full
   function automatic bit replay_pattern(output pattern_t pattern, output bit given);
-    string offsets = "";
-    string firsts  = "";
-    int    found;
-    bit    good;
+    string    offsets       = "";
+    string    firsts        = "";
+    string    early_offsets = "";
+    string    early_firsts  = "";
+    string    stall_end     = "";
+    int       early_drain   = -1;
+    earlier_t earlier;
+    int       found;
+    int       early_found;
+    bit       good;
 
     pattern.name       = "replay";
     pattern.latency    = -1;
     pattern.start      = -1;
     pattern.generation = 1;
+    pattern.parts      = 1;
+    pattern.shift      = 0;
     found = $value$plusargs("offsets=%s", offsets) + $value$plusargs("firsts=%s", firsts) +
             $value$plusargs("latency=%d", pattern.latency) + $value$plusargs("start=%d", pattern.start);
     void'($value$plusargs("generation=%d", pattern.generation));
-    given = found != 0;
+
+    earlier.active       = 0;
+    earlier.latency      = -1;
+    earlier.offers_from  = -1;
+    earlier.offers_to    = -1;
+    earlier.stall_from   = -1;
+    earlier.stall_cycles = -1;
+    early_found = $value$plusargs("early_offsets=%s", early_offsets) +
+                  $value$plusargs("early_firsts=%s", early_firsts) +
+                  $value$plusargs("early_latency=%d", earlier.latency) +
+                  $value$plusargs("early_from=%d", earlier.offers_from) +
+                  $value$plusargs("early_to=%d", earlier.offers_to) +
+                  $value$plusargs("stall_end=%s", stall_end) +
+                  $value$plusargs("stall_from=%d", earlier.stall_from) +
+                  $value$plusargs("stall_cycles=%d", earlier.stall_cycles) +
+                  $value$plusargs("early_drain=%d", early_drain);
+    pattern.earlier = earlier;
+    given = found != 0 || early_found != 0 || $test$plusargs("parts=") || $test$plusargs("shift=");
     if (!given) return 1;
 
-    good = found == 4 && offsets.len() == ENGINE_COUNT && firsts.len() == ENGINE_COUNT &&
+    void'($value$plusargs("parts=%d", pattern.parts));
+    void'($value$plusargs("shift=%d", pattern.shift));
+    good = found == 4 && parse_clusters(offsets, firsts, pattern.offset, pattern.first) &&
            pattern.latency >= 0 && pattern.start >= 0 && pattern.start < POINTER_PERIOD &&
-           pattern.generation >= 0 && pattern.generation <= 3;
-    for (int i = 0; good && i < ENGINE_COUNT; i++) begin
-      byte digit  = offsets[i];
-      byte letter = firsts[i];
-      good &= digit >= "0" && digit <= "3" && (letter == "E" || letter == "W");
-      pattern.offset[i] = digit - "0";
-      pattern.first[i]  = letter == "E" ? NODE_EAST : NODE_WEST;
+           pattern.generation >= 0 && pattern.generation <= 3 && pattern.parts >= 1 &&
+           pattern.shift >= 0 && pattern.shift % POINTER_PERIOD == 0;
+    if (!good) begin
+      report_error($sformatf("workload replay needs +offsets (8 digits 0 to 3), +firsts (8 letters E or W), +latency and +start (0 to %0d), and +generation (0 to 3), +parts (1 or more) and +shift (a multiple of %0d) if given, got \"%s\", \"%s\", %0d, %0d, %0d, %0d and %0d",
+                             POINTER_PERIOD - 1, POINTER_PERIOD, offsets, firsts, pattern.latency, pattern.start,
+                             pattern.generation, pattern.parts, pattern.shift));
+      return 0;
     end
+    if (early_found == 0) return 1;
+
+    // The earlier offers must end before the pattern's are set up
+    earlier.active     = 1;
+    earlier.stall_side = stall_end == "E" ? EAST : WEST;
+    earlier.drain      = early_drain == 1;
+    good = early_found == 9 && parse_clusters(early_offsets, early_firsts, earlier.offset, earlier.first) &&
+           earlier.latency >= 0 && earlier.offers_from >= 0 && earlier.offers_to >= earlier.offers_from &&
+           (stall_end == "E" || stall_end == "W") && earlier.stall_from >= 0 && earlier.stall_cycles >= 0 &&
+           (early_drain == 0 || early_drain == 1) &&
+           POINTER_PERIOD + pattern.start + pattern.shift >= earlier.offers_to + 2;
     if (!good)
-      report_error($sformatf("workload replay needs +offsets (8 digits 0 to 3), +firsts (8 letters E or W), +latency and +start (0 to %0d), and +generation (0 to 3) if given, got \"%s\", \"%s\", %0d, %0d and %0d",
-                             POINTER_PERIOD - 1, offsets, firsts, pattern.latency, pattern.start, pattern.generation));
+      report_error($sformatf("earlier traffic needs +early_offsets, +early_firsts, +early_latency, +early_from, +early_to (at least +early_from and at most 2 cycles before the pattern's first offer), +stall_end (E or W), +stall_from, +stall_cycles and +early_drain (0 or 1), got \"%s\", \"%s\", %0d, %0d, %0d, \"%s\", %0d, %0d and %0d",
+                             early_offsets, early_firsts, earlier.latency, earlier.offers_from, earlier.offers_to,
+                             stall_end, earlier.stall_from, earlier.stall_cycles, early_drain));
+    pattern.earlier = earlier;
     return good;
   endfunction
 
@@ -581,33 +684,110 @@ module rsf_fabric_tb;
     return grown;
   endfunction
 
+  function automatic tally_t tally_now();
+    tally_t now;
+    now.delivered = port_checker.delivered_total;
+    now.responses = port_checker.responses_total;
+    now.accepted  = port_checker.requests_total;
+    for (int e = 0; e < 2; e++) begin
+      now.idle[e]    = port_checker.request_port_idle[e];
+      now.blocked[e] = port_checker.response_port_blocked[e];
+    end
+    now.backlog = backlog_now();
+    return now;
+  endfunction
+
+  // One window's line and its own verdict. A whole window also fails when one of its parts does,
+  // which has already reported its error.
+  function automatic bit judge_window(int number, string name, string part, tally_t at_start, tally_t at_end,
+                                      int cycles, longint first_cycle, string replay, int parts_failed,
+                                      output real requests_per_cycle, output real responses_per_cycle);
+    // Packets in flight at the window's edges, which either count may miss
+    localparam int IN_FLIGHT = 8;
+    longint requests  = at_end.delivered - at_start.delivered;
+    longint responses = at_end.responses - at_start.responses;
+    longint accepted  = at_end.accepted - at_start.accepted;
+    longint least     = 2 * cycles - IN_FLIGHT;
+    string  grown     = backlog_growth(at_start.backlog, at_end.backlog);
+    bit     met       = requests >= least && responses >= least && accepted >= least && grown == "";
+
+    requests_per_cycle  = real'(requests) / cycles;
+    responses_per_cycle = real'(responses) / cycles;
+    $display("workload pattern %0d%s %s: %0d requests (%0.4f a cycle), %0d responses (%0.4f a cycle) in cycles %0d to %0d after reset; %0d accepted at eng_req; cop_req idle %0d/%0d, cop_rsp held off %0d/%0d cycles; %s at the start, %s at the end%s",
+             number, part, met && parts_failed == 0 ? "PASS" : "FAIL", requests, requests_per_cycle, responses,
+             responses_per_cycle, first_cycle, first_cycle + cycles - 1, accepted,
+             at_end.idle[WEST] - at_start.idle[WEST], at_end.idle[EAST] - at_start.idle[EAST],
+             at_end.blocked[WEST] - at_start.blocked[WEST], at_end.blocked[EAST] - at_start.blocked[EAST],
+             backlog_text(at_start.backlog), backlog_text(at_end.backlog), replay == "" ? "" : {"; replay ", replay});
+    if (!met)
+      report_error($sformatf("workload pattern %0d%s (%s) misses the throughput rule: %0d requests at eng_req, %0d at cop_req and %0d responses in %0d cycles, at least %0d each%s",
+                             number, part, name, accepted, requests, responses, cycles, least, grown));
+    return met;
+  endfunction
+
+  // Earlier traffic between the configuration and the pattern. With `drain` the fabric must be
+  // empty when the pattern's offers are set up; without it they may meet its last packets.
+  task automatic earlier_traffic(int number, earlier_t earlier, longint cycle_zero, longint first_offer);
+    longint stall_first = cycle_zero + earlier.stall_from;
+    longint stall_end   = stall_first + earlier.stall_cycles;
+    longint settled     = cycle_zero + earlier.offers_to;
+    longint drained     = -1;
+
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = earlier.latency;
+      coprocessor[e].latency_max = earlier.latency;
+    end
+    coprocessor[earlier.stall_side].stall_from  = stall_first;
+    coprocessor[earlier.stall_side].stall_until = stall_end;
+
+    wait_cycles(int'(cycle_zero + earlier.offers_from - 2 - cycle_count));
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      engine[i].phase  = int'((cycle_zero + earlier.offers_from + earlier.offset[i]) % 4);
+      engine[i].missed = 0;
+      engine[i].start_toward(earlier.first[i]);
+      engine[i].period = 4;
+    end
+
+    // Offers fall due up to cycle `offers_to`; owed ones are still sent
+    wait_cycles(int'(cycle_zero + earlier.offers_to - 1 - cycle_count));
+    for (int i = 0; i < ENGINE_COUNT; i++) engine[i].period = 0;
+
+    if (stall_end > settled) settled = stall_end;
+    while (cycle_count < first_offer - 2) begin
+      wait_cycles(1);
+      if (drained < 0 && cycle_count >= settled && fabric_idle()) drained = cycle_count;
+    end
+    $display("workload pattern %0d: earlier traffic offered in cycles %0d to %0d, cop_%s_req_ready low in cycles %0d to %0d, %s",
+             number, earlier.offers_from, earlier.offers_to, earlier.stall_side == EAST ? "e" : "w", earlier.stall_from,
+             earlier.stall_from + earlier.stall_cycles - 1,
+             drained < 0 ? "still in the fabric when the pattern starts"
+                         : $sformatf("fabric empty from cycle %0d", drained + 1 - cycle_zero));
+    if (earlier.drain && drained < 0)
+      report_error($sformatf("workload pattern %0d: earlier traffic still in the fabric in cycle %0d, when the pattern's offers are set up",
+                             number, first_offer - 2 - cycle_zero));
+  endtask
+
   task automatic workload_pattern(int number, pattern_t pattern, int offer_period, int warm_up, int window,
                                   output longint window_first, output real requests_per_cycle,
                                   output real responses_per_cycle);
-    // Packets in flight at the window's edges, which either count may miss
-    localparam int IN_FLIGHT = 8;
     // The enable packet for the east end crosses ten lane registers after its transfer, and the
     // rings must be idle before the first offers
     localparam int ENABLE_TRAVEL = 16;
     string    replay = replay_text(pattern, offer_period, warm_up, window);
     longint   cycle_zero;
     longint   first_offer;
-    longint   requests;
-    longint   responses;
-    longint   accepted;
-    longint   idle_before [2];
-    longint   blocked_before [2];
-    backlog_t at_start;
-    backlog_t at_end;
-    string    grown;
-    bit       met;
+    longint   first_traffic;
+    tally_t   edges [$];
+    int       parts_failed = 0;
+    real      part_requests;
+    real      part_responses;
 
     requests_per_cycle  = 0.0;
     responses_per_cycle = 0.0;
     window_first        = 0;
 
     // The watchdog moves with each pattern, so a pattern that hangs still ends the run
-    watchdog_cycles = cycle_count + 3 * POINTER_PERIOD + warm_up + window + 8000;
+    watchdog_cycles = cycle_count + 3 * POINTER_PERIOD + pattern.shift + warm_up + pattern.parts * window + 8000;
     default_agents();
     for (int e = 0; e < 2; e++) begin
       coprocessor[e].latency_min = pattern.latency;
@@ -619,16 +799,22 @@ module rsf_fabric_tb;
 
     // Own reset and configuration; cycle 0 is the first after reset, with the end stations at phase 0
     reset_and_configure(12, pattern.generation);
-    cycle_zero  = port_checker.reset_end;
-    first_offer = cycle_zero + POINTER_PERIOD + pattern.start;
-    if (cycle_count + ENABLE_TRAVEL > first_offer - 2) begin
+    cycle_zero    = port_checker.reset_end;
+    first_offer   = cycle_zero + POINTER_PERIOD + pattern.start + pattern.shift;
+    first_traffic = pattern.earlier.active ? cycle_zero + pattern.earlier.offers_from : first_offer;
+    if (cycle_count + ENABLE_TRAVEL > first_traffic - 2) begin
       report_error($sformatf("workload pattern %0d: configuration ended in cycle %0d after reset, too late for first offers in cycle %0d",
-                             number, cycle_count - cycle_zero, first_offer - cycle_zero));
+                             number, cycle_count - cycle_zero, first_traffic - cycle_zero));
       return;
     end
+    if (pattern.earlier.active) earlier_traffic(number, pattern.earlier, cycle_zero, first_offer);
 
     // An offer set up after the sample of cycle c is on the port in cycle c + 2
     wait_cycles(int'(first_offer - 2 - cycle_count));
+    for (int e = 0; e < 2; e++) begin
+      coprocessor[e].latency_min = pattern.latency;
+      coprocessor[e].latency_max = pattern.latency;
+    end
     for (int i = 0; i < ENGINE_COUNT; i++) begin
       engine[i].phase  = int'((first_offer + pattern.offset[i]) % offer_period);
       engine[i].missed = 0;
@@ -636,50 +822,89 @@ module rsf_fabric_tb;
       engine[i].period = offer_period;
     end
 
-    // Window after warm-up; the counts are the transfers in its cycles
+    // Window after warm-up, in parts; the counts are the transfers in its cycles
     window_first = first_offer + warm_up;
     wait_cycles(int'(window_first - 1 - cycle_count));
-    at_start  = backlog_now();
-    requests  = port_checker.delivered_total;
-    responses = port_checker.responses_total;
-    accepted  = port_checker.requests_total;
-    for (int e = 0; e < 2; e++) begin
-      idle_before[e]    = port_checker.request_port_idle[e];
-      blocked_before[e] = port_checker.response_port_blocked[e];
+    edges.push_back(tally_now());
+    for (int part = 1; part <= pattern.parts; part++) begin
+      wait_cycles(window);
+      edges.push_back(tally_now());
+      if (pattern.parts > 1 &&
+          !judge_window(number, pattern.name, $sformatf(" part %0d of %0d", part, pattern.parts), edges[part - 1],
+                        edges[part], window, window_first + (part - 1) * window - cycle_zero, "", 0,
+                        part_requests, part_responses))
+        parts_failed++;
     end
-    wait_cycles(window);
-    at_end    = backlog_now();
-    requests  = port_checker.delivered_total - requests;
-    responses = port_checker.responses_total - responses;
-    accepted  = port_checker.requests_total - accepted;
-
-    requests_per_cycle  = real'(requests) / window;
-    responses_per_cycle = real'(responses) / window;
-    grown = backlog_growth(at_start, at_end);
-    met   = requests >= 2 * window - IN_FLIGHT && responses >= 2 * window - IN_FLIGHT && grown == "";
-    $display("workload pattern %0d %s: %0d requests (%0.4f a cycle), %0d responses (%0.4f a cycle) in cycles %0d to %0d after reset; %0d accepted at eng_req; cop_req idle %0d/%0d, cop_rsp held off %0d/%0d cycles; %s at the start, %s at the end; replay %s",
-             number, met ? "PASS" : "FAIL", requests, requests_per_cycle, responses, responses_per_cycle,
-             window_first - cycle_zero, window_first + window - 1 - cycle_zero, accepted,
-             port_checker.request_port_idle[WEST] - idle_before[WEST],
-             port_checker.request_port_idle[EAST] - idle_before[EAST],
-             port_checker.response_port_blocked[WEST] - blocked_before[WEST],
-             port_checker.response_port_blocked[EAST] - blocked_before[EAST], backlog_text(at_start),
-             backlog_text(at_end), replay);
-    if (!met)
-      report_error($sformatf("workload pattern %0d (%s) misses the throughput rule: %0d requests and %0d responses in %0d cycles, at least %0d each%s",
-                             number, pattern.name, requests, responses, window, 2 * window - IN_FLIGHT, grown));
+    void'(judge_window(number, pattern.name, "", edges[0], edges[pattern.parts], pattern.parts * window,
+                       window_first - cycle_zero, replay, parts_failed, requests_per_cycle, responses_per_cycle));
     drain();
   endtask
 
   function automatic pattern_t pattern_b();
     pattern_t pattern;
-    pattern.name       = "B";
-    pattern.latency    = 13;
-    pattern.start      = 21;
-    pattern.generation = 3;
-    pattern.offset     = '{2, 3, 3, 2, 1, 1, 0, 3};
-    pattern.first      = '{NODE_WEST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST};
+    pattern.name           = "B";
+    pattern.latency        = 13;
+    pattern.start          = 21;
+    pattern.generation     = 3;
+    pattern.parts          = 1;
+    pattern.shift          = 0;
+    pattern.earlier.active = 0;
+    pattern.offset         = '{2, 3, 3, 2, 1, 1, 0, 3};
+    pattern.first          = '{NODE_WEST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST, NODE_WEST};
     return pattern;
+  endfunction
+
+  // A pattern again after earlier traffic from its reset: every cluster offers in the cycles that
+  // are multiples of four from 64, west first, latency 4, and one coprocessor is not ready for 30
+  // cycles just after the last offers. The fabric drains before the pattern, which starts 280
+  // cycles later than from reset and is counted over three windows.
+  function automatic pattern_t stalled_pattern(pattern_t pattern, int side);
+    pattern.name                 = side == WEST ? "W, A after a west stall" : "E, A after an east stall";
+    pattern.parts                = 3;
+    pattern.shift                = 280;
+    pattern.earlier.active       = 1;
+    pattern.earlier.latency      = 4;
+    pattern.earlier.offers_from         = 64;
+    pattern.earlier.offers_to        = side == WEST ? 264 : 260;
+    pattern.earlier.stall_side   = side;
+    pattern.earlier.stall_from   = side == WEST ? 267 : 262;
+    pattern.earlier.stall_cycles = 30;
+    pattern.earlier.drain        = 1;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      pattern.earlier.offset[i] = 0;
+      pattern.earlier.first[i]  = NODE_WEST;
+    end
+    return pattern;
+  endfunction
+
+  // Earlier traffic for a random pattern: some hundreds of cycles of offers with a 30-cycle stall
+  // of either coprocessor inside them. Half the patterns wait until it has drained, the others
+  // start right after its last offers while its backlog is still on the rings.
+  function automatic earlier_t random_earlier(int start, output int shift);
+    // Room for the stalled requests to drain at the slowest latency
+    localparam int DRAIN_ALLOWANCE = 240;
+    earlier_t earlier;
+    int       begins;
+
+    earlier.active = 1;
+    for (int i = 0; i < ENGINE_COUNT; i++) begin
+      earlier.offset[i] = $urandom_range(3);
+      earlier.first[i]  = $urandom_range(1) ? NODE_EAST : NODE_WEST;
+    end
+    earlier.latency      = $urandom_range(47);
+    earlier.offers_from         = 64 + $urandom_range(POINTER_PERIOD - 1);
+    earlier.offers_to        = earlier.offers_from + $urandom_range(800, 100);
+    earlier.stall_side   = $urandom_range(1) ? EAST : WEST;
+    earlier.stall_from   = $urandom_range(earlier.offers_to, earlier.offers_from);
+    earlier.stall_cycles = 30;
+    earlier.drain        = $urandom_range(1);
+
+    // Earliest first offer, rounded up to the pattern's own point of the pointer period
+    begins = earlier.offers_to + 2;
+    if (earlier.drain) begins = (earlier.offers_to > earlier.stall_from + earlier.stall_cycles ? earlier.offers_to :
+                                 earlier.stall_from + earlier.stall_cycles) + DRAIN_ALLOWANCE;
+    shift = POINTER_PERIOD * ((begins - start - 1) / POINTER_PERIOD);
+    return earlier;
   endfunction
 
   task automatic test_workload();
@@ -691,9 +916,11 @@ module rsf_fabric_tb;
     int       window          = 16000;
     int       offer_period    = 4;
     int       single_pattern  = 0;
+    bit       with_earlier    = 0;
     bit       replay;
     pattern_t patterns [$];
     pattern_t pattern;
+    pattern_t pattern_a;
     int       patterns_run = 0;
     real      worst_requests  = 1.0e9;
     real      worst_responses = 1.0e9;
@@ -704,13 +931,17 @@ module rsf_fabric_tb;
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("offer_period=%d", offer_period));
     void'($value$plusargs("pattern=%d", single_pattern));
+    void'($value$plusargs("random_earlier=%d", with_earlier));
     if (!replay_pattern(pattern, replay)) return;
 
     if (replay) patterns.push_back(pattern);
     else begin
       // Fixed patterns; the first three keep the point of the pointer period they always started at
-      pattern.generation = 1;
-      pattern.start      = 26;
+      pattern.generation     = 1;
+      pattern.start          = 26;
+      pattern.parts          = 1;
+      pattern.shift          = 0;
+      pattern.earlier.active = 0;
 
       // The engines' own phases and ends, with the coprocessors' default latency
       pattern.name    = "default";
@@ -741,6 +972,7 @@ module rsf_fabric_tb;
       pattern.offset     = '{0, 0, 1, 0, 1, 0, 3, 1};
       pattern.first      = '{NODE_EAST, NODE_WEST, NODE_WEST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_EAST, NODE_EAST};
       patterns.push_back(pattern);
+      pattern_a = pattern;
 
       pattern = pattern_b();
       patterns.push_back(pattern);
@@ -751,6 +983,9 @@ module rsf_fabric_tb;
       pattern.offset     = '{3, 1, 0, 0, 2, 0, 3, 2};
       pattern.first      = '{NODE_WEST, NODE_WEST, NODE_EAST, NODE_EAST, NODE_EAST, NODE_WEST, NODE_EAST, NODE_EAST};
       patterns.push_back(pattern);
+
+      patterns.push_back(stalled_pattern(pattern_a, WEST));
+      patterns.push_back(stalled_pattern(pattern_a, EAST));
       if (fixed_patterns == 0) patterns.delete();
 
       // Drawn before any traffic, so that the patterns do not depend on the fabric's timing
@@ -763,6 +998,7 @@ module rsf_fabric_tb;
         end
         pattern.latency = $urandom_range(47);
         pattern.start   = $urandom_range(POINTER_PERIOD - 1);
+        if (with_earlier) pattern.earlier = random_earlier(pattern.start, pattern.shift);
         patterns.push_back(pattern);
       end
     end
