@@ -67,16 +67,19 @@ sim: $(SIM_BINARY)
 sim-one: $(SIM_BINARY)
 	./$(SIM_BINARY) +test=$(SIM_TEST) $(SIM_ARGS) +period_ns=$(SIM_PERIOD)
 
-# Random workload patterns over many seeds; fails on any failing pattern and on any run that
+# Random workload patterns over many seeds, each after earlier traffic with a coprocessor stall
+# (SWEEP_FROM_RESET=1 plays them from reset); fails on any failing pattern and on any run that
 # crashes, times out or prints fewer results than it was asked for
-SWEEP_JOBS     ?= 8
-SWEEP_PATTERNS ?= 512
-SWEEP_PER_RUN  ?= 8
-SWEEP_SEED     ?= 1001
+SWEEP_JOBS       ?= 8
+SWEEP_PATTERNS   ?= 4096
+SWEEP_PER_RUN    ?= 8
+SWEEP_SEED       ?= 1001
+SWEEP_FROM_RESET ?= 0
 
 sim-sweep: $(SIM_BINARY)
 	$(PYTHON) tb/workload_sweep.py $(SIM_BINARY) --patterns $(SWEEP_PATTERNS) --per-run $(SWEEP_PER_RUN) \
-	  --jobs $(SWEEP_JOBS) --first-seed $(SWEEP_SEED) --period $(SIM_PERIOD) --logs $(SIM_DIR)/sweep
+	  --jobs $(SWEEP_JOBS) --first-seed $(SWEEP_SEED) --period $(SIM_PERIOD) --logs $(SIM_DIR)/sweep \
+	  --tags $(SIM_TAGS) $(if $(filter 1,$(SWEEP_FROM_RESET)),--from-reset)
 
 sim-tags64:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sim SIM_TAGS=64

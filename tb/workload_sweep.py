@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Random workload patterns over many seeds of the fabric bench, in parallel runs
+# Random workload patterns over many seeds of the fabric bench, in parallel runs, each pattern
+# after earlier traffic with a coprocessor stall unless --from-reset is given
 
 import argparse
 import concurrent.futures
@@ -13,9 +14,9 @@ RESULT = re.compile(r"^workload pattern (\d+) (PASS|FAIL): (\d+) requests \(([\d
 HEADER = re.compile(r"^workload pattern (\d+), (.*?): (\+offsets=.*)$")
 
 
-def run_seed(binary, seed, count, period, timeout, log):
+def run_seed(binary, seed, count, period, earlier, timeout, log):
     command = [binary, "+test=workload", "+fixed_patterns=0", f"+random_patterns={count}", f"+seed={seed}",
-               f"+period_ns={period}"]
+               f"+random_earlier={int(earlier)}", f"+period_ns={period}"]
     problem = None
     try:
         done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout)
@@ -73,6 +74,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--first-seed", type=int, default=1001)
     parser.add_argument("--period", default="0.84")
+    parser.add_argument("--from-reset", action="store_true", help="no earlier traffic before the patterns")
+    parser.add_argument("--tags", default="128", help="for the replay command only")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--logs", default="build/tb/sweep")
     options = parser.parse_args()
@@ -83,13 +86,14 @@ def main():
     if options.patterns % options.per_run:
         counts.append(options.patterns % options.per_run)
     seeds = [options.first_seed + n for n in range(len(counts))]
-    print(f"sweep: {options.patterns} random patterns in {len(seeds)} runs (seeds {seeds[0]} to {seeds[-1]}), "
-          f"{options.jobs} at a time, logs in {logs}", flush=True)
+    start = "from reset" if options.from_reset else "after earlier traffic"
+    print(f"sweep: {options.patterns} random patterns {start} in {len(seeds)} runs (seeds {seeds[0]} to "
+          f"{seeds[-1]}), {options.jobs} at a time, logs in {logs}", flush=True)
 
     results = []
     problems = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        runs = {pool.submit(run_seed, options.binary, seed, count, options.period,
+        runs = {pool.submit(run_seed, options.binary, seed, count, options.period, not options.from_reset,
                             options.timeout, logs / f"seed-{seed}.log"): (seed, count)
                 for seed, count in zip(seeds, counts)}
         for run in concurrent.futures.as_completed(runs):
@@ -111,7 +115,8 @@ def main():
               f"(seed {worst_responses['seed']}, {worst_responses['name']}): {worst_responses['replay']}")
     for result in sorted(failed, key=lambda result: result["responses_rate"]):
         print(f"FAIL seed {result['seed']} {result['name']}: {result['requests']} requests, "
-              f"{result['responses']} responses: {result['replay']}")
+              f"{result['responses']} responses: make sim-one SIM_TAGS={options.tags} SIM_TEST=workload "
+              f"SIM_ARGS='{result['replay']}'")
     for problem in problems:
         print(f"ERROR {problem}")
     if failed or problems or not results:
