@@ -34,6 +34,9 @@ package rsf_coprocessor_pkg;
     // Answers
     int     latency_min = 8;
     int     latency_max = 8;
+    // Answers due at one edge go in the order taken instead of at random, so that a pattern whose
+    // latency changes under way replays alone
+    bit     oldest_first = 0;
     int     hold_node   = -1;
     longint hold_until  = 0;
     work_t  work [$];
@@ -94,7 +97,7 @@ package rsf_coprocessor_pkg;
         if (chosen < 0 || work[i].due < work[chosen].due) begin
           chosen = i;
           ties   = 1;
-        end else if (work[i].due == work[chosen].due) begin
+        end else if (work[i].due == work[chosen].due && !oldest_first) begin
           ties++;
           if ($urandom_range(ties - 1) == 0) chosen = i;
         end

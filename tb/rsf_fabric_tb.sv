@@ -335,6 +335,7 @@ module rsf_fabric_tb;
       coprocessor[e].stall_until   = 0;
       coprocessor[e].latency_min   = 8;
       coprocessor[e].latency_max   = 8;
+      coprocessor[e].oldest_first  = 0;
       coprocessor[e].hold_node     = -1;
     end
   endtask
@@ -661,24 +662,26 @@ module rsf_fabric_tb;
 
   // A backlog fails the pattern when it ends the window above its bound or more than its slack
   // above its start: one packet for offers and answers, four requests for a station's outstanding
-  // count, whose responses may come back unevenly.
-  function automatic string backlog_growth(backlog_t at_start, backlog_t at_end);
+  // count, whose responses may come back unevenly. The bounds are left out for a pattern that
+  // started before earlier traffic had drained: the clusters offer exactly what the coprocessors
+  // can take, so a backlog carried in stays for good and only its growth is judged.
+  function automatic string backlog_growth(backlog_t at_start, backlog_t at_end, bit bounded = 1);
     localparam int OWED_BOUND        = 2;
     localparam int OUTSTANDING_BOUND = 24;
     localparam int OUTSTANDING_SLACK = 4;
     localparam int ANSWERS_BOUND     = 2;
     string grown = "";
     for (int i = 0; i < ENGINE_COUNT; i++) begin
-      if (at_end.owed[i] > OWED_BOUND || at_end.owed[i] > at_start.owed[i] + 1)
+      if ((bounded && at_end.owed[i] > OWED_BOUND) || at_end.owed[i] > at_start.owed[i] + 1)
         grown = {grown, $sformatf(", %s owes %0d offers (%0d at the start)", station_name(i), at_end.owed[i],
                                   at_start.owed[i])};
-      if (at_end.outstanding[i] > OUTSTANDING_BOUND ||
+      if ((bounded && at_end.outstanding[i] > OUTSTANDING_BOUND) ||
           at_end.outstanding[i] > at_start.outstanding[i] + OUTSTANDING_SLACK)
         grown = {grown, $sformatf(", %s has %0d outstanding (%0d at the start)", station_name(i),
                                   at_end.outstanding[i], at_start.outstanding[i])};
     end
     for (int e = 0; e < 2; e++)
-      if (at_end.answers[e] > ANSWERS_BOUND || at_end.answers[e] > at_start.answers[e] + 1)
+      if ((bounded && at_end.answers[e] > ANSWERS_BOUND) || at_end.answers[e] > at_start.answers[e] + 1)
         grown = {grown, $sformatf(", %s coprocessor holds %0d answers (%0d at the start)", end_name(e),
                                   at_end.answers[e], at_start.answers[e])};
     return grown;
@@ -699,16 +702,17 @@ module rsf_fabric_tb;
 
   // One window's line and its own verdict. A whole window also fails when one of its parts does,
   // which has already reported its error.
-  function automatic bit judge_window(int number, string name, string part, tally_t at_start, tally_t at_end,
-                                      int cycles, longint first_cycle, string replay, int parts_failed,
-                                      output real requests_per_cycle, output real responses_per_cycle);
+  function automatic bit judge_window(int number, string name, string part, bit bounded, tally_t at_start,
+                                      tally_t at_end, int cycles, longint first_cycle, string replay,
+                                      int parts_failed, output real requests_per_cycle,
+                                      output real responses_per_cycle);
     // Packets in flight at the window's edges, which either count may miss
     localparam int IN_FLIGHT = 8;
     longint requests  = at_end.delivered - at_start.delivered;
     longint responses = at_end.responses - at_start.responses;
     longint accepted  = at_end.accepted - at_start.accepted;
     longint least     = 2 * cycles - IN_FLIGHT;
-    string  grown     = backlog_growth(at_start.backlog, at_end.backlog);
+    string  grown     = backlog_growth(at_start.backlog, at_end.backlog, bounded);
     bit     met       = requests >= least && responses >= least && accepted >= least && grown == "";
 
     requests_per_cycle  = real'(requests) / cycles;
@@ -758,8 +762,8 @@ module rsf_fabric_tb;
       if (drained < 0 && cycle_count >= settled && fabric_idle()) drained = cycle_count;
     end
     $display("workload pattern %0d: earlier traffic offered in cycles %0d to %0d, cop_%s_req_ready low in cycles %0d to %0d, %s",
-             number, earlier.offers_from, earlier.offers_to, earlier.stall_side == EAST ? "e" : "w", earlier.stall_from,
-             earlier.stall_from + earlier.stall_cycles - 1,
+             number, earlier.offers_from, earlier.offers_to, earlier.stall_side == EAST ? "e" : "w",
+             earlier.stall_from, earlier.stall_from + earlier.stall_cycles - 1,
              drained < 0 ? "still in the fabric when the pattern starts"
                          : $sformatf("fabric empty from cycle %0d", drained + 1 - cycle_zero));
     if (earlier.drain && drained < 0)
@@ -777,6 +781,7 @@ module rsf_fabric_tb;
     longint   cycle_zero;
     longint   first_offer;
     longint   first_traffic;
+    bit       bounded = !pattern.earlier.active || pattern.earlier.drain;
     tally_t   edges [$];
     int       parts_failed = 0;
     real      part_requests;
@@ -787,11 +792,13 @@ module rsf_fabric_tb;
     window_first        = 0;
 
     // The watchdog moves with each pattern, so a pattern that hangs still ends the run
-    watchdog_cycles = cycle_count + 3 * POINTER_PERIOD + pattern.shift + warm_up + pattern.parts * window + 8000;
+    watchdog_cycles = cycle_count + 3 * POINTER_PERIOD + pattern.shift + warm_up + pattern.parts * window +
+                      8000;
     default_agents();
     for (int e = 0; e < 2; e++) begin
-      coprocessor[e].latency_min = pattern.latency;
-      coprocessor[e].latency_max = pattern.latency;
+      coprocessor[e].latency_min  = pattern.latency;
+      coprocessor[e].latency_max  = pattern.latency;
+      coprocessor[e].oldest_first = 1;
       // A failed drain leaves answers that would come back under the same generation
       coprocessor[e].work.delete();
     end
@@ -830,12 +837,12 @@ module rsf_fabric_tb;
       wait_cycles(window);
       edges.push_back(tally_now());
       if (pattern.parts > 1 &&
-          !judge_window(number, pattern.name, $sformatf(" part %0d of %0d", part, pattern.parts), edges[part - 1],
-                        edges[part], window, window_first + (part - 1) * window - cycle_zero, "", 0,
-                        part_requests, part_responses))
+          !judge_window(number, pattern.name, $sformatf(" part %0d of %0d", part, pattern.parts), bounded,
+                        edges[part - 1], edges[part], window, window_first + (part - 1) * window - cycle_zero,
+                        "", 0, part_requests, part_responses))
         parts_failed++;
     end
-    void'(judge_window(number, pattern.name, "", edges[0], edges[pattern.parts], pattern.parts * window,
+    void'(judge_window(number, pattern.name, "", bounded, edges[0], edges[pattern.parts], pattern.parts * window,
                        window_first - cycle_zero, replay, parts_failed, requests_per_cycle, responses_per_cycle));
     drain();
   endtask
