@@ -871,8 +871,8 @@ module rsf_fabric_tb;
     pattern.shift                = 280;
     pattern.earlier.active       = 1;
     pattern.earlier.latency      = 4;
-    pattern.earlier.offers_from         = 64;
-    pattern.earlier.offers_to        = side == WEST ? 264 : 260;
+    pattern.earlier.offers_from  = 64;
+    pattern.earlier.offers_to    = side == WEST ? 264 : 260;
     pattern.earlier.stall_side   = side;
     pattern.earlier.stall_from   = side == WEST ? 267 : 262;
     pattern.earlier.stall_cycles = 30;
@@ -891,6 +891,7 @@ module rsf_fabric_tb;
     // Room for the stalled requests to drain at the slowest latency
     localparam int DRAIN_ALLOWANCE = 240;
     earlier_t earlier;
+    int       stall_end;
     int       begins;
 
     earlier.active = 1;
@@ -899,17 +900,17 @@ module rsf_fabric_tb;
       earlier.first[i]  = $urandom_range(1) ? NODE_EAST : NODE_WEST;
     end
     earlier.latency      = $urandom_range(47);
-    earlier.offers_from         = 64 + $urandom_range(POINTER_PERIOD - 1);
-    earlier.offers_to        = earlier.offers_from + $urandom_range(800, 100);
+    earlier.offers_from  = 64 + $urandom_range(POINTER_PERIOD - 1);
+    earlier.offers_to    = earlier.offers_from + $urandom_range(800, 100);
     earlier.stall_side   = $urandom_range(1) ? EAST : WEST;
     earlier.stall_from   = $urandom_range(earlier.offers_to, earlier.offers_from);
     earlier.stall_cycles = 30;
     earlier.drain        = $urandom_range(1);
 
     // Earliest first offer, rounded up to the pattern's own point of the pointer period
-    begins = earlier.offers_to + 2;
-    if (earlier.drain) begins = (earlier.offers_to > earlier.stall_from + earlier.stall_cycles ? earlier.offers_to :
-                                 earlier.stall_from + earlier.stall_cycles) + DRAIN_ALLOWANCE;
+    stall_end = earlier.stall_from + earlier.stall_cycles;
+    begins    = earlier.offers_to + 2;
+    if (earlier.drain) begins = (stall_end > earlier.offers_to ? stall_end : earlier.offers_to) + DRAIN_ALLOWANCE;
     shift = POINTER_PERIOD * ((begins - start - 1) / POINTER_PERIOD);
     return earlier;
   endfunction
