@@ -4,12 +4,12 @@
 // only after the other end's queue was full when the slot passed it, ten cycles earlier; with
 // another table a request that takes the long way is recorded as well. The beat (cycle count
 // modulo 8, two offer periods of a cluster) at which the other end turned it away is recorded
-// per ring, at most two beats a ring and never two adjacent ones. From then on, every slot that
-// leaves this end on that ring and reaches the other end at a recorded beat leaves as a
-// response-only slot, unless it carries a request or a reservation, so the stations between the
-// ends put those requests into the next general slot instead. The other end sets such a slot
-// back to general as it passes. A slot beside one of the two fixed response-only slots is never
-// closed, so a request still waits at most one cycle for a general slot.
+// per ring, at most two beats a ring and never two adjacent ones. Every slot that leaves this end
+// on that ring and reaches the other end at a recorded beat leaves as a response-only slot,
+// unless it carries a request or a reservation, so the stations between the ends put those
+// requests into the next general slot instead. Records follow the traffic: all of them are
+// cleared once no request has passed this end for 16 cycles, and a ring's records are replaced
+// by the new beat when four requests running could not be recorded.
 module rsf_end_shaping (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,13 +17,15 @@ module rsf_end_shaping (
   input  logic [4:0] phase,
   input  logic       far_cw,
   input  logic       far_ccw,
+  input  logic       request_seen,
 
   output logic       fixed,
   output logic       close_cw,
   output logic       close_ccw
 );
 
-  localparam int BEAT_LIMIT = 2;
+  localparam int BEAT_LIMIT    = 2;
+  localparam int BLOCKED_LIMIT = 4;
 
   logic [2:0] beat;
   logic [2:0] beat_seen;
@@ -31,6 +33,8 @@ module rsf_end_shaping (
   logic       beside_fixed;
   logic [7:0] closed [2];
   logic [1:0] far;
+  logic [3:0] quiet;
+  logic       traffic_gone;
 
   // The slot in the input register was at the other end's input register ten cycles ago, and
   // it reaches it again ten cycles on; 10 is 2 modulo 8
@@ -44,15 +48,38 @@ module rsf_end_shaping (
 
   assign far = {far_ccw, far_cw};
 
+  // Idle rings
+  // At full load a request passes an end in nearly every cycle, so 16 cycles without one mean
+  // that the traffic the records were made for has stopped.
+  assign traffic_gone = &quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || request_seen) begin
+      quiet <= 4'd0;
+    end else if (!traffic_gone) begin
+      quiet <= quiet + 4'd1;
+    end
+  end
+
+  // Records
   for (genvar r = 0; r < 2; r++) begin : g_ring
-    logic record;
+    logic       record;
+    logic       blocked;
+    logic [1:0] blocked_count;
 
     assign record = far[r] && $countones(closed[r]) < BEAT_LIMIT
                  && !closed[r][3'(beat_seen + 3'd1)] && !closed[r][3'(beat_seen - 3'd1)];
+    assign blocked = far[r] && !record && !closed[r][beat_seen];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        closed[r] <= 8'd0;
+      if (!rst_n || traffic_gone) begin
+        closed[r]     <= 8'd0;
+        blocked_count <= 2'd0;
+      end else if (blocked && blocked_count == 2'(BLOCKED_LIMIT - 1)) begin
+        closed[r]     <= 8'd1 << beat_seen;
+        blocked_count <= 2'd0;
+      end else if (blocked) begin
+        blocked_count <= blocked_count + 2'd1;
       end else if (record) begin
         closed[r][beat_seen] <= 1'b1;
       end

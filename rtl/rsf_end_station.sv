@@ -174,14 +174,15 @@ module rsf_end_station #(
 
   // Arrival shaping toward the other end
   rsf_end_shaping u_shaping (
-    .clk       (clk),
-    .rst_n     (node_rst_n),
-    .phase     (phase),
-    .far_cw    (cw_far),
-    .far_ccw   (ccw_far),
-    .fixed     (fixed_slot),
-    .close_cw  (cw_close),
-    .close_ccw (ccw_close)
+    .clk          (clk),
+    .rst_n        (node_rst_n),
+    .phase        (phase),
+    .far_cw       (cw_far),
+    .far_ccw      (ccw_far),
+    .request_seen (cw_request || ccw_request || cw_far || ccw_far),
+    .fixed        (fixed_slot),
+    .close_cw     (cw_close),
+    .close_ccw    (ccw_close)
   );
 
   // Request queue
