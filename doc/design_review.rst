@@ -267,7 +267,11 @@ that covers it.
        1.9993 and 1.9994 requests and 1.9972, 1.9962 and 1.9989 responses a
        cycle, with the coprocessors' held answers growing, and
        ``make sim-sweep`` found about one pattern in 500 of its random draws
-       missing as well.
+       missing as well. With beats recorded until reset, a 30-cycle stall of
+       either coprocessor before pattern A (cases W and E of the workload
+       run) left records that closed slots the pattern needed open and kept
+       out the beat it needed, and the fabric gave 95,975 and 95,970 requests
+       at ``cop_req`` in 48,000 cycles, against 95,992.
      - serious
      - The five places stay. Each end station records the beats (cycle
        count modulo 8) at which the other end turned a request away, which
@@ -277,9 +281,14 @@ that covers it.
        response-only, so the stations hold those requests for the next
        general slot and the double arrivals move into the empty cycles. It
        never closes a slot beside a fixed response-only slot, so a request
-       still waits at most one cycle for a general slot. A, B and C and
-       every random pattern run then give 2.0000 requests and responses a
-       cycle or within the counting rule (``runs/rsf_fabric_arrival_shaping.rst``).
+       still waits at most one cycle for a general slot. The records follow
+       the traffic: all are cleared after 16 cycles in which no request
+       passed the end, and the fourth request on a ring that could not be
+       recorded replaces that ring's records by its own beat. A, B and C,
+       cases W and E, and every random pattern from reset then give 2.0000
+       requests and responses a cycle or within the counting rule
+       (``runs/rsf_fabric_arrival_shaping.rst``,
+       ``runs/rsf_fabric_shaping_follows_traffic.rst``).
        A fifth entry behind the head register was no repair, since the
        requirements fix four entries, and the twelve changes within five
        places probed before are in ``runs/rsf_fabric_throughput_grace.rst``.

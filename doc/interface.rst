@@ -829,8 +829,14 @@ after reset at every node; a slot that is in one end station's input register
 at beat b is in the other's ten cycles later, at beat b + 2. When a request
 whose ``dest`` is the other end is in an end station's input register at beat
 b, the end station records beat b - 2 for that ring, unless it already holds
-two beats for that ring or one adjacent to it (b - 3 or b - 1, modulo 8). The
-records are cleared only by reset. A slot that leaves an end station's output
+two beats for that ring or one adjacent to it (b - 3 or b - 1, modulo 8).
+Such a request that is neither recorded nor at a recorded beat is blocked, and
+the fourth blocked request on a ring replaces that ring's records by its own
+beat. The blocked count is cleared only by that replacement, by reset and by
+the idle clear. When no request, for either end, has been in either of the end
+station's input registers for 16 cycles, every record and both blocked counts
+are cleared, so the records always come from the traffic that is running. A
+slot that leaves an end station's output
 register carries ``cls`` = 1 if it is one of the two fixed response-only
 slots, which are in the input registers at phases 9 and 19, or if it reaches
 the other end's input register at a recorded beat of its ring, carries no

@@ -217,8 +217,7 @@ table ``0x0001`` a request for the other end reaches an end station's input
 register only after the other end turned it away, ten cycles earlier, at the
 beat two less than the present one; with another table a request that goes
 the long way is recorded as well. The end station records that beat for that
-ring, at most two beats a ring and
-never two adjacent ones, and keeps them until reset. From then on every slot
+ring, at most two beats a ring and never two adjacent ones. From then on every slot
 that it forwards on that ring and that will reach the other end at a recorded
 beat leaves as a response-only slot, unless it carries a request or a
 reservation. The stations between the ends put their requests for the other
@@ -229,8 +228,21 @@ general as it passes it on, and responses may use it meanwhile. An end station
 recognises the two fixed response-only slots by phase (they are in its input
 registers at phases 9 and 19) and keeps them response-only, and it never
 closes a slot beside one of them, so a request still waits at most one cycle
-for a general slot on an empty ring. ``rsf_end_shaping`` holds the beat
-counter and the recorded beats.
+for a general slot on an empty ring.
+
+The records must follow the traffic, since the beats that a coprocessor stall
+or an earlier pattern leaves behind close slots that the next pattern needs
+open, and can keep out the beat that it needs closed. So every record is
+cleared once no request has passed the end station for 16 cycles, which at
+full load happens only when the traffic has stopped. And a request that can
+be neither recorded nor matched to a record (two beats already held, or one
+beside it) is counted as blocked, and the fourth blocked request on a ring
+replaces that ring's records by its own beat. For example, after a stall of
+``cop_w_req_ready`` the east end may hold clockwise beats 0 and 6 when the
+traffic that follows needs beat 5; the drain clears them, and without a drain
+the fourth blocked request at beat 5 would replace them. ``rsf_end_shaping``
+holds the beat counter, the recorded beats, the blocked counts and the idle
+counter.
 
 **Slots.** A slot emptied by a take is refilled in the same cycle when a
 response or configuration packet waits for that ring, also when the take uses
@@ -950,8 +962,8 @@ Some checks apply in every cycle of every run:
        from its own reset and configuration, warms up for 2,000 cycles and is
        then counted over 16,000. The run plays the engines' default phases,
        all clusters in step, the rows offset by 0, 3, 2 and 1 cycles from n0
-       and s0 with every cluster starting west, patterns A, B and C below, and
-       six patterns drawn from ``+seed``. The counts must meet the
+       and s0 with every cluster starting west, patterns A, B and C below,
+       cases W and E below, and six patterns drawn from ``+seed``. The counts must meet the
        throughput rule of the interface specification, section "Latency and
        throughput", which the run checks with bounds on the offers an engine
        owes, the requests a station has outstanding and the answers a
@@ -966,18 +978,19 @@ Some checks apply in every cycle of every run:
        alone. Last, with threshold 1, a train of requests on one lane must not
        change the timing of the next station's requests on the other lane, so
        claims stay on the head's lane. The pass with the train and the pass
-       without it each start from a reset, at the same cycle modulo 40, since
-       only a reset clears the end stations' recorded beats.
+       without it each start from a reset, at the same cycle modulo 40, so
+       that both meet the end stations with the same recorded beats.
    * - |run-shaped-latency|
      - Pattern B of the workload run, 2,000 cycles of warm-up and 2,000
-       counted under its throughput check, so that the end stations record
-       beats and close slots, then every offer stops and the traffic drains.
-       Without a reset, every station then sends alone to its far coprocessor
-       at 40 successive start cycles (every ring phase at both of its beats),
-       and the worst latency must be at most 10 cycles, the worst case of the
-       interface specification, with at most one cycle of wait for a general
-       slot. The bench reads ports only, so no run sees slot classes; the
-       slot protocol model checks them.
+       counted under its throughput check, then every offer stops and the
+       traffic drains. Without a reset, every station then sends alone to its
+       far coprocessor at 40 successive start cycles (every ring phase at both
+       of its beats), and the worst latency must be at most 10 cycles, the
+       worst case of the interface specification. The drain clears the end
+       stations' records, so these requests meet no closed slot. No run
+       measures a request's latency past a closed slot, and the bench reads
+       ports only, so no run sees slot classes; the slot protocol model
+       checks both.
    * - |run-reset|
      - Resets in mid-traffic, with coprocessors that keep answering old work:
        five cycles low with the engines sending for 150 cycles before the end
@@ -1105,11 +1118,33 @@ setting is as in the rest of the workload run.
      - 0
 
 A latency of L cycles means that a request that transfers in cycle c is
-answered from cycle c + L + 1. ``make sim-sweep`` plays 512 patterns drawn from
-other seeds in parallel runs of the workload (``SWEEP_PATTERNS`` and
-``SWEEP_JOBS``, eight runs at a time by default). It prints the worst counts
-and the plusargs of every failing pattern, and it fails if any pattern fails or
-any run ends without all its results.
+answered from cycle c + L + 1.
+
+Cases W and E play pattern A after earlier traffic with a coprocessor stall,
+without a reset in between. After configuration every cluster offers one
+request in each cycle that is a multiple of four from cycle 64, starting west
+and alternating, with the coprocessors answering after 4 cycles. In case W the
+offers end at cycle 264 and ``cop_w_req_ready`` is low in cycles 267 to 296;
+in case E they end at cycle 260 and ``cop_e_req_ready`` is low in cycles 262 to
+291. The fabric drains (by cycle 332 and 329), and pattern A then runs 280
+cycles later than in the table, a multiple of 40, so that every counter stands
+where it stands in pattern A from reset. The cases are counted over cycles
+2,341 to 50,340, and the whole window and each of its three 16,000-cycle
+thirds must meet the throughput rule.
+
+``make sim-sweep`` plays 4,096 patterns drawn from other seeds in parallel runs
+of the workload (``SWEEP_PATTERNS`` and ``SWEEP_JOBS``, eight runs at a time by
+default). Each pattern follows earlier traffic from its own reset: random
+cluster offsets, first ends and latency, 100 to 800 cycles of offers and a
+30-cycle stall of either ``cop_req_ready`` among them. Half the patterns start
+after the fabric has drained, the other half right after the last earlier
+offer, and each starts a multiple of 40 cycles later than from reset. A
+backlog carried in at full load cannot drain, so the patterns that start
+before the drain are held to the counts and to backlog growth but not to the
+bounds from reset. ``SWEEP_FROM_RESET=1`` plays the patterns from reset
+instead. The sweep prints the worst counts and the replay of every failing
+pattern, and it fails if any pattern fails or any run ends without all its
+results.
 
 The runs print ``FIGURE requests_per_cycle X``, ``FIGURE responses_per_cycle X``
 (the worst of the workload's patterns) and ``FIGURE far_latency_cycles N``,
