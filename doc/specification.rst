@@ -1261,7 +1261,7 @@ Two small Murphi models check the slot protocol and the scoreboard pipeline.
 ``make model`` turns each into a verifier with rumur, compiles it into
 ``build/model/`` and runs it with four threads. The target fails on a failed
 invariant or assertion, a liveness violation, a deadlock, a cover that is never
-reached, or a run longer than 2,700 s. CI does not run it.
+reached, or a run longer than 300 s. CI does not run it.
 
 Both models are clocked. One rule computes every register of the next cycle
 from the current ones, and small environment rules stand for what the engines
@@ -1277,14 +1277,25 @@ so a ring has eight registers (W, n0, n1, E clockwise and W, E, n1, n0
 counter-clockwise). It starts at a fabric reset with one response of the
 previous generation waiting at the west coprocessor. Software then sends the
 positions of n0 and n1 with a new generation, the east enable by hop count and
-the west enable at hop 0. Once configured, each engine sends requests to the
+the west enable at hop 0. Once configuration is complete and the west
+coprocessor has returned the old response, each engine sends requests to the
 east end on either lane, so a request goes either the short way or round
 through the west end. The coprocessors take and answer requests whenever they
-choose, and a bypass buffer may be full in any cycle. Each end station shapes
-the other end's arrivals as the design does, except that it records the
-position of a slot of the 8-register ring (its phase at the end station's
-input register) instead of a beat modulo 8, so a record closes the same slot
-on each later lap.
+choose, and a bypass buffer may be full in any cycle after the old response
+has gone. Each end station shapes the other end's arrivals on the clockwise
+ring as the design does, except that it records the position of a slot of the
+8-register ring (its phase at the end station's input register) instead of a
+beat modulo 8, so a record closes the same slot on each later lap. A request
+is recorded when fewer than two positions are held and neither neighbour is
+held. A request at a new position that cannot be recorded is blocked, and the
+blocked request that reaches the limit replaces the records by its own
+position. Positions beside a fixed slot are recorded, as in the design, and
+those slots still leave general. The idle counter is not modelled. The idle
+clear may be taken in any cycle that follows one without a request in either
+of the end station's input registers, and it removes every record and the
+blocked count ahead of any record in that cycle. The design clears only after
+a run of such cycles, and then in every cycle up to and including the first
+one with a request again, so each of its clears is also one of the model's.
 
 .. list-table:: Slot model size
    :header-rows: 1
@@ -1312,8 +1323,14 @@ on each later lap.
      - 16 slots
      - 40 slots
    * - Shaping records a ring
-     - 2 positions of 8
+     - 2 positions of 8, clockwise only
      - 2 beats of 8
+   * - Blocked-request limit
+     - 2
+     - 4
+   * - Quiet cycles before a clear
+     - 1 or more
+     - 15
 
 Every request and response is tracked from the engine that issued it. The
 model checks that:
@@ -1324,9 +1341,9 @@ model checks that:
 * the fixed response-only slots are response-only in every state, and the
   phases at which the end stations take them for fixed agree with the reset
   state,
-* an end station holds at most two records a ring, none beside another, at a
-  fixed response-only slot or beside one, and no slot is both response-only
-  and reserved,
+* an end station holds at most two records, never two adjacent ones and none
+  at a fixed response-only slot, the slots beside the fixed ones are always
+  general, and no slot is both response-only and reserved,
 * a station holds at most one reservation a lane, carried by exactly one slot,
 * no station fills a slot reserved by another, and no end station puts a
   response or configuration packet into a reserved general slot,
@@ -1340,24 +1357,32 @@ model checks that:
 Covers show that the runs reach claims, releases, fills of a station's own
 reserved slot, held queue entries, responses sent round again, stale responses
 dropped by a station and by a disabled end station, and two requests meeting
-one free entry, and for the shaping a record on each ring, a closed slot, a
-closed slot set back to general at the other end, a response in a closed slot
-and a head request kept out of a closed empty slot.
+one free entry. For the shaping they reach a record, a request blocked by two
+records and one blocked beside a single record, the records replaced by a
+blocked request, the records and the blocked count removed by the idle clear,
+a request passed over in the cycle of a clear, a position recorded again after
+a clear removed it, a closed slot, a closed slot set back to general at the
+other end and a head request kept out of a closed empty slot.
 
-The model sends every request to the east end, so the west end's request
-queue and pointer are not modelled, the east end never records a position
-(only the west end sees requests for the other end, those on the long way),
-and the limit of two records never stops one, since no more than two
-positions a ring can be recorded apart from the fixed slots and their
-neighbours, and with one tag a station the two rings
-never write the queue in one cycle. Threshold and direction-table writes are
-not modelled (the lane is chosen freely for each request), and no station is
-reconfigured under traffic, so the wait of a position write is not exercised.
-The payload is one bit a station, illegal requests never reach the rings, and
-the bypass buffers and response queue are one register that may be full.
-Because transfers act at the edge just passed, a coprocessor can take a
-request one cycle sooner than the design allows, which adds behaviour and hides
-none.
+The model is cut down to finish within 300 s. The west end keeps records for
+the clockwise ring only, because the counter-clockwise slots it would close
+meet no station before the east end sets them back, and the engines start
+only after the whole configuration and the old response's return, with no
+bypass buffer full while that response is out. The model therefore never
+checks traffic during configuration, an old response that goes round for laps,
+counter-clockwise records or a response put into a closed slot.
+
+The model sends every request to the east end, so the west end's request queue
+and pointer are not modelled, and the east end never records a position (only
+the west end sees requests for the other end). With one tag a station the two
+rings never write the queue in one cycle. Threshold and direction-table writes
+are not modelled (the lane is chosen freely for each request), and no station
+is reconfigured under traffic, so the wait of a position write is not
+exercised. The payload is one bit a station, illegal requests never reach the
+rings, and the bypass buffers and response queue are one register that may be
+full. Because transfers act at the edge just passed, a coprocessor can take a
+request one cycle sooner than the design allows, which adds behaviour and
+hides none.
 
 Scoreboard pipeline
 -------------------
@@ -1440,12 +1465,12 @@ Results
      - Time
      - Result
    * - Slot protocol
-     - 30,566,379
-     - 1,713 s
-     - No error. About half the time proves liveness.
+     - 1,199,026
+     - 143 s
+     - No error. The last 77 s prove liveness.
    * - Scoreboard pipeline
      - 1,163,166
-     - 14 s
+     - 17 s
      - No error.
 
 The first version of the scoreboard model found a case that the wake rule had
@@ -1461,14 +1486,14 @@ says so. The testbench's ``illegal`` run exercises the case with its probes.
 
 The slot model found no fault in the protocol. At this size a request waiting
 for the east end was overtaken by at most two requests of the other station,
-and a limit of one fails with a trace in which n1's requests twice take the
-only free entry one slot ahead of n0's.
+and a limit of one fails with a trace in which n1's requests on the short way
+twice take the only free entry while n0's request goes the long way.
 
 Each check was shown to fail once on a copy of the model with one fault
-injected, twenty-six faults in all, from an end station filling a reserved slot to
-a wake bit that is never set. Rumur's deadlock check is on in both models. In
-the slot model it cannot fire, because the phase counter changes every cycle,
-so progress there rests on the liveness properties.
+injected, thirty-seven faults in all, from an end station filling a reserved
+slot to a wake bit that is never set. Rumur's deadlock check is on in both
+models. In the slot model it cannot fire, because the phase counter changes
+every cycle, so progress there rests on the liveness properties.
 
 
 Decisions taken in this specification

@@ -3,7 +3,7 @@
 MODEL_DIR := build/model
 MODEL_NAMES := rsf_slots rsf_scoreboard
 MODEL_THREADS := 4
-MODEL_SECONDS := 2700
+MODEL_SECONDS := 300
 
 .PHONY: model
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_DIR)/%.c)

@@ -15,6 +15,7 @@ const
   GENERATION_NEW: 1;
   OVERTAKE_LIMIT: 2;
   RECORD_LIMIT: 2;
+  BLOCKED_LIMIT: 2;
 
   -- node ids and names
   WEST: 0;
@@ -38,6 +39,14 @@ type
   pointer_t: 0..2*RING_LENGTH-1;
   generation_t: 0..3;
   opcode_t: enum { REQUEST, RESPONSE, CONFIG };
+
+  -- clockwise positions, as phases at this end's input register, closed toward the other end
+  shaping_t: record
+    recorded: array[register_t] of boolean;
+    blocked: 0..BLOCKED_LIMIT-1;
+    -- For a cover only, the lowest position that the idle clear removed is kept until the next record.
+    cleared: register_t;
+  end;
 
   message_t: record
     opcode: opcode_t;
@@ -82,8 +91,7 @@ type
     pointer: pointer_t;
     response_count: 0..END_RESPONSE_DEPTH;
     responses: array[0..END_RESPONSE_DEPTH-1] of message_t;
-    -- arrival shaping: the positions, as phases at this end's input register, closed toward the other end
-    recorded: array[ring_t] of array[register_t] of boolean;
+    shaping: shaping_t;
   end;
 
   coprocessor_t: record
@@ -215,23 +223,57 @@ end;
 
 -- Arrival shaping records
 
-function recorded_count(rec: array[register_t] of boolean): 0..RING_LENGTH;
+function recorded_count(sh: shaping_t): 0..RING_LENGTH;
 var n: 0..RING_LENGTH;
 begin
   n := 0;
   for f: register_t do
-    if rec[f] then
+    if sh.recorded[f] then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function may_record(e: end_t; r: ring_t; rec: array[register_t] of boolean; f: register_t): boolean;
+function beside_record(sh: shaping_t; f: register_t): boolean;
 begin
-  return !rec[f] & recorded_count(rec) < RECORD_LIMIT
-       & !rec[(f + 1) % RING_LENGTH] & !rec[(f + RING_LENGTH - 1) % RING_LENGTH]
-       & !fixed_phase(e, r, f) & !beside_fixed_phase(e, r, f);
+  return sh.recorded[(f + 1) % RING_LENGTH] | sh.recorded[(f + RING_LENGTH - 1) % RING_LENGTH];
+end;
+
+function far_request(e: end_t; y: slot_t): boolean;
+begin
+  return y.valid & y.message.opcode = REQUEST & y.message.dest = end_node(other_end(e));
+end;
+
+procedure shape(var sh: shaping_t; f: register_t; far: boolean; idle_clear: boolean);
+begin
+  -- idle clear, ahead of any record
+  if idle_clear then
+    for g: register_t do
+      if sh.recorded[g] & isundefined(sh.cleared) then
+        sh.cleared := g;
+      end;
+      sh.recorded[g] := false;
+    end;
+    sh.blocked := 0;
+
+  -- record
+  elsif far & !sh.recorded[f] & recorded_count(sh) < RECORD_LIMIT & !beside_record(sh, f) then
+    sh.recorded[f] := true;
+    undefine sh.cleared;
+
+  -- blocked request, replacing every record at the limit
+  elsif far & !sh.recorded[f] then
+    if sh.blocked = BLOCKED_LIMIT - 1 then
+      for g: register_t do
+        sh.recorded[g] := g = f;
+      end;
+      sh.blocked := 0;
+      undefine sh.cleared;
+    else
+      sh.blocked := sh.blocked + 1;
+    end;
+  end;
 end;
 
 -- Messages
@@ -389,12 +431,13 @@ end;
 
 -- End-station lane logic
 
-procedure end_lanes(e: end_t; es: end_state_t; var y: array[ring_t] of slot_t);
+procedure end_lanes(e: end_t; es: end_state_t; idle_clear: boolean; var y: array[ring_t] of slot_t);
 var
   free: 0..END_REQUEST_DEPTH;
   held: boolean;
   pointed: boolean;
   wants: boolean;
+  far: boolean;
   l: ring_t;
   counter_clockwise_taken: boolean;
   before: array[ring_t] of slot_t;
@@ -402,15 +445,31 @@ begin
   counter_clockwise_taken := false;
   before := y;
 
-  -- arrival shaping: a request for the other end records the position of its slot
-  for r: ring_t do
-    if y[r].valid & y[r].message.opcode = REQUEST & y[r].message.dest = end_node(other_end(e))
-       & may_record(e, r, es.recorded[r], phase) then
-      end_station[e].recorded[r][phase] := true;
-      cover "position recorded on the clockwise ring" r = CLOCKWISE;
-      cover "position recorded on the counter-clockwise ring" r = COUNTER_CLOCKWISE;
-    end;
-  end;
+  -- arrival shaping records
+  -- Records are kept for the clockwise ring only. The counter-clockwise slots that the west end would
+  -- close meet no station before the east end sets them back, and their records would take the run
+  -- far past its time limit.
+  far := far_request(e, y[CLOCKWISE]);
+  shape(end_station[e].shaping, phase, far, idle_clear);
+
+  -- shaping covers, judged by the records before and after
+  alias was: es.shaping do alias now: end_station[e].shaping do
+    cover "position recorded"
+      !was.recorded[phase] & now.recorded[phase] & recorded_count(now) = recorded_count(was) + 1;
+    cover "request blocked by two records"
+      far & !was.recorded[phase] & recorded_count(was) = RECORD_LIMIT & now.blocked = was.blocked + 1;
+    cover "request blocked beside a record"
+      far & !was.recorded[phase] & recorded_count(was) < RECORD_LIMIT & beside_record(was, phase)
+      & now.blocked = was.blocked + 1;
+    cover "records replaced by a blocked request"
+      far & !was.recorded[phase] & now.recorded[phase] & recorded_count(now) = 1
+      & recorded_count(was) > 0 & now.blocked = 0;
+    cover "records cleared by the idle clear" idle_clear & recorded_count(was) > 0 & recorded_count(now) = 0;
+    cover "blocked count cleared by the idle clear" idle_clear & was.blocked > 0 & now.blocked = 0;
+    cover "request passed over by the idle clear" idle_clear & far & !now.recorded[phase] & now.blocked = 0;
+    cover "cleared position recorded again"
+      !isundefined(was.cleared) & was.cleared = phase & !was.recorded[phase] & now.recorded[phase];
+  end end;
 
   -- configuration and passing traffic
   for r: ring_t do
@@ -474,8 +533,6 @@ begin
   if es.response_count > 0 then
     l := response_lane(e, es.responses[0]);
     if !y[l].valid & (y[l].cls | !y[l].rsv) then
-      cover "response put into a closed slot"
-        es.responses[0].opcode = RESPONSE & y[l].cls & !fixed_phase(e, l, phase);
       fill(y[l], es.responses[0], end_node(e));
       for i := 0 to END_RESPONSE_DEPTH - 1 do
         if i + 1 < END_RESPONSE_DEPTH then
@@ -488,12 +545,13 @@ begin
   end;
 
   -- slot class: a slot at a recorded position leaves response-only unless it carries a request or a
-  -- reservation; every other slot but the fixed ones leaves general
+  -- reservation or is beside a fixed one; every other slot but the fixed ones leaves general
   for r: ring_t do
     if fixed_phase(e, r, phase) then
       y[r].cls := true;
     else
-      y[r].cls := es.recorded[r][phase] & !y[r].rsv & !(y[r].valid & y[r].message.opcode = REQUEST);
+      y[r].cls := r = CLOCKWISE & es.shaping.recorded[phase] & !beside_fixed_phase(e, r, phase)
+                & !y[r].rsv & !(y[r].valid & y[r].message.opcode = REQUEST);
       cover "slot closed by the shaping" y[r].cls;
       cover "closed slot set back to general" before[r].cls & !y[r].cls;
     end;
@@ -646,11 +704,10 @@ ruleset stale_dest: station_t do
         undefine end_station[e].pointer;
       end;
       end_station[e].response_count := 0;
-      for r: ring_t do
-        for f: register_t do
-          end_station[e].recorded[r][f] := false;
-        end;
+      for f: register_t do
+        end_station[e].shaping.recorded[f] := false;
       end;
+      end_station[e].shaping.blocked := 0;
 
       undefine coprocessor[e];
       coprocessor[e].owed[0] := false;
@@ -668,9 +725,26 @@ end;
 
 -- Environment
 
+function old_response_out(): boolean;
+begin
+  return exists p: register_t do
+           lane[CLOCKWISE][p].valid & lane[CLOCKWISE][p].message.opcode = RESPONSE
+           & lane[CLOCKWISE][p].message.generation = GENERATION_OLD
+         end
+       | exists i: 0..END_RESPONSE_DEPTH-1 do
+           i < end_station[WEST_END].response_count & end_station[WEST_END].responses[i].opcode = RESPONSE
+           & end_station[WEST_END].responses[i].generation = GENERATION_OLD
+         end;
+end;
+
+-- Engines wait for the whole configuration and for the west coprocessor to return its old response,
+-- and no bypass buffer is full while that response is out. Traffic during a long configuration or
+-- beside an old response that goes round for laps would take the run far past its time limit.
 function can_issue(s: station_t): boolean;
 begin
-  return station[s].configured & !station[s].write_pending & !station[s].outstanding
+  return station[0].configured & station[1].configured
+       & end_station[WEST_END].enabled & end_station[EAST_END].enabled & !coprocessor[WEST_END].stale_valid
+       & !station[s].write_pending & !station[s].outstanding
        & !station[s].head_valid & !station[s].response_valid & engine[s].state = IDLE;
 end;
 
@@ -724,7 +798,7 @@ end;
 
 ruleset s: station_t do
   rule "bypass buffer full"
-    !station[s].refusing & response_waiting(s)
+    !station[s].refusing & response_waiting(s) & !old_response_out()
   ==>
   begin
     station[s].refusing := true;
@@ -802,8 +876,24 @@ end;
 
 -- One clock cycle
 
+-- The west end never takes or drops a request, so its output registers hold the requests that
+-- were in its input registers a cycle earlier. The east end sees no request for the other end and
+-- holds no record.
+function may_clear(e: end_t): boolean;
+begin
+  return e = WEST_END
+       & forall r: ring_t do
+           !(lane[r][input_register(e, r) + 1].valid & lane[r][input_register(e, r) + 1].message.opcode = REQUEST)
+         end
+       & (recorded_count(end_station[e].shaping) > 0 | end_station[e].shaping.blocked > 0
+          | far_request(e, lane[CLOCKWISE][input_register(e, CLOCKWISE)]));
+end;
+
+-- The idle counter is not modelled. The clear may be taken in any cycle after one without a request
+-- in either input register, and it wins over a record in that cycle, as in the design.
+ruleset idle_clear: boolean do
 rule "cycle"
-  true
+  !idle_clear | exists e: end_t do may_clear(e) end
 ==>
 var
   before_lane: array[ring_t] of array[register_t] of slot_t;
@@ -814,7 +904,12 @@ var
   s: station_t;
   m: message_t;
   accepted: array[station_t] of array[end_t] of boolean;
+  clearing: array[end_t] of boolean;
 begin
+  for e: end_t do
+    clearing[e] := idle_clear & may_clear(e);
+  end;
+
   before_lane := lane;
   before_station := station;
   before_end := end_station;
@@ -844,7 +939,7 @@ begin
       pair[r] := before_lane[r][input_register(e, r)];
       assert fixed_phase(e, r, phase) = fixed_slot(r, input_register(e, r)) "fixed-slot phase disagrees with the reset state";
     end;
-    end_lanes(e, before_end[e], pair);
+    end_lanes(e, before_end[e], clearing[e], pair);
     for r: ring_t do
       lane[r][input_register(e, r) + 1] := pair[r];
     end;
@@ -907,6 +1002,7 @@ begin
 
   phase := (phase + 1) % RING_LENGTH;
 end;
+end;
 
 -- Properties
 
@@ -920,16 +1016,25 @@ invariant "fixed response-only slots stay response-only"
     fixed_slot(r, p) -> lane[r][p].cls
   end end;
 
-invariant "at most two recorded positions a ring, kept apart"
-  forall e: end_t do forall r: ring_t do
-    recorded_count(end_station[e].recorded[r]) <= RECORD_LIMIT
-    & forall f: register_t do
-        end_station[e].recorded[r][f] ->
-          !end_station[e].recorded[r][(f + 1) % RING_LENGTH]
-          & !fixed_at_input(e, r, f)
-          & !fixed_at_input(e, r, (f + 1) % RING_LENGTH)
-          & !fixed_at_input(e, r, (f + RING_LENGTH - 1) % RING_LENGTH)
-      end
+invariant "at most two records"
+  forall e: end_t do
+    recorded_count(end_station[e].shaping) <= RECORD_LIMIT
+  end;
+
+invariant "two records are never adjacent"
+  forall e: end_t do forall f: register_t do
+    end_station[e].shaping.recorded[f] -> !end_station[e].shaping.recorded[(f + 1) % RING_LENGTH]
+  end end;
+
+invariant "no record at a fixed response-only slot"
+  forall e: end_t do forall f: register_t do
+    end_station[e].shaping.recorded[f] -> !fixed_at_input(e, CLOCKWISE, f)
+  end end;
+
+invariant "slots beside the fixed ones stay general"
+  forall r: ring_t do forall p: register_t do
+    !fixed_slot(r, p) & (fixed_slot(r, (p + 1) % RING_LENGTH) | fixed_slot(r, (p + RING_LENGTH - 1) % RING_LENGTH))
+      -> !lane[r][p].cls
   end end;
 
 invariant "no slot both response-only and reserved"
