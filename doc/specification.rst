@@ -1142,7 +1142,18 @@ offer, and each starts a multiple of 40 cycles later than from reset. A
 backlog carried in at full load cannot drain, so the patterns that start
 before the drain are held to the counts and to backlog growth but not to the
 bounds from reset. ``SWEEP_FROM_RESET=1`` plays the patterns from reset
-instead. The sweep prints the worst counts and the replay of every failing
+instead.
+
+The fabric misses the throughput rule in many of the patterns that start
+before the drain (1,251 of 2,088 in the default sweep, ``runs/rsf_fabric_sweep_0c843c7.txt``),
+and this is a listed miss. The stall leaves a backlog that the clusters, which
+offer exactly what the coprocessors take, never let drain. A trace of one
+such pattern, on a probe variant of the shaping, showed both end stations'
+queues at four or five requests throughout and requests turned away every few
+dozen cycles at changing beats, each keeping its slot for a lap. No repair of
+the design was tried for this case.
+
+The sweep prints the worst counts and the replay of every failing
 pattern, and it fails if any pattern fails or any run ends without all its
 results.
 
@@ -1173,7 +1184,7 @@ mutants is caught as follows.
      - Control
    * - ``rsf_fabric``
      - 25 of 30 (the bar is 85%)
-     - 16 of 20
+     - 17 of 20
    * - ``rsf_station``
      - 29 of 30
      - 17 of 20
@@ -1181,8 +1192,9 @@ mutants is caught as follows.
 The survivors are weaknesses of the testbench. None of them shows at a port
 in any run, for the reasons below, which come from reading the RTL and are
 not proved. With five survivors the top misses the bar for all mutants. The
-top's figures are from fabric run 23, whose draw holds the end stations'
-arrival shaping.
+top's figures are from sign-off's function checks on the RTL of commit
+``0c843c7``, whose draw holds the end stations' shaping with its idle clear
+and blocked-request replacement.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1197,7 +1209,8 @@ arrival shaping.
      - No run was read for a third record on that ring. The bench has no run
        that fills the records and then needs the full rate; with four closed
        beats of eight a ring has fewer general slots toward an end than its
-       stations need, which that run would show.
+       stations need, which that run would show. Cases W and E fill the
+       records, but the drain clears them before pattern A.
    * - Top 15
      - ``rst_n`` stuck at 1 for ``out_rsv`` of the east end's
        counter-clockwise lane output register.
@@ -1232,11 +1245,6 @@ arrival shaping.
        full slot, and the far end takes a request whatever the class. The
        slot protocol model checks that no request is in a response-only
        slot.
-   * - Top 106 (control)
-     - The room for a second request while an entry is held, with the pop
-       counted, stuck at 0 in the west end's fairness logic.
-     - Needs a hold, two requests and three free places in one cycle with
-       the coprocessor taking one; no run was read for that cycle.
    * - Top 109 (control)
      - ``opcode >= 1`` stuck at 1 in the east end's clockwise slot class.
      - Visible only for a valid slot with opcode 0, and nothing puts one on

@@ -8,13 +8,17 @@ top level (`rsf_fabric`), which holds the two end stations, the reset
 registers and the clock H-tree. A request reaches the farthest coprocessor
 in at most ten cycles, and the fabric carries two requests and two responses
 a cycle at every cluster phase, first end, coprocessor latency and start cycle
-that the testbench's workload run plays: its twelve patterns, A, B and C among
-them, give 2.0000 of each at TAGS 64, 128 and 160, and `make sim-sweep` found no
-failing pattern in 7,680 random ones (`runs/rsf_fabric_arrival_shaping.rst`).
-Each end station keeps a head register and four entries, and closes to
-requests the slots that would bring the other end a request at the beats
-where it had to turn one away (specification, section "End stations and top
-level").
+that the testbench's workload run plays from reset, and after a coprocessor
+stall once the fabric has drained: its fourteen patterns, A, B and C and the
+stall cases W and E among them, give 2.0000 of each at TAGS 64 and 128, and
+`make sim-sweep` found no failing pattern among 2,008 random ones that start
+after a stall and a drain. It misses the rule in 1,251 of 2,088 random
+patterns that start while a stall's backlog is still in the fabric
+(`runs/rsf_fabric_shaping_follows_traffic.rst`). Each end station keeps a
+head register and four entries, and closes to requests the slots that would
+bring the other end a request at the beats where it had to turn one away; it
+clears those records when the traffic stops and replaces them when they keep
+out a new beat (specification, section "End stations and top level").
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
@@ -51,7 +55,9 @@ and coprocessor latency (see RTL freeze below); the second change, the
 arrival shaping of commit `4d8e995`, reached the top only, so the top was
 laid out again from synthesis (fabric run 23) and the station's layout stands.
 Every stage of the top's flow ran in fabric run 23, so no ECO script or patch
-is kept for run 21's database alone.
+is kept for run 21's database alone. The end stations' RTL changed once more
+(commit `0c843c7`, records that follow the traffic), which again reaches the
+top only; its new layout is fabric run 24 below.
 
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -121,11 +127,11 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
 | rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 30 and 23 | 4d8e995 |
-| requests a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 2.0000 in all twelve patterns (A, B and C among them); 7,680 random patterns of make sim-sweep all within the rule; sign-off's figure 2.0 at both levels | make sim, TAGS 128 and 64; signoff bench, runs 30 and 23 | 4d8e995 |
-| responses a cycle (workload) | >= 2.0 at every cluster phase and coprocessor latency | 2.0000 in all twelve patterns; the worst random pattern 1.9998, within the rule; sign-off's figure 2.0 at both levels | make sim, TAGS 128 and 64; signoff bench, runs 30 and 23 | 4d8e995 |
-| far latency | <= 11 cycles | 10, and 10 with beats recorded (shaped_latency) | signoff bench, runs 30 and 23 | 4d8e995 |
-| RTL line and branch coverage | >= 90% | top 100% and 100%; station 100% and 100% | signoff coverage, runs 23 and 30 | 4d8e995 |
-| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 16 of 20 | signoff mutants, fabric run 23 | 4d8e995 |
+| requests a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in all fourteen patterns (A, B, C, W and E among them); make sim-sweep: 2,008 random patterns after a stall and a drain all within the rule, 1,251 of 2,088 that start before the drain **missed** (`runs/rsf_fabric_sweep_0c843c7.txt`); sign-off's figure 2.0 | make sim, TAGS 128 and 64; make sim-sweep; signoff bench (`--only`) | 0c843c7 |
+| responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in all fourteen patterns; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above); sign-off's figure 2.0 | make sim, TAGS 128 and 64; make sim-sweep; signoff bench (`--only`) | 0c843c7 |
+| far latency | <= 11 cycles | 10, and 10 after pattern B (shaped_latency, whose drain clears the records, so no run measures latency past a closed slot) | signoff bench (`--only`) | 0c843c7 |
+| RTL line and branch coverage | >= 90% | top 100% and 100% (commit 0c843c7); station 100% and 100% (run 30) | signoff coverage | 0c843c7, 4d8e995 |
+| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
 | CI time | about 20 minutes | 866 s with no other run beside it | clean clone, empty HOME | c6bfc64 |
 
