@@ -81,9 +81,31 @@ Results
 
 The RTL of commit ``0c843c7`` with the bench of ``4a1df93``:
 
-* ``make sim`` passes at ``TAGS`` 128; the workload run's fourteen patterns,
-  cases W and E among them, give 2.0000 requests and responses a cycle, and W
-  and E 96,000 and 96,000 in 48,000 cycles.
+* ``make sim`` passes at ``TAGS`` 128 (68 s for the twelve runs) and 64; the
+  workload run's fourteen patterns, cases W and E among them, give 2.0000
+  requests and responses a cycle, and W and E 96,000 and 96,000 in 48,000
+  cycles.
+* ``make sim-sweep`` (4,096 patterns after earlier traffic with a stall,
+  ``runs/rsf_fabric_sweep_0c843c7.txt``): the 2,008 patterns that start after
+  the drain all pass (the RTL of ``f687d4a``: 19 of 2,008 miss); 1,251 of the
+  2,088 that start right after the earlier offers miss (``f687d4a``: 1,201),
+  the worst at 1.9987 requests and 1.9961 responses a cycle.
+* ``make sim-sweep SWEEP_FROM_RESET=1 SWEEP_PATTERNS=512 SWEEP_SEED=5001``:
+  512 patterns from reset, none failing, the worst at 1.9998 responses a
+  cycle.
+* Sign-off's function checks on the top (``--only``,
+  ``runs/rsf_fabric_function_0c843c7.txt``): bench and coverage (100% of
+  lines and branches) pass; mutants 25 of 30, the survivors of fabric run 23,
+  and 17 of 20 in control logic.
+* ``make model``: the slot model, cut down to finish within 300 s, with this
+  rule (blocked limit 2 in the model), passes with 1,199,026 states in 143 s.
+
+The undrained patterns start with a backlog that the clusters, offering
+exactly what the coprocessors take, never let drain. A trace of one of them on
+the never-dropped probe variant showed both ends' queues at four or five
+requests throughout and requests turned away every few dozen cycles at changing
+beats, with the records changing at each. This stays a listed miss; no repair
+of the design was tried for it.
 
 Not checked
 -----------
