@@ -57,7 +57,15 @@ laid out again from synthesis (fabric run 23) and the station's layout stands.
 Every stage of the top's flow ran in fabric run 23, so no ECO script or patch
 is kept for run 21's database alone. The end stations' RTL changed once more
 (commit `0c843c7`, records that follow the traffic), which again reaches the
-top only; its new layout is fabric run 24 below.
+top only. Its layout, fabric run 24, is built from synthesis with the flow of
+commit `42fe6e3` over the views of station run 31, which builds the station
+again from synthesis with the flow of commit `bf5acdc` and unchanged RTL. Run
+24 has been routed (0 violations) and waits for station run 31's final views
+for its routed ECO; neither run has finished or been signed off, so the
+latest finished layouts are still station run 27 and fabric run 23, whose
+top holds the RTL of commit `4d8e995`. The figures below are theirs, and the
+function figures (bench, coverage, mutants, throughput) are those of the RTL
+of `0c843c7` where the table says so.
 
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -133,7 +141,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | top 100% and 100% (commit 0c843c7); station 100% and 100% (run 30) | signoff coverage | 0c843c7, 4d8e995 |
 | mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
-| CI time | about 20 minutes | 866 s with no other run beside it | clean clone, empty HOME | c6bfc64 |
+| CI time | about 20 minutes | 1,221 s at the lowest priority beside the station's routed stages; 866 s at c6bfc64 with no other run beside it | clean clone, empty HOME | 2fd1d15 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -183,8 +191,12 @@ run's patterns A, B and C (commit `4facad4`) then missed, since an end
 station's queue of five places was one short for single cycles at those
 phases and latencies; the end stations now shape each other's arrivals
 (`rtl/rsf_end_shaping.sv`, design review row W2,
-`runs/rsf_fabric_arrival_shaping.rst`), with the five places kept. The
-station's RTL is unchanged. The
+`runs/rsf_fabric_arrival_shaping.rst`), with the five places kept. Those
+records stayed until reset, so a coprocessor stall before a pattern (cases W
+and E) left beats that cost the rate; commit `0c843c7` clears them when the
+traffic stops and replaces them when they keep out a new beat
+(`runs/rsf_fabric_shaping_follows_traffic.rst`). The station's RTL is
+unchanged. The
 station's synthesis renames the flops of the register arrays that it widens
 after their RTL words (`runs/rsf_station_rtl_registers.rst`), which changes
 names in the netlist, not the RTL. A later RTL change needs a reason from a report, a review or a failing
@@ -215,7 +227,11 @@ On a clean clone of commit `bbc4c62` with an empty HOME, with no other run
 beside it, it passed in 646 s (651 s at `6e4104e`). On a clean clone of
 commit `c6bfc64` with an empty HOME, with no other run beside it, it passed in
 866 s (14.4 minutes), with the top's mutants open under their row in
-`signoff/pending` (25 of 30).
+`signoff/pending` (25 of 30). On a clean clone of commit `2fd1d15` with an
+empty HOME, at the lowest priority beside the station's routed stages (6
+threads), it passed in 1,221 s (20.4 minutes); the workload run's cases W and E
+add about 16 s to every bench pass, and all twelve runs now take 68 s at TAGS
+128, over the 40 s that sign-off's guide gives for them together.
 
 ## Building
 
