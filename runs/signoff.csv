@@ -18,7 +18,7 @@ rsf_fabric,setup_slack_ns,-0.027376
 rsf_fabric,synth_cells,17858
 rsf_fabric,timed_endpoints,34560
 rsf_fabric,wire_length_um,372407
-rsf_station,bench_cycles,220516
+rsf_station,bench_cycles,321814
 rsf_station,bench_far_latency_cycles,10
 rsf_station,bench_requests_per_cycle,2
 rsf_station,bench_responses_per_cycle,2

@@ -59,13 +59,17 @@ is kept for run 21's database alone. The end stations' RTL changed once more
 (commit `0c843c7`, records that follow the traffic), which again reaches the
 top only. Its layout, fabric run 24, is built from synthesis with the flow of
 commit `42fe6e3` over the views of station run 31, which builds the station
-again from synthesis with the flow of commit `bf5acdc` and unchanged RTL. Run
-24 has been routed (0 violations) and waits for station run 31's final views
-for its routed ECO; neither run has finished or been signed off, so the
-latest finished layouts are still station run 27 and fabric run 23, whose
-top holds the RTL of commit `4d8e995`. The figures below are theirs, and the
-function figures (bench, coverage, mutants, throughput) are those of the RTL
-of `0c843c7` where the table says so.
+again from synthesis with the flow of commit `bf5acdc` and unchanged RTL, on
+an empty build folder. Station run 31 finished with the figures of run 27
+(120 route markers after the route, 18 after the port chain stage, the same
+timing), and its sign-off with the RTL of `0c843c7` and the bench with cases
+W and E ends `SIGNOFF OPEN`, 22 passed, as run 30
+(`runs/rsf_station_31_signoff.txt`). Fabric run 24 has been routed (0
+violations, `runs/runs.csv`) and was in its routed ECO at this commit; it has
+not finished or been signed off, so the latest finished top layout is still
+fabric run 23, with the RTL of commit `4d8e995`. The top's layout figures
+below are run 23's, and the function figures (bench, coverage, mutants,
+throughput) are those of the RTL of `0c843c7` where the table says so.
 
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
