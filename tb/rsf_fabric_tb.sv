@@ -1174,8 +1174,8 @@ module rsf_fabric_tb;
   // slot is due for a claim, and the next station on the other lane must see its slots unchanged:
   // its train gets the same latencies as in a pass without the first train, at the same phase.
   // The two trains go to different ends, so that they do not meet in an end station's queue.
-  // Each pass starts from a reset, the only thing that clears the end stations' recorded beats, at
-  // cycle 0 modulo 40 after it (ring phase and beat), so both passes start from the same state.
+  // Each pass starts from a reset, at cycle 0 modulo 40 after it (ring phase and beat), so both
+  // passes start from the same state.
   task automatic lane_claim_pair(int station, bit west);
     bit          next_west;
     int          next = next_on_lane(station, !west, next_west);
