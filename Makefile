@@ -36,8 +36,10 @@ ci-function:
 
 # The partition runs through placement. The top is not placed here, so its
 # early run reads its synthesized netlist, which needs only the placed
-# station's abstract.
+# station's abstract. The routed GDS is not built here, so the metal spacing
+# check runs on its bad input alone.
 ci-flow:
+	$(MAKE) check-bad-inputs BAD_INPUTS=metal_spacing BAD_INPUTS_OUT=build/bad_inputs_ci
 	$(MAKE) rsf_station-place rsf_station-check rsf_station-early
 	$(MAKE) rsf_fabric-synth rsf_fabric-early-synth
 

@@ -27,7 +27,7 @@ CHECKS_NETLIST_ARGS = -station-odb $(CHECKS_STATION_ODB) -fabric-odb $(CHECKS_FA
 	$(if $(STATION_NETLIST),-station-netlist $(STATION_NETLIST)) \
 	$(if $(FABRIC_NETLIST),-fabric-netlist $(FABRIC_NETLIST))
 
-CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares top_ir
+CHECKS_NAMES := scan_shift reset_xcheck flat_timing clock_tree shares metal_spacing top_ir
 
 # The station's Liberty for check-model. The name is its own, since the
 # station's makefile uses STATION_VIEWS for its placement abstract.
@@ -55,6 +55,11 @@ check-clock_tree:
 check-shares:
 	$(TCLSH) checks/shares.tcl -level $(LEVEL) -odb $(CHECKS_ODB) -out $(CHECKS_BUILD)/shares/$(CHECKS_DESIGN)/$(STAGE)
 
+# The whole GDS, where sign-off's drc reads windows of it
+check-metal_spacing:
+	$(PYTHON) checks/metal_spacing.py --gds build/$(CHECKS_DESIGN)/$(STAGE).gds --name $(CHECKS_DESIGN) \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_BUILD)/metal_spacing/$(STAGE)
+
 # Stands in for sign-off's drop at the top (signoff/pending). It reads the
 # power of sign-off's runs of both levels, so it is not among the checks
 # below, which run beside the top's sign-off.
@@ -71,7 +76,7 @@ check-model:
 
 # Every check runs even when one fails, and the figure lines are gathered at the end
 CHECKS_RUNS := scan_shift:station scan_shift:fabric reset_xcheck:station reset_xcheck:fabric \
-	flat_timing:fabric clock_tree:fabric shares:station shares:fabric
+	flat_timing:fabric clock_tree:fabric shares:station shares:fabric metal_spacing:station metal_spacing:fabric
 
 checks:
 	@mkdir -p $(CHECKS_BUILD)

@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 names=("$@")
-[ ${#names[@]} -gt 0 ] || names=(scan_shift reset_xcheck flat_timing clock_tree shares top_ir)
+[ ${#names[@]} -gt 0 ] || names=(scan_shift reset_xcheck flat_timing clock_tree shares metal_spacing top_ir)
 
 # Bad inputs
 # Each case makes its input in its own folder and runs the check on it. Its
@@ -73,6 +73,18 @@ shares_case() {
     tclsh checks/shares.tcl -level station -odb "$1/rsf_station_large_hold.odb" -out "$1/check"
 }
 shares_expect=('^CHECK shares_hold_buffers_rsf_station [0-9.]+ 8 FAIL ')
+
+# An M2 and an M3 gap under 18 nm, each with one short edge, beside a legal
+# 18 nm M1 gap
+metal_spacing_case() {
+    python3 $cases_dir/short_edge_gaps.py "$1/short_edge_gaps.gds" || return
+    python3 checks/metal_spacing.py --gds "$1/short_edge_gaps.gds" --name short_edge_gaps --out "$1/check"
+}
+metal_spacing_expect=('^CHECK metal_spacing_M1_short_edge_gaps 0 0 PASS' \
+    '^metal_spacing: M3 gap 17.0 nm at \(2.035, 0.500\)-\(2.035, 0.533\)' \
+    '^CHECK metal_spacing_M3_short_edge_gaps 1 0 FAIL' \
+    '^metal_spacing: M2 gap 15.0 nm at \(0.430, 0.233\)-\(0.400, 0.233\)' \
+    '^CHECK metal_spacing_M2_short_edge_gaps 1 0 FAIL')
 
 # The fabric fed from the east half of its bumps alone
 top_ir_case() {
