@@ -1015,13 +1015,17 @@ Some checks apply in every cycle of every run:
        beyond ``TAGS``. Then the same tag on consecutive edges, and probes
        that send a second request of a context at each edge from two before to
        two after its last response (R-2 to R+2), with the same tag and with
-       another one. Three phases follow. Nine responses wait behind a held
+       another one. Four phases follow. Nine responses wait behind a held
        ``eng_rsp`` and two error responses join them, and once released the
        two kinds must take turns. Two last responses of contexts 17 and 50 are
        taken at consecutive edges while an illegal request of context 17 is in
        the port register, so both wake bits meet in select. Responses of the
        right generation for tags that are not in use must all be dropped at the
-       take.
+       take. Last, with the fabric drained and both end stations enabled, 25
+       responses for each id that names no station (0, 5 and 10 to 15) go
+       back to back into both ``cop_rsp`` ports, and ``cop_rsp_ready`` must
+       stay high throughout. A kept one would go round its ring, and a ring
+       (20 slots) and the response queue (4 entries) cannot hold 25.
    * - |run-stall-cap|
      - n1 sends every cycle and holds ``eng_rsp_ready`` low for 2,000 cycles,
        and its responses come back in one burst on both lanes. It must reach

@@ -1496,6 +1496,66 @@ module rsf_fabric_tb;
     error_turn_phase();
     wake_order_phase();
     free_tag_phase();
+    foreign_burst_phase();
+  endtask
+
+  // Responses for every id that names no station, back to back at both ends of a drained, enabled
+  // fabric. Each must be discarded without taking an entry, so cop_rsp_ready may not fall. We send
+  // 25 of each id because a kept one would stay on its ring, and a ring holds 20 slots and the
+  // queue 4 entries, so the 25th copy of a kept id could not transfer.
+  task automatic foreign_burst_phase();
+    localparam int RING_SLOTS    = 20;
+    localparam int QUEUE_ENTRIES = 4;
+    localparam int ROUNDS        = RING_SLOTS + QUEUE_ENTRIES + 1;
+    logic [3:0] foreign [8] = '{4'd0, 4'd5, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+    int         total = ROUNDS * $size(foreign);
+    int         transferred [2] = '{0, 0};
+    int         offered [2] = '{0, 0};
+    int         low [2] = '{0, 0};
+    int         waited = 0;
+    bit         busy;
+
+    if (!fabric_idle()) report_error("foreign burst started before the fabric drained");
+    for (int e = 0; e < 2; e++)
+      if (!model.enable_written[e] || coprocessor[e].taken == 0)
+        report_error($sformatf("foreign burst needs the %s end enabled and seen taking requests", end_name(e)));
+
+    for (int round = 0; round < ROUNDS; round++)
+      foreach (foreign[i]) begin
+        slot_t packet = engine[0].random_slot();
+        packet[OPCODE_LSB +: 4] = 4'(OP_RSP_FIRST + (round + i) % 6);
+        packet[DEST_LSB +: 4]   = foreign[i];
+        for (int e = 0; e < 2; e++) coprocessor[e].priority_packets.push_back(packet);
+      end
+
+    // Every offer must transfer in its first cycle
+    do begin
+      wait_cycles(1);
+      busy = 0;
+      for (int e = 0; e < 2; e++) begin
+        if (ports.cop_rsp_valid[e]) begin
+          offered[e]++;
+          if (ports.cop_rsp_ready[e] === 1'b1) begin
+            transferred[e]++;
+          end else begin
+            if (low[e] == 0)
+              report_error($sformatf("cop_%s_rsp_ready low at packet %0d of %0d for no station (dest %0d on offer), though none takes an entry",
+                                     e == WEST ? "w" : "e", transferred[e] + 1, total, dest_of(ports.cop_rsp_data[e])));
+            low[e]++;
+          end
+        end
+        busy |= transferred[e] < total;
+      end
+      waited++;
+    end while (busy && waited < 2 * total);
+
+    $display("foreign burst: west took %0d of %0d in %0d cycles on offer, east %0d of %0d in %0d, cop_rsp_ready low in %0d and %0d",
+             transferred[WEST], total, offered[WEST], transferred[EAST], total, offered[EAST], low[WEST], low[EAST]);
+    for (int e = 0; e < 2; e++)
+      if (transferred[e] != total)
+        report_error($sformatf("%0d of %0d packets for no station transferred at cop_%s_rsp",
+                               transferred[e], total, e == WEST ? "w" : "e"));
+    drain(1000, 16);
   endtask
 
   // Answers with the right generation for tags kept free, sent while the other half of the tags
