@@ -1174,7 +1174,10 @@ chain, a short four-state simulation in which no control output is unknown
 after reset, flat timing across both levels, the hold-buffer and SLVT shares,
 and the H-tree's measured tap spread. The top's IR drop is also measured
 with each station's current drawn where the top lands on it, since sign-off
-draws it at one node a station.
+draws it at one node a station. Every M1, M2 and M3 gap under the kit's
+smallest spacing of 18 nm is counted over the whole GDS of each level, since
+sign-off's DRC reads windows of the die and its deck misses a gap between a
+long edge and one of 36 nm or less.
 
 The RTL reaches 100% of lines and branches at both levels. Sign-off's draw of
 mutants is caught as follows.

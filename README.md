@@ -71,6 +71,18 @@ fabric run 23, with the RTL of commit `4d8e995`. The top's layout figures
 below are run 23's, and the function figures (bench, coverage, mutants,
 throughput) are those of the RTL of `0c843c7` where the table says so.
 
+Station run 32 built the station once more from synthesis on an empty build
+folder, with the flow of `bf5acdc` unchanged, and gave run 27's figures. Its
+final GDS breaks the kit's M2 and M3 spacing at three places, which
+sign-off's `drc` passes, since it reads windows of the die and its deck drops
+a gap whose marker touches an edge of 36 nm or less. `make checks` now
+measures every M1, M2 and M3 gap under 18 nm over the whole GDS
+(`metal_spacing`), and finds five edge pairs there, all at router markers of
+the scoreboard window that the routing and lvs rows already hold
+(`runs/rsf_station_32_metal_spacing.rst`). No fix landed, and the miss stands
+under `metal_spacing` in `signoff/pending`. The fabric's final GDS has not
+been measured.
+
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
 `bf5acdc`; its RTL has not changed since. Fabric run 23 was built from
@@ -103,7 +115,10 @@ end stations' arrival shaping) and the flow of commit `42fe6e3`
   to `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+3.1 ps)
   and FF (+0.5 ps).
 
-Every miss stands in `signoff/pending` with its figure and cause. Two rows
+Every miss stands in `signoff/pending` with its figure and cause. Sign-off's
+`drc` passes the station's spacing faults above, and `make
+check-metal_spacing` stands in for it on M1 to M3 over the whole GDS; no
+pending row can hold that, since nothing fails under `drc`. Two rows
 there start with `tool:`, the top's IR drop on VDD and on VSS, where sign-off's
 analysis draws each station's current at one node and cannot measure the
 top's share apart from the station's. They were tried again on fabric runs 20,
@@ -135,6 +150,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_30_head | bf5acdc, fe9dce4 |
 | static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20, 21 and 23); 1.85% VDD, 1.66% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 23, standing in) | rsf_fabric_23_head | 4d8e995 |
 | routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_30_head (databases of run 27) | bf5acdc |
+| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: M1 0, M2 1, M3 4 edge pairs, at three router markers of the scoreboard window: **missed** (sign-off's `drc` passes them); top: not measured on a final GDS, 0 in the top's own route-stage wiring | `make check-metal_spacing`, station run 32; scratch stream of fabric run 25's route | bf5acdc, 42fe6e3 |
 | die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 30 and 23 | bf5acdc, 4d8e995 |
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
@@ -143,7 +159,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in all fourteen patterns; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above); sign-off's figure 2.0 | make sim, TAGS 128 and 64; make sim-sweep; signoff bench (`--only`) | 0c843c7 |
 | far latency | <= 11 cycles | 10, and 10 after pattern B (shaped_latency, whose drain clears the records, so no run measures latency past a closed slot) | signoff bench (`--only`) | 0c843c7 |
 | RTL line and branch coverage | >= 90% | top 100% and 100% (commit 0c843c7); station 100% and 100% (run 30) | signoff coverage | 0c843c7, 4d8e995 |
-| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7 |
+| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20; the same with the bench of `c667a23` (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
 | CI time | about 20 minutes | 1,221 s at the lowest priority beside the station's routed stages; 866 s at c6bfc64 with no other run beside it | clean clone, empty HOME | 2fd1d15 |
 
@@ -224,7 +240,11 @@ make ci
 (7 jobs), and the flow (8 threads) through the station's placement with its
 floorplan and scan check and its `signoff run --early`, then the top's
 synthesis and its `signoff run --early` on the synthesized netlist. The top
-is not placed in CI. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
+is not placed in CI. The flow half first runs the metal spacing check on its
+bad input, a small GDS that needs no build. No CI output can show a spacing
+fault of the routed layout, because CI routes neither level (the station's
+detailed route alone takes over an hour); `make checks` and `make signoff`
+run that check on both final GDS files. On a clean clone of commit `383d078` with an empty HOME it passed in 627 s
 (10.5 minutes) beside the top's sign-off run (8 jobs); at commit `4ab5a52`, with no other run beside it, it took 527 s. On a clean clone of commit `90d7803` with an empty HOME, at the lowest
 priority beside the station's routed stages (6 threads), it passed in 560 s.
 On a clean clone of commit `bbc4c62` with an empty HOME, with no other run
@@ -252,7 +272,7 @@ add about 16 s to every bench pass, and all twelve runs now take 68 s at TAGS
 | `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout; the top's final database comes from its routed ECO (`make rsf_fabric-eco`; `FABRIC_ECO=` skips it) |
 | `make station-feeds` | the station's IR feed points, taken from the top's power grid into `signoff/rsf_station.feeds.toml` |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level, `make checks` and `make check-top_ir`; the top routes beside the station once the station has its clock tree; `SIGNOFF_ARGS=--record` records both runs |
-| `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares |
+| `make checks` | the project's own checks: scan shift, reset X check, flat timing, clock tree, shares, metal spacing over the whole GDS |
 | `make check-top_ir` | the top's static drop with each station's current where the top lands on it, after both levels' sign-off runs (it reads their power); stands in for sign-off's `ir` at the top |
 | `make check-model` | the station's Liberty views against flat timing at its edges |
 | `make check-bad-inputs` | every project check on its own bad input from `tests/cases` |
