@@ -73,7 +73,10 @@ throughput) are those of the RTL of `0c843c7` where the table says so.
 
 Station run 32 built the station once more from synthesis on an empty build
 folder, with the flow of `bf5acdc` unchanged, and gave run 27's figures. Its
-final GDS breaks the kit's M2 and M3 spacing at three places, which
+sign-off with `--record` and the bench of `c667a23` ends `SIGNOFF OPEN`, 22
+passed, as runs 30 and 31, with the same figures
+(`runs/rsf_station_32_signoff.txt`). Its final GDS breaks the kit's M2 and M3
+spacing at three places, which
 sign-off's `drc` passes, since it reads windows of the die and its deck drops
 a gap whose marker touches an edge of 36 nm or less. `make checks` now
 measures every M1, M2 and M3 gap under 18 nm over the whole GDS
