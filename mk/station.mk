@@ -30,7 +30,7 @@ STATION_SDC := constraints/$(STATION).func.sdc constraints/$(STATION).shift.sdc
 # (runs/rsf_station_slew_stage.rst).
 STATION_ECO ?= 1
 STATION_SLEW ?=
-STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_repeaters.odb),6_route.odb)
+STATION_ROUTED := $(if $(STATION_ECO),$(if $(STATION_SLEW),6_slew.odb,6_spacing.odb),6_route.odb)
 
 # Stage inputs
 $(eval $(call content_stamp,$(STATION_STAMPS)/synth,$(STATION_RTL) flow/common/platform.tcl flow/station/synth.tcl,$(STATION_DEFINES) $(STATION_INCLUDES)))
@@ -57,6 +57,11 @@ STATION_PORTS_THREADS := 6
 $(eval $(call content_stamp,$(STATION_STAMPS)/ports_extract,$(COMMON_TCL) flow/routed.tcl flow/station/port_chains_extract.tcl))
 $(eval $(call content_stamp,$(STATION_STAMPS)/ports,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/port_chains.tcl $(STATION_SDC),threads=$(STATION_PORTS_THREADS)))
 $(eval $(call content_stamp,$(STATION_STAMPS)/repeaters,$(COMMON_TCL) flow/station/padding.tcl flow/routed.tcl flow/station/port_repeaters.tcl $(STATION_SDC),threads=$(STATION_PORTS_THREADS)))
+# The spacing stage's reroute, pinned at 4 threads; it runs the metal
+# spacing check on its input and its result
+STATION_SPACING_THREADS := 4
+$(eval $(call content_stamp,$(STATION_STAMPS)/spacing_extract,$(COMMON_TCL) flow/routed.tcl flow/station/spacing_extract.tcl))
+$(eval $(call content_stamp,$(STATION_STAMPS)/spacing,$(COMMON_TCL) flow/routed.tcl flow/station/spacing.tcl checks/metal_spacing.py $(STATION_SDC),threads=$(STATION_SPACING_THREADS)))
 # The slew repair routes too, pinned at 8 threads
 STATION_SLEW_THREADS := 8
 $(eval $(call content_stamp,$(STATION_STAMPS)/slew_extract,$(COMMON_TCL) flow/routed.tcl flow/station/slew_extract.tcl))
@@ -122,6 +127,14 @@ $(STATION_BUILD)/6_ports.odb: $(STATION_BUILD)/6_markers.odb $(STATION_BUILD)/re
 $(STATION_BUILD)/6_repeaters.odb: $(STATION_BUILD)/6_ports.odb $(STATION_STAMPS)/repeaters
 	$(call logged,$(STATION_LOGS)/6_3_repeaters.log,THREADS=$(STATION_PORTS_THREADS) $(OPENROAD) -no_init -exit flow/station/port_repeaters.tcl)
 	@grep -h '^repeaters' $(STATION_LOGS)/6_3_repeaters.log
+	@touch $@
+
+$(STATION_BUILD)/reports/spacing_before.spef: $(STATION_BUILD)/6_repeaters.odb $(STATION_STAMPS)/spacing_extract
+	$(call logged,$(STATION_LOGS)/6_3_spacing_extract.log,$(OPENROAD) -no_init -exit flow/station/spacing_extract.tcl)
+
+$(STATION_BUILD)/6_spacing.odb: $(STATION_BUILD)/6_repeaters.odb $(STATION_BUILD)/reports/spacing_before.spef $(STATION_STAMPS)/spacing
+	$(call logged,$(STATION_LOGS)/6_3_spacing.log,THREADS=$(STATION_SPACING_THREADS) $(OPENROAD) -no_init -exit flow/station/spacing.tcl)
+	@grep -h '^spacing' $(STATION_LOGS)/6_3_spacing.log
 	@touch $@
 
 $(STATION_BUILD)/reports/slew_before.spef: $(STATION_BUILD)/6_markers.odb $(STATION_STAMPS)/slew_extract
