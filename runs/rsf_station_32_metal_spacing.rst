@@ -1,5 +1,5 @@
-Station run 32: metal gaps under 18 nm that sign-off's drc passes
-==================================================================
+Station runs 32 and 33: metal gaps under 18 nm that sign-off's drc passes, and the spacing stage
+================================================================================================
 
 The station's final GDS held an M2 and an M3 gap under the kit's smallest
 spacing of 18 nm (M2.S.1, M3.S.1) at x = 91.5 to 92.4 um, y = 64.8 to
@@ -113,14 +113,67 @@ copies, so it will carry the station's places eight times.
 Fix
 ---
 
-None landed. A probe on the route-stage database cleared the wires of the
-four nets beside the VSS pads, put M3 obstructions 10 nm wider than each
-pad near them, and routed again. The router works every marker of the
-window in each iteration, and it had gone from 150 to 57 violations after
-11 iterations when the probe's 30-minute limit stopped it, with no database
-written. Clearing the scoreboard window has failed in every form tried since
-run 15, so the three places stay a miss under ``metal_spacing`` in
-``signoff/pending``, beside the routing rows that already held them.
+A first probe on the route-stage database cleared the wires of the four
+nets beside the VSS pads, put M3 obstructions 10 nm wider than each pad
+near them, and routed again. The router works every marker of the window in
+each iteration, and it had gone from 150 to 57 violations after 11
+iterations when the probe's 30-minute limit stopped it, with no database
+written.
+
+A second probe did the same on run 32's repeater-stage database, the input
+of the finish stage, for the four nets at the final GDS's three places
+(``u_scoreboard/net5630``, ``u_eb_lane/net7507``, ``u_scoreboard/_03739_``
+and ``u_scoreboard/net5531``), with 252 obstructions on the M3 pads of
+supply vias within 2 um of their cells and 12 iterations at 4 threads. It
+took about 40 minutes and ended with 0 router violations, where its input
+had 18, and its GDS with no gap on M1, M2 or M3.
+
+That probe became the spacing stage (``flow/station/spacing.tcl``), between
+the repeater stage and the finish stage. It streams its input to a scratch
+GDS, runs ``checks/metal_spacing.py`` on it, takes the signal nets of the
+router's markers within 0.1 um of each gap, and reroutes them as the probe
+did. It keeps the result only if the GDS has fewer gaps, the route no more
+markers and extracted setup and hold are no worse, as the port stages do.
+Station run 33 is run 32's repeater-stage database through that stage,
+the finish stage and the views:
+
+.. code-block:: text
+
+   spacing before: setup ss WNS -20.2 ps, TNS -79.3 ps, hold ss WNS 14.6 ps, hold ff WNS 0.5 ps
+   spacing: 5 gaps under 18 nm in the input
+   spacing: 18 router markers in build/rsf_station/reports/ports_drc.rpt
+   spacing: 4 nets rerouted: u_eb_lane/net7507 u_scoreboard/_03739_ u_scoreboard/net5531 u_scoreboard/net5630
+   spacing: 252 M3 obstructions over supply via pads
+   spacing route: 2 violations
+   spacing: 0 gaps under 18 nm after the reroute
+   spacing after: setup ss WNS -20.2 ps, TNS -79.1 ps, hold ss WNS 14.6 ps, hold ff WNS 0.5 ps
+   spacing: the rerouted database is kept
+
+The stage's route did not repeat the probe's exactly: it ended with two M2
+shorts in the window, between ``u_scoreboard/_03496_`` and
+``u_scoreboard/net2187`` at (91.15, 65.18) um and between
+``u_scoreboard/_03495_`` and ``u_scoreboard/net5654`` at (90.61, 67.68) um.
+A short merges the two nets' metal, so it is no gap, and the metal spacing
+check does not see it; sign-off's ``routing`` and ``lvs`` do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Run 32 (repeater stage)
+     - Run 33 (spacing stage)
+   * - Gaps under 18 nm, M1 / M2 / M3
+     - 0 / 1 / 4
+     - 0 / 0 / 0
+   * - Router markers
+     - 18 (7 shorts)
+     - 2 (2 shorts)
+   * - Setup at SS, extracted (stage figures)
+     - -20.2 ps, TNS -79.3 ps
+     - -20.2 ps, TNS -79.1 ps
+   * - Hold at SS and FF, extracted (stage figures)
+     - +14.6 ps, +0.5 ps
+     - +14.6 ps, +0.5 ps
 
 Not checked
 -----------
@@ -128,4 +181,10 @@ Not checked
 * The longer spacings at short edges (S.2 to S.5) and the corner rule (S.6)
   are measured by no project check, only by sign-off's deck in its windows.
 * M4 and above are not measured by the new check.
-* The fabric's final GDS was not measured in this run.
+* The fabric's final GDS was not measured. Its last finished layout, fabric
+  run 23, holds station run 27's GDS, which equals run 32's, so it carries
+  the three places in each of its eight stations.
+* The spacing stage's route differs from the second probe's (2 shorts
+  against 0) although both ran at 4 threads on the same input; the stage's
+  session also loads the libraries and constraints, and what makes the
+  difference was not traced.

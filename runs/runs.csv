@@ -141,3 +141,5 @@ rsf_fabric_24_route,rsf_fabric,route,-90.9,-6349.5,-3.9,0,0,3531.1,23826,0c843c7
 rsf_station_32_final,rsf_station,final,-21.5,,0.5,,18,4016.5,30592,c667a23,built from synthesis on an empty build folder with the flow of bf5acdc (unchanged; route 120 markers; port chain stage 18; views SS setup -21.5 ps and FF hold +0.5 ps as run 27); make check-metal_spacing on its final GDS: M1 0; M2 1 and M3 4 edge pairs under 18 nm at three router markers of the scoreboard window (runs/rsf_station_32_metal_spacing.rst); signoff --only drc --seed 1 passes (36 of 140 windows)
 rsf_fabric_25_route,rsf_fabric,route,-90.9,-6349.5,-3.9,0,0,3531.1,23826,c667a23,built from synthesis with the RTL of 0c843c7 and the flow of 42fe6e3 over station run 32's clock-tree views (figures at global route; clock tree -21.9 ps; detailed route 0 violations in 1953 s); the top's own route-stage wiring, streamed without the stations' layout, has no M1 to M3 gap under 18 nm
 rsf_station_32_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,f015b6a,--record on station run 32 (built from synthesis on an empty build folder; flow of bf5acdc) with the RTL of 0c843c7 and the bench of c667a23 (illegal run with the burst of responses for no station): SIGNOFF OPEN 22 passed; bench, coverage, mutants, gatesim, power (70.8 mW), ir and drc pass; routing, lvs, slack (-15.1 ps setup, -21.5 ps output setup), clocks, electrical and goals open under their rows as in run 31; the same figures as run 31 in runs/signoff.csv
+rsf_station_33_head,rsf_station,signoff,-21.5,-48.9,0.5,,2,4016.5,30592,690beb1,--record on station run 32's repeater-stage database through the spacing stage (flow/station/spacing.tcl: 4 nets at the metal spacing check's gaps rerouted with M3 obstructions around the supply via pads; 5 gaps to 0 and 18 router markers to 2) with the bench of c667a23: SIGNOFF OPEN 22 passed; bench, coverage, mutants, gatesim, power (70.8 mW), ir and drc pass; open routing and lvs (2 M2 shorts in the scoreboard window), slack (-15.1 ps setup, -21.5 ps output setup), clocks (70.3 ps), electrical (74 pins at SS, 28 at TT) and goals; make check-metal_spacing: 0 on M1 to M3
+rsf_fabric_25_final,rsf_fabric,final,-73.6,-13862.5,10.3,,0,,,690beb1,routed ECO over station run 32's views (both rounds -40.9 ps extracted, 106 markers left; fanout round -73.6 ps at SS extracted, hold +10.3 ps at FF, 0 markers) and finished with station run 33's GDS; make check-metal_spacing LEVEL=fabric: 0 on M1 to M3; views not written, not signed off; the setup loss against run 23 (-28.3 ps after its fanout round) was not traced

@@ -30,10 +30,10 @@ rsf_station,core_area_um2,11577.3
 rsf_station,die_area_um2,12546.8
 rsf_station,excepted_endpoints,0
 rsf_station,exceptions,2
-rsf_station,hold_slack_ns,0.000492
+rsf_station,hold_slack_ns,0.000491
 rsf_station,period_ns,0.84
-rsf_station,power_mw,70.7878
-rsf_station,setup_slack_ns,-0.021541
+rsf_station,power_mw,70.788
+rsf_station,setup_slack_ns,-0.021542
 rsf_station,synth_cells,19676
 rsf_station,timed_endpoints,19822
-rsf_station,wire_length_um,329332
+rsf_station,wire_length_um,329306

@@ -25,7 +25,7 @@ out a new beat (specification, section "End stations and top level").
 The picture is the routed top level of run `rsf_fabric_23_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
-run `rsf_station_27_head` (`make rsf_station-routed-picture`).
+run `rsf_station_33_head` (`make rsf_station-routed-picture`).
 
 **Status: not signed off; release 1.0 stands at commit `e310f77`.** The
 flow at this commit differs from release 1.0 in these steps: the station's
@@ -36,12 +36,13 @@ placement moves the 320 lane input registers and their buffers beside their
 pins (probe E3 in `runs/rsf_station_port_buffers.rst`); each station scan
 chain ends at the flop nearest its scan output pin; the station's routed ECO
 repairs setup by Vt swaps that keep every wire
-(`runs/rsf_station_eco_stage.rst`); three routed stages follow it: a reroute
+(`runs/rsf_station_eco_stage.rst`); four routed stages follow it: a reroute
 of the route's last markers on the nets' own guides (up to 20 markers), the
 input port chain stage (delay cells traded with port buffers, port buffers
 made delay cells for hold at FF, and delay cells on internal paths that miss
-hold at FF) and output port repeaters (on an input without route markers;
-`runs/rsf_station_port_stages.rst`); the top's tree stage puts each middle
+hold at FF), output port repeaters (on an input without route markers;
+`runs/rsf_station_port_stages.rst`) and the spacing stage, which reroutes the
+nets at the metal spacing check's gaps (`runs/rsf_station_32_metal_spacing.rst`); the top's tree stage puts each middle
 register leaf's driver at the middle of its sinks
 (`runs/rsf_fabric_16_middle_leaf.rst`); the top's global route stage and
 routed ECO move hold delay cells beside their loads
@@ -64,27 +65,34 @@ an empty build folder. Station run 31 finished with the figures of run 27
 (120 route markers after the route, 18 after the port chain stage, the same
 timing), and its sign-off with the RTL of `0c843c7` and the bench with cases
 W and E ends `SIGNOFF OPEN`, 22 passed, as run 30
-(`runs/rsf_station_31_signoff.txt`). Fabric run 24 has been routed (0
-violations, `runs/runs.csv`) and was in its routed ECO at this commit; it has
-not finished or been signed off, so the latest finished top layout is still
-fabric run 23, with the RTL of commit `4d8e995`. The top's layout figures
+(`runs/rsf_station_31_signoff.txt`). Fabric run 24 was routed (0
+violations, `runs/runs.csv`) and stopped in its routed ECO. Fabric run 25
+repeats it over station run 32's views and reached its final GDS, merged
+with station run 33's GDS, but its views were not written and it has not
+been signed off; its routed ECO's extracted setup at SS reads
+-40.9 ps after both rounds and -73.6 ps after the fanout round, where run
+23's read -23.4 and -28.3 ps, and that was not traced. So the latest top layout that sign-off has
+judged is still fabric run 23, with the RTL of commit `4d8e995`. The top's layout figures
 below are run 23's, and the function figures (bench, coverage, mutants,
 throughput) are those of the RTL of `0c843c7` where the table says so.
 
 Station run 32 built the station once more from synthesis on an empty build
-folder, with the flow of `bf5acdc` unchanged, and gave run 27's figures. Its
-sign-off with `--record` and the bench of `c667a23` ends `SIGNOFF OPEN`, 22
-passed, as runs 30 and 31, with the same figures
-(`runs/rsf_station_32_signoff.txt`). Its final GDS breaks the kit's M2 and M3
-spacing at three places, which
-sign-off's `drc` passes, since it reads windows of the die and its deck drops
-a gap whose marker touches an edge of 36 nm or less. `make checks` now
-measures every M1, M2 and M3 gap under 18 nm over the whole GDS
-(`metal_spacing`), and finds five edge pairs there, all at router markers of
-the scoreboard window that the routing and lvs rows already hold
-(`runs/rsf_station_32_metal_spacing.rst`). No fix landed, and the miss stands
-under `metal_spacing` in `signoff/pending`. The fabric's final GDS has not
-been measured.
+folder, with the flow of `bf5acdc` unchanged, and gave run 27's figures
+(sign-off with `--record`: `SIGNOFF OPEN`, 22 passed,
+`runs/rsf_station_32_signoff.txt`). Its final GDS broke the kit's M2 and M3
+spacing at three places, which sign-off's `drc` passed, since it reads
+windows of the die and its deck drops a gap whose marker touches an edge of
+36 nm or less. `make checks` now measures every M1, M2 and M3 gap under
+18 nm over the whole GDS (`metal_spacing`), and found five edge pairs there,
+all at router markers of the scoreboard window. A new routed stage, the
+spacing stage, reroutes the nets at such gaps with M3 obstructions around
+the supply via pads beside them. Station run 33 is run 32 through that stage:
+no gap on M1 to M3, and 2 router markers (two M2 shorts) where run 32 had 18
+(`runs/rsf_station_32_metal_spacing.rst`). Fabric run 25's final GDS,
+over station run 33's GDS, has no gap on M1 to M3 either. Fabric run 23,
+the top that sign-off last judged, merges station run 27's GDS, which equals
+run 32's, so it still holds the three places in each station;
+`signoff/pending` lists that under `metal_spacing`.
 
 Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
 built from synthesis on an empty build folder with the flow of commit
@@ -93,6 +101,15 @@ synthesis over station run 27's views with the RTL of commit `4d8e995` (the
 end stations' arrival shaping) and the flow of commit `42fe6e3`
 (`runs/rsf_fabric_arrival_shaping.rst`):
 
+- Station run 33, sign-off with `--record` on station run 32's databases
+  through the spacing stage, with the bench of `c667a23`, ends `SIGNOFF
+  OPEN`, 22 passed (`runs/rsf_station_33_signoff.txt`). Bench, coverage,
+  mutants, gatesim, power (70.8 mW), ir and drc pass, and `make
+  check-metal_spacing` finds no gap on M1 to M3. Open under their rows: 2
+  route markers, both M2 shorts, in the scoreboard window (routing, lvs),
+  setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5, clock
+  slew 70.3 ps at TT on 31 pins, 74 pins over the slew limit at SS (28 at
+  TT), and the die-area goal.
 - Station run 30, sign-off with `--record` on station run 27's databases
   and the bench of commit `fe9dce4`, ends `SIGNOFF OPEN`, 22 passed
   (`runs/rsf_station_30_signoff.txt`). Bench, coverage (100% lines and
@@ -136,10 +153,10 @@ project's own check over both levels' routed netlists and extracted SPEF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_30_head (databases of run 27) | bf5acdc, fe9dce4 |
-| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_30_head | bf5acdc, fe9dce4 |
-| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_30_head | bf5acdc, fe9dce4 |
-| slew, station | <= 320 ps | 74 pins over at SS, 29 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| setup at SS, station | WNS >= 0 | -15.1 ps, 8 endpoints; output setup -21.5 ps, 5 endpoints (sign-off): **missed** | rsf_station_33_head | 690beb1, c667a23 |
+| hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_33_head | 690beb1, c667a23 |
+| clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_33_head | 690beb1, c667a23 |
+| slew, station | <= 320 ps | 74 pins over at SS, 28 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_33_head | 690beb1, c667a23 |
 | setup at SS, top | WNS >= 0 | -27.4 ps, 100 endpoints (cop_e_req_ready through its select tree into the east end station's lane output registers); outputs met (sign-off over the station's views): **missed**; run 21: -10.5 ps | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
 | hold, top | WNS >= 0 | met at SS, TT and FF (+9.9 ps at FF, sign-off over the station's views) | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
 | flat timing, both levels, SS | no violation | setup -67.1 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +3.1 ps | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
@@ -147,14 +164,14 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | insertion delay | <= 595 ps | 489.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | skew, fabric-wide | <= 100 ps | 115.1 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.1 ps); 88.2 ps at FF | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | H-tree tap spread | <= 20 ps | 1.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_33_head | 690beb1, c667a23 |
 | hold buffers | < 8% of cell area a level | station 6.92%; top 1.51% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | SLVT share | <= 28% of cells | station 3.30%; top 8.50% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| static IR drop, station | <= 0.8% | 0.52% VDD, 0.51% VSS (sign-off `ir`, 70.8 mW) | rsf_station_30_head | bf5acdc, fe9dce4 |
+| static IR drop, station | <= 0.8% | pass (sign-off `ir`, 70.8 mW); 0.52% VDD, 0.51% VSS on run 30 | rsf_station_33_head | 690beb1, c667a23 |
 | static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20, 21 and 23); 1.85% VDD, 1.66% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 23, standing in) | rsf_fabric_23_head | 4d8e995 |
-| routing and LVS, station | no marker, no short | 18 markers and 7 shorts in the scoreboard window: **missed** (sign-off `routing`, `lvs`); drc passes | rsf_station_30_head (databases of run 27) | bf5acdc |
-| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: M1 0, M2 1, M3 4 edge pairs, at three router markers of the scoreboard window: **missed** (sign-off's `drc` passes them); top: not measured on a final GDS, 0 in the top's own route-stage wiring | `make check-metal_spacing`, station run 32; scratch stream of fabric run 25's route | bf5acdc, 42fe6e3 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 30 and 23 | bf5acdc, 4d8e995 |
+| routing and LVS, station | no marker, no short | 2 markers, both M2 shorts, in the scoreboard window: **missed** (sign-off `routing`, `lvs`); run 27: 18 markers and 7 shorts; drc passes | rsf_station_33_head | 690beb1 |
+| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: 0 on M1, M2 and M3 (run 32 before the spacing stage: 1 on M2 and 4 on M3, which sign-off's `drc` passed); top: 0 on fabric run 25's final GDS (not signed off); fabric run 23, the top sign-off last judged, holds the station's three places in each station (inferred, not measured): **missed** there | `make check-metal_spacing`, station runs 32 and 33, fabric run 25 | 690beb1, 42fe6e3 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 33 and 23 | 690beb1, 4d8e995 |
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
 | rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 30 and 23 | 4d8e995 |
@@ -275,7 +292,7 @@ still over that guide.
 | `make rsf_station-cts` | the station's clock tree (later stages: `-global-route`, `-route`, `-final`, `-views`) |
 | `make rsf_fabric-place` | the top level to placement over views of the station's clock-tree database |
 | `make rsf_fabric-cts` | the top's H-tree and clock trees (later stages as for the station) |
-| `make rsf_station-final` | the station routed, repaired by its routed ECO (`make rsf_station-eco`: setup repair by Vt swaps that keep every wire; `STATION_ECO=` skips it), filled and streamed to `build/rsf_station/6_final.gds` |
+| `make rsf_station-final` | the station routed, repaired by its routed ECO (`make rsf_station-eco`: setup repair by Vt swaps that keep every wire) and the routed stages after it, the last of which reroutes the nets at the metal spacing check's gaps (`STATION_ECO=` skips them all), filled and streamed to `build/rsf_station/6_final.gds` |
 | `make rsf_station-views` | the station's hand-off views: LEF, netlist, both modes' SDC, and Liberty and SPEF at SS, TT and FF, one session a corner |
 | `make rsf_fabric-final`, `make rsf_fabric-views` | the same for the top, its GDS with the stations' layout; the top's final database comes from its routed ECO (`make rsf_fabric-eco`; `FABRIC_ECO=` skips it) |
 | `make station-feeds` | the station's IR feed points, taken from the top's power grid into `signoff/rsf_station.feeds.toml` |
