@@ -107,8 +107,7 @@ above.
 
 The fabric's route (fabric run 25, RTL of ``0c843c7``, flow of ``42fe6e3``),
 streamed in a scratch session without the stations' layout, gave no marker
-on M1, M2 or M3 in the top's own wiring. Its final GDS holds eight station
-copies, so it will carry the station's places eight times.
+on M1, M2 or M3 in the top's own wiring.
 
 Fix
 ---
@@ -181,9 +180,11 @@ Not checked
 * The longer spacings at short edges (S.2 to S.5) and the corner rule (S.6)
   are measured by no project check, only by sign-off's deck in its windows.
 * M4 and above are not measured by the new check.
-* The fabric's final GDS was not measured. Its last finished layout, fabric
-  run 23, holds station run 27's GDS, which equals run 32's, so it carries
-  the three places in each of its eight stations.
+* Fabric run 23, the top that sign-off last judged, was not measured. It
+  holds station run 27's GDS, which equals run 32's, so it carries the
+  three places in each of its eight stations. Fabric run 25's final GDS,
+  over station run 33's GDS, gave no marker on M1 to M3, but run 25 has
+  not been signed off.
 * The spacing stage's route differs from the second probe's (2 shorts
   against 0) although both ran at 4 threads on the same input; the stage's
   session also loads the libraries and constraints, and what makes the
