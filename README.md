@@ -181,7 +181,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | top 100% and 100% (commit 0c843c7); station 100% and 100% (run 30) | signoff coverage | 0c843c7, 4d8e995 |
 | mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20; the same with the bench of `c667a23` (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
 | mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
-| CI time | about 20 minutes | 864 s at the lowest priority beside the top's routed ECO; 1,221 s at 2fd1d15 beside the station's routed stages | clean clone, empty HOME | c667a23 |
+| CI time | about 20 minutes | 831 s with no other run beside it; 864 s at c667a23 at the lowest priority beside the top's routed ECO | clean clone, empty HOME | 1d9d7ff |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -278,7 +278,8 @@ add about 16 s to every bench pass, and all twelve runs now take 68 s at TAGS
 128, over the 40 s that sign-off's guide gives for them together. On a clean
 clone of commit `c667a23` with an empty HOME, at the lowest priority beside
 the top's routed ECO (8 threads), it passed in 864 s (14.4 minutes), with the
-metal spacing check's bad input. On this machine `make sim`'s twelve runs took
+metal spacing check's bad input; on a clean clone of commit `1d9d7ff`, with
+no other run beside it, it passed in 831 s. On this machine `make sim`'s twelve runs took
 50.1 s at TAGS 128 with the illegal run's new burst (50.2 s without it),
 still over that guide.
 
