@@ -282,8 +282,10 @@ that covers it.
        general slot and the double arrivals move into the empty cycles. It
        never closes a slot beside a fixed response-only slot, so a request
        still waits at most one cycle for a general slot. The records follow
-       the traffic: all are cleared after 16 cycles in which no request
-       passed the end, and the fourth request on a ring that could not be
+       the traffic: after 15 cycles in which no request passed the end, all
+       are cleared in every cycle up to and including the first with a
+       request, which is neither recorded nor counted, and the fourth
+       request on a ring that could not be
        recorded replaces that ring's records by its own beat. A, B and C,
        cases W and E, and every random pattern from reset then give 2.0000
        requests and responses a cycle or within the counting rule

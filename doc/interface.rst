@@ -834,8 +834,10 @@ Such a request that is neither recorded nor at a recorded beat is blocked, and
 the fourth blocked request on a ring replaces that ring's records by its own
 beat. The blocked count is cleared only by that replacement, by reset and by
 the idle clear. When no request, for either end, has been in either of the end
-station's input registers for 16 cycles, every record and both blocked counts
-are cleared, so the records always come from the traffic that is running. A
+station's input registers for 15 cycles, every record and both blocked counts
+are cleared at the end of the next cycle, and of every cycle after it up to
+and including the first with a request, whose requests for the other end are
+neither recorded nor counted as blocked. A
 slot that leaves an end station's output
 register carries ``cls`` = 1 if it is one of the two fixed response-only
 slots, which are in the input registers at phases 9 and 19, or if it reaches

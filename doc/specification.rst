@@ -232,9 +232,11 @@ for a general slot on an empty ring.
 
 The records must follow the traffic, since the beats that a coprocessor stall
 or an earlier pattern leaves behind close slots that the next pattern needs
-open, and can keep out the beat that it needs closed. So every record is
-cleared once no request has passed the end station for 16 cycles, which at
-full load happens only when the traffic has stopped. And a request that can
+open, and can keep out the beat that it needs closed. So once no request has
+passed the end station for 15 cycles, every record is cleared at the end of
+each cycle up to and including the first with a request again, whose requests
+for the other end are neither recorded nor counted as blocked; at full load
+that happens only when the traffic has stopped. And a request that can
 be neither recorded nor matched to a record (two beats already held, or one
 beside it) is counted as blocked, and the fourth blocked request on a ring
 replaces that ring's records by its own beat. For example, after a stall of

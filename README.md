@@ -94,9 +94,10 @@ the top that sign-off last judged, merges station run 27's GDS, which equals
 run 32's, so it still holds the three places in each station;
 `signoff/pending` lists that under `metal_spacing`.
 
-Station run 27 and fabric run 23 are the latest layouts. Station run 27 was
-built from synthesis on an empty build folder with the flow of commit
-`bf5acdc`; its RTL has not changed since. Fabric run 23 was built from
+Station run 33 and fabric run 23 are the latest layouts that sign-off has
+judged. Station run 33 is station run 32, built from synthesis on an empty
+build folder with the flow of commit `bf5acdc`, through the spacing stage of
+commit `690beb1`; its RTL has not changed since. Fabric run 23 was built from
 synthesis over station run 27's views with the RTL of commit `4d8e995` (the
 end stations' arrival shaping) and the flow of commit `42fe6e3`
 (`runs/rsf_fabric_arrival_shaping.rst`):
