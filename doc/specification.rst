@@ -965,13 +965,18 @@ Some checks apply in every cycle of every run:
        then counted over 16,000. The run plays the engines' default phases,
        all clusters in step, the rows offset by 0, 3, 2 and 1 cycles from n0
        and s0 with every cluster starting west, patterns A, B and C below,
-       cases W and E below, and six patterns drawn from ``+seed``. The counts must meet the
-       throughput rule of the interface specification, section "Latency and
-       throughput", which the run checks with bounds on the offers an engine
-       owes, the requests a station has outstanding and the answers a
-       coprocessor holds. Each pattern's result line ends with the plusargs
-       that replay it alone. The run prints the first 4,000 cycles of the
-       third pattern's window for the power analysis.
+       cases W and E below, the same two cases without the drain, and six
+       patterns drawn from ``+seed``. The counts must meet the throughput rule
+       of the interface specification, section "Latency and throughput",
+       which the run checks with bounds on the offers an engine owes, the
+       requests a station has outstanding and the answers a coprocessor
+       holds. Without the drain the clusters offer through the stall up to
+       cycle 296, and pattern A starts 240 cycles later than in the table (at
+       cycles 301 to 304) while the stalled requests are still queued. These
+       two cases are held to the counts and to backlog growth but not to the
+       bounds, and the fabric misses both. Each pattern's result line ends
+       with the plusargs that replay it alone. The run prints the first 4,000
+       cycles of the third pattern's window for the power analysis.
    * - |run-latency|
      - Every station sends alone to its far coprocessor at all 20 ring phases,
        and the worst latency must be at most 11 cycles. Then, for each station

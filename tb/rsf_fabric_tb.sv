@@ -884,6 +884,17 @@ module rsf_fabric_tb;
     return pattern;
   endfunction
 
+  // The same stall without the drain. The offers run on through it to cycle 296, and the pattern
+  // starts 240 cycles later than from reset while the stalled requests are still queued.
+  function automatic pattern_t undrained_pattern(pattern_t pattern, int side);
+    pattern                    = stalled_pattern(pattern, side);
+    pattern.name               = side == WEST ? "W without the drain" : "E without the drain";
+    pattern.shift              = 240;
+    pattern.earlier.offers_to  = 296;
+    pattern.earlier.drain      = 0;
+    return pattern;
+  endfunction
+
   // Earlier traffic for a random pattern: some hundreds of cycles of offers with a 30-cycle stall
   // of either coprocessor inside them. Half the patterns wait until it has drained, the others
   // start right after its last offers while its backlog is still on the rings.
@@ -994,6 +1005,8 @@ module rsf_fabric_tb;
 
       patterns.push_back(stalled_pattern(pattern_a, WEST));
       patterns.push_back(stalled_pattern(pattern_a, EAST));
+      patterns.push_back(undrained_pattern(pattern_a, WEST));
+      patterns.push_back(undrained_pattern(pattern_a, EAST));
       if (fixed_patterns == 0) patterns.delete();
 
       // Drawn before any traffic, so that the patterns do not depend on the fabric's timing

@@ -12,6 +12,8 @@ import sys
 RESULT = re.compile(r"^workload pattern (\d+) (PASS|FAIL): (\d+) requests \(([\d.]+) a cycle\), "
                     r"(\d+) responses \(([\d.]+) a cycle\).*; replay (\+.*)$")
 HEADER = re.compile(r"^workload pattern (\d+), (.*?): (\+offsets=.*)$")
+DRAIN = re.compile(r"\+early_drain=([01])\b")
+GROUPS = {"1": "after the drain", "0": "before the drain", None: "from reset"}
 
 
 def run_seed(binary, seed, count, period, earlier, timeout, log):
@@ -44,7 +46,9 @@ def judge(seed, count, text, problem):
         result = RESULT.match(line)
         if result:
             number = int(result.group(1))
-            results.append({"seed": seed, "name": headers.get(number, ("pattern %d" % number, ""))[0],
+            name, replay = headers.get(number, ("pattern %d" % number, ""))
+            drain = DRAIN.search(replay)
+            results.append({"seed": seed, "name": name, "group": GROUPS[drain.group(1) if drain else None],
                             "met": result.group(2) == "PASS", "requests": int(result.group(3)),
                             "requests_rate": float(result.group(4)), "responses": int(result.group(5)),
                             "responses_rate": float(result.group(6)), "replay": result.group(7)})
@@ -106,6 +110,14 @@ def main():
     # Summary
     failed = [result for result in results if not result["met"]]
     print(f"patterns counted: {len(results)} of {options.patterns}, {len(failed)} failing")
+
+    # Start of each pattern, as its header line gives it
+    groups = ["from reset"] if options.from_reset else ["after the drain", "before the drain"]
+    groups += sorted({result["group"] for result in results} - set(groups))
+    for group in groups:
+        members = [result for result in results if result["group"] == group]
+        print(f"patterns {group}: {len(members)} counted, "
+              f"{sum(not result['met'] for result in members)} failing")
     if results:
         worst_requests = min(results, key=lambda result: result["requests_rate"])
         worst_responses = min(results, key=lambda result: result["responses_rate"])
