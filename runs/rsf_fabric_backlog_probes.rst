@@ -86,10 +86,11 @@ it still fails the rule that no station's outstanding count grows by more
 than four over a part. Case W: s0 from 19 to 25 in the first part, n3 from
 12 to 26 in the second, n0 from 8 to 24 and s3 from 10 to 31 in the third.
 The total stays (96,000 accepted, 95,998 answered), so the backlog moves
-between stations. The station that grows changes from part to part. No
-reservation is made (no reserved slot reaches an end station), because no
-head request waits the 40 cycles of the threshold, and a station's queue
-length does not change how soon its head is served. So nothing in the
+between stations. The station that grows changes from part to part. Hardly
+any reservation is made (a reserved slot passes each end station 6 times in
+the 48,000 cycles), because a head request seldom waits the 40 cycles of the
+threshold, and a station's queue length does not change how soon its head is
+served. So nothing in the
 stations pulls a growing queue back, and an end station cannot aim a closed
 slot at one station. From this we infer, and did not prove, that while a
 backlog the clusters cannot drain stays in the stations, no change to the
