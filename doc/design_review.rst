@@ -294,5 +294,11 @@ that covers it.
        A fifth entry behind the head register was no repair, since the
        requirements fix four entries, and the twelve changes within five
        places probed before are in ``runs/rsf_fabric_throughput_grace.rst``.
+       Still missed: cases W and E without the drain, where pattern A starts
+       while the stall's backlog is still queued, give 95,975 and 95,978
+       requests and 95,895 and 95,927 responses at the coprocessors in
+       48,000 cycles, and many sweep patterns that start before the drain
+       miss too. The shaping rules probed against them are in
+       ``runs/rsf_fabric_backlog_probes.rst``, and none met the rule.
      - |run-workload|, ``make sim-sweep``, |run-shaped-latency|, slot
        protocol model

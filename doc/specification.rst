@@ -1143,6 +1143,13 @@ where it stands in pattern A from reset. The cases are counted over cycles
 2,341 to 50,340, and the whole window and each of its three 16,000-cycle
 thirds must meet the throughput rule.
 
+Without the drain the clusters go on offering through the stall up to cycle
+296 (the coprocessors answer after 4 cycles until then), and pattern A starts
+240 cycles later than in the table, with its first offers at cycles 301 to 304
+while the stalled requests are still queued. The pattern's
+latency of 7 applies from the requests that transfer at ``cop_req`` in cycle
+300. These cases are counted over cycles 2,301 to 50,300 in the same way.
+
 ``make sim-sweep`` plays 4,096 patterns drawn from other seeds in parallel runs
 of the workload (``SWEEP_PATTERNS`` and ``SWEEP_JOBS``, eight runs at a time by
 default). Each pattern follows earlier traffic from its own reset: random
@@ -1155,14 +1162,22 @@ before the drain are held to the counts and to backlog growth but not to the
 bounds from reset. ``SWEEP_FROM_RESET=1`` plays the patterns from reset
 instead.
 
-The fabric misses the throughput rule in many of the patterns that start
-before the drain (1,251 of 2,088 in the default sweep, ``runs/rsf_fabric_sweep_0c843c7.txt``),
-and this is a listed miss. The stall leaves a backlog that the clusters, which
-offer exactly what the coprocessors take, never let drain. A trace of one
-such pattern, on a probe variant of the shaping, showed both end stations'
-queues at four or five requests throughout and requests turned away every few
-dozen cycles at changing beats, each keeping its slot for a lap. No repair of
-the design was tried for this case.
+The fabric misses the throughput rule in cases W and E without the drain
+(95,975 and 95,978 requests and 95,895 and 95,927 responses at the
+coprocessors in 48,000 cycles, against 95,992) and in many of the sweep's
+patterns that start before the drain (1,251 of 2,088 in the default sweep,
+``runs/rsf_fabric_sweep_0c843c7.txt``). These are listed misses. The stall
+leaves a backlog that the clusters, which offer exactly what the coprocessors
+take, never let drain. With it queued in the stations every general slot that
+passes one takes a request, so each end receives about 1.2 requests a cycle,
+its five places stay full and about one request in five is turned away. Each
+turned-away request holds its slot for a lap and takes the place of a
+response at both ends, and the coprocessors' answers are then held off. The
+shaping rules probed against it are in ``runs/rsf_fabric_backlog_probes.rst``.
+A mask that closes every even beat but those beside the fixed slots met the
+counts in both cases, but the stations' outstanding counts still drift by up
+to 21 in a third, and it fails patterns A and B from reset, so the design
+keeps the shaping described above.
 
 The sweep prints the worst counts and the replay of every failing
 pattern, and it fails if any pattern fails or any run ends without all its
@@ -1224,7 +1239,8 @@ and blocked-request replacement.
        that fills the records and then needs the full rate; with four closed
        beats of eight a ring has fewer general slots toward an end than its
        stations need, which that run would show. Cases W and E fill the
-       records, but the drain clears them before pattern A.
+       records, but the drain clears them before pattern A, and the two
+       cases without the drain fail with or without the mutant.
    * - Top 15
      - ``rst_n`` stuck at 1 for ``out_rsv`` of the east end's
        counter-clockwise lane output register.

@@ -31,9 +31,16 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Power over the window of the workload run's third pattern, played alone, as
+# for the station: the whole run fails while cases W and E without the drain
+# miss the throughput rule
+[power]
+workload = "test=workload +pattern=3"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # Bump array from the pdn stage (build/rsf_fabric/reports/bumps.toml): one bump of each
 # rail every 40 um on its own M9 straps, in rows 40 um apart
-[power]
 sources.VDD = [
     ["M9", 25.0, 20.0], ["M9", 65.0, 20.0], ["M9", 105.0, 20.0], ["M9", 145.0, 20.0], ["M9", 185.0, 20.0], ["M9", 225.0, 20.0], ["M9", 265.0, 20.0], ["M9", 305.0, 20.0], ["M9", 345.0, 20.0], ["M9", 385.0, 20.0], ["M9", 425.0, 20.0], ["M9", 465.0, 20.0], ["M9", 505.0, 20.0], ["M9", 545.0, 20.0], ["M9", 585.0, 20.0], ["M9", 625.0, 20.0],
     ["M9", 25.0, 60.0], ["M9", 65.0, 60.0], ["M9", 105.0, 60.0], ["M9", 145.0, 60.0], ["M9", 185.0, 60.0], ["M9", 225.0, 60.0], ["M9", 265.0, 60.0], ["M9", 305.0, 60.0], ["M9", 345.0, 60.0], ["M9", 385.0, 60.0], ["M9", 425.0, 60.0], ["M9", 465.0, 60.0], ["M9", 505.0, 60.0], ["M9", 545.0, 60.0], ["M9", 585.0, 60.0], ["M9", 625.0, 60.0],

@@ -77,9 +77,12 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Power from the fabric bench's workload run, in which the station stands as
-# dut.u_station_n0, over the window that the run measures
+# dut.u_station_n0, over the window that the run measures. Only the pattern that
+# the window lies in is played, since the power does not depend on the patterns
+# before it, each of which starts from its own reset, and the whole run fails
+# while cases W and E without the drain miss the throughput rule.
 [power]
-workload = "test=workload"
+workload = "test=workload +pattern=3"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # The feed points are where the top lands its via stacks on the station's
