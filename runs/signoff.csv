@@ -18,13 +18,9 @@ rsf_fabric,setup_slack_ns,-0.027376
 rsf_fabric,synth_cells,17858
 rsf_fabric,timed_endpoints,34560
 rsf_fabric,wire_length_um,372407
-rsf_station,bench_cycles,321814
+rsf_station,bench_cycles,16512
 rsf_station,bench_far_latency_cycles,10
-rsf_station,bench_requests_per_cycle,2
-rsf_station,bench_responses_per_cycle,2
 rsf_station,bench_shaped_far_latency_cycles,10
-rsf_station,bench_window_end_ns,35992.7
-rsf_station,bench_window_start_ns,32632.7
 rsf_station,cell_area_um2,4016.45
 rsf_station,core_area_um2,11577.3
 rsf_station,die_area_um2,12546.8
@@ -32,7 +28,7 @@ rsf_station,excepted_endpoints,0
 rsf_station,exceptions,2
 rsf_station,hold_slack_ns,0.000491
 rsf_station,period_ns,0.84
-rsf_station,power_mw,70.788
+rsf_station,power_mw,70.7881
 rsf_station,setup_slack_ns,-0.021542
 rsf_station,synth_cells,19676
 rsf_station,timed_endpoints,19822
