@@ -9,16 +9,17 @@ registers and the clock H-tree. A request reaches the farthest coprocessor
 in at most ten cycles, and the fabric carries two requests and two responses
 a cycle at every cluster phase, first end, coprocessor latency and start cycle
 that the testbench's workload run plays from reset, and after a coprocessor
-stall once the fabric has drained: its fourteen patterns, A, B and C and the
-stall cases W and E among them, give 2.0000 of each at TAGS 64 and 128, and
-`make sim-sweep` found no failing pattern among 2,008 random ones that start
-after a stall and a drain. It misses the rule in 1,251 of 2,088 random
-patterns that start while a stall's backlog is still in the fabric
-(`runs/rsf_fabric_shaping_follows_traffic.rst`). Each end station keeps a
-head register and four entries, and closes to requests the slots that would
-bring the other end a request at the beats where it had to turn one away; it
-clears those records when the traffic stops and replaces them when they keep
-out a new beat (specification, section "End stations and top level").
+stall once the fabric has drained: fourteen of the run's sixteen patterns, A,
+B and C and the stall cases W and E among them, give 2.0000 of each at TAGS 64
+and 128. It misses the rule while a stall's backlog is still queued: cases W
+and E without the drain give 95,975 and 95,978 requests and 95,895 and 95,927
+responses at the coprocessors in 48,000 cycles, against 95,992, and `make
+sim-sweep` finds random patterns that start before the drain missing too
+(`runs/rsf_fabric_backlog_probes.rst`). Each end station keeps a head register
+and four entries, and closes to requests the slots that would bring the other
+end a request at the beats where it had to turn one away; it clears those
+records when the traffic stops and replaces them when they keep out a new beat
+(specification, section "End stations and top level").
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
