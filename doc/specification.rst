@@ -1223,7 +1223,10 @@ in any run, for the reasons below, which come from reading the RTL and are
 not proved. With five survivors the top misses the bar for all mutants. The
 top's figures are from sign-off's function checks on the RTL of commit
 ``0c843c7``, whose draw holds the end stations' shaping with its idle clear
-and blocked-request replacement.
+and blocked-request replacement, with the bench of commit ``c667a23``. The
+mutant check needs every run to pass with no mutant on, so it cannot run
+while the workload run fails on cases W and E without the drain, and these
+are the last figures it gave.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

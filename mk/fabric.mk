@@ -106,7 +106,8 @@ $(FABRIC_BUILD)/6_eco.odb: $(FABRIC_BUILD)/6_route.odb $(FABRIC_BUILD)/reports/e
 	$(call logged,$(FABRIC_LOGS)/6_3_eco.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco.tcl)
 	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco.log
 
-# A round with every net's fanout limited to 20 loads, on the ECO's extraction
+# A round with every other net's fanout limited to 20 loads and a later clock for the select
+# endpoints that lack slack, on the ECO's extraction
 $(FABRIC_BUILD)/6_eco_fanout.odb: $(FABRIC_BUILD)/6_eco.odb $(FABRIC_STAMPS)/eco_fanout build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
 	$(call logged,$(FABRIC_LOGS)/6_3_eco_fanout.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco_fanout.tcl)
 	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco_fanout.log

@@ -177,13 +177,13 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
 | rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 30 and 23 | 4d8e995 |
-| requests a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in all fourteen patterns (A, B, C, W and E among them); make sim-sweep: 2,008 random patterns after a stall and a drain all within the rule, 1,251 of 2,088 that start before the drain **missed** (`runs/rsf_fabric_sweep_0c843c7.txt`); sign-off's figure 2.0 | make sim, TAGS 128 and 64; make sim-sweep; signoff bench (`--only`) | 0c843c7 |
-| responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in all fourteen patterns; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above); sign-off's figure 2.0 | make sim, TAGS 128 and 64; make sim-sweep; signoff bench (`--only`) | 0c843c7 |
+| requests a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns (A, B, C, W and E among them); cases W and E without the drain 95,975 and 95,978 at `cop_req` in 48,000 cycles against 95,992: **missed**; make sim-sweep: 2,008 random patterns after a stall and a drain all within the rule, 1,251 of 2,088 that start before the drain **missed** (`runs/rsf_fabric_sweep_8fc0aa7.txt`); sign-off gives no figure, since the workload run fails | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
+| responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns; cases W and E without the drain 95,895 and 95,927: **missed**; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above) | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
 | far latency | <= 11 cycles | 10, and 10 after pattern B (shaped_latency, whose drain clears the records, so no run measures latency past a closed slot) | signoff bench (`--only`) | 0c843c7 |
-| RTL line and branch coverage | >= 90% | top 100% and 100% (commit 0c843c7); station 100% and 100% (run 30) | signoff coverage | 0c843c7, 4d8e995 |
-| mutants caught, top | 26 of 30, 14 of 20 | 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20; the same with the bench of `c667a23` (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
-| mutants caught, station | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, station run 30 | 4d8e995 |
-| CI time | about 20 minutes | 831 s with no other run beside it; 864 s at c667a23 at the lowest priority beside the top's routed ECO | clean clone, empty HOME | 1d9d7ff |
+| RTL line and branch coverage | >= 90% | not measured: sign-off's coverage needs every run to pass, and the workload run fails on cases W and E without the drain; top 100% and 100% with the bench of c667a23, station 100% and 100% (run 33) | signoff coverage | 0c843c7, c667a23 |
+| mutants caught, top | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
+| mutants caught, station | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 29 of 30, 17 of 20 (station run 33) | signoff mutants | 0c843c7, c667a23 |
+| CI time | about 20 minutes | 360 s at 19254a6, at the lowest priority beside the top's fanout round, with coverage and mutants stopped early by the failing workload run; 831 s at 1d9d7ff with no other run beside it | clean clone, empty HOME | 19254a6 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -281,9 +281,13 @@ add about 16 s to every bench pass, and all twelve runs now take 68 s at TAGS
 clone of commit `c667a23` with an empty HOME, at the lowest priority beside
 the top's routed ECO (8 threads), it passed in 864 s (14.4 minutes), with the
 metal spacing check's bad input; on a clean clone of commit `1d9d7ff`, with
-no other run beside it, it passed in 831 s. On this machine `make sim`'s twelve runs took
-50.1 s at TAGS 128 with the illegal run's new burst (50.2 s without it),
-still over that guide.
+no other run beside it, it passed in 831 s. On a clean clone of commit
+`19254a6` with an empty HOME, at the lowest priority beside the top's fanout
+round, it passed in 360 s: sign-off's coverage and mutants stop as soon as
+the workload run fails, and they stand open in `signoff/pending`. On this
+machine `make sim`'s twelve runs took 60.0 s at TAGS 128, with other runs
+beside it, over that guide; run alone back to back, the workload run took
+37.1 s without cases W and E without the drain and 50.0 s with them.
 
 ## Building
 
