@@ -143,3 +143,6 @@ rsf_fabric_25_route,rsf_fabric,route,-90.9,-6349.5,-3.9,0,0,3531.1,23826,c667a23
 rsf_station_32_head,rsf_station,signoff,-21.5,-48.9,0.5,,18,4016.5,30592,f015b6a,--record on station run 32 (built from synthesis on an empty build folder; flow of bf5acdc) with the RTL of 0c843c7 and the bench of c667a23 (illegal run with the burst of responses for no station): SIGNOFF OPEN 22 passed; bench, coverage, mutants, gatesim, power (70.8 mW), ir and drc pass; routing, lvs, slack (-15.1 ps setup, -21.5 ps output setup), clocks, electrical and goals open under their rows as in run 31; the same figures as run 31 in runs/signoff.csv
 rsf_station_33_head,rsf_station,signoff,-21.5,-48.9,0.5,,2,4016.5,30592,690beb1,--record on station run 32's repeater-stage database through the spacing stage (flow/station/spacing.tcl: 4 nets at the metal spacing check's gaps rerouted with M3 obstructions around the supply via pads; 5 gaps to 0 and 18 router markers to 2) with the bench of c667a23: SIGNOFF OPEN 22 passed; bench, coverage, mutants, gatesim, power (70.8 mW), ir and drc pass; open routing and lvs (2 M2 shorts in the scoreboard window), slack (-15.1 ps setup, -21.5 ps output setup), clocks (70.3 ps), electrical (74 pins at SS, 28 at TT) and goals; make check-metal_spacing: 0 on M1 to M3
 rsf_fabric_25_final,rsf_fabric,final,-73.6,-13862.5,10.3,,0,,,690beb1,routed ECO over station run 32's views (both rounds -40.9 ps extracted, 106 markers left; fanout round -73.6 ps at SS extracted, hold +10.3 ps at FF, 0 markers) and finished with station run 33's GDS; make check-metal_spacing LEVEL=fabric: 0 on M1 to M3; views not written, not signed off; the setup loss against run 23 (-28.3 ps after its fanout round) was not traced
+rsf_station_34_head,rsf_station,signoff,-21.5,-48.9,0.5,,2,4016.5,30592,dfdb7a2,--record on station run 33's databases with the RTL of 0c843c7 and the bench of 8fc0aa7 (cases W and E without the drain): SIGNOFF OPEN 18 passed; bench and gatesim fail and coverage and mutants cannot run while the workload run fails (pending rows); power 70.8 mW from the third pattern alone; routing and lvs 2 M2 shorts; slack; clocks; electrical; goals
+rsf_fabric_26_final,rsf_fabric,final,-5.7,-40.9,-0.3,,0,3655.1,25372,c4b89e9,run 25's ECO database (both rounds over station run 32's views) through the fanout round of c4b89e9: select trees kept out of the electrical repair; HB cells barred until the hold repair; 528 select endpoints with under 20 ps on the ECO's extraction given one or two BUFx2 on their clock (184 cells); 643 scan-input hold cells; 1078 nets routed to 0 violations; figures extracted in the round's session (its SDC reference from before the delays); finished with station run 33's GDS
+rsf_fabric_26_head,rsf_fabric,signoff,-25.8,-734.1,3.5,,0,3655.1,25372,c4b89e9,--record on fabric run 26 over station run 33's views: SIGNOFF FAIL 20 passed; failed: clocks (port skew 60.7 ps at SS on 185 of 2332 port registers; row added after the run); open: bench; coverage; mutants; gatesim; ir (tool); slack (eng2_rsp_ready into u_station_n2; the delayed flops moved the mean by about 20 ps); levels; goals. Flat (runs 33 and 26): setup -61.7 ps SS; hold -2.3 ps FF; skew 131.4 ps; metal spacing 0 at both levels

@@ -1,23 +1,19 @@
 name,figure,value
-rsf_fabric,bench_cycles,220516
+rsf_fabric,bench_cycles,16512
 rsf_fabric,bench_far_latency_cycles,10
-rsf_fabric,bench_requests_per_cycle,2
-rsf_fabric,bench_responses_per_cycle,2
 rsf_fabric,bench_shaped_far_latency_cycles,10
-rsf_fabric,bench_window_end_ns,35992.7
-rsf_fabric,bench_window_start_ns,32632.7
-rsf_fabric,cell_area_um2,3568.97
+rsf_fabric,cell_area_um2,3655.07
 rsf_fabric,core_area_um2,127046
 rsf_fabric,die_area_um2,127729
 rsf_fabric,excepted_endpoints,0
 rsf_fabric,exceptions,2
-rsf_fabric,hold_slack_ns,0.009854
+rsf_fabric,hold_slack_ns,0.003475
 rsf_fabric,period_ns,0.84
-rsf_fabric,power_mw,587.846
-rsf_fabric,setup_slack_ns,-0.027376
-rsf_fabric,synth_cells,17858
-rsf_fabric,timed_endpoints,34560
-rsf_fabric,wire_length_um,372407
+rsf_fabric,power_mw,588.523
+rsf_fabric,setup_slack_ns,-0.025756
+rsf_fabric,synth_cells,17752
+rsf_fabric,timed_endpoints,34624
+rsf_fabric,wire_length_um,373592
 rsf_station,bench_cycles,16512
 rsf_station,bench_far_latency_cycles,10
 rsf_station,bench_shaped_far_latency_cycles,10

@@ -23,7 +23,7 @@ records when the traffic stops and replaces them when they keep out a new beat
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_23_head`
+The picture is the routed top level of run `rsf_fabric_26_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_33_head` (`make rsf_station-routed-picture`).
@@ -51,102 +51,66 @@ routed ECO move hold delay cells beside their loads
 repaired design again in full; the top's routed ECO runs two rounds, the
 second on the extraction of the first's route, and gives each register input
 that its hold repair leaves a delay cell of its own, and a fanout round after
-it limits every net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`). The
-end stations' RTL changed twice for the throughput at every cluster phase
-and coprocessor latency (see RTL freeze below); the second change, the
-arrival shaping of commit `4d8e995`, reached the top only, so the top was
-laid out again from synthesis (fabric run 23) and the station's layout stands.
-Every stage of the top's flow ran in fabric run 23, so no ECO script or patch
-is kept for run 21's database alone. The end stations' RTL changed once more
-(commit `0c843c7`, records that follow the traffic), which again reaches the
-top only. Its layout, fabric run 24, is built from synthesis with the flow of
-commit `42fe6e3` over the views of station run 31, which builds the station
-again from synthesis with the flow of commit `bf5acdc` and unchanged RTL, on
-an empty build folder. Station run 31 finished with the figures of run 27
-(120 route markers after the route, 18 after the port chain stage, the same
-timing), and its sign-off with the RTL of `0c843c7` and the bench with cases
-W and E ends `SIGNOFF OPEN`, 22 passed, as run 30
-(`runs/rsf_station_31_signoff.txt`). Fabric run 24 was routed (0
-violations, `runs/runs.csv`) and stopped in its routed ECO. Fabric run 25
-repeats it over station run 32's views and reached its final GDS, merged
-with station run 33's GDS, but its views were not written and it has not
-been signed off; its routed ECO's extracted setup at SS reads
--40.9 ps after both rounds and -73.6 ps after the fanout round, where run
-23's read -23.4 and -28.3 ps, and that was not traced. So the latest top layout that sign-off has
-judged is still fabric run 23, with the RTL of commit `4d8e995`. The top's layout figures
-below are run 23's, and the function figures (bench, coverage, mutants,
-throughput) are those of the RTL of `0c843c7` where the table says so.
+it limits every other net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`),
+keeps the cop_req_ready select trees out of its electrical repair and gives
+the select endpoints that lack slack a later clock
+(`runs/rsf_fabric_26_select_skew.rst`). The end stations' RTL changed three
+times for the throughput (see RTL freeze below), and each change reached the
+top only, so the station's layout stands.
 
-Station run 32 built the station once more from synthesis on an empty build
-folder, with the flow of `bf5acdc` unchanged, and gave run 27's figures
-(sign-off with `--record`: `SIGNOFF OPEN`, 22 passed,
-`runs/rsf_station_32_signoff.txt`). Its final GDS broke the kit's M2 and M3
-spacing at three places, which sign-off's `drc` passed, since it reads
-windows of the die and its deck drops a gap whose marker touches an edge of
-36 nm or less. `make checks` now measures every M1, M2 and M3 gap under
-18 nm over the whole GDS (`metal_spacing`), and found five edge pairs there,
-all at router markers of the scoreboard window. A new routed stage, the
-spacing stage, reroutes the nets at such gaps with M3 obstructions around
-the supply via pads beside them. Station run 33 is run 32 through that stage:
-no gap on M1 to M3, and 2 router markers (two M2 shorts) where run 32 had 18
-(`runs/rsf_station_32_metal_spacing.rst`). Fabric run 25's final GDS,
-over station run 33's GDS, has no gap on M1 to M3 either. Fabric run 23,
-the top that sign-off last judged, merges station run 27's GDS, which equals
-run 32's, so it still holds the three places in each station;
-`signoff/pending` lists that under `metal_spacing`.
-
-Station run 33 and fabric run 23 are the latest layouts that sign-off has
+Station run 33 and fabric run 26 are the latest layouts that sign-off has
 judged. Station run 33 is station run 32, built from synthesis on an empty
 build folder with the flow of commit `bf5acdc`, through the spacing stage of
-commit `690beb1`; its RTL has not changed since. Fabric run 23 was built from
-synthesis over station run 27's views with the RTL of commit `4d8e995` (the
-end stations' arrival shaping) and the flow of commit `42fe6e3`
-(`runs/rsf_fabric_arrival_shaping.rst`):
+commit `690beb1` (`runs/rsf_station_32_metal_spacing.rst`); its RTL has not
+changed since. Fabric run 26 holds the RTL of commit `0c843c7`. Fabric run
+25 was built from synthesis with the flow of commit `42fe6e3` over station
+run 32's views and through both rounds of its routed ECO; fabric run 26 is
+that ECO's database through the fanout round of commit `c4b89e9`, finished
+with station run 33's GDS, with its views and sign-off over station run 33's
+views. The ECO's two rounds were not run again over station run 33's views,
+which differ from run 32's by the spacing stage's reroute of four nets.
 
-- Station run 33, sign-off with `--record` on station run 32's databases
-  through the spacing stage, with the bench of `c667a23`, ends `SIGNOFF
-  OPEN`, 22 passed (`runs/rsf_station_33_signoff.txt`). Bench, coverage,
-  mutants, gatesim, power (70.8 mW), ir and drc pass, and `make
-  check-metal_spacing` finds no gap on M1 to M3. Open under their rows: 2
-  route markers, both M2 shorts, in the scoreboard window (routing, lvs),
-  setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5, clock
-  slew 70.3 ps at TT on 31 pins, 74 pins over the slew limit at SS (28 at
-  TT), and the die-area goal.
-- Station run 30, sign-off with `--record` on station run 27's databases
-  and the bench of commit `fe9dce4`, ends `SIGNOFF OPEN`, 22 passed
-  (`runs/rsf_station_30_signoff.txt`). Bench, coverage (100% lines and
-  branches), mutants (29 of 30, 17 of 20), gatesim, power (70.8 mW) and ir
-  (0.52% VDD, 0.51% VSS) pass. Open under their rows: the 18 route markers and 7 shorts
-  in the scoreboard window that station run 27's route left (routing, lvs),
-  setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5, clock
-  slew 70.3 ps at TT on 31 pins, 74 pins over the slew limit at SS, and the
-  die-area goal.
-- Fabric run 23 ends `SIGNOFF OPEN`, 24 passed
-  (`runs/rsf_fabric_23_signoff.txt`). Bench, coverage (100% lines and
-  branches), gatesim, power (587.8 mW), routing, lvs, drc, clocks and
-  electrical pass, and the throughput goals read 2.0 and 2.0. Open under their
-  rows: setup -27.4 ps at SS on 100 endpoints, from `cop_e_req_ready` through
-  its select tree into the east end station's lane output registers (run 21:
-  -10.5 ps on 22); mutants, 25 of 30 against 85% (control 16 of 20), with
-  a new survivor in the shaping's record limit and four new control
-  survivors, none of which a run shows (specification, section on mutants); the ir tool rows, levels and the
-  die-area goal. Both ECO rounds left 123 route markers in the end stations'
-  columns, which the fanout round's route cleared.
-- Flat over both levels (`make checks` on runs 27 and 23,
-  `runs/rsf_checks_27_23.txt`): setup -67.1 ps at SS through a station edge
-  to `u_station_s2/u_desc_pipe/desc_out[202]`; hold passes at SS (+3.1 ps)
-  and FF (+0.5 ps).
+- Station run 34, sign-off with `--record` on station run 33's databases
+  with the bench of `8fc0aa7` (cases W and E without the drain), ends
+  `SIGNOFF OPEN`, 18 passed (`runs/rsf_station_34_signoff.txt`). Power
+  (70.8 mW), ir and drc pass, and `make check-metal_spacing` finds no gap on
+  M1 to M3. Open under their rows: bench and gatesim, which the workload
+  run's miss fails, and coverage and mutants, which cannot run while it
+  fails; 2 route markers, both M2 shorts, in the scoreboard window (routing,
+  lvs); setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5;
+  clock slew 70.3 ps at TT on 31 pins; 74 pins over the slew limit at SS (28
+  at TT); and the die-area goal.
+- Fabric run 26 ends `SIGNOFF FAIL`, 20 passed (`runs/rsf_fabric_26_signoff.txt`):
+  the port registers' clock window fails, since the later clock of the fanout
+  round puts 185 of 2,332 port registers, the lane output registers among
+  them, up to 60.7 ps after the mean at SS against 42 ps (21 at TT, 46.1 ps);
+  a pending row now holds it, written after that run read the rows. Power
+  (588.5 mW), routing, lvs, drc, electrical and hold pass. Open under their
+  rows: setup -25.8 ps at SS on 126
+  endpoints (734.1 ps in all; run 23: -27.4 ps on 100, run 21: -10.5 ps on
+  22), from the engine response inputs into the stations, whose port budget
+  the later clock of 1,653 end-station flops moved by about 20 ps; bench,
+  gatesim, coverage, mutants and the throughput goals, as for the station;
+  the ir tool rows, levels and the die-area goal.
+- Flat over both levels (`make checks` on station run 33 and fabric run 26,
+  `runs/rsf_checks_33_26.txt`): setup -61.7 ps at SS through a station edge
+  to `u_station_s2/u_desc_pipe/desc_out[202]` (run 23: -67.1 ps); hold +6.8
+  ps at SS and -2.3 ps at FF, into a lane output register with a later clock
+  (run 23: +0.5 ps); skew 131.4 ps at SS (run 23: 115.1 ps); scan shift,
+  four-state reset and `metal_spacing` (0 on M1 to M3 in both final GDS
+  files) pass.
 
 Every miss stands in `signoff/pending` with its figure and cause. Sign-off's
-`drc` passes the station's spacing faults above, and `make
-check-metal_spacing` stands in for it on M1 to M3 over the whole GDS; no
-pending row can hold that, since nothing fails under `drc`. Two rows
-there start with `tool:`, the top's IR drop on VDD and on VSS, where sign-off's
-analysis draws each station's current at one node and cannot measure the
-top's share apart from the station's. They were tried again on fabric runs 20,
-21 and 23 with the same outcome (4.34% and 4.15%); `make check-top_ir` stands
-in for them: 1.85% on VDD and 1.66% on VSS on run 23 (run 20: 1.75% and
-1.61%).
+`drc` reads windows of the die and its deck drops a gap whose marker touches
+an edge of 36 nm or less, so it passed M2 and M3 gaps under 18 nm in station
+run 32's GDS; `make check-metal_spacing` measures M1 to M3 over the whole GDS
+of both levels. Two rows start with `tool:`, the top's IR drop on VDD and on
+VSS, where sign-off's analysis draws each station's current at one node and
+cannot measure the top's share apart from the station's. They were tried
+again on fabric run 26 with the same outcome (4.34% and 4.15%); `make
+check-top_ir` stands in for them: 1.98% on VDD and 1.84% on VSS on run 26
+(`runs/rsf_fabric_26_top_ir.txt`; run 23: 1.85% and 1.66%), where the top's
+own cells at the east end lead.
 
 ## Targets and results
 
@@ -159,24 +123,24 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_33_head | 690beb1, c667a23 |
 | clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_33_head | 690beb1, c667a23 |
 | slew, station | <= 320 ps | 74 pins over at SS, 28 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_33_head | 690beb1, c667a23 |
-| setup at SS, top | WNS >= 0 | -27.4 ps, 100 endpoints (cop_e_req_ready through its select tree into the east end station's lane output registers); outputs met (sign-off over the station's views): **missed**; run 21: -10.5 ps | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+9.9 ps at FF, sign-off over the station's views) | rsf_fabric_23_head | 42fe6e3, 4d8e995 |
-| flat timing, both levels, SS | no violation | setup -67.1 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +3.1 ps | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| flat timing, both levels, FF | no violation | setup +63.5 ps, hold +0.5 ps | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| insertion delay | <= 595 ps | 489.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| skew, fabric-wide | <= 100 ps | 115.1 ps at SS: **missed** (across the centre at SS, n1 to n2: 113.1 ps); 88.2 ps at FF | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| H-tree tap spread | <= 20 ps | 1.3 ps at SS, flat | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| setup at SS, top | WNS >= 0 | -25.8 ps, 126 endpoints, 734.1 ps in all (eng2_rsp_ready into u_station_n2 and the other engine response inputs, then cop_w_req_ready into the west response queue at -14.2 ps): **missed**; run 23: -27.4 ps on 100, run 21: -10.5 ps on 22 | rsf_fabric_26_head | c4b89e9, 0c843c7 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+3.5 ps, sign-off over the station's views) | rsf_fabric_26_head | c4b89e9, 0c843c7 |
+| flat timing, both levels, SS | no violation | setup -61.7 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +6.8 ps | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| flat timing, both levels, FF | no violation | setup +62.2 ps, hold -2.3 ps: **missed** (run 23: +0.5 ps) | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| insertion delay | <= 595 ps | 505.4 ps at SS, flat (u_end_west.u_request_queue.behind[366], behind a delayed entry gate) | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| skew, fabric-wide | <= 100 ps | 131.4 ps at SS: **missed** (run 23: 115.1 ps), to a request-queue entry flop behind a delayed gate; across the centre at SS, n1 to n2: 113.2 ps; 88.2 ps at FF | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| H-tree tap spread | <= 20 ps | 1.3 ps at SS, flat | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_33_head | 690beb1, c667a23 |
-| hold buffers | < 8% of cell area a level | station 6.92%; top 1.51% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| SLVT share | <= 28% of cells | station 3.30%; top 8.50% | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 2.59% of cells named hold<n> (make checks), 3.61% with the fanout round's 643 scan-input hold cells (hold_scan, 37.5 um2), which the check's pattern does not count | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| SLVT share | <= 28% of cells | station 3.30%; top 8.06% | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
 | static IR drop, station | <= 0.8% | pass (sign-off `ir`, 70.8 mW); 0.52% VDD, 0.51% VSS on run 30 | rsf_station_33_head | 690beb1, c667a23 |
-| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20, 21 and 23); 1.85% VDD, 1.66% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 23, standing in) | rsf_fabric_23_head | 4d8e995 |
+| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20 to 26); 1.98% VDD, 1.84% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 26, standing in) | rsf_fabric_26_head | c4b89e9 |
 | routing and LVS, station | no marker, no short | 2 markers, both M2 shorts, in the scoreboard window: **missed** (sign-off `routing`, `lvs`); run 27: 18 markers and 7 shorts; drc passes | rsf_station_33_head | 690beb1 |
-| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: 0 on M1, M2 and M3 (run 32 before the spacing stage: 1 on M2 and 4 on M3, which sign-off's `drc` passed); top: 0 on fabric run 25's final GDS (not signed off); fabric run 23, the top sign-off last judged, holds the station's three places in each station (inferred, not measured): **missed** there | `make check-metal_spacing`, station runs 32 and 33, fabric run 25 | 690beb1, 42fe6e3 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 33 and 23 | 690beb1, 4d8e995 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 27 and 23 | bf5acdc, 4d8e995 |
-| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 27 and 23 | 4d8e995 |
-| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 30 and 23 | 4d8e995 |
+| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: 0 on M1, M2 and M3 (run 32 before the spacing stage: 1 on M2 and 4 on M3, which sign-off's `drc` passed); top: 0 on M1, M2 and M3 of fabric run 26's final GDS, which merges station run 33's | `make check-metal_spacing`, station runs 32 and 33, fabric run 26 | 690beb1, c4b89e9 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 34 and 26 | 690beb1, c4b89e9 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 33 and 26 | 0c843c7 |
+| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 34 and 26 | 0c843c7 |
 | requests a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns (A, B, C, W and E among them); cases W and E without the drain 95,975 and 95,978 at `cop_req` in 48,000 cycles against 95,992: **missed**; make sim-sweep: 2,008 random patterns after a stall and a drain all within the rule, 1,251 of 2,088 that start before the drain **missed** (`runs/rsf_fabric_sweep_8fc0aa7.txt`); sign-off gives no figure, since the workload run fails | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
 | responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns; cases W and E without the drain 95,895 and 95,927: **missed**; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above) | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
 | far latency | <= 11 cycles | 10, and 10 after pattern B (shaped_latency, whose drain clears the records, so no run measures latency past a closed slot) | signoff bench (`--only`) | 0c843c7 |
