@@ -147,7 +147,7 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | RTL line and branch coverage | >= 90% | not measured: sign-off's coverage needs every run to pass, and the workload run fails on cases W and E without the drain; top 100% and 100% with the bench of c667a23, station 100% and 100% (run 33) | signoff coverage | 0c843c7, c667a23 |
 | mutants caught, top | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
 | mutants caught, station | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 29 of 30, 17 of 20 (station run 33) | signoff mutants | 0c843c7, c667a23 |
-| CI time | about 20 minutes | 360 s at 19254a6, at the lowest priority beside the top's fanout round, with coverage and mutants stopped early by the failing workload run; 831 s at 1d9d7ff with no other run beside it | clean clone, empty HOME | 19254a6 |
+| CI time | about 20 minutes | 379 s at 7e9bf90, at the lowest priority beside a sign-off run of the top's clocks, with coverage and mutants stopped early by the failing workload run; 831 s at 1d9d7ff with no other run beside it | clean clone, empty HOME | 7e9bf90 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
@@ -247,8 +247,9 @@ the top's routed ECO (8 threads), it passed in 864 s (14.4 minutes), with the
 metal spacing check's bad input; on a clean clone of commit `1d9d7ff`, with
 no other run beside it, it passed in 831 s. On a clean clone of commit
 `19254a6` with an empty HOME, at the lowest priority beside the top's fanout
-round, it passed in 360 s: sign-off's coverage and mutants stop as soon as
-the workload run fails, and they stand open in `signoff/pending`. On this
+round, it passed in 360 s, and on one of commit `7e9bf90` in 379 s:
+sign-off's coverage and mutants stop as soon as the workload run fails, and
+they stand open in `signoff/pending`. On this
 machine `make sim`'s twelve runs took 60.0 s at TAGS 128, with other runs
 beside it, over that guide; run alone back to back, the workload run took
 37.1 s without cases W and E without the drain and 50.0 s with them.
