@@ -84,7 +84,7 @@ which differ from run 32's by the spacing stage's reroute of four nets.
   the port registers' clock window fails, since the later clock of the fanout
   round puts 185 of 2,332 port registers, the lane output registers among
   them, up to 60.7 ps after the mean at SS against 42 ps (21 at TT, 46.1 ps);
-  a pending row now holds it, written after that run read the rows. Power
+  a pending row now holds it (a run of `--only clocks` then read OPEN). Power
   (588.5 mW), routing, lvs, drc, electrical and hold pass. Open under their
   rows: setup -25.8 ps at SS on 126
   endpoints (734.1 ps in all; run 23: -27.4 ps on 100, run 21: -10.5 ps on
