@@ -48,10 +48,10 @@ build/rsf_fabric/station_cts/rsf_station.lef: build/rsf_fabric/station_cts/rsf_s
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/synth,$(FABRIC_RTL) flow/common/platform.tcl flow/fabric/synth.tcl,$(FABRIC_DEFINES)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/floorplan,$(FABRIC_TCL) flow/fabric/floorplan.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/pdn,$(FABRIC_TCL) flow/fabric/pdn.tcl))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/place,$(FABRIC_TCL) flow/fabric/place.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/place,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/fabric/place.tcl $(FABRIC_SDC)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/tree,$(FABRIC_TCL) flow/fabric/cts.tcl $(FABRIC_SDC)))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/cts,$(FABRIC_TCL) flow/fabric/cts_repair.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/global_route,$(FABRIC_TCL) flow/fabric/global_route.tcl flow/fabric/hold_cells.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/cts,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/fabric/cts_repair.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/global_route,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/fabric/global_route.tcl flow/fabric/hold_cells.tcl flow/fabric/timing.tcl $(FABRIC_SDC)))
 # Detailed routing runs beside the station's, so its thread count is pinned
 # at what the machine has left, and the route repeats exactly
 FABRIC_ROUTE_THREADS := 6
@@ -59,8 +59,8 @@ $(eval $(call content_stamp,$(FABRIC_STAMPS)/route,$(FABRIC_TCL) flow/antenna.tc
 # The ECO routes too, so its thread count is pinned
 FABRIC_ECO_THREADS := 8
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_extract,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco_extract.tcl))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
-$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_fanout,$(FABRIC_TCL) flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco_fanout.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_fanout,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco_fanout.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl,$(FABRIC_ROUTED)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 

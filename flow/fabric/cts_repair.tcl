@@ -3,6 +3,7 @@
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/fabric/views.tcl
+source flow/fabric/select_trees.tcl
 source flow/fabric/timing.tcl
 set_thread_count $::env(THREADS)
 
@@ -37,12 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The HB delay cells are freed for hold: one stands for several BUFx2.
+# The select trees stay as placement built them. The HB delay cells are
+# freed for hold alone, where one stands for several BUFx2.
 allow_repair_vt
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 estimate_parasitics -placement
-repair_design_with_scan_enable
+keep_select_trees repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8
 detailed_placement
 repair_timing -setup -setup_margin 2

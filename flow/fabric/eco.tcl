@@ -9,6 +9,7 @@
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/fabric/views.tcl
+source flow/fabric/select_trees.tcl
 source flow/fabric/timing.tcl
 source flow/routed.tcl
 source flow/fabric/hold_cells.tcl
@@ -94,9 +95,10 @@ foreach inst [$block getInsts] {
 # up to 7% over the slew limit (11 pins) and 11.5% over the capacitance limit
 # (3 pins) at sign-off. Hold takes 10 ps of margin: the nets that the repair
 # touches are timed on placement estimates, and on fabric run 11 hold at FF
-# read +5.7 ps on them and -3.4 ps once extracted after the route.
+# read +5.7 ps on them and -3.4 ps once extracted after the route. The
+# select trees stay as placement built them through the electrical repair,
+# and the HB delay cells serve hold alone.
 allow_repair_vt
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 
 # Two rounds, the second on the extraction of the first's route
 # The repair times the nets it changes on placement estimates. On fabric
@@ -110,10 +112,12 @@ foreach round {1 2} {
     }
     set snapshot [snapshot_block]
 
-    on_placement_estimates repair_design_with_scan_enable -slew_margin 15 -cap_margin 15
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+    keep_select_trees on_placement_estimates repair_design_with_scan_enable -slew_margin 15 -cap_margin 15
     report_corner_timing eco_design_repair
     on_placement_estimates repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
     report_corner_timing eco_setup_repair
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
     on_placement_estimates repair_timing -hold -hold_margin 10 -max_buffer_percent 3
     report_corner_timing eco_hold_repair
 

@@ -3,6 +3,7 @@
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/fabric/views.tcl
+source flow/fabric/select_trees.tcl
 source flow/fabric/timing.tcl
 source flow/fabric/hold_cells.tcl
 set_thread_count $::env(THREADS)
@@ -45,11 +46,13 @@ foreach inst [$block getInsts] {
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }
 }
+# The select trees stay as placement built them, and the HB delay cells
+# serve hold alone
 allow_repair_vt
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 global_route -start_incremental
-repair_design_with_scan_enable
+keep_select_trees repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 8
 # Delay cells that the tree stage and this repair put part-way along long
 # nets go beside their loads, and hold is repaired again for what that

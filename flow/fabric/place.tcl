@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/fabric/views.tcl
+source flow/fabric/select_trees.tcl
 set_thread_count $::env(THREADS)
 
 set design rsf_fabric
@@ -89,6 +90,10 @@ foreach node {n0 n1 n2 n3 s0 s1 s2 s3 west east} {
         [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}] $loads]
 }
 
+# Select registers beside their select gates, before the chains are
+# stitched by place
+place_registers_beside_selects
+
 # Scan chains 16 to 19
 # The top's flops are cut into four bands of equal count from the south, and each band is
 # chained west to east, from scan_in[k] on the west edge to scan_out[k] on the east.
@@ -129,10 +134,11 @@ for {set band 0} {$band < 4} {incr band} {
 }
 write_db $build_dir/4_1_global_place.odb
 
-# Port buffers and electrical repair
+# Port buffers, the select trees and electrical repair
 buffer_ports -inputs -outputs
+build_select_trees
 estimate_parasitics -placement
-repair_design_with_scan_enable
+keep_select_trees repair_design_with_scan_enable
 
 # Legal placement
 detailed_placement
