@@ -28,11 +28,11 @@ FABRIC_STATION_GDS := build/rsf_station/6_final.gds
 export FABRIC_STATION_DIR
 
 # The final database comes from the ECO, which repairs slew, capacitance, setup and hold
-# on the extracted routes against the routed station's views, and its fanout round; on
-# fabric run 9 the ECO routed its edits clean in 22 minutes. make FABRIC_ECO= takes
-# detailed routing's database.
+# on the extracted routes against the routed station's views, its fanout round and its
+# hold window round; on fabric run 9 the ECO routed its edits clean in 22 minutes. make
+# FABRIC_ECO= takes detailed routing's database.
 FABRIC_ECO ?= 1
-FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco_fanout.odb,6_route.odb)
+FABRIC_ROUTED := $(if $(FABRIC_ECO),6_eco_hold.odb,6_route.odb)
 
 # Stand-in station views, one session a corner
 # The station's database is hashed rather than named as a prerequisite, so that the top
@@ -61,6 +61,7 @@ FABRIC_ECO_THREADS := 8
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_extract,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco_extract.tcl))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_fanout,$(FABRIC_TCL) flow/fabric/select_trees.tcl flow/routed.tcl flow/fabric/hold_cells.tcl flow/fabric/eco_fanout.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
+$(eval $(call content_stamp,$(FABRIC_STAMPS)/eco_hold,$(FABRIC_TCL) flow/routed.tcl flow/fabric/eco_hold.tcl flow/fabric/timing.tcl $(FABRIC_SDC),threads=$(FABRIC_ECO_THREADS)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/finish,$(FABRIC_TCL) flow/fabric/finish.tcl,$(FABRIC_ROUTED)))
 $(eval $(call content_stamp,$(FABRIC_STAMPS)/views,$(FABRIC_TCL) flow/fabric/write_views.tcl $(FABRIC_SDC)))
 
@@ -112,6 +113,12 @@ $(FABRIC_BUILD)/6_eco_fanout.odb: $(FABRIC_BUILD)/6_eco.odb $(FABRIC_STAMPS)/eco
 	$(call logged,$(FABRIC_LOGS)/6_3_eco_fanout.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco_fanout.tcl)
 	@grep -h '^timing eco\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco_fanout.log
 
+# A delay cell for each register input inside the hold margin with setup slack to spare,
+# on the fanout round's extraction
+$(FABRIC_BUILD)/6_eco_hold.odb: $(FABRIC_BUILD)/6_eco_fanout.odb $(FABRIC_STAMPS)/eco_hold build/rsf_station/views/rsf_station_ss.lib build/rsf_station/views/rsf_station_ff.lib
+	$(call logged,$(FABRIC_LOGS)/6_3_eco_hold.log,THREADS=$(FABRIC_ECO_THREADS) FABRIC_STATION_DIR=build/rsf_station/views $(OPENROAD) -no_init -exit flow/fabric/eco_hold.tcl)
+	@grep -h '^timing eco\|^hold window: [0-9]\|^eco\|^vt: \|^cells ' $(FABRIC_LOGS)/6_3_eco_hold.log
+
 # The stations' GDS is merged into the top's
 $(FABRIC_BUILD)/6_final.odb: $(FABRIC_BUILD)/$(FABRIC_ROUTED) $(FABRIC_STAMPS)/finish $(FABRIC_STATION_GDS)
 	$(call logged,$(FABRIC_LOGS)/6_4_finish.log,ROUTED_DB=$(FABRIC_ROUTED) $(OPENROAD) -no_init -exit flow/fabric/finish.tcl)
@@ -128,7 +135,7 @@ $(FABRIC_BUILD)/views/$(FABRIC)_%.spef: $(FABRIC_BUILD)/6_final.odb $(FABRIC_STA
 
 # Targets
 .PHONY: $(FABRIC)-synth $(FABRIC)-floorplan $(FABRIC)-pdn $(FABRIC)-place \
-	$(FABRIC)-tree $(FABRIC)-cts $(FABRIC)-global-route $(FABRIC)-route $(FABRIC)-eco $(FABRIC)-final $(FABRIC)-views \
+	$(FABRIC)-tree $(FABRIC)-cts $(FABRIC)-global-route $(FABRIC)-route $(FABRIC)-eco $(FABRIC)-eco-fanout $(FABRIC)-eco-hold $(FABRIC)-final $(FABRIC)-views \
 	$(FABRIC)-signoff $(FABRIC)-early $(FABRIC)-early-synth $(FABRIC)-check $(FABRIC)-picture $(FABRIC)-routed-picture
 
 $(FABRIC)-synth: $(FABRIC_BUILD)/1_synth.v
@@ -141,6 +148,7 @@ $(FABRIC)-global-route: $(FABRIC_BUILD)/6_1_global_route.odb
 $(FABRIC)-route: $(FABRIC_BUILD)/6_route.odb
 $(FABRIC)-eco: $(FABRIC_BUILD)/6_eco.odb
 $(FABRIC)-eco-fanout: $(FABRIC_BUILD)/6_eco_fanout.odb
+$(FABRIC)-eco-hold: $(FABRIC_BUILD)/6_eco_hold.odb
 $(FABRIC)-final: $(FABRIC_BUILD)/6_final.odb
 $(FABRIC)-views: $(FABRIC_FINAL_VIEWS)
 

@@ -32,7 +32,8 @@ proc delay_cells_at_hold_misses {min_setup_ps prefix} {
     }
     foreach name [lsort -unique $pins] {
         set pin [get_pins $name]
-        set setup [sta::time_sta_ui [get_property $pin slack_max]]
+        # get_property gives slack in the SDC's unit, ps
+        set setup [get_property $pin slack_max]
         if {$setup < $min_setup_ps} {
             puts "hold misses: $name left, setup slack [format %.1f $setup] ps"
             continue
