@@ -224,10 +224,14 @@ that covers it.
        routing converged no better with it). The end station's take
        decision built once beside each ring's out registers is an RTL
        change, not made while the RTL is frozen. Tracks per cut and pins
-       need no change.
+       need no change. The top's placement puts each register that a
+       ``cop_*_req_ready`` select gate drives beside that gate and builds
+       the select trees as clustered trees (done; fabric run 28 -4.9 ps at
+       SS, none of it on a select path).
      - station floorplan check (``flow/check_floorplan.tcl``), station
        global route overflow (station run 13), fabric floorplan check,
-       sign-off ``ir`` on the station
+       sign-off ``ir`` on the station, fabric sign-off ``slack`` (fabric run
+       28, ``runs/rsf_fabric_27_select_trees.rst``)
    * - W1
      - The clusters of a row offer one cycle apart (n0 and s0 in cycles 0, 4,
        8, and so on, n3 and s3 one cycle later, then n2 and s2, then n1 and

@@ -146,3 +146,9 @@ rsf_fabric_25_final,rsf_fabric,final,-73.6,-13862.5,10.3,,0,,,690beb1,routed ECO
 rsf_station_34_head,rsf_station,signoff,-21.5,-48.9,0.5,,2,4016.5,30592,dfdb7a2,--record on station run 33's databases with the RTL of 0c843c7 and the bench of 8fc0aa7 (cases W and E without the drain): SIGNOFF OPEN 18 passed; bench and gatesim fail and coverage and mutants cannot run while the workload run fails (pending rows); power 70.8 mW from the third pattern alone; routing and lvs 2 M2 shorts; slack; clocks; electrical; goals
 rsf_fabric_26_final,rsf_fabric,final,-5.7,-40.9,-0.3,,0,3655.1,25372,c4b89e9,run 25's ECO database (both rounds over station run 32's views) through the fanout round of c4b89e9: select trees kept out of the electrical repair; HB cells barred until the hold repair; 528 select endpoints with under 20 ps on the ECO's extraction given one or two BUFx2 on their clock (184 cells); 643 scan-input hold cells; 1078 nets routed to 0 violations; figures extracted in the round's session (its SDC reference from before the delays); finished with station run 33's GDS
 rsf_fabric_26_head,rsf_fabric,signoff,-25.8,-734.1,3.5,,0,3655.1,25372,c4b89e9,--record on fabric run 26 over station run 33's views: SIGNOFF FAIL 20 passed; failed: clocks (port skew 60.7 ps at SS on 185 of 2332 port registers; row added after the run); open: bench; coverage; mutants; gatesim; ir (tool); slack (eng2_rsp_ready into u_station_n2; the delayed flops moved the mean by about 20 ps); levels; goals. Flat (runs 33 and 26): setup -61.7 ps SS; hold -2.3 ps FF; skew 131.4 ps; metal spacing 0 at both levels
+rsf_fabric_27_route,rsf_fabric,route,-86.8,-3537.5,-0.8,0,0,3568.9,24249,a5f5573,built from placement with the select trees of a5f5573 (648 registers beside their select gates; clustered BUFx12f trees kept through every electrical repair) on the floorplan and grid of run 25 (RTL of 0c843c7) over station run 33's clock-tree views; figures at global route (route estimates); detailed route 0 violations in 42 min (6 threads); extracted before the ECO -45.2 ps TNS -647.0 ps (run 25: -52.8 and -3618.8)
+rsf_fabric_27_final,rsf_fabric,final,-4.7,-32.6,0.4,,0,3633.5,24817,a5f5573,routed ECO over station run 33's views (round 1 -4.0 ps and round 2 -13.7 ps extracted; 0 markers) and the fanout round without a later clock (-4.7 ps at SS extracted; hold +0.4 ps at FF); finished with station run 33's GDS
+rsf_station_35_head,rsf_station,signoff,-21.5,-48.9,0.5,,2,4016.5,30592,a5f5573,--record on station run 33's databases with the RTL of 0c843c7 and the bench of 8fc0aa7 again (station flow unchanged): SIGNOFF OPEN 18 passed; the same items open as on station run 34
+rsf_fabric_27_head,rsf_fabric,signoff,-4.7,-32.6,0.7,,0,3633.5,24817,a5f5573,--record on fabric run 27 over station run 33's views: SIGNOFF FAIL 20 passed; failed: clocks (run 26's port-window pending row with nothing under it: 24.0 ps of 42 at SS; row removed after the run); open: bench; coverage; mutants; gatesim; ir (tool); slack (eng2_rsp_ready and the other seven engine response inputs into their stations); levels; goals. Power 588.1 mW. Flat (runs 33 and 27): setup -62.8 ps SS; hold -3.9 ps FF (cop_e_rsp_data[157]); skew 115.4 ps; make check-top_ir 1.88% and 1.65%
+rsf_fabric_28_final,rsf_fabric,final,-4.8,-33.5,9.5,,0,3634.0,24825,ed15440,fabric run 27's fanout database through the hold window round of ed15440 (8 HB1xp67 on the response queue entries of cop_e_rsp_data[157] and [158]; routed to 0 violations); figures extracted in the round's session; finished with station run 33's GDS
+rsf_fabric_28_head,rsf_fabric,signoff,-4.9,-34.1,9.8,,0,3634.0,24825,ed15440,--record on fabric run 28 over station run 33's views: SIGNOFF OPEN 21 passed; clocks pass (port window 23.9 ps of 42); open: bench; coverage; mutants; gatesim; ir (tool); slack (8 engine response inputs into their stations; the station's own input path); levels; goals. Power 588.1 mW. Flat (runs 33 and 28): setup -62.8 ps SS; hold +10.2 ps SS and +0.5 ps FF; skew 115.4 ps; metal spacing 0 at both levels; make check-top_ir 1.88% and 1.65%

@@ -2,18 +2,18 @@ name,figure,value
 rsf_fabric,bench_cycles,16512
 rsf_fabric,bench_far_latency_cycles,10
 rsf_fabric,bench_shaped_far_latency_cycles,10
-rsf_fabric,cell_area_um2,3655.07
+rsf_fabric,cell_area_um2,3633.96
 rsf_fabric,core_area_um2,127046
 rsf_fabric,die_area_um2,127729
 rsf_fabric,excepted_endpoints,0
 rsf_fabric,exceptions,2
-rsf_fabric,hold_slack_ns,0.003475
+rsf_fabric,hold_slack_ns,0.009765
 rsf_fabric,period_ns,0.84
-rsf_fabric,power_mw,588.523
-rsf_fabric,setup_slack_ns,-0.025756
+rsf_fabric,power_mw,588.131
+rsf_fabric,setup_slack_ns,-0.00488
 rsf_fabric,synth_cells,17752
 rsf_fabric,timed_endpoints,34624
-rsf_fabric,wire_length_um,373592
+rsf_fabric,wire_length_um,355955
 rsf_station,bench_cycles,16512
 rsf_station,bench_far_latency_cycles,10
 rsf_station,bench_shaped_far_latency_cycles,10

@@ -23,7 +23,7 @@ records when the traffic stops and replaces them when they keep out a new beat
 
 <img src="runs/rsf_fabric_routed.png" width="640" alt="rsf_fabric routed">
 
-The picture is the routed top level of run `rsf_fabric_26_head`
+The picture is the routed top level of run `rsf_fabric_28_head`
 (`make rsf_fabric-routed-picture` on its final database), with the stations'
 abstracts in two rows. `runs/rsf_station_routed.png` is the routed station of
 run `rsf_station_33_head` (`make rsf_station-routed-picture`).
@@ -51,54 +51,57 @@ routed ECO move hold delay cells beside their loads
 repaired design again in full; the top's routed ECO runs two rounds, the
 second on the extraction of the first's route, and gives each register input
 that its hold repair leaves a delay cell of its own, and a fanout round after
-it limits every other net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`),
-keeps the cop_req_ready select trees out of its electrical repair and gives
-the select endpoints that lack slack a later clock
-(`runs/rsf_fabric_26_select_skew.rst`). The end stations' RTL changed three
-times for the throughput (see RTL freeze below), and each change reached the
-top only, so the station's layout stands.
+it limits every other net to 20 loads (`runs/rsf_fabric_20_eco_rounds.rst`);
+the top's placement puts each register that a cop_req_ready select gate
+drives alone beside that gate and builds the two select trees from BUFx12f
+with at most 12 loads each, which every later electrical repair keeps as
+built, and a hold window round after the fanout round gives each register
+input within 10 ps of hold, with setup slack to spare, a delay cell of its
+own (`runs/rsf_fabric_27_select_trees.rst`). The fanout round of fabric run
+26, which gave the select endpoints a later clock, is kept outside the flow
+under `runs/probes/fanout_later_clock/` and runs at commit `5ff2406`. The
+end stations' RTL changed three times for the throughput (see RTL freeze
+below), and each change reached the top only, so the station's layout
+stands.
 
-Station run 33 and fabric run 26 are the latest layouts that sign-off has
+Station run 33 and fabric run 28 are the latest layouts that sign-off has
 judged. Station run 33 is station run 32, built from synthesis on an empty
 build folder with the flow of commit `bf5acdc`, through the spacing stage of
 commit `690beb1` (`runs/rsf_station_32_metal_spacing.rst`); its RTL has not
-changed since. Fabric run 26 holds the RTL of commit `0c843c7`. Fabric run
-25 was built from synthesis with the flow of commit `42fe6e3` over station
-run 32's views and through both rounds of its routed ECO; fabric run 26 is
-that ECO's database through the fanout round of commit `c4b89e9`, finished
-with station run 33's GDS, with its views and sign-off over station run 33's
-views. The ECO's two rounds were not run again over station run 33's views,
-which differ from run 32's by the spacing stage's reroute of four nets.
+changed since. Fabric run 28 holds the RTL of commit `0c843c7`: fabric run
+27 takes fabric run 25's synthesis, floorplan and grid (the same RTL and
+stage inputs) and was built from placement with the flow of commit `a5f5573`
+over station run 33's clock-tree views, and through the routed ECO and the
+fanout round over station run 33's final views; fabric run 28 is run 27's
+fanout database through the hold window round of commit `ed15440`,
+finished with station run 33's GDS, with its views and sign-off over station
+run 33's views (`runs/rsf_fabric_27_select_trees.rst`).
 
-- Station run 34, sign-off with `--record` on station run 33's databases
+- Station run 35, sign-off with `--record` on station run 33's databases
   with the bench of `8fc0aa7` (cases W and E without the drain), ends
-  `SIGNOFF OPEN`, 18 passed (`runs/rsf_station_34_signoff.txt`). Power
-  (70.8 mW), ir and drc pass, and `make check-metal_spacing` finds no gap on
-  M1 to M3. Open under their rows: bench and gatesim, which the workload
-  run's miss fails, and coverage and mutants, which cannot run while it
-  fails; 2 route markers, both M2 shorts, in the scoreboard window (routing,
-  lvs); setup -15.1 ps at SS on 8 endpoints and output setup -21.5 ps on 5;
-  clock slew 70.3 ps at TT on 31 pins; 74 pins over the slew limit at SS (28
-  at TT); and the die-area goal.
-- Fabric run 26 ends `SIGNOFF FAIL`, 20 passed (`runs/rsf_fabric_26_signoff.txt`):
-  the port registers' clock window fails, since the later clock of the fanout
-  round puts 185 of 2,332 port registers, the lane output registers among
-  them, up to 60.7 ps after the mean at SS against 42 ps (21 at TT, 46.1 ps);
-  a pending row now holds it (a run of `--only clocks` then read OPEN). Power
-  (588.5 mW), routing, lvs, drc, electrical and hold pass. Open under their
-  rows: setup -25.8 ps at SS on 126
-  endpoints (734.1 ps in all; run 23: -27.4 ps on 100, run 21: -10.5 ps on
-  22), from the engine response inputs into the stations, whose port budget
-  the later clock of 1,653 end-station flops moved by about 20 ps; bench,
-  gatesim, coverage, mutants and the throughput goals, as for the station;
-  the ir tool rows, levels and the die-area goal.
-- Flat over both levels (`make checks` on station run 33 and fabric run 26,
-  `runs/rsf_checks_33_26.txt`): setup -61.7 ps at SS through a station edge
-  to `u_station_s2/u_desc_pipe/desc_out[202]` (run 23: -67.1 ps); hold +6.8
-  ps at SS and -2.3 ps at FF, into a lane output register with a later clock
-  (run 23: +0.5 ps); skew 131.4 ps at SS (run 23: 115.1 ps); scan shift,
-  four-state reset and `metal_spacing` (0 on M1 to M3 in both final GDS
-  files) pass.
+  `SIGNOFF OPEN`, 18 passed (`runs/rsf_station_35_signoff.txt`), as station
+  run 34 did. Power (70.8 mW), ir and drc pass, and `make
+  check-metal_spacing` finds no gap on M1 to M3. Open under their rows:
+  bench and gatesim, which the workload run's miss fails, and coverage and
+  mutants, which cannot run while it fails; 2 route markers, both M2 shorts,
+  in the scoreboard window (routing, lvs); setup -15.1 ps at SS on 8
+  endpoints and output setup -21.5 ps on 5; clock slew 70.3 ps at TT on 31
+  pins; 74 pins over the slew limit at SS (28 at TT); and the die-area goal.
+- Fabric run 28 ends `SIGNOFF OPEN`, 21 passed (`runs/rsf_fabric_28_signoff.txt`).
+  Clocks (no port register outside the 42 ps window: 23.9 ps at SS), power
+  (588.1 mW), routing, lvs, drc, electrical and hold (+9.8 ps at FF) pass.
+  Open under their rows: setup -4.9 ps at SS on 8 endpoints (34.1 ps in all;
+  run 26: -25.8 ps on 126, run 21: -10.5 ps on 22), the eight engine
+  response inputs into their stations, whose station setup arc leaves the
+  top 26.4 ps of port, port buffer and 4.2 um of wire; bench, gatesim,
+  coverage, mutants and the throughput goals, as for the station; the ir
+  tool rows, levels and the die-area goal.
+- Flat over both levels (`make checks` on station run 33 and fabric run 28,
+  `runs/rsf_checks_33_28.txt`): setup -62.8 ps at SS through a station edge
+  to `u_station_s2/u_desc_pipe/desc_out[202]` (run 26: -61.7 ps); hold
+  +10.2 ps at SS and +0.5 ps at FF (run 26: -2.3 ps); skew 115.4 ps at SS
+  (run 26: 131.4 ps); scan shift, four-state reset and `metal_spacing` (0
+  on M1 to M3 in both final GDS files) pass.
 
 Every miss stands in `signoff/pending` with its figure and cause. Sign-off's
 `drc` reads windows of the die and its deck drops a gap whose marker touches
@@ -107,9 +110,9 @@ run 32's GDS; `make check-metal_spacing` measures M1 to M3 over the whole GDS
 of both levels. Two rows start with `tool:`, the top's IR drop on VDD and on
 VSS, where sign-off's analysis draws each station's current at one node and
 cannot measure the top's share apart from the station's. They were tried
-again on fabric run 26 with the same outcome (4.34% and 4.15%); `make
-check-top_ir` stands in for them: 1.98% on VDD and 1.84% on VSS on run 26
-(`runs/rsf_fabric_26_top_ir.txt`; run 23: 1.85% and 1.66%), where the top's
+again on fabric run 28 with the same outcome (4.34% and 4.15%); `make
+check-top_ir` stands in for them: 1.88% on VDD and 1.65% on VSS on run 28
+(`runs/rsf_fabric_28_top_ir.txt`; run 26: 1.98% and 1.84%), where the top's
 own cells at the east end lead.
 
 ## Targets and results
@@ -123,31 +126,31 @@ project's own check over both levels' routed netlists and extracted SPEF.
 | hold, station | WNS >= 0 | met at SS, TT and FF (+0.5 ps at FF, sign-off) | rsf_station_33_head | 690beb1, c667a23 |
 | clock slew, station | <= 60 ps at TT | 70.3 ps at 31 of 4,308 clock pins: **missed** (sign-off `clocks`); run 26: 122.2 ps at 86 | rsf_station_33_head | 690beb1, c667a23 |
 | slew, station | <= 320 ps | 74 pins over at SS, 28 at TT, 27 at FF: **missed** (sign-off `electrical`) | rsf_station_33_head | 690beb1, c667a23 |
-| setup at SS, top | WNS >= 0 | -25.8 ps, 126 endpoints, 734.1 ps in all (eng2_rsp_ready into u_station_n2 and the other engine response inputs, then cop_w_req_ready into the west response queue at -14.2 ps): **missed**; run 23: -27.4 ps on 100, run 21: -10.5 ps on 22 | rsf_fabric_26_head | c4b89e9, 0c843c7 |
-| hold, top | WNS >= 0 | met at SS, TT and FF (+3.5 ps, sign-off over the station's views) | rsf_fabric_26_head | c4b89e9, 0c843c7 |
-| flat timing, both levels, SS | no violation | setup -61.7 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +6.8 ps | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
-| flat timing, both levels, FF | no violation | setup +62.2 ps, hold -2.3 ps: **missed** (run 23: +0.5 ps) | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
-| insertion delay | <= 595 ps | 505.4 ps at SS, flat (u_end_west.u_request_queue.behind[366], behind a delayed entry gate) | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
-| skew, fabric-wide | <= 100 ps | 131.4 ps at SS: **missed** (run 23: 115.1 ps), to a request-queue entry flop behind a delayed gate; across the centre at SS, n1 to n2: 113.2 ps; 88.2 ps at FF | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
-| H-tree tap spread | <= 20 ps | 1.3 ps at SS, flat | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| setup at SS, top | WNS >= 0 | -4.9 ps, 8 endpoints, 34.1 ps in all (eng2_rsp_ready into u_station_n2 and the other seven engine response inputs, where the station's setup arc leaves the top 26.4 ps and the top's part cannot be made shorter; no cop_req_ready select path misses): **missed**; run 26: -25.8 ps on 126, run 23: -27.4 ps on 100, run 21: -10.5 ps on 22 | rsf_fabric_28_head | ed15440, 0c843c7 |
+| hold, top | WNS >= 0 | met at SS, TT and FF (+9.8 ps, sign-off over the station's views) | rsf_fabric_28_head | ed15440, 0c843c7 |
+| flat timing, both levels, SS | no violation | setup -62.8 ps (through a station edge to u_station_s2/u_desc_pipe/desc_out[202]): **missed**; hold +10.2 ps | make checks, runs 33 and 28 | 690beb1, ed15440 |
+| flat timing, both levels, FF | no violation | setup +63.6 ps, hold +0.5 ps (run 27: -3.9 ps, run 26: -2.3 ps) | make checks, runs 33 and 28 | 690beb1, ed15440 |
+| insertion delay | <= 595 ps | 489.3 ps at SS, flat (u_station_s1/u_scoreboard/g_group[6].ctx[4][2]) | make checks, runs 33 and 28 | 690beb1, ed15440 |
+| skew, fabric-wide | <= 100 ps | 115.4 ps at SS: **missed** (run 26: 131.4 ps, run 23: 115.1 ps), u_station_n3/u_engine_if/accept_data[0] to u_station_s1's scoreboard; across the centre at SS, n1 to n2: 113.3 ps; 88.3 ps at FF | make checks, runs 33 and 28 | 690beb1, ed15440 |
+| H-tree tap spread | <= 20 ps | 1.4 ps at SS, flat | make checks, runs 33 and 28 | 690beb1, ed15440 |
 | station port registers | within 42 ps of the mean | met at SS, TT and FF (sign-off) | rsf_station_33_head | 690beb1, c667a23 |
-| hold buffers | < 8% of cell area a level | station 6.92%; top 2.59% of cells named hold<n> (make checks), 3.61% with the fanout round's 643 scan-input hold cells (hold_scan, 37.5 um2), which the check's pattern does not count | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
-| SLVT share | <= 28% of cells | station 3.30%; top 8.06% | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| hold buffers | < 8% of cell area a level | station 6.92%; top 1.47% of cells named hold<n> (make checks); the hold window round's 8 HB1xp67 cells (hold_window_*) do not match the check's pattern | make checks, runs 33 and 28 | 690beb1, ed15440 |
+| SLVT share | <= 28% of cells | station 3.30%; top 3.39% | make checks, runs 33 and 28 | 690beb1, ed15440 |
 | static IR drop, station | <= 0.8% | pass (sign-off `ir`, 70.8 mW); 0.52% VDD, 0.51% VSS on run 30 | rsf_station_33_head | 690beb1, c667a23 |
-| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20 to 26); 1.98% VDD, 1.84% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 26, standing in) | rsf_fabric_26_head | c4b89e9 |
+| static IR drop, top | <= 2.2% | 4.34% VDD, 4.15% VSS (sign-off `ir`, tool row, runs 20 to 28); 1.88% VDD, 1.65% VSS with the stations' current at the top's landing points (`make check-top_ir` on run 28, standing in) | rsf_fabric_28_head | ed15440 |
 | routing and LVS, station | no marker, no short | 2 markers, both M2 shorts, in the scoreboard window: **missed** (sign-off `routing`, `lvs`); run 27: 18 markers and 7 shorts; drc passes | rsf_station_33_head | 690beb1 |
-| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: 0 on M1, M2 and M3 (run 32 before the spacing stage: 1 on M2 and 4 on M3, which sign-off's `drc` passed); top: 0 on M1, M2 and M3 of fabric run 26's final GDS, which merges station run 33's | `make check-metal_spacing`, station runs 32 and 33, fabric run 26 | 690beb1, c4b89e9 |
-| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 34 and 26 | 690beb1, c4b89e9 |
-| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 33 and 26 | 690beb1, c4b89e9 |
+| M1 to M3 spacing, whole GDS | no gap under 18 nm | station: 0 on M1, M2 and M3 (run 32 before the spacing stage: 1 on M2 and 4 on M3, which sign-off's `drc` passed); top: 0 on M1, M2 and M3 of fabric run 28's final GDS, which merges station run 33's | `make check-metal_spacing`, station runs 32 and 33, fabric run 28 | 690beb1, ed15440 |
+| die area | station <= 9,800 um2, top <= 104,000 um2 | station 12,547 um2, top 127,729 um2: **missed** (sign-off `goals`) | runs 35 and 28 | 690beb1, ed15440 |
+| scan shift, every chain | 0 bits wrong | station 8 chains and top 20 chains, 0 bits wrong | make checks, runs 33 and 28 | 690beb1, ed15440 |
 | four-state reset | no control output unknown | station 0 of 12, top 0 of 36 | make checks, runs 33 and 26 | 0c843c7 |
-| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 34 and 26 | 0c843c7 |
+| rtl registers paired | every register | pass (sign-off `rtl`, both levels) | runs 35 and 28 | 0c843c7 |
 | requests a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns (A, B, C, W and E among them); cases W and E without the drain 95,975 and 95,978 at `cop_req` in 48,000 cycles against 95,992: **missed**; make sim-sweep: 2,008 random patterns after a stall and a drain all within the rule, 1,251 of 2,088 that start before the drain **missed** (`runs/rsf_fabric_sweep_8fc0aa7.txt`); sign-off gives no figure, since the workload run fails | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
 | responses a cycle (workload) | >= 2.0 after any legal earlier traffic | 2.0000 in fourteen of the sixteen patterns; cases W and E without the drain 95,895 and 95,927: **missed**; the sweep's worst pattern 1.9961, one that starts before the drain (**missed**, as above) | make sim, TAGS 128 and 64; make sim-sweep; signoff bench | 0c843c7, 8fc0aa7 |
 | far latency | <= 11 cycles | 10, and 10 after pattern B (shaped_latency, whose drain clears the records, so no run measures latency past a closed slot) | signoff bench (`--only`) | 0c843c7 |
 | RTL line and branch coverage | >= 90% | not measured: sign-off's coverage needs every run to pass, and the workload run fails on cases W and E without the drain; top 100% and 100% with the bench of c667a23, station 100% and 100% (run 33) | signoff coverage | 0c843c7, c667a23 |
 | mutants caught, top | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 25 of 30: **missed** (survivors 6, 15, 22, 24 and 25; none shows at a port), 17 of 20 (`runs/rsf_fabric_function_c667a23.txt`) | `signoff run --only lock,design,bench,coverage,mutants` | 0c843c7, c667a23 |
 | mutants caught, station | 26 of 30, 14 of 20 | not measured, for the same reason; with the bench of `c667a23` 29 of 30, 17 of 20 (station run 33) | signoff mutants | 0c843c7, c667a23 |
-| CI time | about 20 minutes | 379 s at 7e9bf90, at the lowest priority beside a sign-off run of the top's clocks, with coverage and mutants stopped early by the failing workload run; 831 s at 1d9d7ff with no other run beside it | clean clone, empty HOME | 7e9bf90 |
+| CI time | about 20 minutes | 490 s at ed15440, at the lowest priority beside the top's hold window round, with coverage and mutants stopped early by the failing workload run; 831 s at 1d9d7ff with no other run beside it | clean clone, empty HOME | ed15440 |
 
 The station's outline is 137.484 x 91.26 um and the fabric's 632.448 x
 201.960 um. Both miss their die-area goals (9,800 and 104,000 um2): three
